@@ -1,0 +1,429 @@
+==========================================
+Hanau-FXU frontier exchange unit
+==========================================
+
+1. Design
+=========
+
+The frontier exchange unit (FXU) sits beside the ring link of one chip in a
+sixteen-chip breadth-first search accelerator. At every level the chips share
+the next frontier as an all-gather around the ring. The FXU merges every
+frontier flit that the ring delivers into its own copy of the image, forwards
+the flit to the next chip, and answers the bottom-up probes of the edge-list
+fetcher against the current image. A mode controller counts each gathered
+frontier and picks the sparse or dense form for the next one.
+
+The unit is built in ASAP7 at 1.125 GHz (an 888 ps clock) as one top level,
+``fxu_top``, with eight copies of the hardened partition ``fxu_slice``. Each
+slice holds one eighth of both images in eight single-port SRAMs of 256 x 64
+bits, so the unit holds 64 SRAMs. The port list and register map are given in
+the interface document (Hanau-FXU interface, sections 2 and 3).
+
+1.1 Units
+---------
+
+The units and their places are listed in the following table.
+
+=================  =======  ====================================================
+Module             Level    Function
+=================  =======  ====================================================
+``fxu_fwd``        top      ring path of three skid stages, striping to slices
+``fxu_xbar``       top      probe input skid, lane broadcast, slice credits
+``fxu_psearch``    top      bundle FIFO, slot table, return merge, first-hit
+                            select, kill, pair stage and pair queue
+``fxu_modectl``    top      frontier count, mode decision, level tracking
+``fxu_apb``        top      APB slave and the register crossing
+``fxu_reset_pipe`` top      reset port register and pipeline
+``fxu_lane_decode`` slice   lane buffer of two bundles, bank assignment
+``fxu_bank_queue`` slice    request queue of one bank
+``fxu_bank_read``  slice    SRAM arbitration, probe enable, 64:1 bit select
+``fxu_return``     slice    in-order return of one entry per bundle
+``fxu_merge``      slice    flit FIFO, dense write, sparse read-modify-write,
+                            clear sweep
+``fxu_level``      slice    completion masks, clear start, probe enable terms
+=================  =======  ====================================================
+
+The wrappers ``fxu_sram_256x64`` (one ``fakeram_256x64``), ``fxu_clock_gate``
+(one ``ICGx1_ASAP7_75t_R``) and ``fxu_sync`` (two flip-flops) hold every
+memory, clock gate and synchronizer.
+
+2. Vertex and image layout
+==========================
+
+An image holds one bit for each of 524,288 vertices and arrives as 1,024 flits
+of 512 bits. Source chip c owns vertices 32,768c to 32,768c + 32,767, which
+are image words 64c to 64c + 63. Slice s holds bits 64s + 63 to 64s of every
+word in four banks, and each bank is a pair of SRAMs. The frontier of level n
+is kept in the SRAM of parity n mod 2 of every pair, so one SRAM of a pair can
+be read by probes while the other is written by the merge engine.
+
+The fields of a vertex number v are given in the following table.
+
+=================  ========  ===============================================
+Field              Bits      Note
+=================  ========  ===============================================
+Source chip        v[18:15]  owner of the vertex
+Image word         v[18:9]   0 to 1,023
+Bank in slice      v[18:17]  bank k holds the words of sources 4k to 4k + 3
+SRAM address       v[16:9]
+Slice              v[8:6]    slice s holds word bits 64s + 63 to 64s
+Bit in word        v[5:0]
+=================  ========  ===============================================
+
+3. Flits and forwarding
+=======================
+
+3.1 Dense flits
+---------------
+
+A dense flit from source c with index i is image word 64c + i, and bit j of
+its data is vertex 512(64c + i) + j. Slice s writes data bits 64s + 63 to 64s
+whole into bank c[3:2] at address {c[1:0], i} of the flit's parity. The write
+replaces the word.
+
+3.2 Sparse flits
+----------------
+
+A sparse flit carries sixteen messages of 32 bits. Message m occupies data
+bits 32m + 31 to 32m. Bit 31 of a message marks it valid, bits 18 to 0 hold
+a vertex, and bits 30 to 19 are ignored. Because slice s receives only data
+bits 64s + 63 to 64s, messages 2s and 2s + 1 may carry only vertices with
+v[8:6] = s. A message may also carry only a vertex that the flit's source
+owns (v[18:15] equal to the source), because the per-bank completion of
+section 5 relies on it. The sending chip bins its vertices by slice. A valid
+message that breaks either rule is dropped by the hub and counted in
+``MISPLACED_COUNT``.
+
+The merge engine sets the bit of each kept message in its word by a
+read-modify-write, one bank access a cycle. A bypass from the write pipeline
+makes back-to-back vertices in one word lose nothing. A full sparse flit takes
+four cycles in a slice, so sparse frontiers are gathered at a quarter of the
+dense rate. A dense write and a sparse write to one word take effect in the
+order of their flits.
+
+3.3 Frontier end
+----------------
+
+Every source sends at least one flit per frontier and marks its last flit. An
+empty sparse frontier is one flit with no valid message. A source sends all
+flits of one frontier in the same parity.
+
+3.4 Forward rule
+----------------
+
+Every flit accepted on ``rx_*`` is merged. It is also forwarded on ``tx_*``,
+unchanged and in order, unless its source is the downstream chip,
+(``CHIP_ID`` + 1) mod 16, which sent it first. The ring link presents the
+chip's own flits on ``rx_*`` with the chip's own ID as source, so they are
+merged and forwarded like any other. A flit shows on ``tx_*`` three cycles
+after it is accepted, which is within the ring's budget of four.
+
+4. Probes, slots and results
+============================
+
+4.1 Bundles
+-----------
+
+The fetcher offers a bundle of up to 16 probes a cycle, and a bundle is
+accepted whole. Each valid lane carries the vertex to test (a candidate
+parent), the child slot, the child vertex and the flags first and last. A
+bundle is stamped with the probe parity, which is 0 after reset and toggles
+after each bundle marked ``probe_level_end`` is accepted. The lanes of a
+bundle are in list order, lane 0 first, and bundles are in list order too.
+
+A probe hits when the bit of its vertex is set in the image of the bundle's
+parity. The hub broadcasts each bundle to all eight slices, and slice s keeps
+the lanes whose vertex has v[8:6] = s. A slice enqueues up to four probes a
+cycle in each bank queue, so a bundle with more than four probes for one bank
+takes extra cycles. A bank serves its queue in bundle order, one read a cycle,
+and each slice returns the hits of its lanes for every bundle in bundle
+order. The hub retires a bundle once all eight slices have returned it.
+
+4.2 Slots
+---------
+
+A child occupies one of 64 slots from its first probe to its result. The slot
+protocol is as follows.
+
+#. A child's probes are sent in list order. The first is marked first and the
+   last is marked last, and a child with one probe has both marks.
+#. A slot opens when a bundle holding a lane marked first for it retires.
+#. The first hit of an open slot in list order decides it. That is the lowest
+   hit lane, in the oldest bundle, among the lanes of the slot. The result
+   (child, parent vertex, found) is sent to the pair queue, the slot's bit of
+   ``kill_slots`` and of ``kill_closed`` pulse, and the slot closes.
+#. A lane marked last of an open slot with no hit among the slot's lanes up to
+   it sends the result (child, 0, not found), the slot's bit of
+   ``kill_closed`` pulses, and the slot closes.
+#. Results of probes whose slot is not open are discarded. These are the
+   probes that the fetcher issued before the kill reached it. Retirement is in
+   order, so they retire before the next child's first probe.
+#. The fetcher reuses a slot only once its ``kill_closed`` bit has pulsed. All
+   lanes of one slot in one bundle belong to one child.
+
+4.3 Results
+-----------
+
+Results leave on ``parent_*`` in retirement order, and the results of one
+bundle in the order of the lanes that decided them. Each beat holds up to
+eight results packed from lane 0. The bits of ``kill_slots`` and
+``kill_closed`` for a result pulse in the cycle in which the hub commits the
+result to the pair queue. The hub commits a result only when the pair queue
+has room, so a full queue stalls retirement and then the probe stream.
+
+4.4 Probe path timing
+---------------------
+
+The probe path is pipelined as in the following table. Latency is counted from
+the cycle in which a bundle is accepted to the first cycle in which an output
+shows it.
+
+=====  =====  =======================================================
+Edge   Place  Register
+=====  =====  =======================================================
+E0     hub    probe input skid, whose output drives the broadcast
+E1     slice  lane buffer at the spine edge, up to 520 um from E0
+E2     slice  SRAM address register inside the macro, fed from the
+              lane buffer through the queue bypass when the bank is
+              idle
+E3     slice  hit bit after the 64:1 select
+E4     slice  return entry
+E5     hub    return input register, up to 520 um from E4
+E6     hub    first-hit select and kill register, driving
+              ``kill_slots``
+=====  =====  =======================================================
+
+Without contention the kill shows in cycle 7, against the specification's
+limit of 8. The spare cycle is kept for a spine register on one of the two long
+paths, should placed timing need it.
+
+4.5 Sustained rate
+------------------
+
+The unit sustains at least 12 probes per cycle on uniformly spread vertices
+while one dense flit per cycle is gathered, provided that the pair queue is
+drained and the fetcher has slots to use. Bank queues of
+``BANK_QUEUE_DEPTH`` entries and a window of W = ``BANK_QUEUE_DEPTH`` + 8
+bundles in flight carry the rate. A bundle that closes more than eight slots
+needs two result beats.
+
+5. Levels, completion and clear
+===============================
+
+5.1 Completion
+--------------
+
+Each slice keeps, for each parity p, a completion mask of the 16 sources whose
+last flit of the frontier has been written (not merely received). Image p is
+complete in a slice when its mask is full. The merge engine takes the flit at
+the head of the slice's flit FIFO, from source c with parity p, as follows.
+
+#. While a clear of image p is pending or running, the flit waits.
+#. Else, while the mask of p is full, the flit waits for the clear of p,
+   because it belongs to the frontier two levels on.
+#. Else, if bit c of the mask is set, the flit is dropped. A dropped flit
+   marked last is counted in ``DUPLICATE_COUNT``.
+#. Else the flit is merged. If it is marked last, bit c of the mask is set
+   once its data is written, and the last-flit-written event with its source
+   and parity is passed to ``fxu_level``.
+
+A waiting flit blocks the flits behind it, and the hub holds ``rx_ready`` low
+once a slice's FIFO is out of credit.
+
+5.2 Probe enable
+----------------
+
+A probe of parity p reads bank k of its slice only while the bank's probe
+enable term ``probe_enable[k]`` is high for p. In this revision the term is
+high when the slice's mask of p is full. Each term is one named net beside the
+bank's SRAMs, and it gates the chip select of the SRAM of the probe's parity,
+so that a later revision can release each bank on its own four sources.
+Probes to a bank whose term is low wait in its queue.
+
+5.3 Clear
+---------
+
+Image p is cleared by a sweep of 256 cycles that writes zeros to the four
+SRAMs of parity p in a slice. A slice starts the clear of p when both of the
+following hold.
+
+#. The level that last read p has ended in the slice. The slice has returned
+   its entry for the bundle marked ``probe_level_end`` of that level, and since
+   each entry waits for all of its reads, no read of p is left.
+#. The mask of p is full.
+
+The mask of p is cleared when its sweep starts. After a core reset both images
+are swept, with both masks empty, before any flit is merged.
+
+5.4 System rules
+----------------
+
+The unit relies on two rules of the system.
+
+#. The fetcher marks the end of level L only after it has seen
+   ``probe_frontier_done`` high in a cycle after the acceptance of the bundle
+   that ended level L - 1 (for level 0, after reset).
+#. A chip sends the last flit of frontier n + 1 only after its level n probes
+   have retired, because that frontier is made from their results.
+
+Together they mean that a flit of frontier n + 2 reaches a chip only after the
+chip's frontier n is complete. A flit of frontier n + 2 can still reach a chip
+before its frontier n + 1 is complete, because a chip may inject before it
+forwards. Such a flit has the parity of frontier n and waits under rule 2 of
+section 5.1 until image n is cleared.
+
+5.5 Frontier done
+-----------------
+
+``probe_frontier_done`` is high while the image of the current probe parity
+holds a complete frontier in all eight slices. The hub marks a parity as stale
+when a bundle marked ``probe_level_end`` of that parity is accepted, and takes
+the mark off once every slice has shown the image incomplete, which it does
+from the start of its clear. A stale image never counts as done.
+
+6. Mode decision
+================
+
+The mode controller counts each frontier as its flits are accepted on
+``rx_*``. A dense flit adds the number of ones in its data and a sparse flit
+adds its number of kept messages. Flits that a slice later drops as duplicates
+are counted too. When the image of parity p becomes complete in all eight
+slices, the controller decides the mode for the next frontier, loads the count
+into ``FRONTIER_COUNT`` and restarts the count of p. In sparse mode it moves to
+dense when the count is at least the active ``THRESHOLD_DENSE``, and in dense
+mode it moves to sparse when the count is below the active
+``THRESHOLD_SPARSE``. The result drives ``probe_mode_dense``. The mode is
+sparse after a core reset.
+
+The active thresholds are copied from the registers when a bundle marked
+``probe_level_end`` is accepted. A threshold written in mid-level therefore
+applies from the first decision after the next level boundary.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks are given in the following table. Uncertainty is 27 ps for setup
+and 8 ps for hold in every mode. Derates are 5% early and late on cells and
+nets, and 10% on the SRAMs, whose view is typical only. Timing is signed off
+at SS 0.63 V 100 C for setup and hold and at FF for hold.
+
+===========  ===========  ===================================  =========
+Clock        Port         Mode func                            Mode shift
+===========  ===========  ===================================  =========
+``clk``      ``clk``      888 ps                               10 ns
+``apb_clk``  ``apb_clk``  10 ns, asynchronous to ``clk``       10 ns
+===========  ===========  ===================================  =========
+
+7.2 Modes
+---------
+
+The modes are ``func``, with ``scan_en`` held at 0, and ``shift``, with
+``scan_en`` held at 1.
+
+7.3 Resets
+----------
+
+Both resets are active low and synchronous to their own clock. ASAP7 scan
+flip-flops have no asynchronous reset, so no register uses one. ``rst_n`` is
+registered at the port and pipelined two more stages, the last inside each
+slice, and the top's own logic is released from a third stage of its own, so
+that the hub and the slices leave reset in the same cycle.
+
+Each reset also resets the other domain's half of every crossing through a
+two-flop synchronized copy, so that no handshake is left half reset. The
+effect of each reset is given in the following table.
+
+=====================  ==========================================================
+Reset                  Effect
+=====================  ==========================================================
+``rst_n`` alone        Clears every core register: both images (swept after the
+                       reset), masks, level and parity, slots, queues, results in
+                       flight, counts, ``CHIP_ID``, thresholds and error counts.
+                       ``rx_ready`` and ``probe_ready`` are low and ``tx_valid``,
+                       ``parent_valid``, ``kill_slots`` and ``kill_closed`` are
+                       0 while it is asserted. APB accesses end with
+                       ``apb_slverr`` until the APB side has seen the reset end.
+``apb_reset_n`` alone  Clears the APB slave and both halves of the register
+                       crossing. Core registers keep their values and the core
+                       keeps running. An access in flight is abandoned.
+Both                   As both rows above.
+=====================  ==========================================================
+
+The minimum length of each reset is given in the following table. It covers
+the reset pipeline, every skid stage, and three periods of the other clock,
+so that the other domain's synchronized copy is seen.
+
+=================  ===================================================
+Reset              Minimum length
+=================  ===================================================
+``rst_n``          40 cycles of ``clk`` (35.5 ns: 30 ns for three
+                   ``apb_clk`` periods and four cycles of pipeline)
+``apb_reset_n``    4 cycles of ``apb_clk`` (40 ns)
+=================  ===================================================
+
+7.4 Crossings
+-------------
+
+APB registers reach the core only through a toggle handshake with two-flop
+synchronizers (``fxu_sync``). The request holds the address, direction and
+write data stable until it is acknowledged, and the response holds the read
+data and error stable in the same way. The crossing paths are bounded with
+``set_max_delay -ignore_clock_latency`` of one core period and
+``set_false_path -hold``.
+
+7.5 Scan
+--------
+
+Every register is on a scan chain. Chains are kept within one clock domain and
+one partition, are at most 1,000 flip-flops long, and never end on the first
+stage of a synchronizer. Each slice has eight chains, and the top has 24
+chains on ``clk`` and one on ``apb_clk``, so the top has 89 chains in all.
+Clock gates are ``fxu_clock_gate`` instances with the test enable on
+``scan_en``, on each wide register group (skid stages, queue entries, bundle
+FIFO entries).
+
+8. Floorplan and clocking
+=========================
+
+The floorplan and clock tree are described in the floorplan document
+(Hanau-FXU floorplan and clocking), and the constraints in the flow document
+(Hanau-FXU constraints and flow).
+
+9. Sizes and margins
+====================
+
+9.1 Latency
+-----------
+
+The ring path registers a flit at the west edge (E0), at the middle of the
+spine (E1) and at the east edge (E2), which drives ``tx_*``. Each stage is a
+two-entry skid buffer, so ready is registered at every stage and never crosses
+the die in one cycle. The flit shows on ``tx_*`` in cycle 3, against the limit
+of 4. The probe path of section 4.4 shows the kill in cycle 7, against the
+limit of 8.
+
+9.2 Storage
+-----------
+
+The storage that sets the size of each level is derived in the following
+table, with ``BANK_QUEUE_DEPTH`` = 16 and W = 24.
+
+==================================  ===========================  ============
+Storage                             Derivation                   Flip-flops
+==================================  ===========================  ============
+Ring skid stages                    3 x 2 x 524                  3,144
+Probe input skid                    2 x 755                      1,510
+Bundle FIFO                         24 x 16 x (19 + 6 + 3)       10,752
+Slot table                          64 x 20                      1,280
+Bank queues, per slice              4 x 16 x 20                  1,280
+Lane buffer, per slice              2 x (16 x 19 + 19)           646
+Flit FIFO, per slice                8 x 76                       608
+==================================  ===========================  ============
+
+The bundle FIFO keeps each lane's vertex as well as its slot and flags, so
+that the parent of a first hit is read at the hub. A slice therefore returns
+only a hit mask of 16 bits for each bundle. Returning the in-slice positions of
+hit lanes instead would need up to sixteen positions a bundle from one slice.
