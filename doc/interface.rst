@@ -132,9 +132,13 @@ Port               Dir    Width  Description
 ``apb_slverr``     out    1      access failed, valid with ``apb_ready``
 =================  =====  =====  ================================================
 
-``apb_ready`` is high only in the last cycle of an access phase. An access
-takes about two ``apb_clk`` cycles of setup and handshake beyond the access
-phase's first cycle, and the bridge must wait for ``apb_ready``.
+``apb_ready`` is high only in the last cycle of an access phase, and
+``apb_rdata``, ``apb_ready`` and ``apb_slverr`` are driven from registers. With
+the core running, an access phase lasts four ``apb_clk`` cycles (three wait
+states), because the request and the acknowledge each pass a two-flop
+synchronizer. While the APB side sees the core in reset, the access phase
+lasts one cycle and ends with ``apb_slverr``. The bridge must wait for
+``apb_ready`` in every case.
 
 2.7 Clock, reset and scan
 -------------------------
@@ -207,7 +211,7 @@ From                               Cycles  To
 bundle transfer, hit decided       7       ``kill_slots`` and ``kill_closed``
                                            bit of the slot
 bundle transfer, no parent         7       ``kill_closed`` bit of the slot
-kill of a result                   2       earliest ``parent_valid`` of it
+kill of a result                   3       earliest ``parent_valid`` of it
 =================================  ======  =====================================
 
 Probes of a bundle wait for the image of their parity, so the kill latency
@@ -293,6 +297,9 @@ Ring                 Each source sends at least one flit per frontier, marks
                      its last, and sends a frontier in one parity.
 Chip                 The last flit of frontier n + 1 is sent only after the
                      chip's level n probes have retired.
+Ring link            The chip's own flit is presented on ``rx_*`` only while
+                     no flit from the upstream chip is waiting, and no flit is
+                     delivered twice.
 ===================  ==========================================================
 
 7. Resets
@@ -303,4 +310,8 @@ The effect and minimum length of each reset are given in the specification
 cycles. Flits accepted meanwhile wait in the slices' FIFOs, so ``rx_ready``
 may rise before the sweep ends. No port accepts a transfer while the logic
 behind it is in reset, and a transfer offered in the first cycle after a reset
-ends is accepted once ready rises.
+ends is accepted once ready rises. Because ``rst_n`` is pipelined, the ready
+and valid outputs of the core fall at the fourth ``clk`` edge after ``rst_n``
+falls and stay low until the fourth edge after it rises. A transfer offered in
+the three cycles after ``rst_n`` falls may still be accepted, and is then lost
+with the rest of the core state.

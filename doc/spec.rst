@@ -24,24 +24,24 @@ the interface document (Hanau-FXU interface, sections 2 and 3).
 
 The units and their places are listed in the following table.
 
-=================  =======  ====================================================
-Module             Level    Function
-=================  =======  ====================================================
-``fxu_fwd``        top      ring path of three skid stages, striping to slices
-``fxu_xbar``       top      probe input skid, lane broadcast, slice credits
-``fxu_psearch``    top      bundle FIFO, slot table, return merge, first-hit
-                            select, kill, pair stage and pair queue
-``fxu_modectl``    top      frontier count, mode decision, level tracking
-``fxu_apb``        top      APB slave and the register crossing
-``fxu_reset_pipe`` top      reset port register and pipeline
-``fxu_lane_decode`` slice   lane buffer of two bundles, bank assignment
-``fxu_bank_queue`` slice    request queue of one bank
-``fxu_bank_read``  slice    SRAM arbitration, probe enable, 64:1 bit select
-``fxu_return``     slice    in-order return of one entry per bundle
-``fxu_merge``      slice    flit FIFO, dense write, sparse read-modify-write,
-                            clear sweep
-``fxu_level``      slice    completion masks, clear start, probe enable terms
-=================  =======  ====================================================
+===================  =======  ============================================================
+Module               Level    Function
+===================  =======  ============================================================
+``fxu_fwd``          top      ring path of three skid stages, striping to slices
+``fxu_xbar``         top      probe input skid, lane broadcast, slice credits
+``fxu_psearch``      top      bundle FIFO, slot table, return merge, first-hit select,
+                              kill, pair stage and pair queue
+``fxu_modectl``      top      frontier count, mode decision, level tracking
+``fxu_apb``          top      APB slave and the register crossing
+``fxu_reset_pipe``   top      reset port register and pipeline
+``fxu_lane_decode``  slice    lane buffer of three bundles, bank assignment
+``fxu_bank_queue``   slice    request queue of one bank
+``fxu_bank_read``    slice    SRAM arbitration, probe enable, 64:1 bit select
+``fxu_return``       slice    in-order return of one entry per bundle
+``fxu_merge``        slice    flit FIFO, dense write, sparse read-modify-write, clear
+                              sweep
+``fxu_level``        slice    completion masks, clear start, probe enable terms
+===================  =======  ============================================================
 
 The wrappers ``fxu_sram_256x64`` (one ``fakeram_256x64``), ``fxu_clock_gate``
 (one ``ICGx1_ASAP7_75t_R``) and ``fxu_sync`` (two flip-flops) hold every
@@ -135,9 +135,14 @@ A probe hits when the bit of its vertex is set in the image of the bundle's
 parity. The hub broadcasts each bundle to all eight slices, and slice s keeps
 the lanes whose vertex has v[8:6] = s. A slice enqueues up to four probes a
 cycle in each bank queue, so a bundle with more than four probes for one bank
-takes extra cycles. A bank serves its queue in bundle order, one read a cycle,
-and each slice returns the hits of its lanes for every bundle in bundle
-order. The hub retires a bundle once all eight slices have returned it.
+takes extra cycles. A bank serves its queue in bundle order, one read a cycle.
+Each slice returns an entry for every bundle in bundle order, as one or more
+beats. A beat carries up to two hit lanes of the slice, each with its
+position in the slice (v[18:17], v[16:9] and v[5:0]), so a bundle with more
+than two hits in one slice takes more beats. The hub keeps each lane's slot
+and flags, and rebuilds the parent vertex from the position and the number of
+the slice that returned it. It retires a bundle once all eight slices have
+returned their last beat of it.
 
 4.2 Slots
 ---------
@@ -227,6 +232,12 @@ the head of the slice's flit FIFO, from source c with parity p, as follows.
    once its data is written, and the last-flit-written event with its source
    and parity is passed to ``fxu_level``.
 
+A last flit counts in the mask for rules 2 and 3 from the cycle in which it
+leaves the head, not only once it is written. The merge engine does this by
+holding the next flit of the same parity while a last flit is still in its
+pipeline. Without it, a duplicate right behind its original is merged, and a
+flit of the frontier two levels on can be dropped as a duplicate.
+
 A waiting flit blocks the flits behind it, and the hub holds ``rx_ready`` low
 once a slice's FIFO is out of credit.
 
@@ -235,7 +246,10 @@ once a slice's FIFO is out of credit.
 
 A probe of parity p reads bank k of its slice only while the bank's probe
 enable term ``probe_enable[k]`` is high for p. In this revision the term is
-high when the slice's mask of p is full. Each term is one named net beside the
+high when the slice's mask of p is full and no clear of p is pending or
+running. Without the second condition, a bundle of the level two on could read
+the old frontier between the return of the level end and the start of the
+sweep. Each term is one named net beside the
 bank's SRAMs, and it gates the chip select of the SRAM of the probe's parity,
 so that a later revision can release each bank on its own four sources.
 Probes to a bank whose term is low wait in its queue.
@@ -249,7 +263,10 @@ following hold.
 
 #. The level that last read p has ended in the slice. The slice has returned
    its entry for the bundle marked ``probe_level_end`` of that level, and since
-   each entry waits for all of its reads, no read of p is left.
+   each entry waits for all of its reads, no read of p is left. The slice keeps
+   this as a flag per parity, set by that return and cleared when the sweep
+   starts. The flag is low after reset, so an image is never cleared merely
+   because it has become complete.
 #. The mask of p is full.
 
 The mask of p is cleared when its sweep starts. After a core reset both images
@@ -258,13 +275,16 @@ are swept, with both masks empty, before any flit is merged.
 5.4 System rules
 ----------------
 
-The unit relies on two rules of the system.
+The unit relies on three rules of the system.
 
 #. The fetcher marks the end of level L only after it has seen
    ``probe_frontier_done`` high in a cycle after the acceptance of the bundle
    that ended level L - 1 (for level 0, after reset).
 #. A chip sends the last flit of frontier n + 1 only after its level n probes
    have retired, because that frontier is made from their results.
+#. The ring link presents the chip's own flit on ``rx_*`` only while no flit
+   from the upstream chip is waiting. Without this rule every chip can inject
+   at once into full links, and no flit can then be forwarded.
 
 Together they mean that a flit of frontier n + 2 reaches a chip only after the
 chip's frontier n is complete. A flit of frontier n + 2 can still reach a chip
@@ -279,7 +299,18 @@ section 5.1 until image n is cleared.
 holds a complete frontier in all eight slices. The hub marks a parity as stale
 when a bundle marked ``probe_level_end`` of that parity is accepted, and takes
 the mark off once every slice has shown the image incomplete, which it does
-from the start of its clear. A stale image never counts as done.
+from the start of its clear. A stale image never counts as done, and neither
+does an image whose clear is pending or running in any slice.
+
+5.6 Known limit
+---------------
+
+A last flit that arrives again after its frontier is complete cannot be told
+from a flit of the frontier two levels on, because the flit carries only the
+parity. It waits for the clear and is merged into the new frontier. The ring
+must therefore never repeat a flit once it has delivered it. A frontier number
+of two bits in the flit header would remove this limit, at the cost of a
+change to the ring's format.
 
 6. Mode decision
 ================
@@ -414,16 +445,25 @@ table, with ``BANK_QUEUE_DEPTH`` = 16 and W = 24.
 ==================================  ===========================  ============
 Storage                             Derivation                   Flip-flops
 ==================================  ===========================  ============
-Ring skid stages                    3 x 2 x 524                  3,144
+Ring skid stages                    3 x 2 x 525                  3,150
+Ring stripe registers               512 + 256 + 2 x 13           794
 Probe input skid                    2 x 755                      1,510
-Bundle FIFO                         24 x 16 x (19 + 6 + 3)       10,752
+Bundle FIFO                         24 x 16 x (6 + 3)            3,456
 Slot table                          64 x 20                      1,280
-Bank queues, per slice              4 x 16 x 20                  1,280
-Lane buffer, per slice              2 x (16 x 19 + 19)           646
-Flit FIFO, per slice                8 x 76                       608
+Return beats at the hub             8 x 4 x 44                   1,408
+Pair queue                          8 x 320                      2,560
+Bank queues, per slice              4 x 16 x 19                  1,216
+Lane buffer, per slice              3 x (16 x 19 + 19)           969
+Flit FIFO, per slice                8 x 77                       616
 ==================================  ===========================  ============
 
-The bundle FIFO keeps each lane's vertex as well as its slot and flags, so
-that the parent of a first hit is read at the hub. A slice therefore returns
-only a hit mask of 16 bits for each bundle. Returning the in-slice positions of
-hit lanes instead would need up to sixteen positions a bundle from one slice.
+The bundle FIFO keeps each lane's slot and flags but not its vertex. The
+vertex of a hit lane comes back from its slice as a position, so the hub
+stores 16 bits of a hit lane only while its bundle retires, rather than 19
+bits of every lane for the whole window.
+
+The lane buffer holds three bundles because its credit takes three cycles to
+return to the hub. The hub sends a bundle in cycle t, the slice captures it in
+cycle t + 1 and returns the credit in cycle t + 2, and the hub's registered
+count can use it in cycle t + 3. With two bundles the hub could send only two
+bundles in three cycles.

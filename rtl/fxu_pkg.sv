@@ -34,11 +34,15 @@ package fxu_pkg;
   localparam int SLOT_WIDTH   = 6;
   localparam int RESULT_LANES = 8;
 
+  // Return beat: up to two hit lanes with their in-slice positions
+  localparam int RETURN_HITS    = 2;
+  localparam int POSITION_WIDTH = 16;
+
   // Set from the first synthesis so that the design comes nearest 176,000 cells
   localparam int BANK_QUEUE_DEPTH = 16;
 
   localparam int WINDOW            = BANK_QUEUE_DEPTH + 8;
-  localparam int LANE_BUFFER_DEPTH = 2;
+  localparam int LANE_BUFFER_DEPTH = 3;
   localparam int RETURN_DEPTH      = 4;
   localparam int PAIR_QUEUE_DEPTH  = 8;
 

@@ -1,0 +1,82 @@
+{
+  "top": "fxu_slice",
+  "files": [
+    "rtl/fxu_pkg.sv",
+    "rtl/fxu_clock_gate.sv",
+    "rtl/fxu_sram_256x64.sv",
+    "rtl/fxu_lane_decode.sv",
+    "rtl/fxu_bank_queue.sv",
+    "rtl/fxu_bank_read.sv",
+    "rtl/fxu_return.sv",
+    "rtl/fxu_merge.sv",
+    "rtl/fxu_level.sv",
+    "rtl/fxu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "fxu_tb",
+    "files": [
+      "rtl/fxu_sync.sv",
+      "rtl/fxu_skid_buffer.sv",
+      "rtl/fxu_reset_pipe.sv",
+      "rtl/fxu_fwd.sv",
+      "rtl/fxu_probe_skid.sv",
+      "rtl/fxu_xbar.sv",
+      "rtl/fxu_bundle_fifo.sv",
+      "rtl/fxu_return_fifo.sv",
+      "rtl/fxu_hit_merge.sv",
+      "rtl/fxu_first_hit.sv",
+      "rtl/fxu_slot_table.sv",
+      "rtl/fxu_result_pack.sv",
+      "rtl/fxu_pair_queue.sv",
+      "rtl/fxu_psearch.sv",
+      "rtl/fxu_modectl.sv",
+      "rtl/fxu_apb.sv",
+      "rtl/fxu_top.sv",
+      "tb/fxu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency"
+    ],
+    "instance": "dut.u_slice_0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/fxu_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fxu_slice.func.sdc",
+      "constraints/fxu_slice.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_probes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

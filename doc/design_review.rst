@@ -1,0 +1,109 @@
+==========================================
+Hanau-FXU design review
+==========================================
+
+1. Scope
+========
+
+The implementation plan was reviewed against the requirements from three
+sides: ordinary operation, limits with errors and mode changes, and budgets.
+Each finding below was worked through a concrete case and holds. The plan was
+corrected for each, and the specification (Hanau-FXU frontier exchange unit)
+states the corrected design. Findings 11 to 16 were found while the
+specification was written and the first synthesis was read.
+
+2. Findings
+===========
+
+The findings, their fixes and the tests or runs that cover them are given in
+the following table. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Slice s receives only flit bits 64s + 63 to 64s, so message 0 carrying vertex 320 (v[8:6] = 5) reached slice 0, which cannot write slice 5.
+     - High
+     - Messages 2s and 2s + 1 carry only vertices with v[8:6] = s. A message that breaks the rule is dropped by the hub and counted in ``MISPLACED_COUNT``.
+     - ``+test=sparse``
+   * - 2
+     - A bundle with five probes for one bank (vertices 0 to 4) was held for ever, so ``probe_ready`` stayed low.
+     - High
+     - A lane buffer in each slice enqueues the excess at four a bank a cycle, and the hub sends a bundle only with a credit for every slice.
+     - ``+test=slots`` (16 probes to one bank), ``+test=workload`` (rate with the split)
+   * - 3
+     - A child with no parent closed its slot with no bit on the west edge, so after 64 such children every slot was held.
+     - High
+     - ``kill_closed`` pulses when the slot's result is committed, and the fetcher reuses a slot only after it.
+     - ``+test=slots`` (more than 64 children without a parent, reuse right after a kill)
+   * - 4
+     - Counted from acceptance to output, E0 to E7 put the kill in cycle 8, exactly the limit, and the ring path was three cycles, not two.
+     - Medium
+     - The broadcast leaves from the input skid and the SRAM's own register is E2, so the kill shows in cycle 7 and the ring flit in cycle 3.
+     - ``+test=latency``, goals ``bench_probe_kill_cycles`` and ``bench_ring_latency_cycles``
+   * - 5
+     - One release count per bank cannot serve two live frontiers, and a duplicate last flit counted twice released a bank early.
+     - High
+     - Completion is a per-parity source mask. The later revision's counts are kept per bank and parity, ignore sources already in the mask, and clear with it.
+     - ``+test=levels`` (frontier n + 2 during probing of n + 1, duplicate last flit), exchange model in both revisions
+   * - 6
+     - A core reset alone cleared the core's toggle copies, so an APB write during it completed falsely or hung. An APB reset alone made the core perform an unissued write.
+     - High
+     - Each reset also resets the other domain's half of every crossing, core registers answer ``apb_slverr`` while the core is in reset, and each minimum reset length covers three periods of the other clock.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``
+   * - 7
+     - A threshold change in mid-level let one chip send a frontier dense and another sparse, and the sparse flit's clear erased dense words.
+     - Medium
+     - An image is cleared when the probes that last read it have ended, whatever the next mode, and thresholds are copied only at a level boundary.
+     - ``+test=levels`` (mixed dense and sparse sources, threshold write in mid-level)
+   * - 8
+     - Four 133 um slices, a 25 um hub, channels and an east strip made 608 um against a 590 um die.
+     - High
+     - Slices of about 128 x 141 um sized with the hold buffers, a 30 um hub and a die of about 593 x 294 um, derived again from the synthesized area.
+     - Utilization and channel checks on the placed design
+   * - 9
+     - The top's cell budget was about 20% low.
+     - Medium
+     - The top is planned from its storage, and the queue depth is set so that the total comes nearest 176,000 cells.
+     - Cell count of the first synthesis, in the synthesis run record
+   * - 10
+     - Pairs crossed the die in one cycle over 550 um.
+     - Medium
+     - A register stage for the pairs and the queue credit at the middle of the spine.
+     - Placed timing of the pair path
+   * - 11
+     - After a level with few probes, the image of the frontier two levels back still read as complete, so ``probe_frontier_done`` rose too early.
+     - High
+     - The hub marks an image stale when its level ends, until every slice has shown it incomplete, and the fetcher ends a level only after seeing the flag for it.
+     - ``+test=levels`` (a level ended with an empty bundle)
+   * - 12
+     - A slice with no probes of a level passed its level-end bundle before the frontier was complete and began the clear, so later flits of that frontier were filed under the next one.
+     - High
+     - A slice starts a clear only when its mask of that parity is also full.
+     - ``+test=levels``, exchange model
+   * - 13
+     - With every lane's vertex kept at the hub for the whole window, the first synthesis put the top at 80,079 cells against a planned 32,000.
+     - High
+     - The bundle FIFO keeps only slots and flags, and each slice returns the in-slice positions of up to two hit lanes a beat, with more beats for more hits.
+     - ``+test=slots`` (three or more hits in one slice), cell count of the top
+   * - 14
+     - A sparse message whose vertex is not owned by the flit's source would be merged into a bank whose sources are already complete.
+     - Medium
+     - Such a message is dropped by the hub and counted in ``MISPLACED_COUNT``.
+     - ``+test=sparse``
+   * - 15
+     - With a lane buffer of two bundles, a credit that takes three cycles to return let the hub send only two bundles in three cycles.
+     - Medium
+     - The lane buffer holds three bundles.
+     - ``+test=workload``
+   * - 16
+     - A bundle of 16 single-probe children closes 16 slots, more than one result beat holds.
+     - Low
+     - Results are packed into beats of eight, and such a bundle takes a second cycle.
+     - ``+test=slots``

@@ -1,0 +1,93 @@
+// ----------------------------------------------------------------------------
+// fxu_skid_buffer.sv
+// Two-entry skid stage with registered ready
+// ----------------------------------------------------------------------------
+
+module fxu_skid_buffer
+  import fxu_pkg::*;
+#(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+
+  // Extra condition folded into the registered in_ready
+  input  logic             accept_enable,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             push;
+  logic             main_load;
+  logic             skid_load;
+  logic             main_valid_next;
+  logic             skid_valid_next;
+  logic             main_clk;
+  logic             skid_clk;
+
+  // ==========================================================================
+  // Entry control
+  // ==========================================================================
+  assign push            = in_valid & in_ready;
+  assign main_load       = (~out_valid | out_ready) & (skid_valid | push);
+  assign skid_load       = push & out_valid & ~out_ready;
+  assign main_valid_next = skid_valid | push | (out_valid & ~out_ready);
+  assign skid_valid_next = skid_valid ? ~out_ready : skid_load;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
+    end else begin
+      out_valid  <= main_valid_next;
+      skid_valid <= skid_valid_next;
+      in_ready   <= ~skid_valid_next & accept_enable;
+    end
+  end
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+  fxu_clock_gate u_main_gate (
+    .clk       (clk),
+    .enable    (main_load),
+    .scan_en   (scan_en),
+    .gated_clk (main_clk)
+  );
+
+  fxu_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+  end
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!skid_valid || out_valid);
+      assert (!push || !skid_valid);
+    end
+  end
+
+endmodule

@@ -1,0 +1,75 @@
+// ----------------------------------------------------------------------------
+// fxu_slot_table.sv
+// Child vertex of every slot
+// ----------------------------------------------------------------------------
+
+module fxu_slot_table
+  import fxu_pkg::*;
+#(
+  parameter int WRITE_PORTS = 2,
+  parameter int READ_PORTS  = 4
+) (
+  input  logic                                 clk,
+  input  logic                                 scan_en,
+
+  // Child writes
+  input  logic [WRITE_PORTS-1:0]               write_valid,
+  input  logic [WRITE_PORTS*SLOT_WIDTH-1:0]    write_slot,
+  input  logic [WRITE_PORTS*VERTEX_WIDTH-1:0]  write_child,
+
+  // Reads, half a beat a cycle
+  input  logic [READ_PORTS*SLOT_WIDTH-1:0]     read_slot,
+  output logic [READ_PORTS*VERTEX_WIDTH-1:0]   read_child
+);
+
+  logic [SLOTS-1:0][VERTEX_WIDTH-1:0] child;
+  logic [READ_PORTS-1:0][SLOTS-1:0]   read_select;
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+  // The ports never write one slot in the same cycle, because a bundle holds
+  // at most one first lane of a slot
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic                    entry_clk;
+    logic [WRITE_PORTS-1:0]  write_here;
+    logic [VERTEX_WIDTH-1:0] write_data;
+    logic [VERTEX_WIDTH-1:0] entry;
+
+    always_comb begin
+      write_data = '0;
+      for (int p = 0; p < WRITE_PORTS; p++) begin
+        write_here[p] = write_valid[p] & (write_slot[p*SLOT_WIDTH +: SLOT_WIDTH] == SLOT_WIDTH'(s));
+        write_data    = write_data | ({VERTEX_WIDTH{write_here[p]}} & write_child[p*VERTEX_WIDTH +: VERTEX_WIDTH]);
+      end
+    end
+
+    fxu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (|write_here),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= write_data;
+    end
+
+    assign child[s] = entry;
+  end
+
+  // ==========================================================================
+  // Reads
+  // ==========================================================================
+  always_comb begin
+    read_child = '0;
+    for (int k = 0; k < READ_PORTS; k++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        read_select[k][s] = read_slot[k*SLOT_WIDTH +: SLOT_WIDTH] == SLOT_WIDTH'(s);
+        read_child[k*VERTEX_WIDTH +: VERTEX_WIDTH] = read_child[k*VERTEX_WIDTH +: VERTEX_WIDTH]
+                                                   | ({VERTEX_WIDTH{read_select[k][s]}} & child[s]);
+      end
+    end
+  end
+
+endmodule

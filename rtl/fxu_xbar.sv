@@ -1,0 +1,214 @@
+// ----------------------------------------------------------------------------
+// fxu_xbar.sv
+// Probe input skid, lane broadcast and slice credits
+// ----------------------------------------------------------------------------
+
+module fxu_xbar
+  import fxu_pkg::*;
+#(
+  parameter int CHILD_PORTS = 2
+) (
+  input  logic                                clk,
+  input  logic                                reset,
+  input  logic                                scan_en,
+
+  // Fetcher probe stream
+  input  logic                                probe_valid,
+  output logic                                probe_ready,
+  input  logic [LANES-1:0]                    probe_lane_valid,
+  input  logic [LANES*VERTEX_WIDTH-1:0]       probe_vertex,
+  input  logic [LANES*SLOT_WIDTH-1:0]         probe_slot,
+  input  logic [LANES*VERTEX_WIDTH-1:0]       probe_child,
+  input  logic [LANES-1:0]                    probe_first,
+  input  logic [LANES-1:0]                    probe_last,
+  input  logic                                probe_level_end,
+
+  // Level boundary to the mode controller
+  output logic                                probe_parity,
+  output logic                                level_end_accepted,
+
+  // Lane broadcast to the slices
+  output logic                                lane_valid,
+  output logic [LANES-1:0]                    lane_mask,
+  output logic [LANES*VERTEX_WIDTH-1:0]       lane_vertex,
+  output logic                                lane_parity,
+  output logic                                lane_level_end,
+  input  logic [SLICES-1:0]                   lane_credit,
+
+  // Bundle to the probe search
+  input  logic                                window_ready,
+  output logic [LANES*SLOT_WIDTH-1:0]         bundle_slot,
+  output logic [LANES-1:0]                    bundle_first,
+  output logic [LANES-1:0]                    bundle_last,
+
+  // Slot table child writes
+  input  logic                                child_write_hold,
+  output logic [CHILD_PORTS-1:0]              child_write_valid,
+  output logic [CHILD_PORTS*SLOT_WIDTH-1:0]   child_write_slot,
+  output logic [CHILD_PORTS*VERTEX_WIDTH-1:0] child_write_vertex,
+  output logic                                child_pending
+);
+
+  localparam int BUNDLE_WIDTH = 2 + 3 * LANES + LANES * (2 * VERTEX_WIDTH + SLOT_WIDTH);
+  localparam int CREDIT_WIDTH = $clog2(LANE_BUFFER_DEPTH + 1);
+
+  function automatic logic [LANES-1:0] lowest_one(input logic [LANES-1:0] bits);
+    logic [LANES-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < LANES; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
+  // Saturating count of the ones in bits, 0 to 3
+  function automatic logic [1:0] count_to_three(input logic [LANES-1:0] bits);
+    logic [LANES-1:0][1:0] count;
+    for (int i = 0; i < LANES; i++) begin
+      count[i] = {1'b0, bits[i]};
+    end
+    for (int step = 1; step < LANES; step = step * 2) begin
+      for (int i = 0; i + step < LANES; i = i + 2 * step) begin
+        count[i] = (3'(count[i]) + 3'(count[i+step]) > 3'd3) ? 2'd3 : count[i] + count[i+step];
+      end
+    end
+    return count[0];
+  endfunction
+
+  logic                          accept;
+  logic [BUNDLE_WIDTH-1:0]       skid_in;
+  logic [BUNDLE_WIDTH-1:0]       skid_out;
+  logic                          head_valid;
+  logic                          head_release;
+  logic [LANES*VERTEX_WIDTH-1:0] head_child;
+  logic                          broadcast_done;
+  logic                          broadcast_done_next;
+  logic                          send_ready;
+  logic [CREDIT_WIDTH-1:0]       credit_count [SLICES];
+  logic [CREDIT_WIDTH-1:0]       credit_next  [SLICES];
+  logic [SLICES-1:0]             credit_left;
+  logic [LANES-1:0]              written;
+  logic [LANES-1:0]              pending;
+  logic [1:0]                    pending_count;
+  logic [LANES-1:0]              pick [CHILD_PORTS];
+  logic [LANES-1:0]              picked;
+
+  // ==========================================================================
+  // Input skid (E0)
+  // ==========================================================================
+  assign accept             = probe_valid & probe_ready;
+  assign level_end_accepted = accept & probe_level_end;
+
+  assign skid_in = {probe_level_end, probe_parity, probe_lane_valid, probe_first, probe_last,
+                    probe_slot, probe_vertex, probe_child};
+
+  fxu_probe_skid #(
+    .WIDTH (BUNDLE_WIDTH)
+  ) u_skid (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .in_valid  (probe_valid),
+    .in_ready  (probe_ready),
+    .in_data   (skid_in),
+    .out_valid (head_valid),
+    .out_ready (head_release),
+    .out_data  (skid_out)
+  );
+
+  assign {lane_level_end, lane_parity, lane_mask, bundle_first, bundle_last,
+          bundle_slot, lane_vertex, head_child} = skid_out;
+
+  // Probe parity
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      probe_parity <= 1'b0;
+    end else if (level_end_accepted) begin
+      probe_parity <= ~probe_parity;
+    end
+  end
+
+  // ==========================================================================
+  // Broadcast
+  // ==========================================================================
+  // lane_valid comes from registers only. A credit pulse is counted first and
+  // used from the next cycle, so that no path crosses the spine twice in one
+  // cycle; three lane-buffer entries cover the loop.
+  assign lane_valid = head_valid & send_ready & window_ready;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      credit_next[s] = credit_count[s] - CREDIT_WIDTH'(lane_valid) + CREDIT_WIDTH'(lane_credit[s]);
+      credit_left[s] = credit_next[s] != '0;
+    end
+  end
+
+  assign broadcast_done_next = ~head_release & (broadcast_done | lane_valid);
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (reset) begin
+        credit_count[s] <= CREDIT_WIDTH'(LANE_BUFFER_DEPTH);
+      end else begin
+        credit_count[s] <= credit_next[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      broadcast_done <= 1'b0;
+      send_ready     <= 1'b0;
+    end else begin
+      broadcast_done <= broadcast_done_next;
+      send_ready     <= (&credit_left) & ~broadcast_done_next;
+    end
+  end
+
+  // ==========================================================================
+  // Child writes
+  // ==========================================================================
+  // The two lowest unwritten first lanes are written in each cycle, from the
+  // cycle the bundle reaches E0. A bundle with more children keeps the skid
+  // output after its broadcast until the last of them is written, and its
+  // retirement waits for it.
+  assign pending       = {LANES{head_valid}} & bundle_first & lane_mask & ~written;
+  assign pending_count = count_to_three(pending);
+
+  always_comb begin
+    picked = '0;
+    for (int p = 0; p < CHILD_PORTS; p++) begin
+      pick[p] = lowest_one(pending & ~picked);
+      picked  = picked | pick[p];
+    end
+  end
+
+  always_comb begin
+    child_write_slot   = '0;
+    child_write_vertex = '0;
+    for (int p = 0; p < CHILD_PORTS; p++) begin
+      child_write_valid[p] = |pick[p] & ~child_write_hold;
+      for (int i = 0; i < LANES; i++) begin
+        child_write_slot[p*SLOT_WIDTH +: SLOT_WIDTH] = child_write_slot[p*SLOT_WIDTH +: SLOT_WIDTH]
+                                                     | ({SLOT_WIDTH{pick[p][i]}} & bundle_slot[i*SLOT_WIDTH +: SLOT_WIDTH]);
+        child_write_vertex[p*VERTEX_WIDTH +: VERTEX_WIDTH] = child_write_vertex[p*VERTEX_WIDTH +: VERTEX_WIDTH]
+                                                           | ({VERTEX_WIDTH{pick[p][i]}} & head_child[i*VERTEX_WIDTH +: VERTEX_WIDTH]);
+      end
+    end
+  end
+
+  assign head_release = head_valid & (lane_valid | broadcast_done)
+                      & (pending_count <= 2'(CHILD_PORTS))
+                      & ~(child_write_hold & |pending);
+
+  always_ff @(posedge clk) begin
+    if (reset | head_release) begin
+      written <= '0;
+    end else if (~child_write_hold) begin
+      written <= written | picked;
+    end
+  end
+
+  assign child_pending = broadcast_done;
+
+endmodule
