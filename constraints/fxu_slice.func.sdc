@@ -1,0 +1,9 @@
+# ============================================================================
+# fxu_slice.func.sdc
+# Slice functional mode
+# ============================================================================
+
+# Functional mode holds scan enable low
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] fxu_slice.flow.sdc]

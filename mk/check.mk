@@ -1,0 +1,27 @@
+# ============================================================================
+# check.mk
+# Checks run on every landing
+# ============================================================================
+
+CHECK_DIR := build/ci
+
+.PHONY: check check-python check-function check-slice-flow check-early
+
+check: check-python check-function check-slice-flow check-early
+
+check-python:
+	$(PYTHON) -m pytest -q tests
+
+# Lock, design and bench at both levels
+check-function:
+	signoff run signoff/fxu_top.toml --only lock,design,bench --out $(CHECK_DIR)/top_function
+	signoff run signoff/fxu_slice.toml --only lock,design,bench --out $(CHECK_DIR)/slice_function
+
+# Slice through placement, held to the floorplan and scan targets
+check-slice-flow: place-slice check-floorplan-slice
+
+# Constraints of each level: the slice on its placed database, the top on
+# its synthesized netlist
+check-early: place-slice synth-top
+	signoff run signoff/fxu_slice.toml --early build/fxu_slice/4_place.odb --out $(CHECK_DIR)/slice_early
+	signoff run signoff/fxu_top.toml --early build/fxu_top/1_synth.v --out $(CHECK_DIR)/top_early
