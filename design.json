@@ -65,7 +65,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=sparse",
+      "+test=levels",
+      "+test=slots",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/spec.rst",

@@ -266,10 +266,13 @@ Flit of a source after its last flit      Dropped whole before the image is
                                           counted.
 APB access while the core is in reset     Ends with ``apb_slverr`` and no
                                           effect.
-APB access just after ``rst_n`` rises     An access that starts within three
+APB access just after a reset ends        An access that starts within three
                                           ``apb_clk`` cycles after ``rst_n``
-                                          rises may end with ``apb_slverr``.
-                                          A later one completes normally.
+                                          or ``apb_reset_n`` rises may end
+                                          with ``apb_slverr``, because the APB
+                                          side has not yet seen the core out
+                                          of reset. A later one completes
+                                          normally.
 Register write and a level boundary in    The thresholds in use are copied at
 one cycle                                 the boundary. A write that reaches the
                                           core in the cycle of the boundary

@@ -100,10 +100,12 @@ module fxu_apb
   assign launch           = setup & ~core_in_reset;
   assign response_arrived = busy & (ack_synced != ack_seen);
 
-  // A core reset seen while an access waits abandons the request, since the
-  // core half of the crossing no longer answers it.
+  // The slave takes the reset port itself, not its registered copy, so that
+  // its outputs are low from the first edge of the reset and an access can
+  // start in the first cycle after it. A core reset seen while an access
+  // waits abandons the request, since the core half no longer answers it.
   always_ff @(posedge apb_clk) begin
-    if (apb_reset) begin
+    if (!apb_reset_n) begin
       busy       <= 1'b0;
       apb_ready  <= 1'b0;
       apb_slverr <= 1'b0;

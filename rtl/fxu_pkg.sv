@@ -38,8 +38,8 @@ package fxu_pkg;
   localparam int RETURN_HITS    = 2;
   localparam int POSITION_WIDTH = 16;
 
-  // Set from the first synthesis so that the design comes nearest 176,000 cells
-  localparam int BANK_QUEUE_DEPTH = 16;
+  // Smallest accepted depth: the design still comes out above 176,000 cells
+  localparam int BANK_QUEUE_DEPTH = 8;
 
   localparam int WINDOW            = BANK_QUEUE_DEPTH + 8;
   localparam int LANE_BUFFER_DEPTH = 3;
