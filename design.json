@@ -74,7 +74,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=protocol"
     ]
   },
   "spec": "doc/spec.rst",

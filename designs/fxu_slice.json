@@ -63,7 +63,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=protocol"
     ],
     "instance": "dut.u_slice_0"
   },

@@ -125,7 +125,8 @@ random. The runs are given in the following table.
        each, while frontier 1 is gathered dense at one flit a cycle, all
        readies high. Both levels are then ended.
      - Scoreboard; ``FIGURE probes_per_cycle`` over 1,000 cycles after the
-       first 50, at least 12.
+       first 50, at least 12; ``FIGURE dense_flits_per_cycle`` over the
+       first 700 cycles of that window, at least 0.95.
      - Section 4.5; design review findings 2 and 15
    * - ``+test=latency``
      - One flit alone, sparse then dense. On a complete image, one bundle
@@ -140,10 +141,13 @@ random. The runs are given in the following table.
        slice; two vertices of one word in one flit and across slices;
        three back-to-back flits on one word; dense then sparse and sparse
        then dense on one word; one message in the wrong slice and one of
-       another source. Single-probe children on every written vertex, its
-       neighbour bit, and every bit of the words hit by the cases above.
+       another source; for each slice 32 sparse flits back to back whose
+       messages all fall in that slice, then 12 full flits, with
+       ``tx_ready`` high. Single-probe children on every written vertex,
+       its neighbour bit, and every bit of the words hit by the cases
+       above.
      - Image bit by bit; ``MISPLACED_COUNT`` and its clear by a write.
-     - Sections 3.2 and 3.4; interface, section 5; findings 1 and 14
+     - Sections 3.2, 3.4 and 5.1; interface, section 5; findings 1 and 14
    * - ``+test=levels``
      - Six levels with image reuse. Frontier 1 mixes dense and sparse
        sources and holds back one last flit while frontier 2 flits arrive
@@ -161,8 +165,15 @@ random. The runs are given in the following table.
        one at a time on the lowest slot; 100 children without a parent
        over 64 slots; 16 probes to one bank as 16 children and as one
        child; one slot on lanes 1, 4, 9 and 13 beside two other children;
-       children across two bundles; a bundle closing 16 slots; the pair
-       queue held full for 300 cycles.
+       children across two bundles; a bundle closing 16 slots; bundles
+       closing 8 to 13 slots on random lanes; in every bank of every slice,
+       a bundle of 16 probes to that bank and one with about half of its
+       probes there; in every bank of every slice, a bundle of 12 probes to
+       that bank followed by one whose probes go to the other three banks;
+       the pair queue held full for 300 cycles. The bank and return order
+       bundles are repeated on the image of parity 1 in level 1. Probes of
+       these bundles are single-probe children, so every lane gives a
+       result.
      - Results in order, kills and closes per cycle.
      - Sections 4.2 and 4.3; interface, section 5; findings 2, 3, 13
        and 16
@@ -208,3 +219,92 @@ random. The runs are given in the following table.
        write.
      - As ``reset_core``; registers at reset values afterwards.
      - Section 7.3; finding 6
+   * - ``+test=protocol``
+     - Fourteen levels at full rate. Duplicate last flits right behind
+       their originals (two sparse, one dense). The empty last flit of
+       frontier 4 right behind the last flit that completes frontier 2,
+       and that of frontier 5 from the source whose last flit completes
+       frontier 3. ``THRESHOLD_DENSE`` 16 and ``THRESHOLD_SPARSE``
+       0x2100, with frontier 3 near 4,096 ones. The last flit of source 5
+       repeated once frontier 4 is complete, then frontier 6 with the
+       flits of source 5 first. Levels 6 and 7 ended back to back, the
+       chip's own last flit of frontier 7 sent once level 6 has retired,
+       and level 8 probes on set bits of frontier 6. Twice, 256 probes to
+       bank 0 of one slice (slice 0, then slice 7) right before a level
+       end, with dense flits of the frontier two levels on queued behind
+       that slice's clear.
+     - ``DUPLICATE_COUNT`` of 3 after frontier 1 and 4 at the end;
+       frontiers 4 and 5 complete, so neither early flit was dropped;
+       ``probe_mode_dense`` and ``FRONTIER_COUNT`` after frontier 3; the
+       repeated flit's vertices set in frontier 6 and the vertices of
+       source 5's own frontier 6 flits clear; level 8 results from
+       frontier 8 alone; the early dense words bit by bit in the slice
+       whose clear was held.
+     - Sections 5.1, 5.2, 5.4 to 5.6 and 6; Frontier exchange protocol
+       models, section 5
+
+Each early flit of the ``protocol`` run is an empty sparse flit marked last.
+It adds nothing to the count of either frontier, wherever the hub restarts
+the count, and a slice that drops it leaves the frontier two levels on
+incomplete, so that the run times out.
+
+The ring model holds back the chip's own last flit of a frontier until the
+probes of the level before it have retired (section 5.4, rule 2). A stimulus
+that sends frontier n + 1 complete before the last probes of level n, and
+then ends levels n and n + 1 back to back, makes level n + 2 probes return
+hits from frontier n. That stimulus breaks rule 2, so the bench does not use
+it.
+
+3. Mutant survivors
+===================
+
+The sign-off mutant run left seven survivors. Each was repeated with its own
+command on the bench as it now stands, and the outcome is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Mutant
+     - Test
+     - Outcome
+   * - ``fxu_modectl``, line 129: ``active_sparse[13]`` stuck at 0
+     - ``protocol``: frontier 3 has near 4,096 ones against a
+       ``THRESHOLD_SPARSE`` of 0x2100, which is above it only with bit 13
+     - Caught: ``probe_mode_dense`` stays dense
+   * - ``fxu_merge``, line 187: ``operation_last`` stuck at 1 in
+       ``head_blocked``
+     - ``workload``: dense flit rate beside probes. The mutant holds every
+       flit behind the one before it, which changes only the rate
+     - Caught: 0.50 flits per cycle against at least 0.95
+   * - ``fxu_result_pack``, line 74: bit 2 of the constant inverted, so
+       that two beats start above 12 results
+     - ``slots``: bundles closing 8 to 13 slots
+     - Caught: results lost and out of order
+   * - ``fxu_fwd``, line 174: ``credit_ok`` term stuck at 1
+     - ``protocol``: a slice's clear held back by its probe backlog while
+       flits of its parity queue behind it. A sparse flit takes four
+       cycles in every slice, whatever its messages, so the sparse flits
+       of the ``sparse`` run fill all slices alike and cannot show a
+       credit check that ignores some of them.
+     - Caught: flits lost in the slice whose FIFO is out of credit
+   * - ``fxu_lane_decode``, line 358: ``remaining[lane] &
+       below[lane][port]`` stuck at 1 (slice 1, bank 2, port 2)
+     - ``slots``: 16 and about 8 probes to each bank of each slice, on
+       both parities
+     - Survives. The mutant widens the select of port 2 to every lane
+       with fewer than three of the bank's probes below it. No test has yet
+       made that wider select change a result, which fits a port selector
+       that lets the highest selected lane win. The difference would then
+       lie only in a port that carries no valid probe.
+   * - ``fxu_return``, line 305: ``collector_take`` stuck at 1 in
+       ``taken_hit`` (slice 6, collector 1)
+     - ``slots``: pairs of bundles in which the later bundle's hits in
+       three banks are read while the earlier bundle's twelve probes to
+       one bank are still queued, in every slice and on both parities
+     - Survives
+   * - ``fxu_return``, line 304: ``collector_take`` stuck at 0 in
+       ``write`` (slice 4, collector 0)
+     - As above
+     - Survives

@@ -41,6 +41,8 @@ module fxu_tb;
   localparam int  KILL_LATENCY      = 7;
   localparam int  PARENT_LATENCY    = 3;
   localparam real MIN_PROBE_RATE    = 12.0;
+  localparam real MIN_FLIT_RATE     = 0.95;
+  localparam int  FLIT_WINDOW       = 700;
 
   localparam logic [SOURCES-1:0] ALL_SOURCES = '1;
   localparam int                 WORDS       = 1024;
@@ -556,6 +558,7 @@ module fxu_tb;
   bit                      slot_random;
   int                      lane_fill;
   int                      empty_rate;
+  int                      directed_slot;
 
   int                      rx_rate;
   int                      probe_rate;
@@ -1289,6 +1292,110 @@ module fxu_tb;
         set_lane(bundle, lane, lane, stale[lane], VERTEX_WIDTH'(rnd64()), 1, 1);
       directed_q.push_back(bundle);
     endfunction
+
+    // Single-probe child on one lane, slots taken in turn
+    static function void single_probe(inout bundle_t bundle, input int frontier, input int lane, input int slice,
+                                      input int bank, input int hit_percent);
+      set_lane(bundle, lane, directed_slot, pick_vertex(frontier, chance(hit_percent), slice, bank), VERTEX_WIDTH'(rnd64()),
+               1, 1);
+      directed_slot = (directed_slot + 1) % SLOTS;
+    endfunction
+
+    // Several probes to one bank of one slice in each bundle
+    static function void push_bank_pressure(int frontier);
+      bundle_t bundle;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          bundle = '0;
+          for (int lane = 0; lane < LANES; lane++) single_probe(bundle, frontier, lane, slice, bank, 50);
+          directed_q.push_back(bundle);
+          bundle = '0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (chance(50)) single_probe(bundle, frontier, lane, slice, bank, 50);
+            else            single_probe(bundle, frontier, lane, urand(SLICES), urand(BANKS), 50);
+          end
+          directed_q.push_back(bundle);
+        end
+      end
+    endfunction
+
+    // Twelve probes to one bank, then a bundle whose hits in the other banks are read first
+    static function void push_return_order(int frontier);
+      bundle_t bundle;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          bundle = '0;
+          for (int lane = 0; lane < LANES; lane++)
+            single_probe(bundle, frontier, lane, slice, lane < 12 ? bank : (bank + 1 + lane % 3) % BANKS, 50);
+          directed_q.push_back(bundle);
+          bundle = '0;
+          for (int lane = 0; lane < LANES; lane++)
+            single_probe(bundle, frontier, lane, slice, (bank + 1 + lane % 3) % BANKS, 60);
+          directed_q.push_back(bundle);
+        end
+      end
+    endfunction
+
+    // Bundles that close 8 to 13 slots, on random lanes
+    static function void push_result_counts();
+      bundle_t bundle;
+      int      lanes [$];
+      int      other;
+      int      swap;
+      for (int round = 0; round < 3; round++) begin
+        for (int number = 8; number <= 13; number++) begin
+          lanes.delete();
+          for (int lane = 0; lane < LANES; lane++) lanes.push_back(lane);
+          for (int k = LANES - 1; k > 0; k--) begin
+            other        = urand(k + 1);
+            swap         = lanes[k];
+            lanes[k]     = lanes[other];
+            lanes[other] = swap;
+          end
+          bundle = '0;
+          for (int k = 0; k < number; k++) single_probe(bundle, 0, lanes[k], -1, -1, 50);
+          directed_q.push_back(bundle);
+        end
+      end
+    endfunction
+
+    // Sparse flits back to back with messages of one slice only, then full flits
+    static function void push_credit_flits(int frontier);
+      flit_t                   flit;
+      logic [VERTEX_WIDTH-1:0] vertex;
+      int                      source;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int n = 0; n < 32; n++) begin
+          source    = (2 * slice + n) % SOURCES;
+          flit      = blank_flit(frontier, source, 1);
+          flit.data = junk_messages();
+          for (int j = 0; j < 2; j++) begin
+            vertex = make_vertex(source, urand(64), slice, urand(64));
+            flit.data[32*(2*slice+j) +: 32] = valid_message(vertex);
+            hits[frontier % 8].push_back(vertex);
+          end
+          push_flit(frontier, flit);
+        end
+      end
+      for (int n = 0; n < 12; n++) begin
+        source = urand(SOURCES);
+        flit   = blank_flit(frontier, source, 1);
+        for (int m = 0; m < MESSAGES; m++) begin
+          vertex = make_vertex(source, urand(64), m / 2, urand(64));
+          flit.data[32*m +: 32] = valid_message(vertex);
+          hits[frontier % 8].push_back(vertex);
+        end
+        push_flit(frontier, flit);
+      end
+    endfunction
+
+    // Sparse flit of one source with no valid message, marked last
+    static function flit_t empty_last_flit(int frontier, int source);
+      flit_t flit = blank_flit(frontier, source, 1);
+      flit.data = junk_messages();
+      flit.last = 1;
+      return flit;
+    endfunction
   endclass
 
   // ==========================================================================
@@ -1615,7 +1722,9 @@ module fxu_tb;
   task automatic test_workload();
     longint start_lanes;
     longint start_cycle;
+    longint start_flits;
     real    rate;
+    real    flit_rate;
     set_rates(100, 100, 100, 100);
 
     // frontier 0, dense from every source
@@ -1639,8 +1748,14 @@ module fxu_tb;
     wait_lanes(1, 2000);
     wait_cycles(50);
     start_lanes = lanes_accepted;
+    start_flits = flits_accepted;
     start_cycle = cycle;
-    wait_cycles(1000);
+    wait_cycles(FLIT_WINDOW);
+    flit_rate = real'(flits_accepted - start_flits) / real'(cycle - start_cycle);
+    $display("FIGURE dense_flits_per_cycle %0.3f", flit_rate);
+    if (flit_rate < MIN_FLIT_RATE)
+      fail($sformatf("dense flits gathered at %0.3f a cycle beside probes, below %0.2f", flit_rate, MIN_FLIT_RATE));
+    wait_cycles(1000 - FLIT_WINDOW);
     rate = real'(lanes_accepted - start_lanes) / real'(cycle - start_cycle);
     $display("FIGURE probes_per_cycle %0.2f", rate);
     if (rate < MIN_PROBE_RATE) fail($sformatf("sustained rate %0.2f below %0.1f probes per cycle", rate, MIN_PROBE_RATE));
@@ -1761,6 +1876,7 @@ module fxu_tb;
       stimulus::plan_start(frontier);
       for (int source = 0; source < SOURCES; source++) stimulus::plan_sparse(frontier, source, 16 + urand(24));
       stimulus::plan_finish(frontier);
+      stimulus::push_credit_flits(frontier);
       stimulus::push_sparse_specials(frontier);
       stimulus::plan_push(frontier, 1);
       foreach (hits[frontier % 8][k]) begin
@@ -1980,6 +2096,18 @@ module fxu_tb;
     directed_q.push_back(bundle);
     wait_idle(3000);
 
+    // bundles that close 8 to 13 slots
+    stimulus::push_result_counts();
+    wait_idle(3000);
+
+    // up to sixteen probes to one bank, in every bank of every slice
+    stimulus::push_bank_pressure(0);
+    wait_idle(8000);
+
+    // a later bundle read before an earlier one is complete, in every slice
+    stimulus::push_return_order(0);
+    wait_idle(8000);
+
     // pair queue held full, then drained slowly
     generator_active = 24;
     lane_fill        = 80;
@@ -1994,7 +2122,250 @@ module fxu_tb;
     generator_last_level = 0;
     wait_levels(1, 3000);
     wait_idle(3000);
+
+    // bank pressure and return order again on the image of parity 1
+    stimulus::plan_start(1);
+    for (int source = 0; source < SOURCES; source++) stimulus::plan_sparse(1, source, 40);
+    stimulus::plan_finish(1);
+    stimulus::plan_push(1, 1);
+    wait_done(3000);
+    stimulus::push_bank_pressure(1);
+    stimulus::push_return_order(1);
+    generator_last_level = 1;
+    wait_levels(2, 12000);
+    wait_idle(3000);
     bus::check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: merge rules at frontier boundaries
+  // ==========================================================================
+
+  function automatic void add_message_children(int level, flit_t flit);
+    for (int m = 0; m < MESSAGES; m++) begin
+      if (flit.data[32*m + 31]) stimulus::add_probe_child(level, flit.data[32*m +: VERTEX_WIDTH]);
+    end
+  endfunction
+
+  // One slice's clear held back by a probe backlog while flits of its parity queue behind it
+  task automatic credit_phase(int level, int slice);
+    bundle_t                 bundle;
+    flit_t                   early [$];
+    logic [VERTEX_WIDTH-1:0] children [4];
+    int                      base;
+    int                      waited;
+    stimulus::plan_start(level);
+    for (int source = 0; source < SOURCES; source++) stimulus::plan_sparse(level, source, 4 + urand(8));
+    stimulus::plan_finish(level);
+    stimulus::plan_push(level, 1);
+    wait_done(8000);
+
+    // four children of 64 misses each, all in bank 0 of the slice
+    base          = directed_slot;
+    directed_slot = (directed_slot + 4) % SLOTS;
+    for (int child = 0; child < 4; child++) children[child] = VERTEX_WIDTH'(rnd64());
+    for (int k = 0; k < 16; k++) begin
+      bundle = '0;
+      for (int lane = 0; lane < LANES; lane++)
+        stimulus::set_lane(bundle, lane, (base + lane / 4) % SLOTS, stimulus::pick_vertex(level, 0, slice, 0),
+                           children[lane / 4], k == 0 && lane % 4 == 0, k == 15 && lane % 4 == 3);
+      directed_q.push_back(bundle);
+    end
+    bundle           = '0;
+    bundle.level_end = 1;
+    directed_q.push_back(bundle);
+
+    // dense flits of the frontier two levels on, then the next frontier behind them
+    stimulus::plan_start(level + 2);
+    for (int source = 0; source < SOURCES; source++) if (source != reg_chip) stimulus::plan_dense(level + 2, source, 3, 1);
+    for (int source = 0; source < SOURCES; source++) begin
+      while (plan[source].size() > 0) begin
+        early.push_back(plan[source][0]);
+        stimulus::push_flit(level + 2, plan[source].pop_front());
+      end
+    end
+    stimulus::plan_start(level + 1);
+    for (int source = 0; source < SOURCES; source++) stimulus::plan_sparse(level + 1, source, 4 + urand(8));
+    stimulus::plan_finish(level + 1);
+    stimulus::plan_push(level + 1, 1);
+    stimulus::add_children(level + 1, 10, 1, 6, 40, 0);
+    generator_last_level = level + 1;
+    wait_levels(level + 2, 8000);
+
+    // last flits once level + 1 has retired, and probes on the slice's bits of the early flits
+    waited = 0;
+    while (bundle_q.size() > 0 || close_q.size() > 0) begin
+      @(negedge clk);
+      if (++waited > 4000) timeout("the retirement of the level");
+    end
+    stimulus::plan_finish(level + 2);
+    stimulus::plan_push(level + 2, 1);
+    foreach (early[k]) begin
+      for (int n = 0; n < 8; n++)
+        stimulus::add_probe_child(level + 2, {early[k].source, early[k].index, SLICE_WIDTH'(slice), 6'(urand(64))});
+    end
+    generator_last_level = level + 2;
+    wait_levels(level + 3, 8000);
+    wait_idle(8000);
+    bus::check_registers();
+  endtask
+
+  task automatic test_protocol();
+    bundle_t bundle;
+    flit_t   repeated;
+    flit_t   dropped [$];
+    flit_t   own_last;
+    int      waited;
+    set_rates(100, 100, 100, 100);
+    generator_packed = 0;
+    generator_active = 8;
+    slot_random      = 1;
+    lane_fill        = 70;
+    bus::register_write(ADDR_DENSE, 32'd16);
+    bus::register_write(ADDR_SPARSE, 32'h0000_2100);
+
+    // duplicate last flits right behind their originals, sparse and dense
+    stimulus::plan_start(0);
+    for (int source = 0; source < SOURCES; source++) begin
+      if (source == 9) stimulus::plan_dense(0, source, 3, 2);
+      else             stimulus::plan_sparse(0, source, 4 + urand(12));
+    end
+    stimulus::plan_finish(0);
+    stimulus::plan_push(0, 0);
+    stimulus::insert_after_last(0, 3, 1);
+    stimulus::insert_after_last(0, 9, 1);
+    wait_idle(6000);
+    bundle = '0;
+    for (int lane = 0; lane < LANES; lane++) stimulus::single_probe(bundle, 0, lane, -1, -1, 60);
+    directed_q.push_back(bundle);
+    wait_idle(3000);
+    stimulus::plan_start(1);
+    for (int source = 0; source < SOURCES; source++) begin
+      if (source == 6) stimulus::plan_dense(1, source, 2, 2);
+      else             stimulus::plan_sparse(1, source, 4 + urand(12));
+    end
+    stimulus::plan_finish(1);
+    stimulus::plan_push(1, 0);
+    stimulus::insert_after_last(1, 6, 1);
+    wait_idle(6000);
+    if (duplicates != 3) fail("bench: frontiers 0 and 1 do not hold three duplicate last flits");
+    bus::check_registers();
+
+    // level 0 ended and its image cleared before level 1 ends
+    generator_last_level = 0;
+    wait_levels(1, 8000);
+    wait_cycles(300);
+
+    // frontier 2, then a flit of frontier 4 right behind the last flit that completes it
+    // Each early flit is an empty last flit. It adds nothing to either count, wherever the
+    // hub's restart falls, and the run hangs if a slice drops it.
+    stimulus::plan_start(2);
+    for (int source = 0; source < SOURCES; source++) stimulus::plan_sparse(2, source, 4 + urand(8));
+    stimulus::plan_finish(2);
+    stimulus::plan_push(2, 0);
+    stimulus::push_flit(2, stimulus::empty_last_flit(4, 4));
+
+    // frontier 3 dense near 4,096 ones, then a flit of frontier 5 from the completing source
+    stimulus::plan_start(3);
+    for (int source = 0; source < SOURCES; source++) stimulus::plan_dense(3, source, 1, 1);
+    stimulus::plan_finish(3);
+    stimulus::plan_push(3, 0);
+    stimulus::push_flit(3, stimulus::empty_last_flit(5, 15));
+
+    stimulus::add_children(2, 20, 1, 6, 40, 40);
+    generator_last_level = 2;
+    wait_levels(3, 8000);
+    if (!mode_dense) fail("bench: frontier 2 does not turn the mode dense");
+
+    // THRESHOLD_SPARSE 0x2100 turns the mode sparse only with its bit 13
+    wait_idle(8000);
+    if (mode_dense || last_count >= 32'h2100 || last_count < 32'h0100)
+      fail($sformatf("bench: frontier 3 count %0d does not test bit 13 of THRESHOLD_SPARSE", last_count));
+    bus::register_check(5);
+    bus::register_check(8);
+    if (probe_mode_dense !== mode_dense) fail($sformatf("probe_mode_dense expected %0d", mode_dense));
+
+    // level 3, then frontier 4 without source 4, which has sent its only flit
+    stimulus::add_children(3, 20, 1, 6, 40, 40);
+    generator_last_level = 3;
+    wait_levels(4, 8000);
+    stimulus::plan_start(4);
+    for (int source = 0; source < SOURCES; source++) if (source != 4) stimulus::plan_sparse(4, source, 4 + urand(8));
+    stimulus::plan_finish(4);
+    plan[4].delete();
+    repeated = plan[5][plan[5].size() - 1];
+    stimulus::plan_push(4, 1);
+    stimulus::add_children(4, 20, 1, 6, 40, 40);
+
+    // a last flit repeated once its image is complete joins frontier 6
+    wait_done(8000);
+    stimulus::push_flit(4, repeated);
+    generator_last_level = 4;
+    wait_levels(5, 8000);
+
+    // frontier 5 without source 15, frontier 6 with source 5 first
+    stimulus::plan_start(5);
+    for (int source = 0; source < SOURCES; source++) if (source != 15) stimulus::plan_sparse(5, source, 4 + urand(8));
+    stimulus::plan_finish(5);
+    plan[15].delete();
+    stimulus::plan_push(5, 1);
+    stimulus::add_children(5, 20, 1, 6, 40, 40);
+    generator_last_level = 5;
+    stimulus::plan_start(6);
+    for (int source = 0; source < SOURCES; source++) stimulus::plan_sparse(6, source, 4 + urand(8));
+    stimulus::plan_finish(6);
+    dropped = plan[5];
+    while (plan[5].size() > 0) stimulus::push_flit(6, plan[5].pop_front());
+    stimulus::plan_push(6, 1);
+    wait_levels(6, 8000);
+
+    // level 6 probes the repeated flit and the dropped flits of source 5
+    stimulus::add_children(6, 20, 1, 6, 40, 0);
+    add_message_children(6, repeated);
+    foreach (dropped[k]) add_message_children(6, dropped[k]);
+    wait_idle(8000);
+    if (duplicates != 4) fail("bench: the last flit of source 5 in frontier 6 is not counted as a duplicate");
+
+    // frontier 7 but the chip's own last flit, then level 6 probes and its end
+    stimulus::plan_start(7);
+    for (int source = 0; source < SOURCES; source++) stimulus::plan_sparse(7, source, 4 + urand(8));
+    stimulus::plan_finish(7);
+    own_last = plan[reg_chip].pop_back();
+    stimulus::plan_push(7, 1);
+    wait_idle(8000);
+    bundle = '0;
+    for (int lane = 0; lane < LANES; lane++) stimulus::single_probe(bundle, 6, lane, -1, -1, 60);
+    directed_q.push_back(bundle);
+    bundle           = '0;
+    bundle.level_end = 1;
+    directed_q.push_back(bundle);
+    directed_q.push_back(bundle);
+
+    // the own last flit once level 6 has retired, so that level 7 ends right behind level 6
+    waited = 0;
+    while (directed_q.size() > 1 || bundle_q.size() > 0 || close_q.size() > 0) begin
+      @(negedge clk);
+      if (++waited > 2000) timeout("the retirement of level 6");
+    end
+    stimulus::push_flit(7, own_last);
+
+    // level 8 probes on set bits of frontier 6 while its image waits for the clear
+    for (int k = 0; k < 3; k++) begin
+      bundle = '0;
+      for (int lane = 0; lane < LANES; lane++) stimulus::single_probe(bundle, 6, lane, -1, -1, 100);
+      directed_q.push_back(bundle);
+    end
+    stimulus::plan_start(8);
+    for (int source = 0; source < SOURCES; source++) stimulus::plan_sparse(8, source, 4 + urand(8));
+    stimulus::plan_finish(8);
+    stimulus::plan_push(8, 1);
+    stimulus::add_children(8, 20, 1, 6, 40, 40);
+    generator_last_level = 8;
+    wait_levels(9, 8000);
+    wait_idle(8000);
+    bus::check_registers();
+    credit_phase(9, 0);
+    credit_phase(12, 7);
   endtask
 
   // ==========================================================================
@@ -2463,6 +2834,7 @@ module fxu_tb;
       "sparse":     test_sparse();
       "levels":     test_levels();
       "slots":      test_slots();
+      "protocol":   test_protocol();
       "random":     test_random();
       "apb":        test_apb();
       "reset_core": test_reset_core();
