@@ -1,0 +1,305 @@
+==========================================
+Hanau-FXU floorplan and clocking
+==========================================
+
+1. Design
+=========
+
+The unit is built as one top level, ``fxu_top``, holding eight placed copies
+of the hardened partition ``fxu_slice``. Each slice holds the eight
+``fakeram_256x64`` SRAMs of its four banks and routes on M1 to M5. The top
+routes on M1 to M7 in its own area and on M6 and M7 over the slices, where
+the ring bus, the probe lanes, the returns and the pair bus run along the
+spine. Both outlines follow from the synthesized slice area, and every
+object is found by query (SRAMs and slices by master name, ports by name
+pattern), so the scripts carry no instance list.
+
+The figures in this document come from the current slice netlist. The
+outline is derived afresh from every synthesis until the RTL is frozen,
+when it is fixed with ``SLICE_OUTLINE`` and must not grow afterwards.
+
+2. Slice outline
+================
+
+2.1 Area
+--------
+
+The core is sized so that cells, SRAMs and the hold buffers still to come
+fill 48% of it. The hold allowance counts five ``BUFx2_ASAP7_75t_R``
+(0.0729 um2) for every SRAM input other than the clock, because each SRAM
+input needs about 50 ps of hold at every corner. The cell area is taken
+after the scan flip-flops are swapped in (section 8). The terms are given
+in the following table.
+
+======================================  ============  ==================================
+Term                                    Value         Source
+======================================  ============  ==================================
+Standard cells, scan flip-flops in      3,019.3 um2   netlist after the scan swap
+SRAMs, 8 x 16.72 x 42.0 um              5,617.9 um2   LEF outline
+Hold allowance, 592 inputs x 5 buffers  215.8 um2     74 data, address and control inputs
+Core at 48%                             18,443.7 um2  sum / 0.48
+======================================  ============  ==================================
+
+2.2 Shape
+---------
+
+The slice aspect is chosen so that the top comes out twice as wide as it is
+tall. With slice outline W x H, the top is 45 + 4W + 3 x 12 + 15 um wide
+and 2H + 12 um tall, so the top is 2:1 when H = W + 18 um. The outline
+is the core plus one row (0.27 um) above and below and 0.432 um either
+side. The margin keeps the outermost rails and their via stacks inside the
+die, and keeps the M1 and M2 rails off the die edge, where they would become
+supply pins. Widths are rounded up to 0.432 um (eight sites and nine M5
+tracks) so that a slice placed on that grid keeps its M5 pins on the top's
+tracks, and core heights to 0.54 um (two rows). The result is given in the
+following table.
+
+=========================  =====================  ===================
+Quantity                   Value                  Note
+=========================  =====================  ===================
+Derived core               126.95 x 145.28 um     from 2.1 and 2.2
+Core                       127.008 x 145.800 um   47.8% utilization
+Slice outline              127.872 x 146.340 um   LEF size
+=========================  =====================  ===================
+
+3. SRAM placement
+=================
+
+The eight SRAMs stand in four columns of two, one column per bank, flush
+with the south core edge, away from the spine. The natural order of the
+instance names gives the bank and then the parity, so column k holds bank k
+with parity 0 below parity 1. The upper SRAM stands 43.2 um above the lower
+one, the first multiple of 2.16 um above the 42.0 um macro height, which
+keeps both SRAMs on the row grid and their M4 pins on M4 tracks.
+
+Every SRAM has its 139 signal pins on its west edge (R0). Columns 0 and 2
+are mirrored (MY), so that the pin edges of columns 0 and 1 face the west
+logic channel and those of columns 2 and 3 face the east one. Each channel
+is 20 um wide and holds the read select, queue head and merge port of its
+two banks. The outer columns are flush with the core's west and east edges.
+The columns are given in the following table.
+
+======  ====  ===========  ===========  ============================
+Column  Bank  x (um)       Orientation  Pin edge faces
+======  ====  ===========  ===========  ============================
+0       0     0.432        MY           west channel (east edge)
+1       1     37.152       R0           west channel (west edge)
+2       2     73.980       MY           east channel (east edge)
+3       3     110.700      R0           east channel (west edge)
+======  ====  ===========  ===========  ============================
+
+Columns 1 and 2 stand back to back 20.11 um apart, and the band between the
+top of the columns (85.49 um) and the spine edge, 60.58 um deep, holds the
+queues, the lane decode and the return logic.
+
+4. Keep-outs and blockages
+==========================
+
+The keep-outs around the SRAMs are given in the following table.
+
+================  ==================  ==============================================
+Item              Size                Purpose
+================  ==================  ==============================================
+Halo              1.08 um x, 0.54 um  rows cut around every SRAM (hard keep-out)
+Hold strip        1.35 um             soft blockage along every pin edge, beyond the
+                                      halo
+Channel mouth     20 x 4 um           soft blockage over the top of each channel
+================  ==================  ==============================================
+
+The hold strip holds the hold buffers of one SRAM: 74 inputs x 5 x
+0.0729 um2 over the 42 um pin edge at 48% gives 1.34 um, rounded up to 25
+sites. A soft blockage keeps global placement out, while repair and
+legalization may still use it. A partial blockage (maximum density) was
+tried at the channel mouths first and failed, because the detailed placer
+treats it as hard and the end caps of the channel rows then stand inside it.
+
+5. Slice pins
+=============
+
+Every slice pin is on M5 on the north edge, which faces the spine in both
+rows of the top. The clock pin is fixed at the middle of the north edge on
+an M5 track. The other pins are assigned by the pin placer after a first
+global placement, so that each lands above the logic that it serves.
+
+6. Rows and taps
+================
+
+Rows are cut around every SRAM with the halo of section 4, and every row
+segment starts and ends in a ``TAPCELL_ASAP7_75t_R`` end cap. Tap cells
+stand at most 25 um apart in every row, so no cell is more than 12.5 um
+from a tap, against the kit's rule of 30 um along each well.
+
+7. Power grid
+=============
+
+7.1 Slice
+---------
+
+The slice grid is given in the following table.
+
+=====  ==========  =========  =========  ===================================
+Layer  Direction   Width      Pitch      Use
+=====  ==========  =========  =========  ===================================
+M1     horizontal  0.018 um   0.54 um    rails along the rows
+M2     horizontal  0.018 um   0.54 um    rails along the rows
+M5     vertical    0.12 um    4.32 um    VDD and VSS straps 0.072 um apart,
+                                         over the SRAMs too
+=====  ==========  =========  =========  ===================================
+
+The straps cross the SRAMs, whose M1 to M4 are obstructed, and meet the
+SRAM supply pins (horizontal M4 bars every 0.768 um) through M4 to M5 vias.
+The full length of every M5 strap is a supply pin of the slice.
+
+The strap pitch is set by the static drop. With every strap taken as a
+source, 1.5 mW in each SRAM and a global switching activity of 0.2 at the
+typical corner, the worst drop was as given in the following table. These
+are estimates from a placed database before the clock tree, and the
+specification's limit for the slice is 1.0%.
+
+============  ===============  ==========  ===============  ===============
+Strap pitch   Netlist (cells)  Power       VDD drop         VSS drop
+============  ===============  ==========  ===============  ===============
+5.40 um       25,519           25.4 mW     5.2 mV (0.75%)   9.8 mV (1.40%)
+4.32 um       25,519           25.3 mW     3.8 mV (0.55%)   6.6 mV (0.94%)
+4.32 um       21,872           23.1 mW     7.5 mV (1.07%)   5.0 mV (0.72%)
+============  ===============  ==========  ===============  ===============
+
+Every worst node lay under the lane decode clock gates, which drive their
+whole gated clock net until the tree is built. On the current netlist only
+those two gates exceed 1.0%, so the drop must be read again after the
+clock tree. At 4.32 um the straps and their spacing take 9% of the M5
+tracks.
+
+7.2 Top
+-------
+
+The top grid is given in the following table.
+
+=====  ==========  =========  =========  =============================================
+Layer  Direction   Width      Pitch      Use
+=====  ==========  =========  =========  =============================================
+M1     horizontal  0.018 um   0.54 um    rails along the top's own rows
+M2     horizontal  0.018 um   0.54 um    rails along the top's own rows
+M5     vertical    0.12 um    5.4 um     straps in the hub, strips and channels
+M6     horizontal  0.288 um   10.8 um    across the die, landing on the slices' M5
+M7     vertical    0.544 um   10.8 um    across the die, supply pins of the top
+=====  ==========  =========  =========  =============================================
+
+The M6 straps cross every slice and meet its M5 supply pins through
+M5 to M6 vias. The M6 to M7 vias are placed at a cut pitch of 0.078 um,
+because the default arrays stand 34 nm apart and the kit's rule for V6
+spacing is 45 nm. The static drop at the top has not been analysed yet. Its
+share of the specification's limit is 2.0%.
+
+8. Scan flip-flops
+==================
+
+The floorplan replaces every ``DFFHQN`` and ``DFFLQN`` of the netlist with
+the ``SDFH`` or ``SDFL`` of the same drive and Vt, so that placement sees
+the scan area from the start. D, CLK and QN keep their nets, and SE is
+connected to ``scan_en``. Until the chains are stitched, SI is connected to
+the flip-flop's own QN, which loads QN as a chain will, adds no cells and
+holds the state in shift mode. A register with no scan twin (for example
+``DFFHQx4``) stops the floorplan.
+
+9. Top outline
+==============
+
+The top outline follows from the slice outline, as given in the following
+table. The hub is 45 um wide. At 30 um, global placement of the synthesized
+top (about 58,000 cells) did not converge, because the hub could not take
+the logic that the 12 um spine cannot hold.
+
+=====================  ===============================  =============
+Quantity               Derivation                       Value
+=====================  ===============================  =============
+Hub strip (west)       fixed                            45 um
+Vertical channels      three, fixed                     12 um each
+East strip             fixed                            15 um
+Die width              45 + 4 x 127.872 + 36 + 15       607.488 um
+Spine channel          fixed                            12 um
+Die height             2 x 146.340 + 12, rounded up to  305.370 um
+                       rows, plus 0.54 um of margin
+=====================  ===============================  =============
+
+Slice s stands in column s mod 4 and row s div 4, north row first. The
+north row is mirrored (MX), so that the pins and clock pin of every slice
+face the spine. The slice index is read from the instance name. The
+positions are given in the following table.
+
+=======  ======  ===  ===========  ============  ===========
+Slices   Column  Row  x (um)       y (um)        Orientation
+=======  ======  ===  ===========  ============  ===========
+0 and 4  0       0/1  45.000       158.61/0.27   MX/R0
+1 and 5  1       0/1  184.872      158.61/0.27   MX/R0
+2 and 6  2       0/1  324.744      158.61/0.27   MX/R0
+3 and 7  3       0/1  464.616      158.61/0.27   MX/R0
+=======  ======  ===  ===========  ============  ===========
+
+Rows are cut around every slice with the halo of section 4, so the top's
+own cells can stand only in the hub, the east strip, the spine and the
+channels. Repeaters and spine registers therefore land only in the spine
+and channels.
+
+10. Top pins
+============
+
+The top's pins are placed on the edges given in the following table, on M4
+and M6 on the west and east edges and on M5 and M7 on the south edge. No
+pin stands on the north edge, and no south pin stands under a slice.
+
+=====================  ===========================  =====================================
+Ports                  Edge                         Position
+=====================  ===========================  =====================================
+``rx_*``               west                         assigned by the pin placer
+``probe_*``            west                         assigned by the pin placer
+``kill_*``             west                         assigned by the pin placer
+``tx_*``               east                         assigned by the pin placer
+``parent_*``           east                         assigned by the pin placer
+``apb_*``              south                        within the hub (x below 45 um)
+``clk``, ``rst_n``     south                        fixed in the central channel
+``scan_*``             south                        channels and east strip
+=====================  ===========================  =====================================
+
+11. Clocking
+============
+
+The clock enters the top on the south edge in the central vertical channel
+(x = 318.7 um), rises in that channel to a root at the middle of the
+spine, and is balanced east and west to the top's registers and the eight
+slice clock pins. Every slice clock pin sits at the middle of the slice edge
+that faces the spine, so the eight pins lie on two lines 12 um apart, and
+the spine taps need no detour. Inside a slice the SRAM clock pins hang on
+the register tree rather than on a macro tree of their own. The trees are
+built in the clock tree stage.
+
+12. Routing layers and checks
+=============================
+
+Placement sets the routing layers to M2 to M5 in the slice and M2 to M7 at
+the top, with clocks on M4 upwards, and records the top layer in the
+database. The supply pins are on M5 in the slice and on M7 at the top.
+
+The floorplan check holds the placed database and the flow's settings to
+the targets given in the following table. It fails on any miss, on an
+unreadable input and on a missing object.
+
+=====================  ============================================================
+Item                   Target
+=====================  ============================================================
+Slice utilization      48% +/- 2 points, counting cells, taps, SRAMs and the hold
+                       allowance over the core
+SRAMs                  eight, inside the core, apart, the lowest on the south edge
+SRAM orientation       every pin edge faces at least one logic channel width
+Keep-outs              no cell inside an SRAM halo, a hold strip before every pin
+                       edge
+Slice pins             all on the north edge, clock within 1 um of its middle
+Top slices             positions, orientations, channels at most 12 um, hub and
+                       east strip widths, no top cell over a slice
+Top pins               edges as in section 10
+Routing layers         M5 for the slice and M7 for the top, in the settings, the
+                       database, every pin and the supply pins
+Scan                   every register a scan flip-flop with SE driven from
+                       ``scan_en``, chains at most 1,000 flip-flops from a
+                       ``scan_in`` once stitched
+=====================  ============================================================

@@ -1,0 +1,162 @@
+# ============================================================================
+# pnr.mk
+# Floorplan, power grid, placement and slice views
+# ============================================================================
+
+THREADS   ?= 8
+OPENROAD  ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+
+SLICE_DIR     := build/fxu_slice
+TOP_DIR       := build/fxu_top
+SLICE_NETLIST ?= $(SLICE_DIR)/1_synth.v
+TOP_NETLIST   ?= $(TOP_DIR)/1_synth.v
+SLICE_SDC     ?= $(firstword $(wildcard constraints/fxu_slice.flow.sdc) constraints/fxu_slice.func.sdc)
+TOP_SDC       ?= $(firstword $(wildcard constraints/fxu_top.flow.sdc) constraints/fxu_top.func.sdc)
+
+# ----------------------------------------------------------------------------
+# Settings by stage
+# ----------------------------------------------------------------------------
+
+# Floorplan. SLICE_OUTLINE ("width height" in um) freezes the derived outline.
+UTILIZATION            := 0.48
+HOLD_BUFFERS_PER_INPUT := 5
+SLICE_LOGIC_CHANNEL    := 20
+SLICE_MIN_BAND         := 20
+SLICE_MOUTH_DEPTH      := 4
+SLICE_OUTLINE          ?=
+MACRO_HALO             := 1.08 0.54
+TAP_DISTANCE           := 25
+TOP_HUB_WIDTH          := 45
+TOP_EAST_WIDTH         := 15
+TOP_CHANNEL            := 12
+
+# Power grid
+SLICE_STRAP_PITCH      := 4.32
+TOP_STRAP_PITCH        := 10.8
+
+# Placement
+SLICE_ROUTING_LAYERS   := M2-M5
+TOP_ROUTING_LAYERS     := M2-M7
+SLICE_PLACE_DENSITY    := 0.60
+TOP_PLACE_DENSITY      := 0.90
+SLICE_TIMING_DRIVEN    := 1
+
+# Timing-driven placement of the top diverges (GPL-0305): the spine and
+# channels cannot hold the logic that is drawn to the slice pins.
+TOP_TIMING_DRIVEN      := 0
+
+FLOORPLAN_SETTINGS = UTILIZATION=$(UTILIZATION) HOLD_BUFFERS_PER_INPUT=$(HOLD_BUFFERS_PER_INPUT) \
+  SLICE_LOGIC_CHANNEL=$(SLICE_LOGIC_CHANNEL) SLICE_MIN_BAND=$(SLICE_MIN_BAND) \
+  SLICE_MOUTH_DEPTH=$(SLICE_MOUTH_DEPTH) \
+  SLICE_OUTLINE='$(SLICE_OUTLINE)' MACRO_HALO='$(MACRO_HALO)' TAP_DISTANCE=$(TAP_DISTANCE) \
+  TOP_HUB_WIDTH=$(TOP_HUB_WIDTH) TOP_EAST_WIDTH=$(TOP_EAST_WIDTH) TOP_CHANNEL=$(TOP_CHANNEL)
+PDN_SETTINGS = SLICE_STRAP_PITCH=$(SLICE_STRAP_PITCH) TOP_STRAP_PITCH=$(TOP_STRAP_PITCH)
+
+PNR_ENV = env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(FLOORPLAN_SETTINGS)
+PNR_SCRIPTS = flow/common.tcl
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage's .hash holds the digest of its inputs and settings, and is
+# rewritten only when that digest changes, so a rebuilt but identical input
+# leaves the later stages alone.
+pnr_hash = mkdir -p $(@D)/logs && \
+  { sha256sum $(filter-out FORCE,$^) && echo '$(1)'; } | sha256sum > $@.$$$$ && \
+  if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv $@.$$$$ $@; fi
+
+# $(call pnr_run,script,log,environment)
+pnr_run = rm -f $@ && $(PNR_ENV) $(3) $(OPENROAD) -no_init -exit -threads $(THREADS) $(1) > $(2) 2>&1 || \
+  { tail -n 30 $(2); echo "FAILED: $(1), see $(2)"; exit 1; }
+
+.PHONY: FORCE floorplan-slice pdn-slice place-slice abstract-slice floorplan-top pdn-top place-top \
+  check-floorplan-slice check-floorplan-top
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+floorplan-slice: $(SLICE_DIR)/2_floorplan.odb
+pdn-slice: $(SLICE_DIR)/3_pdn.odb
+place-slice: $(SLICE_DIR)/4_place.odb
+abstract-slice: $(SLICE_DIR)/fxu_slice.lef $(SLICE_DIR)/fxu_slice_slow.lib \
+  $(SLICE_DIR)/fxu_slice_typical.lib $(SLICE_DIR)/fxu_slice_fast.lib
+
+$(SLICE_DIR)/2_floorplan.hash: $(SLICE_NETLIST) flow/floorplan.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(FLOORPLAN_SETTINGS))
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/2_floorplan.hash
+	$(call pnr_run,flow/floorplan.tcl,$(SLICE_DIR)/logs/2_floorplan.log,\
+	  DESIGN=fxu_slice NETLIST=$(SLICE_NETLIST) OUTPUT=$@)
+
+$(SLICE_DIR)/3_pdn.hash: $(SLICE_DIR)/2_floorplan.odb flow/pdn.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(PDN_SETTINGS))
+$(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/3_pdn.hash
+	$(call pnr_run,flow/pdn.tcl,$(SLICE_DIR)/logs/3_pdn.log,\
+	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/2_floorplan.odb OUTPUT=$@ $(PDN_SETTINGS))
+
+$(SLICE_DIR)/4_place.hash: $(SLICE_DIR)/3_pdn.odb $(SLICE_SDC) flow/place.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,PLACE_DENSITY=$(SLICE_PLACE_DENSITY) TIMING_DRIVEN=$(SLICE_TIMING_DRIVEN) $(SLICE_ROUTING_LAYERS) $(THREADS))
+$(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4_place.hash
+	$(call pnr_run,flow/place.tcl,$(SLICE_DIR)/logs/4_place.log,\
+	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/3_pdn.odb OUTPUT=$@ SDC=$(SLICE_SDC) \
+	  ROUTING_LAYERS=$(SLICE_ROUTING_LAYERS) REPORTS=$(SLICE_DIR)/reports PLACE_DENSITY=$(SLICE_PLACE_DENSITY) TIMING_DRIVEN=$(SLICE_TIMING_DRIVEN))
+
+# One session a corner: with several corners loaded, every view would get
+# the slow corner's clock-to-output.
+$(SLICE_DIR)/abstract.hash: $(SLICE_DIR)/4_place.odb $(SLICE_SDC) flow/abstract.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,)
+$(SLICE_DIR)/fxu_slice_%.lib: $(SLICE_DIR)/abstract.hash
+	$(call pnr_run,flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_$*.log,\
+	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/4_place.odb SDC=$(SLICE_SDC) CORNER=$* OUTPUT=$@)
+$(SLICE_DIR)/fxu_slice.lef: $(SLICE_DIR)/abstract.hash
+	$(call pnr_run,flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_lef.log,\
+	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/4_place.odb CORNER=none OUTPUT=$@)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP_VIEWS = BLOCK_LEF=$(SLICE_DIR)/fxu_slice.lef BLOCK_LIB_SLOW=$(SLICE_DIR)/fxu_slice_slow.lib
+
+floorplan-top: $(TOP_DIR)/2_floorplan.odb
+pdn-top: $(TOP_DIR)/3_pdn.odb
+place-top: $(TOP_DIR)/4_place.odb
+
+$(TOP_DIR)/2_floorplan.hash: $(TOP_NETLIST) $(SLICE_DIR)/fxu_slice.lef $(SLICE_DIR)/fxu_slice_slow.lib \
+  flow/floorplan.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(FLOORPLAN_SETTINGS))
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.hash
+	$(call pnr_run,flow/floorplan.tcl,$(TOP_DIR)/logs/2_floorplan.log,\
+	  DESIGN=fxu_top NETLIST=$(TOP_NETLIST) OUTPUT=$@ $(TOP_VIEWS))
+
+$(TOP_DIR)/3_pdn.hash: $(TOP_DIR)/2_floorplan.odb flow/pdn.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(PDN_SETTINGS))
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
+	$(call pnr_run,flow/pdn.tcl,$(TOP_DIR)/logs/3_pdn.log,\
+	  DESIGN=fxu_top INPUT=$(TOP_DIR)/2_floorplan.odb OUTPUT=$@ $(PDN_SETTINGS) $(TOP_VIEWS))
+
+$(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,PLACE_DENSITY=$(TOP_PLACE_DENSITY) TIMING_DRIVEN=$(TOP_TIMING_DRIVEN) $(TOP_ROUTING_LAYERS) $(THREADS))
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
+	$(call pnr_run,flow/place.tcl,$(TOP_DIR)/logs/4_place.log,\
+	  DESIGN=fxu_top INPUT=$(TOP_DIR)/3_pdn.odb OUTPUT=$@ SDC=$(TOP_SDC) \
+	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports PLACE_DENSITY=$(TOP_PLACE_DENSITY) TIMING_DRIVEN=$(TOP_TIMING_DRIVEN) $(TOP_VIEWS))
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py \
+  --utilization $(UTILIZATION) --hold-buffers-per-input $(HOLD_BUFFERS_PER_INPUT) \
+  --macro-halo $(subst $() ,$(comma),$(MACRO_HALO)) --logic-channel $(SLICE_LOGIC_CHANNEL) \
+  --hub $(TOP_HUB_WIDTH) --east $(TOP_EAST_WIDTH) --channel $(TOP_CHANNEL)
+comma := ,
+
+check-floorplan-slice: $(SLICE_DIR)/4_place.odb
+	$(CHECK_FLOORPLAN) --level fxu_slice --odb $< --routing-layers $(SLICE_ROUTING_LAYERS)
+
+check-floorplan-top: $(TOP_DIR)/4_place.odb
+	$(CHECK_FLOORPLAN) --level fxu_top --odb $< --routing-layers $(TOP_ROUTING_LAYERS)
