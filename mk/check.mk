@@ -12,9 +12,10 @@ check: check-python check-function check-slice-flow check-early
 check-python:
 	$(PYTHON) -m pytest -q tests
 
-# Lock, design and bench at both levels
+# Lock, design and bench at both levels, mutants at the top, whose bench
+# covers every slice
 check-function:
-	signoff run signoff/fxu_top.toml --only lock,design,bench --out $(CHECK_DIR)/top_function
+	signoff run signoff/fxu_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CHECK_DIR)/top_function
 	signoff run signoff/fxu_slice.toml --only lock,design,bench --out $(CHECK_DIR)/slice_function
 
 # Slice through placement, held to the floorplan and scan targets
