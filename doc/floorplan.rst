@@ -44,8 +44,8 @@ Core at 48%                             18,443.7 um2  sum / 0.48
 ---------
 
 The slice aspect is chosen so that the top comes out twice as wide as it is
-tall. With slice outline W x H, the top is 45 + 4W + 3 x 12 + 15 um wide
-and 2H + 12 um tall, so the top is 2:1 when H = W + 18 um. The outline
+tall. With slice outline W x H, the top is 30 + 4W + 3 x 12 + 15 um wide
+and 2H + 12 um tall, so the top is 2:1 when H = W + 14.25 um. The outline
 is the core plus one row (0.27 um) above and below and 0.432 um either
 side. The margin keeps the outermost rails and their via stacks inside the
 die, and keeps the M1 and M2 rails off the die edge, where they would become
@@ -57,20 +57,22 @@ following table.
 =========================  =====================  ===================
 Quantity                   Value                  Note
 =========================  =====================  ===================
-Derived core               126.95 x 145.28 um     from 2.1 and 2.2
-Core                       127.008 x 145.800 um   47.8% utilization
-Slice outline              127.872 x 146.340 um   LEF size
+Derived core               128.72 x 143.29 um     from 2.1 and 2.2
+Core                       128.736 x 143.640 um   47.9% utilization
+Slice outline              129.600 x 144.180 um   LEF size
 =========================  =====================  ===================
 
 3. SRAM placement
 =================
 
-The eight SRAMs stand in four columns of two, one column per bank, flush
-with the south core edge, away from the spine. The natural order of the
-instance names gives the bank and then the parity, so column k holds bank k
-with parity 0 below parity 1. The upper SRAM stands 43.2 um above the lower
-one, the first multiple of 2.16 um above the 42.0 um macro height, which
-keeps both SRAMs on the row grid and their M4 pins on M4 tracks.
+The eight SRAMs stand in four columns of two, one column per bank, against
+the south core edge, away from the spine. The natural order of the instance
+names gives the bank and then the parity, so column k holds bank k with
+parity 0 below parity 1. The lower SRAM stands on the first M4 track above
+the core edge (y = 0.288 um), which puts its M4 pins on M4 tracks. The upper
+SRAM stands 43.2 um above it, the first multiple of 2.16 um (eight rows and
+45 M4 tracks) above the 42.0 um macro height, so its pins are on track
+too.
 
 Every SRAM has its 139 signal pins on its west edge (R0). Columns 0 and 2
 are mirrored (MY), so that the pin edges of columns 0 and 1 face the west
@@ -84,12 +86,12 @@ Column  Bank  x (um)       Orientation  Pin edge faces
 ======  ====  ===========  ===========  ============================
 0       0     0.432        MY           west channel (east edge)
 1       1     37.152       R0           west channel (west edge)
-2       2     73.980       MY           east channel (east edge)
-3       3     110.700      R0           east channel (west edge)
+2       2     75.708       MY           east channel (east edge)
+3       3     112.428      R0           east channel (west edge)
 ======  ====  ===========  ===========  ============================
 
-Columns 1 and 2 stand back to back 20.11 um apart, and the band between the
-top of the columns (85.49 um) and the spine edge, 60.58 um deep, holds the
+Columns 1 and 2 stand back to back 21.84 um apart, and the band between the
+top of the columns (85.49 um) and the spine edge, 58.42 um deep, holds the
 queues, the lane decode and the return logic.
 
 4. Keep-outs and blockages
@@ -126,8 +128,9 @@ global placement, so that each lands above the logic that it serves.
 
 Rows are cut around every SRAM with the halo of section 4, and every row
 segment starts and ends in a ``TAPCELL_ASAP7_75t_R`` end cap. Tap cells
-stand at most 25 um apart in every row, so no cell is more than 12.5 um
-from a tap, against the kit's rule of 30 um along each well.
+stand every 25 um along the rows, inside the kit's rule that every cell lies
+within 30 um of a tap along each well. The early sign-off run judged every
+placed cell of the slice against that rule.
 
 7. Power grid
 =============
@@ -161,14 +164,14 @@ Strap pitch   Netlist (cells)  Power       VDD drop         VSS drop
 ============  ===============  ==========  ===============  ===============
 5.40 um       25,519           25.4 mW     5.2 mV (0.75%)   9.8 mV (1.40%)
 4.32 um       25,519           25.3 mW     3.8 mV (0.55%)   6.6 mV (0.94%)
-4.32 um       21,872           23.1 mW     7.5 mV (1.07%)   5.0 mV (0.72%)
+4.32 um       21,872           23.1 mW     5.9 mV (0.84%)   6.3 mV (0.89%)
 ============  ===============  ==========  ===============  ===============
 
-Every worst node lay under the lane decode clock gates, which drive their
-whole gated clock net until the tree is built. On the current netlist only
-those two gates exceed 1.0%, so the drop must be read again after the
-clock tree. At 4.32 um the straps and their spacing take 9% of the M5
-tracks.
+The worst nodes lay under the lane decode clock gates, which drive their
+whole gated clock net until the tree is built, so the drop must be read
+again after the clock tree. On one outline of the same netlist those two
+gates reached 1.07%. At 4.32 um the straps and their spacing take about 8%
+of the M5 tracks.
 
 7.2 Top
 -------
@@ -206,19 +209,17 @@ holds the state in shift mode. A register with no scan twin (for example
 ==============
 
 The top outline follows from the slice outline, as given in the following
-table. The hub is 45 um wide. At 30 um, global placement of the synthesized
-top (about 58,000 cells) did not converge, because the hub could not take
-the logic that the 12 um spine cannot hold.
+table.
 
 =====================  ===============================  =============
 Quantity               Derivation                       Value
 =====================  ===============================  =============
-Hub strip (west)       fixed                            45 um
+Hub strip (west)       fixed                            30 um
 Vertical channels      three, fixed                     12 um each
 East strip             fixed                            15 um
-Die width              45 + 4 x 127.872 + 36 + 15       607.488 um
+Die width              30 + 4 x 129.600 + 36 + 15       599.400 um
 Spine channel          fixed                            12 um
-Die height             2 x 146.340 + 12, rounded up to  305.370 um
+Die height             2 x 144.180 + 12, rounded up to  301.050 um
                        rows, plus 0.54 um of margin
 =====================  ===============================  =============
 
@@ -230,23 +231,25 @@ positions are given in the following table.
 =======  ======  ===  ===========  ============  ===========
 Slices   Column  Row  x (um)       y (um)        Orientation
 =======  ======  ===  ===========  ============  ===========
-0 and 4  0       0/1  45.000       158.61/0.27   MX/R0
-1 and 5  1       0/1  184.872      158.61/0.27   MX/R0
-2 and 6  2       0/1  324.744      158.61/0.27   MX/R0
-3 and 7  3       0/1  464.616      158.61/0.27   MX/R0
+0 and 4  0       0/1  30.000       156.45/0.27   MX/R0
+1 and 5  1       0/1  171.600      156.45/0.27   MX/R0
+2 and 6  2       0/1  313.200      156.45/0.27   MX/R0
+3 and 7  3       0/1  454.800      156.45/0.27   MX/R0
 =======  ======  ===  ===========  ============  ===========
 
 Rows are cut around every slice with the halo of section 4, so the top's
 own cells can stand only in the hub, the east strip, the spine and the
 channels. Repeaters and spine registers therefore land only in the spine
-and channels.
+and channels. These strips hold about 28,000 um2 of rows. The synthesized
+top (about 58,000 cells, 11,000 um2 after the scan swap) does not yet place
+(section 13).
 
 10. Top pins
 ============
 
 The top's pins are placed on the edges given in the following table, on M4
 and M6 on the west and east edges and on M5 and M7 on the south edge. No
-pin stands on the north edge, and no south pin stands under a slice.
+pin stands on the north edge, and no south pin stands in front of a slice.
 
 =====================  ===========================  =====================================
 Ports                  Edge                         Position
@@ -256,7 +259,7 @@ Ports                  Edge                         Position
 ``kill_*``             west                         assigned by the pin placer
 ``tx_*``               east                         assigned by the pin placer
 ``parent_*``           east                         assigned by the pin placer
-``apb_*``              south                        within the hub (x below 45 um)
+``apb_*``              south                        within the hub (x below 30 um)
 ``clk``, ``rst_n``     south                        fixed in the central channel
 ``scan_*``             south                        channels and east strip
 =====================  ===========================  =====================================
@@ -265,7 +268,7 @@ Ports                  Edge                         Position
 ============
 
 The clock enters the top on the south edge in the central vertical channel
-(x = 318.7 um), rises in that channel to a root at the middle of the
+(x = 307.2 um), rises in that channel to a root at the middle of the
 spine, and is balanced east and west to the top's registers and the eight
 slice clock pins. Every slice clock pin sits at the middle of the slice edge
 that faces the spine, so the eight pins lie on two lines 12 um apart, and
@@ -303,3 +306,19 @@ Scan                   every register a scan flip-flop with SE driven from
                        ``scan_en``, chains at most 1,000 flip-flops from a
                        ``scan_in`` once stitched
 =====================  ============================================================
+
+13. Open points
+===============
+
+Global placement of the synthesized top diverges (GPL-0305). Stopped at an
+overflow of 0.55, it had about 2,700 um2 of its 9,700 um2 of cells over the
+slices, most of them next to the spine, whose rows hold about 3,900 um2 at
+the placement density of 0.6. With the hub widened to 45 um or 60 um the
+first placement converged on one synthesis of the top, but timing-driven
+placement still diverged. The top therefore has a floorplan and a power
+grid, and no placement yet.
+
+The static drop of the top has not been analysed, and that of the slice
+rests on an assumed activity before the clock tree. The SRAM timing rests
+on its typical-only view with the 10% derate, so placed slacks of the
+slice are estimates.

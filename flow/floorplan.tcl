@@ -189,7 +189,7 @@ if {$design eq "fxu_slice"} {
   set columns_base [snap_up $row_margin $m4_pitch]
 
   # Columns 0 and 2 are mirrored (MY) so that their pins, on the west edge
-  # in R0, face the logic channel shared with the next column.
+  # in R0, face the logic channel between them and the next column.
   set east_column [snap_down [expr {$core_east - $sram_width}] $site_width]
   set column_x [list $edge_margin \
     [expr {$edge_margin + $sram_width + $logic_channel}] \

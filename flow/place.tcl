@@ -44,12 +44,8 @@ step_report "Global placement for pin assignment"
 apply_pin_constraints $design
 place_pins {*}[pin_placement_arguments $design]
 
-set placement_modes {}
-if {$::env(TIMING_DRIVEN)} {
-  set placement_modes {-timing_driven -routability_driven}
-}
-global_placement {*}$placement_modes -density $::env(PLACE_DENSITY)
-step_report "Global placement"
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+step_report "Timing-driven global placement"
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -27,7 +27,7 @@ SLICE_MOUTH_DEPTH      := 4
 SLICE_OUTLINE          ?=
 MACRO_HALO             := 1.08 0.54
 TAP_DISTANCE           := 25
-TOP_HUB_WIDTH          := 45
+TOP_HUB_WIDTH          := 30
 TOP_EAST_WIDTH         := 15
 TOP_CHANNEL            := 12
 
@@ -38,13 +38,7 @@ TOP_STRAP_PITCH        := 10.8
 # Placement
 SLICE_ROUTING_LAYERS   := M2-M5
 TOP_ROUTING_LAYERS     := M2-M7
-SLICE_PLACE_DENSITY    := 0.60
-TOP_PLACE_DENSITY      := 0.90
-SLICE_TIMING_DRIVEN    := 1
-
-# Timing-driven placement of the top diverges (GPL-0305): the spine and
-# channels cannot hold the logic that is drawn to the slice pins.
-TOP_TIMING_DRIVEN      := 0
+PLACE_DENSITY          := 0.60
 
 FLOORPLAN_SETTINGS = UTILIZATION=$(UTILIZATION) HOLD_BUFFERS_PER_INPUT=$(HOLD_BUFFERS_PER_INPUT) \
   SLICE_LOGIC_CHANNEL=$(SLICE_LOGIC_CHANNEL) SLICE_MIN_BAND=$(SLICE_MIN_BAND) \
@@ -64,7 +58,7 @@ PNR_SCRIPTS = flow/common.tcl
 # rewritten only when that digest changes, so a rebuilt but identical input
 # leaves the later stages alone.
 pnr_hash = mkdir -p $(@D)/logs && \
-  { sha256sum $(filter-out FORCE,$^) && echo '$(1)'; } | sha256sum > $@.$$$$ && \
+  { sha256sum $(filter-out FORCE,$^) && echo "$(1)"; } | sha256sum > $@.$$$$ && \
   if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv $@.$$$$ $@; fi
 
 # $(call pnr_run,script,log,environment)
@@ -98,11 +92,11 @@ $(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/3_pdn.hash
 	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/2_floorplan.odb OUTPUT=$@ $(PDN_SETTINGS))
 
 $(SLICE_DIR)/4_place.hash: $(SLICE_DIR)/3_pdn.odb $(SLICE_SDC) flow/place.tcl $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,PLACE_DENSITY=$(SLICE_PLACE_DENSITY) TIMING_DRIVEN=$(SLICE_TIMING_DRIVEN) $(SLICE_ROUTING_LAYERS) $(THREADS))
+	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(SLICE_ROUTING_LAYERS) $(THREADS))
 $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4_place.hash
 	$(call pnr_run,flow/place.tcl,$(SLICE_DIR)/logs/4_place.log,\
 	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/3_pdn.odb OUTPUT=$@ SDC=$(SLICE_SDC) \
-	  ROUTING_LAYERS=$(SLICE_ROUTING_LAYERS) REPORTS=$(SLICE_DIR)/reports PLACE_DENSITY=$(SLICE_PLACE_DENSITY) TIMING_DRIVEN=$(SLICE_TIMING_DRIVEN))
+	  ROUTING_LAYERS=$(SLICE_ROUTING_LAYERS) REPORTS=$(SLICE_DIR)/reports PLACE_DENSITY=$(PLACE_DENSITY))
 
 # One session a corner: with several corners loaded, every view would get
 # the slow corner's clock-to-output.
@@ -139,11 +133,11 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/2_floorplan.odb OUTPUT=$@ $(PDN_SETTINGS) $(TOP_VIEWS))
 
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place.tcl $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,PLACE_DENSITY=$(TOP_PLACE_DENSITY) TIMING_DRIVEN=$(TOP_TIMING_DRIVEN) $(TOP_ROUTING_LAYERS) $(THREADS))
+	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_ROUTING_LAYERS) $(THREADS))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	$(call pnr_run,flow/place.tcl,$(TOP_DIR)/logs/4_place.log,\
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/3_pdn.odb OUTPUT=$@ SDC=$(TOP_SDC) \
-	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports PLACE_DENSITY=$(TOP_PLACE_DENSITY) TIMING_DRIVEN=$(TOP_TIMING_DRIVEN) $(TOP_VIEWS))
+	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_VIEWS))
 
 # ----------------------------------------------------------------------------
 # Floorplan check

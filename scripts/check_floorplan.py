@@ -3,10 +3,6 @@
 # check_floorplan.py
 # Floorplan and scan targets on a placed design
 # ============================================================================
-#
-# Run under OpenROAD's Python:
-#   openroad -python -exit scripts/check_floorplan.py --level fxu_slice --odb build/fxu_slice/4_place.odb ...
-# A DEF with the kit's LEFs may stand in for the database (--def, --lef).
 
 import argparse
 import re
@@ -489,7 +485,7 @@ def check_top(report, block, options):
         if name in ("clk", "rst_n") and not central[0] <= middle <= central[1]:
             wrong.append(f"{name} at x = {middle:.3f} um, outside the central channel")
         if side == "south" and any(b.x0 < middle < b.x1 for b in slice_boxes):
-            wrong.append(f"{name} at x = {middle:.3f} um, under a slice")
+            wrong.append(f"{name} at x = {middle:.3f} um, in front of a slice")
     report.result("top.pin_sides", sides and not wrong,
                   f"{len(sides)} pins on their stated edges" if not wrong else f"{len(wrong)} misplaced: " + "; ".join(wrong[:5]))
 
