@@ -51,7 +51,7 @@ the following table. Bench runs are named by their plusargs.
      - One release count per bank cannot serve two live frontiers, and a duplicate last flit counted twice released a bank early.
      - High
      - Completion is a per-parity source mask. The later revision's counts are kept per bank and parity, ignore sources already in the mask, and clear with it.
-     - ``+test=levels`` (frontier n + 2 during probing of n + 1, duplicate last flit), exchange model in both revisions
+     - ``+test=levels`` (frontier n + 2 during probing of n + 1, duplicate last flit), ``+test=protocol`` (duplicate right behind its original), exchange model in both revisions
    * - 6
      - A core reset alone cleared the core's toggle copies, so an APB write during it completed falsely or hung. An APB reset alone made the core perform an unissued write.
      - High
@@ -86,7 +86,7 @@ the following table. Bench runs are named by their plusargs.
      - A slice with no probes of a level passed its level-end bundle before the frontier was complete and began the clear, so later flits of that frontier were filed under the next one.
      - High
      - A slice starts a clear only when its mask of that parity is also full.
-     - ``+test=levels``, exchange model
+     - ``+test=levels``, ``+test=protocol`` (probes two levels on during the clear), exchange model
    * - 13
      - With every lane's vertex kept at the hub for the whole window, the first synthesis put the top at 80,079 cells against a planned 32,000.
      - High

@@ -28,13 +28,13 @@ results in the following table. Each result names the run that gave it.
 | Cells, eight slices and top | about 176,000 | 233,095 (over) | `make cell-count`, `runs/queue_depth.rst` |
 | Top logic cells | at most 48,000 (1.5 x 32,000) | 52,375 (over) | same |
 | Slice logic cells | at most 60,000 (1.5 x 40,000) | 20,285 | same |
-| Placed slow-corner slack, slice | no worse than -44 ps | see `runs/place.rst` | `make place-slice` |
-| Placed slow-corner slack, top | no worse than -44 ps | not reached | `runs/place.rst` |
+| Placed slow-corner slack, slice | no worse than -44 ps | -3.3 ps, no global-route overflow | `make place-slice`, `runs/place.rst` |
+| Placed slow-corner slack, top | no worse than -44 ps | not reached: global placement diverges | `make place-top`, `runs/place.rst` |
 | Setup and hold at SS and FF, both modes | no negative slack | not run | needs routing |
 | SLVT share | at most 35% of cells | slice 23.7%, top 18.9% (synthesized) | `make cell-count` |
-| Slice utilization | 48% | see `runs/place.rst` | `make place-slice` |
+| Slice utilization | 48% | 47.9% (core 128.7 x 143.6 um) | `make place-slice` |
 | Channels between slices | at most 12 um | 12 um by construction, not yet checked on a placed top | |
-| Static IR drop | slice 1.0%, top 2.0% | not run | needs routing |
+| Static IR drop | slice 1.0%, top 2.0% | slice 0.89% estimated before the clock tree, top not run | `runs/place.rst` |
 
 ## Tools
 
@@ -79,12 +79,16 @@ redone when the content of its inputs changes.
 
 - The top is 52,375 logic cells against 48,000, and the unit is 233,095
   cells against about 176,000 (`runs/queue_depth.rst`).
-- The top is not placed, so its placed slack, the channel check and the
-  layout picture of the top are missing.
+- Global placement of the top diverges: about 9,700 um2 of top cells are
+  pulled into a spine that holds about 3,900 um2. The top's placed slack,
+  the channel check on placed cells and a picture of the placed top are
+  missing, so the picture above is of the placed slice.
+- The die is derived from the synthesized slice as 599.4 x 301.05 um
+  against the planned 593 x 294 um, and is not frozen yet.
 - Scan chains are not stitched, and nothing is routed, so the timing,
   layout, decks and power checks have not run.
 - Coverage and gate-level simulation have not been run.
-- The mutant run passes its bars with survivors that still need better
-  tests (`doc/verification.rst`).
+- The mutant run passes its bars, and three survivors in the slice's lane
+  decode and return still need better tests (`doc/verification.rst`).
 - A repeated last flit after its frontier is complete is merged into the
   frontier two levels on (specification, section 5.6).
