@@ -1,0 +1,55 @@
+# ============================================================================
+# checks_extra.mk
+# Reset X check, flat timing and SLVT share
+# ============================================================================
+
+.PHONY: xcheck xcheck-elaborated flat-timing slvt-share
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+XCHECK_DIR := build/xcheck
+
+xcheck:
+	$(PYTHON) scripts/xcheck.py --frontend rtl --work $(XCHECK_DIR)
+
+# The same bench on the RTL as Yosys-slang elaborates it, for as long as
+# Icarus cannot compile the RTL itself
+xcheck-elaborated:
+	$(PYTHON) scripts/xcheck.py --frontend elaborated --work $(XCHECK_DIR)
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top with every slice
+# ----------------------------------------------------------------------------
+
+TOP_NETLIST    ?= build/fxu_top/1_synth.v
+SLICE_NETLIST  ?= build/fxu_slice/1_synth.v
+TOP_SPEF       ?=
+SLICE_SPEF     ?=
+TIMING_CORNERS ?= slow fast
+FLAT_SDC       ?= constraints/fxu_top.func.sdc
+FLAT_PATHS     ?= 10
+FLAT_THREADS   ?= 2
+FLAT_DIR       := build/flat_timing
+
+# PARASITICS=none times the netlists without wire parasitics, which is only
+# good for a trial before routing
+PARASITICS ?= spef
+
+flat_parasitics = $(if $(filter none,$(PARASITICS)),--no-parasitics,\
+  $(if $(TOP_SPEF),--top-spef $(TOP_SPEF)) $(if $(SLICE_SPEF),--slice-spef $(SLICE_SPEF)))
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
+	  $(flat_parasitics) --sdc $(FLAT_SDC) --corners $(TIMING_CORNERS) --paths $(FLAT_PATHS) \
+	  --threads $(FLAT_THREADS) --work $(FLAT_DIR)
+
+# ----------------------------------------------------------------------------
+# SLVT share of a database
+# ----------------------------------------------------------------------------
+
+SLVT_DB ?= build/fxu_slice/4_place.odb
+
+slvt-share:
+	$(OPENROAD) -python -exit scripts/slvt_share.py --odb $(SLVT_DB) --max-slvt $(SLVT_LIMIT_PCT)
