@@ -134,11 +134,12 @@ Port               Dir    Width  Description
 
 ``apb_ready`` is high only in the last cycle of an access phase, and
 ``apb_rdata``, ``apb_ready`` and ``apb_slverr`` are driven from registers. With
-the core running, an access phase lasts four ``apb_clk`` cycles (three wait
-states), because the request and the acknowledge each pass a two-flop
-synchronizer. While the APB side sees the core in reset, the access phase
-lasts one cycle and ends with ``apb_slverr``. The bridge must wait for
-``apb_ready`` in every case.
+the core running, an access phase lasts six ``apb_clk`` cycles (five wait
+states), or seven when a synchronizer stage resolves a cycle late. The core
+executes the request within the first cycle, and the acknowledge then passes
+four flip-flops of ``apb_clk`` (specification, section 7.4). While the APB side
+sees the core in reset, the access phase lasts one cycle and ends with
+``apb_slverr``. The bridge must wait for ``apb_ready`` in every case.
 
 2.7 Clock, reset and scan
 -------------------------
@@ -266,6 +267,10 @@ Flit of a source after its last flit      Dropped whole before the image is
                                           counted.
 APB access while the core is in reset     Ends with ``apb_slverr`` and no
                                           effect.
+APB access when ``rst_n`` falls           Completes or ends with
+                                          ``apb_slverr``. A write it made is
+                                          cleared by the reset, and the core
+                                          never executes it after the reset.
 APB access just after a reset ends        An access that starts within three
                                           ``apb_clk`` cycles after ``rst_n``
                                           or ``apb_reset_n`` rises may end

@@ -361,49 +361,129 @@ Both resets are active low and synchronous to their own clock. ASAP7 scan
 flip-flops have no asynchronous reset, so no register uses one. ``rst_n`` is
 registered at the port and pipelined two more stages, the last inside each
 slice, and the top's own logic is released from a third stage of its own, so
-that the hub and the slices leave reset in the same cycle.
+that the hub and the slices leave reset in the same cycle. Both resets must be
+applied at power-up.
 
-Each reset also resets the other domain's half of every crossing through a
-two-flop synchronized copy, so that no handshake is left half reset. The
-effect of each reset is given in the following table.
+Each reset is also copied into the other domain through a two-flop
+synchronizer, and each half of the register crossing (section 7.4) ignores the
+handshake while its own reset or the copy of the other is high. The effect of
+each reset is given in the following table.
 
 =====================  ==========================================================
 Reset                  Effect
 =====================  ==========================================================
 ``rst_n`` alone        Clears every core register: both images (swept after the
                        reset), masks, level and parity, slots, queues, results in
-                       flight, counts, ``CHIP_ID``, thresholds and error counts.
+                       flight, counts, ``CHIP_ID``, thresholds, error counts and
+                       the acknowledge toggle of the register crossing.
                        ``rx_ready`` and ``probe_ready`` are low and ``tx_valid``,
                        ``parent_valid``, ``kill_slots`` and ``kill_closed`` are
                        0 while it is asserted. APB accesses end with
                        ``apb_slverr`` until the APB side has seen the reset end.
-``apb_reset_n`` alone  Clears the APB slave and both halves of the register
-                       crossing. Core registers keep their values and the core
-                       keeps running. An access in flight is abandoned.
+``apb_reset_n`` alone  Clears the APB slave and the request toggle of the
+                       register crossing. Core registers keep their values and
+                       the core keeps running. An access in flight is abandoned.
 Both                   As both rows above.
 =====================  ==========================================================
 
 The minimum length of each reset is given in the following table. It covers
-the reset pipeline, every skid stage, and three periods of the other clock,
-so that the other domain's synchronized copy is seen.
+the reset pipeline and every skid stage, and lets each toggle change that the
+reset leaves in flight settle before the other domain sees the reset end.
 
 =================  ===================================================
 Reset              Minimum length
 =================  ===================================================
-``rst_n``          40 cycles of ``clk`` (35.5 ns: 30 ns for three
-                   ``apb_clk`` periods and four cycles of pipeline)
+``rst_n``          40 cycles of ``clk`` (35.5 ns)
 ``apb_reset_n``    4 cycles of ``apb_clk`` (40 ns)
 =================  ===================================================
+
+The bounds that the crossing sets are derived in the following table. A path
+between the domains takes up to 0.9 ns (one core period), the receiving clock
+then needs up to one period to its next edge, and one synchronizer stage on
+each path may resolve a cycle late.
+
+=================  ==========================================  ======================  ========
+Reset              Bound                                       Derivation              Length
+=================  ==========================================  ======================  ========
+``rst_n``          A request launched just before the APB      30.9 + 5.3 - 1.8 ns     34.4 ns
+                   side sees the reset is dropped by the core
+``rst_n``          The cleared acknowledge toggle is dropped   0.9 + 0.9 + 10 + 20 ns  31.8 ns
+                   before the APB side can start an access
+``apb_reset_n``    The cleared request toggle is dropped       10 + 5.3 - 0.9 ns       14.4 ns
+                   before the core sees the reset end
+=================  ==========================================  ======================  ========
+
+The APB side sees ``core_reset`` at most 30.9 ns after it rises (0.9 ns of
+path, 10 ns to the edge and two stages, one late). A request launched at that
+edge reaches the end of its chain at most 5.3 ns later (0.9 ns of path, 0.9 ns
+to the edge and four stages, one late), and the core half drops requests until
+two cycles (1.8 ns) after ``core_reset`` falls. The first bound, 39 cycles,
+sets the length of ``rst_n`` and leaves one cycle of margin.
+
+The acknowledge toggle is cleared one cycle after ``core_reset`` rises and
+enters its synchronizer at most 11.8 ns later. It leaves the chain at most
+four ``apb_clk`` cycles after that edge, and ``core_in_reset`` falls no
+earlier than one cycle after the first edge that follows the end of
+``core_reset``. The change is dropped if ``core_reset`` lasts at least two
+``apb_clk`` periods after the edge at which the change entered. The request
+toggle is cleared one ``apb_clk`` cycle after ``apb_reset`` rises, and the
+core sees ``apb_reset`` fall no earlier than one core cycle after it falls.
+``apb_reset_n`` keeps its four cycles, above the two that the crossing needs.
 
 7.4 Crossings
 -------------
 
-APB registers reach the core only through a toggle handshake with two-flop
-synchronizers (``fxu_sync``). The request holds the address, direction and
+APB registers reach the core only through a toggle handshake. The APB side
+inverts the request toggle to issue a request, and the core inverts the
+acknowledge toggle when it has executed the request. Each toggle passes a
+two-flop synchronizer (``fxu_sync``) and two more flip-flops of the receiving
+clock, and a change between the last of them and the flip-flop that holds the
+value last seen is an event. The request holds the address, direction and
 write data stable until it is acknowledged, and the response holds the read
 data and error stable in the same way. The crossing paths are bounded with
 ``set_max_delay -ignore_clock_latency`` of one core period and
 ``set_false_path -hold``.
+
+A side takes no event while it is in reset or sees the other side in reset,
+and the APB side takes one only while an access waits. The flip-flop that
+holds the last value follows the chain in every cycle, so a change that is not
+taken is dropped and never left pending. Each toggle is cleared by the reset
+of its own domain alone, and the chains have no reset. A chain is known within
+six cycles of its clock after its toggle is cleared.
+
+The order of events for a reset of one domain is given in the following
+table, with the path skew and the late stage of section 7.3.
+
+=====================  ==========================================================
+Case                   Order
+=====================  ==========================================================
+``rst_n``, access      ``ack_toggle`` is cleared one core cycle after
+waiting                ``core_reset`` rises, so the change enters its
+                       synchronizer at the same ``apb_clk`` edge as
+                       ``core_reset`` or later. ``core_in_reset`` rises two
+                       stages after its edge, three with a late stage, and
+                       the change leaves its chain four stages after its own
+                       edge. ``core_in_reset`` therefore comes at least one
+                       ``apb_clk`` cycle first, and the access ends with
+                       ``apb_slverr``.
+``rst_n``, request     The request toggle is kept. The core drops every change
+in flight              that arrives from the rise of ``core_reset`` to two
+                       cycles after its fall, and no request is left pending.
+                       A request launched before the APB side sees the reset
+                       either arrives in that window or is executed before
+                       ``core_reset`` rises, and its write is then cleared. An
+                       access that ends with ``apb_slverr`` is never executed
+                       after the reset.
+``apb_reset_n``        ``apb_reset`` is registered one ``apb_clk`` cycle before
+                       the request toggle is cleared, and no request is
+                       launched in that cycle. The core sees ``apb_in_reset``
+                       at most 3.6 ns after ``apb_reset`` rises and the cleared
+                       toggle at least 12.7 ns after, at least ten core cycles
+                       later. ``core_in_reset`` stays high for two ``apb_clk``
+                       cycles after ``apb_reset`` falls, so acknowledges of
+                       abandoned accesses are dropped before the next access
+                       starts.
+=====================  ==========================================================
 
 7.5 Scan
 --------

@@ -91,14 +91,18 @@ module fxu_apb
   logic        request_clk;
   logic        ack_toggle;
   logic        ack_synced;
+  logic [1:0]  ack_delay;
   logic        ack_seen;
+  logic        ack_event;
   logic        response_arrived;
   logic [31:0] response_data;
   logic        response_error;
 
+  // A setup phase in the first cycle of apb_reset_n launches nothing, so the
+  // request toggle never changes in the cycle in which apb_reset rises.
   assign setup            = apb_sel & ~apb_enable & ~busy;
-  assign launch           = setup & ~core_in_reset;
-  assign response_arrived = busy & (ack_synced != ack_seen);
+  assign launch           = setup & apb_reset_n & ~core_in_reset;
+  assign response_arrived = busy & ack_event;
 
   // The slave takes the reset port itself, not its registered copy, so that
   // its outputs are low from the first edge of the reset and an access can
@@ -134,16 +138,18 @@ module fxu_apb
   // ==========================================================================
   // Crossing, APB half
   // ==========================================================================
+  // The request toggle is cleared by the APB reset only. Clearing it on a core
+  // reset would send a change that can reach the core after its reset has
+  // ended, while the core already drops whatever arrives during its reset.
   always_ff @(posedge apb_clk) begin
-    if (apb_crossing_reset) begin
+    if (apb_reset) begin
       request_toggle <= 1'b0;
-      ack_seen       <= 1'b0;
     end else begin
       request_toggle <= request_toggle ^ launch;
-      ack_seen       <= response_arrived ? ack_synced : ack_seen;
     end
   end
 
+  // Request held until acknowledged
   fxu_clock_gate u_request_gate (
     .clk       (apb_clk),
     .enable    (launch),
@@ -157,25 +163,44 @@ module fxu_apb
     request_wdata <= apb_wdata[19:0];
   end
 
+  // The acknowledge passes two more flops behind its synchronizer, so that
+  // core_in_reset is always seen before the change that the same core reset
+  // makes to ack_toggle, even with one late synchronizer and a path skew of
+  // one core period. The chain has no reset. It follows ack_toggle and is
+  // known before the first access after rst_n can start.
   fxu_sync #(
     .RESET_VALUE (1'b0)
   ) u_ack_sync (
     .clk      (apb_clk),
-    .reset    (apb_crossing_reset),
+    .reset    (1'b0),
     .data_in  (ack_toggle),
     .data_out (ack_synced)
   );
 
+  // A change that arrives with no access waiting, or in a crossing reset, is
+  // dropped rather than left pending.
+  always_ff @(posedge apb_clk) begin
+    ack_delay <= {ack_delay[0], ack_synced};
+    ack_seen  <= ack_delay[1];
+  end
+
+  assign ack_event = ~apb_crossing_reset & (ack_delay[1] != ack_seen);
+
   // ==========================================================================
   // Crossing, core half
   // ==========================================================================
-  logic apb_in_reset;
-  logic core_crossing_reset;
-  logic request_synced;
-  logic request_seen;
-  logic request_event;
-  logic response_clk;
+  logic       apb_in_reset;
+  logic       core_crossing_reset;
+  logic       request_synced;
+  logic [1:0] request_delay;
+  logic       request_seen;
+  logic       request_event;
+  logic       response_clk;
 
+  // The reset value holds the crossing reset for two cycles after core_reset
+  // falls. A request launched just before the APB side saw a minimum-length
+  // core reset can reach the end of the request chain in the first of them,
+  // and must be dropped there because the APB side ended it with apb_slverr.
   fxu_sync #(
     .RESET_VALUE (1'b1)
   ) u_apb_reset_sync (
@@ -187,24 +212,30 @@ module fxu_apb
 
   assign core_crossing_reset = core_reset | apb_in_reset;
 
+  // The request passes two more flops behind its synchronizer, like the
+  // acknowledge. The chain has no reset and follows request_toggle.
   fxu_sync #(
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk      (clk),
-    .reset    (core_crossing_reset),
+    .reset    (1'b0),
     .data_in  (request_toggle),
     .data_out (request_synced)
   );
 
-  assign request_event = request_synced != request_seen;
-
   always_ff @(posedge clk) begin
-    if (core_crossing_reset) begin
-      request_seen <= 1'b0;
-      ack_toggle   <= 1'b0;
+    request_delay <= {request_delay[0], request_synced};
+    request_seen  <= request_delay[1];
+  end
+
+  assign request_event = ~core_crossing_reset & (request_delay[1] != request_seen);
+
+  // Acknowledge toggle, cleared by the core reset only
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ack_toggle <= 1'b0;
     end else begin
-      request_seen <= request_synced;
-      ack_toggle   <= ack_toggle ^ request_event;
+      ack_toggle <= ack_toggle ^ request_event;
     end
   end
 
