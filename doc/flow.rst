@@ -288,3 +288,222 @@ configuration holds the budgets of section 4.3 as its port limits. The top's
 configuration lists the four synchronizers and the two held register groups
 of section 2.3 as crossings. Scan is listed as logic that the layout adds,
 compared with ``scan_en`` held at 0.
+
+7. Scan chains
+==============
+
+7.1 Stitching
+-------------
+
+The chains are stitched on the placed database of each level by
+``flow/scan.py``, which runs under ``openroad -python``. It reads
+``build/<level>/4_place.odb`` and writes ``build/<level>/4_scan.odb`` and the
+chain report ``build/<level>/reports/scan_chains.rpt``.
+
+The scan flip-flops are found by their masters (``SDFH`` and ``SDFL``). The
+clock pin of each one is traced back through clock gates, buffers and
+inverters to a clock port, and the flip-flops are grouped by that port. Each
+clock is given the scan port indices of the settings in section 7.2. The
+flip-flops of one clock are cut into as many regions as the clock has chains.
+Every cut runs across the longer side of the group, at the count that keeps
+the chain lengths of the clock within one flip-flop of each other. Each
+region is paired with the nearest free pair of ``scan_in`` and ``scan_out``
+pins, and its flip-flops are ordered along a short path from the
+``scan_in`` pin to the ``scan_out`` pin, built by nearest neighbour and
+improved by 2-opt moves. A chain that would end on the first stage of a
+synchronizer has its tail reversed, so that it ends on the last other
+flip-flop of the path.
+
+Each chain is then connected as follows.
+
+* ``scan_in[i]`` drives a port buffer, which drives SI of the first
+  flip-flop.
+* SI of every other flip-flop is taken from QN of the one before it.
+* QN of the last flip-flop drives a port buffer, which drives
+  ``scan_out[i]``. The tie cell that held the port low is removed, together
+  with any buffers between it and the port.
+
+The SDFH cells of the kit have QN only, so every stage inverts. A chain of
+odd length returns its ``scan_in`` bits inverted at ``scan_out``. The port
+buffers are placed at their pins and legalized by ``detailed_placement``,
+and ``check_placement`` must then pass.
+
+At the top, ``scan_in[0]`` to ``scan_in[63]`` and the ``scan_out`` ports of
+the same indices pass straight through to the slices. The stage checks that
+``scan_in[k]`` and ``scan_out[k]`` reach the same slice, at pins of the same
+slice chain, and takes that chain's length from the slice's chain report.
+
+The stage stops with an error on any of the following.
+
+* A register that is not a scan flip-flop, or a falling-edge scan flip-flop,
+  for which no chain is planned.
+* A clock pin that does not trace back to a port, a clock with flip-flops
+  but no chains in the settings, or a clock with chains but no flip-flops.
+* A chain above 1,000 flip-flops, or chains that together do not hold every
+  scan flip-flop exactly once.
+* A ``scan_in`` port of a chain that already drives logic, or a ``scan_out``
+  port driven by anything other than a tie.
+* A top scan port pair that neither has a setting nor passes through one
+  slice chain.
+* A failed ``detailed_placement`` or ``check_placement``.
+
+``tests/test_scan_stage.py`` runs the stage on a small placed design
+(``tests/cases/scan_stage_small.v``) whose synchronizer stage sits next to a
+``scan_out`` pin, and shifts the result. It also expects the stage to stop on
+three wrong settings and on a ``scan_out`` driven by logic
+(``tests/cases/scan_stage_driven.v``).
+
+7.2 Settings
+------------
+
+The settings of ``mk/scan.mk`` are given in the following table. The
+``apb_clk`` chain must be chain 88, because the ``shift`` constraints time
+``scan_in[88]`` and ``scan_out[88]`` against ``apb_clk``.
+
+=========================  ========================  ==========================================
+Setting                    Value                     Use
+=========================  ========================  ==========================================
+``SCAN_CHAINS_SLICE``      ``clk:0-7``               scan port indices of each clock, slice
+``SCAN_CHAINS_TOP``        ``clk:64-87 apb_clk:88``  scan port indices of each clock, top
+``SCAN_SYNC_FIRST_STAGE``  ``*.first_stage_reg``     name pattern of the first stages of the
+                                                     ``fxu_sync`` instances
+``SCAN_BUFFER``            ``BUFx2_ASAP7_75t_L``     port buffer, as placed by ``buffer_ports``
+=========================  ========================  ==========================================
+
+7.3 Place in the flow
+---------------------
+
+The targets of ``mk/scan.mk`` are given in the following table. The
+stitching stage is redone when the content of the placed database, the
+scripts or the settings changes, in the same way as the stages of the
+placement flow.
+
+=======================  ==============================================================
+Target                   Result
+=======================  ==============================================================
+``scan-slice``           ``build/fxu_slice/4_scan.odb`` and its chain report
+``scan-top``             ``build/fxu_top/4_scan.odb`` and its chain report, after
+                         ``scan-slice``
+``scan-shift-slice``     netlist ``build/fxu_slice/4_scan.v`` and its shift check
+``scan-shift-top``       netlist ``build/fxu_top/4_scan.v`` and the shift check of
+                         the top with the slice netlist
+``scan-faults-slice``    shift check on faulty copies of the slice netlist
+``scan-faults-top``      shift check on faulty copies of the top netlist
+``check-scan-slice``     floorplan check of the stitched slice, chains required
+``check-scan-top``       floorplan check of the stitched top, chains required
+=======================  ==============================================================
+
+The stages after placement (clock tree, routing and the slice's timing views
+and abstract) must read ``4_scan.odb`` rather than ``4_place.odb``. A slice
+view written from ``4_place.odb`` shows ``scan_out`` as a constant and has no
+arcs to it.
+
+7.4 Shift check
+---------------
+
+``scripts/scan_shift.py`` simulates the stitched netlist of a level in Icarus
+Verilog. The netlist is written by ``write_verilog`` from ``4_scan.odb``. The
+kit cells are modelled from the functions of the kit's typical Liberty files
+(Yosys ``read_liberty -ignore_miss_func``), the clock gate and the SRAM by
+the models under ``tb/models``, and cells without signal pins (taps) by
+empty modules. The top is simulated with the slice netlist in place of each
+slice.
+
+The testbench holds ``scan_en`` at 1, drives every clock of the chain report
+from one clock, and ties every other input to 0. Each ``scan_in[i]`` carries
+its own pseudo-random stream, seeded by the chain index, for the length of
+the longest chain plus 100 cycles. From cycle L on, where L is the chain's
+length in the report, ``scan_out[i]`` must equal the bit that entered
+``scan_in[i]`` L cycles earlier, inverted when L is odd. A single wrong or
+unknown bit fails the chain. For a failing chain the check searches every
+stream for the last 64 bits seen, and names the ``scan_in`` and the delay
+that they came from.
+
+The check also fails when a file cannot be read, a tool or a cell model is
+missing, the report and the netlist disagree on the scan ports, the report's
+lengths do not add up to the scan flip-flops of the netlist, or the
+simulation does not finish.
+
+``tests/scan_corrupt.py`` writes a faulty copy of a stitched netlist with one
+of the faults given in the following table, and ``tests/test_scan_shift.py``
+expects the check to fail on each with the stated finding. The tests run on a
+small committed netlist (``tests/cases/scan_shift_small.v``) in ``make
+check``, and on the built netlist of a level with ``scan-faults-<level>``.
+
+=========  ===============================================  ===============================
+Fault      Change                                           Finding
+=========  ===============================================  ===============================
+swap       ``scan_out`` of two chains exchanged             swapped or shorted chains
+break      SI of a middle flip-flop from its own QN         broken chain
+short      SI of a middle flip-flop from another chain      swapped or shorted chains
+skip       one flip-flop bypassed                           short chain
+move       last flip-flop of one chain moved to another     short chain and long chain
+=========  ===============================================  ===============================
+
+7.5 Chain lengths
+-----------------
+
+The chains of each level are given in the following table. The wire is the
+Manhattan length along each chain through the cell centres, from the
+``scan_in`` pin to the ``scan_out`` pin, and the last column is the part of
+it between the pins and the chain's end cells.
+
+=========  ===========  ======  ==========  ========  =========  ==========
+Level      Clock        Chains  Flip-flops  Length    Wire       At pins
+=========  ===========  ======  ==========  ========  =========  ==========
+slice      ``clk``      8       3,176       397       4,582 um   1,077 um
+top        ``clk``      24      14,988      624, 625  31,638 um  15,312 um
+top        ``apb_clk``  1       62          62        510 um     430 um
+top        ``clk``      64      25,408      397       in slices
+=========  ===========  ======  ==========  ========  =========  ==========
+
+The slice figures come from ``make scan-slice scan-shift-slice THREADS=3`` on
+the placed slice of ``make place-slice THREADS=3`` (slow-corner slack
+-3.3 ps). The shift check passed on all eight chains in 497 cycles and failed
+as expected on each fault of section 7.4 (``make scan-faults-slice``). Some
+lines of the fault runs follow.
+
+.. code-block:: text
+
+   FAIL chain 0 (clk): expected 397 flip-flops, 49 of 100 bits wrong, scan_out[0] carries the pattern of scan_in[1] after 397 cycles, inverted (swapped or shorted chains)
+   FAIL chain 0 (clk): expected 397 flip-flops, 100 of 100 bits wrong, scan_out[0] is unknown or floating at the end of the shift (broken chain)
+   FAIL chain 1 (clk): expected 397 flip-flops, 54 of 100 bits wrong, scan_out[1] follows scan_in[1] after 398 cycles, true (long chain)
+
+The top has no placement in the flow yet (Hanau-FXU floorplan and clocking,
+section 13). Its figures come from a trial placement made outside the flow
+for this run, in which global placement of ``3_pdn.odb`` was stopped at an
+overflow of 0.3, before it diverges, and detailed placement moved cells by up
+to 63 um. The stage and ``scripts/scan_shift.py`` were run on it by hand with
+the settings of section 7.2. The shift check of all 89 chains with the slice
+netlist passed in 725 cycles. The top's wire lengths will change with a real
+placement.
+
+The run times of each step on the slice are given in the following table.
+
+=================================================  ========
+Step                                               Time
+=================================================  ========
+Stitching stage (``scan-slice``)                   3.2 s
+Netlist (``build/fxu_slice/4_scan.v``)             1.1 s
+Shift check (``scan-shift-slice``)                 17.5 s
+Fault runs, five faults and the good netlist       142 s
+Floorplan check of the stitched slice              3.6 s
+=================================================  ========
+
+At the top, the stage took 14 s and the shift check 379 s, most of it in the
+simulation of about 240,000 cells.
+
+7.6 Open points
+---------------
+
+The ``scan_in`` pins of the slice are placed while they still have no loads,
+so the pin placer puts all eight at the north-east corner, and the
+``scan_out`` pins stand together near x = 48 um. A quarter of the slice's
+chain wire (1,077 um of 4,582 um) therefore runs between the pins and the
+chains. At the top, the scan pins stand in three groups on the south edge,
+and about half of the wire runs to the pins. Placing the scan pins after
+stitching, or spreading them along their edges before placement, would
+shorten these links.
+
+Only the rising-edge scan flip-flop (``SDFH``) is handled. The stage stops on
+an ``SDFL``, of which the netlists have none.
