@@ -478,20 +478,22 @@ the settings of section 7.2. The shift check of all 89 chains with the slice
 netlist passed in 725 cycles. The top's wire lengths will change with a real
 placement.
 
-The run times of each step on the slice are given in the following table.
+The run times of each step on the slice are given in the following table,
+measured with other jobs sharing the machine.
 
 =================================================  ========
 Step                                               Time
 =================================================  ========
-Stitching stage (``scan-slice``)                   3.2 s
-Netlist (``build/fxu_slice/4_scan.v``)             1.1 s
-Shift check (``scan-shift-slice``)                 17.5 s
-Fault runs, five faults and the good netlist       142 s
-Floorplan check of the stitched slice              3.6 s
+Stitching stage (``scan-slice``)                   3.3 s
+Netlist (``build/fxu_slice/4_scan.v``)             0.8 s
+Shift check (``scan-shift-slice``)                 22 s
+Fault runs (``scan-faults-slice``)                 101 s
+Floorplan check (``check-scan-slice``)             2.5 s
 =================================================  ========
 
 At the top, the stage took 14 s and the shift check 379 s, most of it in the
-simulation of about 240,000 cells.
+simulation of about 240,000 cells. The move fault of section 7.4 on the trial
+top failed as expected on chains 64 and 65 (623 and 626 cycles).
 
 7.6 Open points
 ---------------
