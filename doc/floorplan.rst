@@ -76,23 +76,27 @@ too.
 
 Every SRAM has its 139 signal pins on its west edge (R0). Columns 0 and 2
 are mirrored (MY), so that the pin edges of columns 0 and 1 face the west
-logic channel and those of columns 2 and 3 face the east one. Each channel
-is 20 um wide and holds the read select, queue head and merge port of its
-two banks. The outer columns are flush with the core's west and east edges.
+logic channel and those of columns 2 and 3 face the east one. The outer
+columns are flush with the core's west and east edges, and columns 1 and 2
+stand back to back with their halos touching (2.16 um apart). A strip
+between those two pinless edges would hold cells that reach the channels
+only across the SRAMs, whose M1 to M4 are blocked, and the first routed
+slice overflowed there (runs/cts.rst). The width left over goes to the two
+channels, which are 30.02 um wide against a minimum of 20 um and hold the
+read select, queue head, merge port and hold buffers of their two banks.
 The columns are given in the following table.
 
 ======  ====  ===========  ===========  ============================
 Column  Bank  x (um)       Orientation  Pin edge faces
 ======  ====  ===========  ===========  ============================
 0       0     0.432        MY           west channel (east edge)
-1       1     37.152       R0           west channel (west edge)
-2       2     75.708       MY           east channel (east edge)
-3       3     112.428      R0           east channel (west edge)
+1       1     47.176       R0           west channel (west edge)
+2       2     66.056       MY           east channel (east edge)
+3       3     112.860      R0           east channel (west edge)
 ======  ====  ===========  ===========  ============================
 
-Columns 1 and 2 stand back to back 21.84 um apart, and the band between the
-top of the columns (85.49 um) and the spine edge, 58.42 um deep, holds the
-queues, the lane decode and the return logic.
+The band between the top of the columns (85.49 um) and the spine edge,
+58.42 um deep, holds the queues, the lane decode and the return logic.
 
 4. Keep-outs and blockages
 ==========================
@@ -274,7 +278,27 @@ slice clock pins. Every slice clock pin sits at the middle of the slice edge
 that faces the spine, so the eight pins lie on two lines 12 um apart, and
 the spine taps need no detour. Inside a slice the SRAM clock pins hang on
 the register tree rather than on a macro tree of their own. The trees are
-built in the clock tree stage.
+built in the clock tree stage (``flow/cts.tcl``) as follows.
+
+#. Every clock gate becomes an ``ICGx4_ASAP7_75t_L`` and is cloned until
+   each copy drives at most 24 registers, in groups cut by location. A copy
+   stands at the centre of its registers, and no gate needs a tree of its
+   own.
+#. The SRAM clock pins and the clock pins of the gates are taken off the
+   clock net, and the gated registers are joined to it directly, so that the
+   tree builder clusters and balances every register of the level in one
+   tree.
+#. After the tree is built, each gate takes the leaf that drives most of
+   its registers, and the registers go back behind their gate. Each SRAM
+   takes the leaf whose driver is nearest to its clock pin.
+
+A gated register therefore lags a free one by the delay of its gate and its
+short net (about 60 ps at the slow corner), and a gate's enable is timed
+against a clock pin at the same depth as the registers that launch it. The
+first trees were built with the tool's own handling of gates, which gives
+each gate a tree of its own and puts the gate early by that tree's delay.
+The gates' enables then lost up to 180 ps, and 1,306 endpoints of the slice
+failed after the tree, against 175 with the arrangement above (runs/cts.rst).
 
 12. Routing layers and checks
 =============================

@@ -189,12 +189,21 @@ if {$design eq "fxu_slice"} {
   set columns_base [snap_up $row_margin $m4_pitch]
 
   # Columns 0 and 2 are mirrored (MY) so that their pins, on the west edge
-  # in R0, face the logic channel between them and the next column.
+  # in R0, face the logic channel between them and the next column. Columns
+  # 1 and 2 stand back to back, their halos touching, because a strip
+  # between two pinless edges would hold cells that reach the channels only
+  # across the SRAMs, where M2 to M4 are blocked. The width left over goes to
+  # the two channels.
+  lassign $::env(MACRO_HALO) halo_x halo_y
+  set pair_gap [snap_up [expr {2 * $halo_x}] $site_width]
   set east_column [snap_down [expr {$core_east - $sram_width}] $site_width]
-  set column_x [list $edge_margin \
-    [expr {$edge_margin + $sram_width + $logic_channel}] \
-    [snap_down [expr {$east_column - $logic_channel - $sram_width}] $site_width] \
-    $east_column]
+  set logic_channel [snap_down [expr {($core_width - 4 * $sram_width - $pair_gap) / 2}] $site_width]
+  if {$logic_channel < $::env(SLICE_LOGIC_CHANNEL)} {
+    utl::error FLW 113 "Logic channels of $logic_channel um, under the $::env(SLICE_LOGIC_CHANNEL) um needed."
+  }
+  set west_pair [expr {$edge_margin + $sram_width + $logic_channel}]
+  set column_x [list $edge_margin $west_pair \
+    [expr {$west_pair + $sram_width + $pair_gap}] $east_column]
   set column_orientation {MY R0 MY R0}
 
   set index 0

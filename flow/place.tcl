@@ -38,14 +38,23 @@ $block setMaxRoutingLayer [[$tech findLayer $top_layer] getRoutingLevel]
 step_start
 remove_buffers
 buffer_ports
-global_placement -density $::env(PLACE_DENSITY)
+global_placement -density $::env(PLACE_DENSITY) -overflow $::env(PLACE_OVERFLOW)
 step_report "Global placement for pin assignment"
 
 apply_pin_constraints $design
 place_pins {*}[pin_placement_arguments $design]
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -overflow $::env(PLACE_OVERFLOW)
 step_report "Timing-driven global placement"
+
+# The top's cells stand in strips between the slices, where the placer
+# diverges before it reaches a low overflow. It stops earlier there, and
+# legalization moves the remaining overlap into the strips before repair.
+if {$::env(PLACE_OVERFLOW) > 0.1} {
+  detailed_placement -max_displacement {2000 400}
+  step_report "Legalization"
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

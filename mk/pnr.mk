@@ -39,6 +39,22 @@ TOP_STRAP_PITCH        := 10.8
 SLICE_ROUTING_LAYERS   := M2-M5
 TOP_ROUTING_LAYERS     := M2-M7
 PLACE_DENSITY          := 0.60
+SLICE_PLACE_OVERFLOW   := 0.1
+TOP_PLACE_OVERFLOW     := 0.3
+
+# Clock tree and repair. Margins are in ps, the unit that the constraints set.
+CTS_ROOT_BUFFER        := BUFx12_ASAP7_75t_L
+CTS_GATE_MASTER        := ICGx4_ASAP7_75t_L
+CTS_GATE_SINKS         := 24
+CTS_BUFFERS            := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE       := 20
+CTS_CLUSTER_DIAMETER   := 40
+SETUP_MARGIN           := 10
+HOLD_MARGIN            := 15
+REPAIR_TNS             := 50
+
+# Routing
+LAYER_ADJUSTMENT       := 0.25
 
 FLOORPLAN_SETTINGS = UTILIZATION=$(UTILIZATION) HOLD_BUFFERS_PER_INPUT=$(HOLD_BUFFERS_PER_INPUT) \
   SLICE_LOGIC_CHANNEL=$(SLICE_LOGIC_CHANNEL) SLICE_MIN_BAND=$(SLICE_MIN_BAND) \
@@ -46,6 +62,12 @@ FLOORPLAN_SETTINGS = UTILIZATION=$(UTILIZATION) HOLD_BUFFERS_PER_INPUT=$(HOLD_BU
   SLICE_OUTLINE='$(SLICE_OUTLINE)' MACRO_HALO='$(MACRO_HALO)' TAP_DISTANCE=$(TAP_DISTANCE) \
   TOP_HUB_WIDTH=$(TOP_HUB_WIDTH) TOP_EAST_WIDTH=$(TOP_EAST_WIDTH) TOP_CHANNEL=$(TOP_CHANNEL)
 PDN_SETTINGS = SLICE_STRAP_PITCH=$(SLICE_STRAP_PITCH) TOP_STRAP_PITCH=$(TOP_STRAP_PITCH)
+CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' \
+  CTS_GATE_MASTER=$(CTS_GATE_MASTER) CTS_GATE_SINKS=$(CTS_GATE_SINKS) \
+  CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_TNS=$(REPAIR_TNS)
+ROUTE_SETTINGS = SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_TNS=$(REPAIR_TNS) \
+  LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT)
 
 PNR_ENV = env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(FLOORPLAN_SETTINGS)
 PNR_SCRIPTS = flow/common.tcl
@@ -65,7 +87,8 @@ pnr_hash = mkdir -p $(@D)/logs && \
 pnr_run = rm -f $@ && $(PNR_ENV) $(3) $(OPENROAD) -no_init -exit -threads $(THREADS) $(1) > $(2) 2>&1 || \
   { tail -n 30 $(2); echo "FAILED: $(1), see $(2)"; exit 1; }
 
-.PHONY: FORCE floorplan-slice pdn-slice place-slice abstract-slice floorplan-top pdn-top place-top \
+.PHONY: FORCE floorplan-slice pdn-slice place-slice cts-slice route-slice final-slice gds-slice \
+  abstract-slice floorplan-top pdn-top place-top \
   check-floorplan-slice check-floorplan-top
 FORCE:
 
@@ -92,11 +115,43 @@ $(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/3_pdn.hash
 	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/2_floorplan.odb OUTPUT=$@ $(PDN_SETTINGS))
 
 $(SLICE_DIR)/4_place.hash: $(SLICE_DIR)/3_pdn.odb $(SLICE_SDC) flow/place.tcl $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(SLICE_ROUTING_LAYERS) $(THREADS))
+	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(SLICE_PLACE_OVERFLOW) $(SLICE_ROUTING_LAYERS) $(THREADS))
 $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4_place.hash
 	$(call pnr_run,flow/place.tcl,$(SLICE_DIR)/logs/4_place.log,\
 	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/3_pdn.odb OUTPUT=$@ SDC=$(SLICE_SDC) \
-	  ROUTING_LAYERS=$(SLICE_ROUTING_LAYERS) REPORTS=$(SLICE_DIR)/reports PLACE_DENSITY=$(PLACE_DENSITY))
+	  ROUTING_LAYERS=$(SLICE_ROUTING_LAYERS) REPORTS=$(SLICE_DIR)/reports PLACE_DENSITY=$(PLACE_DENSITY) \
+	  PLACE_OVERFLOW=$(SLICE_PLACE_OVERFLOW))
+
+cts-slice: $(SLICE_DIR)/5_cts.odb
+route-slice: $(SLICE_DIR)/6_route.odb
+final-slice: $(SLICE_DIR)/6_final.odb
+gds-slice: $(SLICE_DIR)/6_final.gds
+
+SLICE_CTS_INPUT ?= $(SLICE_DIR)/4_scan.odb
+
+$(SLICE_DIR)/5_cts.hash: $(SLICE_CTS_INPUT) $(SLICE_SDC) flow/cts.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(CTS_SETTINGS) $(THREADS))
+$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/5_cts.hash
+	$(call pnr_run,flow/cts.tcl,$(SLICE_DIR)/logs/5_cts.log,\
+	  DESIGN=fxu_slice INPUT=$(SLICE_CTS_INPUT) OUTPUT=$@ SDC=$(SLICE_SDC) \
+	  REPORTS=$(SLICE_DIR)/reports $(CTS_SETTINGS))
+
+$(SLICE_DIR)/6_route.hash: $(SLICE_DIR)/5_cts.odb $(SLICE_SDC) flow/route.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(ROUTE_SETTINGS) $(SLICE_ROUTING_LAYERS) $(THREADS))
+$(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6_route.hash
+	$(call pnr_run,flow/route.tcl,$(SLICE_DIR)/logs/6_route.log,\
+	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/5_cts.odb OUTPUT=$@ GROUTE_OUTPUT=$(SLICE_DIR)/6_groute.odb \
+	  SDC=$(SLICE_SDC) ROUTING_LAYERS=$(SLICE_ROUTING_LAYERS) REPORTS=$(SLICE_DIR)/reports $(ROUTE_SETTINGS))
+
+$(SLICE_DIR)/6_final.hash: $(SLICE_DIR)/6_route.odb $(SLICE_SDC) flow/final.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,)
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_final.hash
+	$(call pnr_run,flow/final.tcl,$(SLICE_DIR)/logs/6_final.log,\
+	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/6_route.odb OUTPUT=$@ SDC=$(SLICE_SDC) \
+	  REPORTS=$(SLICE_DIR)/reports)
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb
+	$(call gds_run,fxu_slice,$(SLICE_DIR))
 
 # One session a corner: with several corners loaded, every view would get
 # the slow corner's clock-to-output.
@@ -133,11 +188,12 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/2_floorplan.odb OUTPUT=$@ $(PDN_SETTINGS) $(TOP_VIEWS))
 
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place.tcl $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_ROUTING_LAYERS) $(THREADS))
+	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(TOP_ROUTING_LAYERS) $(THREADS))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	$(call pnr_run,flow/place.tcl,$(TOP_DIR)/logs/4_place.log,\
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/3_pdn.odb OUTPUT=$@ SDC=$(TOP_SDC) \
-	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_VIEWS))
+	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports PLACE_DENSITY=$(PLACE_DENSITY) \
+	  PLACE_OVERFLOW=$(TOP_PLACE_OVERFLOW) $(TOP_VIEWS))
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -154,3 +210,27 @@ check-floorplan-slice: $(SLICE_DIR)/4_place.odb
 
 check-floorplan-top: $(TOP_DIR)/4_place.odb
 	$(CHECK_FLOORPLAN) --level fxu_top --odb $< --routing-layers $(TOP_ROUTING_LAYERS)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The kit has no layout of the SRAM, which stays an empty cell, as in the
+# platform's own flow.
+KLAYOUT      ?= klayout
+PYTHON_EXE   ?= /opt/eda/bin/python
+ASAP7_DIR    := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEFS   := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram_256x64.lef
+ASAP7_GDS    := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call gds_run,design,folder[,extra lef,extra gds])
+gds_run = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+    --template $(ASAP7_DIR)/KLayout/asap7.lyt --output $(2)/klayout.lyt \
+    --lef-files $(ASAP7_LEFS) $(3) --reference-dir $(abspath $(2)) > $(2)/logs/6_gds.log 2>&1 && \
+  env GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2)/6_final.def \
+    -rd in_files='$(ASAP7_GDS) $(4)' -rd seal_file= -rd out_file=$@ \
+    -rd tech_file=$(2)/klayout.lyt -rd layer_map= \
+    -r $(FLOW_HOME)/util/def2stream.py >> $(2)/logs/6_gds.log 2>&1 || \
+  { rm -f $@; tail -n 20 $(2)/logs/6_gds.log; echo "FAILED: GDS of $(1), see $(2)/logs/6_gds.log"; exit 1; }

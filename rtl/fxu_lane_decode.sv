@@ -156,12 +156,17 @@ module fxu_lane_decode
   // ==========================================================================
 
   // A bundle that cannot enqueue whole in its capture cycle, or that arrives
-  // behind one that could not, moves here and frees the capture entry.
+  // behind one that could not, moves here and frees the capture entry. The
+  // free entry at the write pointer copies the capture register in every
+  // cycle that holds a bundle, so that its clock gate is enabled from
+  // registers alone and not from the enqueue decision. A push therefore
+  // needs a free entry at the start of the cycle.
   logic [HOLD_POINTER_WIDTH-1:0] hold_read;
   logic [HOLD_POINTER_WIDTH-1:0] hold_write;
   logic [HOLD_POINTER_WIDTH-1:0] hold_next_read;
   logic [HOLD_COUNT_WIDTH-1:0]   hold_count;
   logic                          hold_valid;
+  logic                          hold_full;
   logic                          hold_push;
   logic                          hold_pop;
 
@@ -176,13 +181,14 @@ module fxu_lane_decode
   logic [LANES-1:0]              remaining_next;
 
   assign hold_valid     = hold_count != '0;
+  assign hold_full      = hold_count == HOLD_COUNT_WIDTH'(HOLD_DEPTH);
   assign hold_next_read = increment(hold_read);
   assign active_valid   = hold_valid | capture_valid;
   assign capture_active = capture_valid & ~hold_valid;
   assign leave          = active_valid & ~|remaining_next;
   assign capture_done   = capture_active & leave;
   assign hold_pop       = hold_valid & leave;
-  assign hold_push      = capture_valid & ~capture_done & ((hold_count != HOLD_COUNT_WIDTH'(HOLD_DEPTH)) | hold_pop);
+  assign hold_push      = capture_valid & ~capture_done & ~hold_full;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -212,7 +218,7 @@ module fxu_lane_decode
 
     fxu_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (hold_push && (hold_write == HOLD_POINTER_WIDTH'(entry))),
+      .enable    (capture_valid && !hold_full && (hold_write == HOLD_POINTER_WIDTH'(entry))),
       .scan_en   (scan_en),
       .gated_clk (entry_clock)
     );

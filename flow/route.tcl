@@ -1,0 +1,80 @@
+# ============================================================================
+# route.tcl
+# Global route, repair on its parasitics, detailed route
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+set design $::env(DESIGN)
+set reports $::env(REPORTS)
+file mkdir $reports
+
+read_db $::env(INPUT)
+read_platform_liberty {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_platform_rc
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+lassign [split $::env(ROUTING_LAYERS) -] bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $bottom_layer-$top_layer $::env(LAYER_ADJUSTMENT)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+step_start
+pin_access
+global_route -congestion_report_file $reports/6_groute_congestion.rpt -verbose
+step_report "Global route"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_groute_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_groute_repair_timing.rpt
+step_report "Repair after global route"
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 5 \
+  -fields {slew cap input_pins fanout} -format full_clock_expanded > $reports/6_groute_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 \
+  -fields {slew cap input_pins fanout} -format full_clock_expanded > $reports/6_groute_hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+check_placement -verbose
+global_connect
+write_db $::env(GROUTE_OUTPUT)
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $reports/6_droute_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+step_report "Detailed route"
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,101 @@
+==========================================
+Slice clock tree runs
+==========================================
+
+1. Clock gates and the tree
+===========================
+
+The first clock tree of the slice was built with the tool's own handling of
+clock gates. The slice has 3,176 registers, of which only 294 are clocked
+directly by ``clk``. The others stand behind 95 clock gates, some of which
+drive more than 300 registers (the lane buffer's capture and hold entries).
+The tool gave every gated net a tree of its own, put the gates on a
+separate tree, and delayed the tree of the free registers to balance the
+two. The gates' clock pins then arrived about 180 ps before the registers
+that compute their enables::
+
+    340.4 source latency u_bank_read.result_valid[3]_reg/CLK ^
+   -159.6 target latency u_return.g_collector[1].g_lane[6].u_position_gate.u_cell/CLK ^
+    207.8 setup skew
+
+Repair started from 1,306 failing endpoints at -187 ps and had made no
+visible progress after 25 minutes, so the run was stopped.
+
+The following arrangements were then tried on the same placement, each
+timed with the placement's parasitics right after the tree and before any
+repair. Counts are the repair's own (both corners, 10 ps setup margin)
+where the stage ran through, and otherwise endpoints under 0 ps at the slow
+corner.
+
+======================================================  ========  ===========  ============
+Arrangement                                             WNS       Failing      Hold failing
+======================================================  ========  ===========  ============
+Tool default, every gated net with a tree               -187 ps   1,306        not reached
+Gates of up to 24 registers unbuffered, 14 trees        -100 ps   1,287        not reached
+Gates cloned to 24 registers, tool's gate tree          -100 ps   1,085        not reached
+Cloned, tool's gate tree without insertion delay        -89 ps    210          2,736
+Cloned, gates on the leaves of their registers          -84 ps    175          2,771
+Cloned, gates one level above those leaves              -88 ps    677 (slow)   477 (slow)
+======================================================  ========  ===========  ============
+
+The arrangement with the gates on the leaves was kept (doc/floorplan.rst,
+section 11). It builds one tree over every register, as if none were gated,
+and then puts each gate on the leaf that drives most of its registers. A
+gated register lags a free one by the gate and its short net, about 60 ps
+at the slow corner, and a gate's enable is timed against a clock pin at the
+depth of the registers that launch it.
+
+2. Hold entries of the lane buffer
+==================================
+
+The worst path after every tree was the enable of a lane-buffer hold
+entry's clock gate. The enable was the push decision, which waits for the
+whole enqueue allocation of the bundle (about 20 cells from
+``u_lane_decode.hold_count`` or ``slice_index`` to the gate). The RTL now
+copies the capture register into the free entry at the write pointer in
+every cycle that holds a bundle, so the gate's enable comes from registers
+alone, and the push only moves the pointer. A push now needs a free entry
+at the start of the cycle, rather than one freed in the same cycle.
+
+3. SRAM columns back to back
+============================
+
+The first global route after the tree failed with an overflow of 218, all
+of it on M2 and M4 in GCells of no capacity over the SRAMs between y = 30
+and 50 um. The nets joined cells in the 21.8 um strip between columns 1 and
+2, whose edges carry no pins, to cells in the logic channels::
+
+    _08457_: _30394_/B@(64.638,40.23) _30393_/Y@(30.078,40.23)
+    _08483_: _30427_/A2@(65.07,41.58) _30422_/Y@(100.116,41.04)
+
+The two middle columns now stand back to back with their halos touching,
+and the strip's width goes to the two logic channels, which grow from 20 to
+30.02 um (doc/floorplan.rst, section 3).
+
+4. Result of the stage
+======================
+
+The stage on the floorplan of section 3 gave the following figures at the
+slow corner for setup and both corners for hold, with the placement's
+parasitics (run of input digest ``5_cts.hash`` of the slice at the commit
+that adds this record).
+
+=============================  =================
+Figure                         Value
+=============================  =================
+Clock gates                    95, cloned to 169
+Failing after the tree         678 setup, 2,654 hold
+Worst setup after the tree     -110.7 ps
+Hold buffers inserted          3,828
+Worst setup after repair       +11.2 ps
+Worst hold after repair        +11.7 ps
+Design area                    9,216 um2, 50%
+Stage time                     about 10 minutes
+=============================  =================
+
+The worst skew between two registers on a path is 126 ps (a gated queue
+entry at 289 ps against a free register at 174 ps). The tree of the free
+registers is not balanced to the gates' delay, which costs the hold buffers
+above. The utilization of 50% is over the 48% that the outline was sized
+for, because the hold buffers alone are 3,828 against the allowance of
+2,960.
