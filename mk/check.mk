@@ -7,7 +7,7 @@ CHECK_DIR := build/ci
 
 .PHONY: check check-python check-function check-slice-flow check-early
 
-check: check-python check-function check-slice-flow check-early
+check: check-python check-function check-slice-flow check-early xcheck
 
 check-python:
 	$(PYTHON) -m pytest -q tests
@@ -18,8 +18,9 @@ check-function:
 	signoff run signoff/fxu_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CHECK_DIR)/top_function
 	signoff run signoff/fxu_slice.toml --only lock,design,bench --out $(CHECK_DIR)/slice_function
 
-# Slice through placement, held to the floorplan and scan targets
-check-slice-flow: place-slice check-floorplan-slice
+# Slice through placement and scan, held to the floorplan and scan targets,
+# with a shift through every chain
+check-slice-flow: place-slice check-floorplan-slice scan-slice check-scan-slice scan-shift-slice
 
 # Constraints of each level: the slice on its placed database, the top on
 # its synthesized netlist

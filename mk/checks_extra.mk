@@ -3,7 +3,7 @@
 # Reset X check, flat timing and SLVT share
 # ============================================================================
 
-.PHONY: xcheck xcheck-elaborated flat-timing slvt-share
+.PHONY: xcheck xcheck-rtl flat-timing slvt-share
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
@@ -11,13 +11,14 @@
 
 XCHECK_DIR := build/xcheck
 
+# Icarus Verilog 13 cannot compile the RTL itself (a variable index on an
+# outer dimension of a packed array), so the check runs on the RTL as
+# Yosys-slang elaborates it. xcheck-rtl lists the constructs that stop it.
 xcheck:
-	$(PYTHON) scripts/xcheck.py --frontend rtl --work $(XCHECK_DIR)
-
-# The same bench on the RTL as Yosys-slang elaborates it, for as long as
-# Icarus cannot compile the RTL itself
-xcheck-elaborated:
 	$(PYTHON) scripts/xcheck.py --frontend elaborated --work $(XCHECK_DIR)
+
+xcheck-rtl:
+	$(PYTHON) scripts/xcheck.py --frontend rtl --work $(XCHECK_DIR)
 
 # ----------------------------------------------------------------------------
 # Flat timing of the top with every slice

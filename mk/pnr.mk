@@ -87,7 +87,7 @@ pnr_hash = mkdir -p $(@D)/logs && \
 pnr_run = rm -f $@ && $(PNR_ENV) $(3) $(OPENROAD) -no_init -exit -threads $(THREADS) $(1) > $(2) 2>&1 || \
   { tail -n 30 $(2); echo "FAILED: $(1), see $(2)"; exit 1; }
 
-.PHONY: FORCE floorplan-slice pdn-slice place-slice cts-slice route-slice final-slice gds-slice \
+.PHONY: FORCE floorplan-slice pdn-slice place-slice cts-slice groute-slice route-slice final-slice gds-slice \
   abstract-slice floorplan-top pdn-top place-top \
   check-floorplan-slice check-floorplan-top
 FORCE:
@@ -123,6 +123,7 @@ $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4_place.hash
 	  PLACE_OVERFLOW=$(SLICE_PLACE_OVERFLOW))
 
 cts-slice: $(SLICE_DIR)/5_cts.odb
+groute-slice: $(SLICE_DIR)/6_groute.odb
 route-slice: $(SLICE_DIR)/6_route.odb
 final-slice: $(SLICE_DIR)/6_final.odb
 gds-slice: $(SLICE_DIR)/6_final.gds
@@ -136,12 +137,19 @@ $(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/5_cts.hash
 	  DESIGN=fxu_slice INPUT=$(SLICE_CTS_INPUT) OUTPUT=$@ SDC=$(SLICE_SDC) \
 	  REPORTS=$(SLICE_DIR)/reports $(CTS_SETTINGS))
 
-$(SLICE_DIR)/6_route.hash: $(SLICE_DIR)/5_cts.odb $(SLICE_SDC) flow/route.tcl $(PNR_SCRIPTS) FORCE
+$(SLICE_DIR)/6_groute.hash: $(SLICE_DIR)/5_cts.odb $(SLICE_SDC) flow/groute.tcl $(PNR_SCRIPTS) FORCE
 	@$(call pnr_hash,$(ROUTE_SETTINGS) $(SLICE_ROUTING_LAYERS) $(THREADS))
+$(SLICE_DIR)/6_groute.odb: $(SLICE_DIR)/6_groute.hash
+	$(call pnr_run,flow/groute.tcl,$(SLICE_DIR)/logs/6_groute.log,\
+	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/5_cts.odb OUTPUT=$@ SDC=$(SLICE_SDC) \
+	  ROUTING_LAYERS=$(SLICE_ROUTING_LAYERS) REPORTS=$(SLICE_DIR)/reports $(ROUTE_SETTINGS))
+
+$(SLICE_DIR)/6_route.hash: $(SLICE_DIR)/6_groute.odb flow/droute.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(SLICE_ROUTING_LAYERS) $(THREADS))
 $(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6_route.hash
-	$(call pnr_run,flow/route.tcl,$(SLICE_DIR)/logs/6_route.log,\
-	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/5_cts.odb OUTPUT=$@ GROUTE_OUTPUT=$(SLICE_DIR)/6_groute.odb \
-	  SDC=$(SLICE_SDC) ROUTING_LAYERS=$(SLICE_ROUTING_LAYERS) REPORTS=$(SLICE_DIR)/reports $(ROUTE_SETTINGS))
+	$(call pnr_run,flow/droute.tcl,$(SLICE_DIR)/logs/6_route.log,\
+	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/6_groute.odb OUTPUT=$@ \
+	  ROUTING_LAYERS=$(SLICE_ROUTING_LAYERS) REPORTS=$(SLICE_DIR)/reports)
 
 $(SLICE_DIR)/6_final.hash: $(SLICE_DIR)/6_route.odb $(SLICE_SDC) flow/final.tcl $(PNR_SCRIPTS) FORCE
 	@$(call pnr_hash,)

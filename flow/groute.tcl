@@ -1,6 +1,6 @@
 # ============================================================================
-# route.tcl
-# Global route, repair on its parasitics, detailed route
+# groute.tcl
+# Global route and repair on its parasitics
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -66,15 +66,4 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 check_placement -verbose
 global_connect
-write_db $::env(GROUTE_OUTPUT)
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-set_thread_count $::env(THREADS)
-detailed_route -output_drc $reports/6_droute_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-step_report "Detailed route"
-
 write_db $::env(OUTPUT)
