@@ -44,7 +44,7 @@ package fxu_pkg;
   localparam int WINDOW            = BANK_QUEUE_DEPTH + 8;
   localparam int LANE_BUFFER_DEPTH = 3;
   localparam int RETURN_DEPTH      = 4;
-  localparam int PAIR_QUEUE_DEPTH  = 8;
+  localparam int PAIR_QUEUE_DEPTH  = 6;
 
   // ==========================================================================
   // Forward path

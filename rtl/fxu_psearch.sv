@@ -70,7 +70,8 @@ module fxu_psearch
   logic [LANES-1:0]                             decide;
   logic [LANES-1:0]                             found;
   logic                                         hold;
-  logic [1:0]                                   credit_unused;
+  logic                                         credit_return;
+  logic                                         credit_taken;
   logic [CREDIT_WIDTH-1:0]                      pair_credit;
   logic [CREDIT_WIDTH-1:0]                      pair_credit_next;
   logic                                         pair_credit_ready;
@@ -179,14 +180,14 @@ module fxu_psearch
   // ==========================================================================
   // Retirement
   // ==========================================================================
-  // Every commit reserves two pair-queue beats; the packer returns the ones
-  // it leaves empty. A bundle whose children are still being written into
-  // the slot table waits, so that its results read them.
+  // Every commit takes one pair-queue credit for its first beat. A bundle
+  // whose children are still being written into the slot table waits, so
+  // that its results read them.
   assign commit = head_valid & all_last & pair_credit_ready & ~hold
                 & ~(child_pending & head_newest);
 
-  assign pair_credit_next = pair_credit - (commit ? CREDIT_WIDTH'(2) : '0)
-                          + CREDIT_WIDTH'(credit_unused) + CREDIT_WIDTH'(spine_credit);
+  assign pair_credit_next = pair_credit - CREDIT_WIDTH'(commit) - CREDIT_WIDTH'(credit_taken)
+                          + CREDIT_WIDTH'(credit_return) + CREDIT_WIDTH'(spine_credit);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -194,7 +195,7 @@ module fxu_psearch
       pair_credit_ready <= 1'b0;
     end else begin
       pair_credit       <= pair_credit_next;
-      pair_credit_ready <= pair_credit_next >= CREDIT_WIDTH'(2);
+      pair_credit_ready <= pair_credit_next != '0;
     end
   end
 
@@ -229,8 +230,10 @@ module fxu_psearch
     .commit_slot      (head_slot),
     .stall            (pair_busy),
     .hold             (hold),
-    .credit_unused    (credit_unused),
     .child_write_hold (pack_write_hold),
+    .beat_credit      (pair_credit != '0),
+    .credit_return    (credit_return),
+    .credit_taken     (credit_taken),
     .lane_parent      (lane_parent),
     .beat_valid       (beat_valid),
     .beat_slot        (beat_slot),

@@ -17,8 +17,12 @@ module fxu_result_pack
   input  logic [LANES*SLOT_WIDTH-1:0]          commit_slot,
   input  logic                                 stall,
   output logic                                 hold,
-  output logic [1:0]                           credit_unused,
   output logic                                 child_write_hold,
+
+  // Pair-queue credits
+  input  logic                                 beat_credit,
+  output logic                                 credit_return,
+  output logic                                 credit_taken,
 
   // Parent of every hit lane
   input  logic [LANES*VERTEX_WIDTH-1:0]        lane_parent,
@@ -36,6 +40,8 @@ module fxu_result_pack
   logic                                 pending;
   logic                                 phase;
   logic                                 two_beats;
+  logic                                 credit_wait;
+  logic                                 stay;
   logic                                 commit_clk;
   logic                                 beat_clk;
   logic [LANES-1:0]                     decide;
@@ -67,12 +73,16 @@ module fxu_result_pack
   // ==========================================================================
   // Commit register
   // ==========================================================================
-  // A bundle stays another cycle for its second beat, or while the pair
-  // stage reads the children of a wide beat; the first-hit select and the
-  // lane parents wait for it. Its children are read late, so the slot table
+  // A bundle stays for its second beat, while the pair stage reads the
+  // children of a wide beat, and while its second beat waits for a credit;
+  // the first-hit select and the lane parents wait for it. No bundle commits
+  // in the cycle of a second beat either, so that the two never take the
+  // last credit together. The children are read late, so the slot table
   // writes pause in the cycle after a hold.
-  assign two_beats = count_ones(decide) > (RANK_WIDTH+1)'(RESULT_LANES);
-  assign hold      = pending & (stall | (~phase & two_beats));
+  assign two_beats   = count_ones(decide) > (RANK_WIDTH+1)'(RESULT_LANES);
+  assign credit_wait = pending & phase & ~beat_credit;
+  assign stay        = pending & (stall | credit_wait | (~phase & two_beats));
+  assign hold        = stay | (pending & phase);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -80,8 +90,8 @@ module fxu_result_pack
       phase            <= 1'b0;
       child_write_hold <= 1'b0;
     end else begin
-      pending          <= commit | hold;
-      phase            <= hold & (phase | ~stall);
+      pending          <= commit | stay;
+      phase            <= stay & (phase | ~stall);
       child_write_hold <= hold;
     end
   end
@@ -99,8 +109,10 @@ module fxu_result_pack
     slot   <= commit_slot;
   end
 
-  // Both reservations of a commit come back unless a beat carries results
-  assign credit_unused = (pending & ~phase & ~stall) ? {1'b0, ~|decide} + {1'b0, ~two_beats} : 2'd0;
+  // Credits: a commit takes one, returned at once when it has no result, and
+  // a second beat takes its own
+  assign credit_return = pending & ~phase & ~stall & ~|decide;
+  assign credit_taken  = pending & phase & ~stall & ~credit_wait;
 
   // ==========================================================================
   // Packing
@@ -117,7 +129,7 @@ module fxu_result_pack
     next_parent = '0;
     for (int k = 0; k < RESULT_LANES; k++) begin
       for (int i = 0; i < LANES; i++) begin
-        select[k][i] = pending & decide[i] & (rank[i] == {phase, BEAT_WIDTH'(k)});
+        select[k][i] = pending & ~credit_wait & decide[i] & (rank[i] == {phase, BEAT_WIDTH'(k)});
         next_slot[k*SLOT_WIDTH +: SLOT_WIDTH] = next_slot[k*SLOT_WIDTH +: SLOT_WIDTH]
                                               | ({SLOT_WIDTH{select[k][i]}} & slot[i*SLOT_WIDTH +: SLOT_WIDTH]);
         next_found[k] = next_found[k] | (select[k][i] & found[i]);
