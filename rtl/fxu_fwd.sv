@@ -99,63 +99,125 @@ module fxu_fwd
   assign accept        = rx_valid & rx_ready;
 
   // ==========================================================================
-  // Ring stages
+  // Misplaced messages
   // ==========================================================================
-  logic [STAGE_WIDTH-1:0] rx_flit;
-  logic [STAGE_WIDTH-1:0] west_flit;
-  logic [STAGE_WIDTH-1:0] middle_flit;
-  logic [STAGE_WIDTH-1:0] east_flit;
-  logic                   west_valid;
-  logic                   west_ready;
-  logic                   middle_valid;
-  logic                   middle_ready;
+  // Judged at the port. The slices and the count see the flit with these
+  // messages dropped, and the ring forwards it unchanged.
+  logic [MESSAGES-1:0] misplaced;
+
+  always_comb begin
+    for (int m = 0; m < MESSAGES; m++) begin
+      misplaced[m] = rx_sparse
+                   & rx_data[MESSAGE_WIDTH*m + 31]
+                   & ((rx_data[MESSAGE_WIDTH*m + 6 +: SLICE_WIDTH] != SLICE_WIDTH'(m / 2))
+                   | (rx_data[MESSAGE_WIDTH*m + 15 +: SOURCE_WIDTH] != rx_source));
+    end
+  end
+
+  // ==========================================================================
+  // Stripe register and west stage (E0)
+  // ==========================================================================
+  // The stripe register takes every accepted flit for the west slices, the
+  // count and the ring. A flit that the middle stage has not taken by the
+  // next acceptance moves to the held register, which then heads the ring.
+  // rx_ready is low while both hold a flit still to be forwarded.
+  logic [STAGE_WIDTH-1:0]  rx_flit;
+  logic                    stripe_valid;
+  logic                    stripe_pending;
+  logic                    stripe_pending_next;
+  logic [STAGE_WIDTH-1:0]  stripe_flit;
+  logic [MESSAGES-1:0]     stripe_misplaced;
+  logic                    stripe_clk;
+  logic                    held_valid;
+  logic                    held_valid_next;
+  logic                    held_load;
+  logic [STAGE_WIDTH-1:0]  held_flit;
+  logic                    held_clk;
+  logic                    west_valid;
+  logic                    west_ready;
+  logic [STAGE_WIDTH-1:0]  west_flit;
 
   assign rx_flit = {rx_last, rx_sparse, rx_parity, rx_index, rx_source, rx_data};
 
-  // E0 takes a flit only with a credit in every slice, so its ready is rx_ready
-  fxu_skid_buffer #(
-    .WIDTH (STAGE_WIDTH)
-  ) u_stage_west (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .accept_enable (credit_ok),
-    .in_valid      (rx_valid & forward),
-    .in_ready      (rx_ready),
-    .in_data       (rx_flit),
-    .out_valid     (west_valid),
-    .out_ready     (west_ready),
-    .out_data      (west_flit)
+  assign held_load           = accept & stripe_pending & ~held_valid & ~west_ready;
+  assign held_valid_next     = held_valid ? ~west_ready : held_load;
+  assign stripe_pending_next = accept ? forward : stripe_pending & (held_valid | ~west_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stripe_valid     <= 1'b0;
+      stripe_pending   <= 1'b0;
+      stripe_misplaced <= '0;
+      held_valid       <= 1'b0;
+      rx_ready         <= 1'b0;
+    end else begin
+      stripe_valid     <= accept;
+      stripe_pending   <= stripe_pending_next;
+      stripe_misplaced <= accept ? misplaced : '0;
+      held_valid       <= held_valid_next;
+      rx_ready         <= credit_ok & ~(held_valid_next & stripe_pending_next);
+    end
+  end
+
+  fxu_clock_gate u_stripe_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (stripe_clk)
   );
+
+  fxu_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (held_load),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge stripe_clk) begin
+    stripe_flit <= rx_flit;
+  end
+
+  always_ff @(posedge held_clk) begin
+    held_flit <= stripe_flit;
+  end
+
+  assign west_valid = held_valid | stripe_pending;
+  assign west_flit  = held_valid ? held_flit : stripe_flit;
+
+  // ==========================================================================
+  // Middle and east stages (E1, E2)
+  // ==========================================================================
+  logic [STAGE_WIDTH-1:0] middle_flit;
+  logic [STAGE_WIDTH-1:0] east_flit;
+  logic                   middle_valid;
+  logic                   middle_ready;
 
   fxu_skid_buffer #(
     .WIDTH (STAGE_WIDTH)
   ) u_stage_middle (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .accept_enable (1'b1),
-    .in_valid      (west_valid),
-    .in_ready      (west_ready),
-    .in_data       (west_flit),
-    .out_valid     (middle_valid),
-    .out_ready     (middle_ready),
-    .out_data      (middle_flit)
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .in_valid  (west_valid),
+    .in_ready  (west_ready),
+    .in_data   (west_flit),
+    .out_valid (middle_valid),
+    .out_ready (middle_ready),
+    .out_data  (middle_flit)
   );
 
   fxu_skid_buffer #(
     .WIDTH (STAGE_WIDTH)
   ) u_stage_east (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .accept_enable (1'b1),
-    .in_valid      (middle_valid),
-    .in_ready      (middle_ready),
-    .in_data       (middle_flit),
-    .out_valid     (tx_valid),
-    .out_ready     (tx_ready),
-    .out_data      (east_flit)
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .in_valid  (middle_valid),
+    .in_ready  (middle_ready),
+    .in_data   (middle_flit),
+    .out_valid (tx_valid),
+    .out_ready (tx_ready),
+    .out_data  (east_flit)
   );
 
   assign {tx_last, tx_sparse, tx_parity, tx_index, tx_source, tx_data} = east_flit;
@@ -190,59 +252,25 @@ module fxu_fwd
   end
 
   // ==========================================================================
-  // Misplaced message filter
+  // Kept messages, cycle 1
   // ==========================================================================
-  logic [MESSAGES-1:0]   misplaced;
-  logic [FLIT_WIDTH-1:0] kept_data;
-
-  always_comb begin
-    kept_data = rx_data;
-    for (int m = 0; m < MESSAGES; m++) begin
-      misplaced[m] = rx_sparse
-                   & rx_data[MESSAGE_WIDTH*m + 31]
-                   & ((rx_data[MESSAGE_WIDTH*m + 6 +: SLICE_WIDTH] != SLICE_WIDTH'(m / 2))
-                   | (rx_data[MESSAGE_WIDTH*m + 15 +: SOURCE_WIDTH] != rx_source));
-      kept_data[MESSAGE_WIDTH*m + 31] = rx_data[MESSAGE_WIDTH*m + 31] & ~misplaced[m];
-    end
-  end
-
-  // ==========================================================================
-  // West stripe register, cycle 1
-  // ==========================================================================
-  logic                    stripe_valid;
   logic [FLIT_WIDTH-1:0]   stripe_data;
   logic [SOURCE_WIDTH-1:0] stripe_source;
   logic [INDEX_WIDTH-1:0]  stripe_index;
   logic                    stripe_parity;
   logic                    stripe_sparse;
   logic                    stripe_last;
-  logic [MESSAGES-1:0]     stripe_misplaced;
-  logic                    stripe_clk;
+  logic [MESSAGES-1:0]     kept_messages;
+  logic [FLIT_WIDTH-1:0]   kept_data;
 
-  fxu_clock_gate u_stripe_gate (
-    .clk       (clk),
-    .enable    (accept),
-    .scan_en   (scan_en),
-    .gated_clk (stripe_clk)
-  );
+  assign {stripe_last, stripe_sparse, stripe_parity, stripe_index, stripe_source, stripe_data} = stripe_flit;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stripe_valid     <= 1'b0;
-      stripe_misplaced <= '0;
-    end else begin
-      stripe_valid     <= accept;
-      stripe_misplaced <= accept ? misplaced : '0;
+  always_comb begin
+    kept_data = stripe_data;
+    for (int m = 0; m < MESSAGES; m++) begin
+      kept_messages[m]                = stripe_sparse & stripe_data[MESSAGE_WIDTH*m + 31] & ~stripe_misplaced[m];
+      kept_data[MESSAGE_WIDTH*m + 31] = stripe_data[MESSAGE_WIDTH*m + 31] & ~stripe_misplaced[m];
     end
-  end
-
-  always_ff @(posedge stripe_clk) begin
-    stripe_data   <= kept_data;
-    stripe_source <= rx_source;
-    stripe_index  <= rx_index;
-    stripe_parity <= rx_parity;
-    stripe_sparse <= rx_sparse;
-    stripe_last   <= rx_last;
   end
 
   // ==========================================================================
@@ -275,7 +303,7 @@ module fxu_fwd
   // East word e belongs to slice 4 (e / 2) + 2 + e mod 2
   always_ff @(posedge spine_clk) begin
     for (int e = 0; e < EAST_SLICES; e++) begin
-      spine_data[WORD_WIDTH*e +: WORD_WIDTH] <= stripe_data[WORD_WIDTH*(4*(e/2) + 2 + e%2) +: WORD_WIDTH];
+      spine_data[WORD_WIDTH*e +: WORD_WIDTH] <= kept_data[WORD_WIDTH*(4*(e/2) + 2 + e%2) +: WORD_WIDTH];
     end
     spine_source <= stripe_source;
     spine_index  <= stripe_index;
@@ -290,7 +318,7 @@ module fxu_fwd
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     if (s % 4 < 2) begin : g_west
       assign flit_valid[s]                                = stripe_valid;
-      assign flit_data[WORD_WIDTH*s +: WORD_WIDTH]        = stripe_data[WORD_WIDTH*s +: WORD_WIDTH];
+      assign flit_data[WORD_WIDTH*s +: WORD_WIDTH]        = kept_data[WORD_WIDTH*s +: WORD_WIDTH];
       assign flit_source[SOURCE_WIDTH*s +: SOURCE_WIDTH]  = stripe_source;
       assign flit_index[INDEX_WIDTH*s +: INDEX_WIDTH]     = stripe_index;
       assign flit_parity[s]                               = stripe_parity;
@@ -311,33 +339,38 @@ module fxu_fwd
   // ==========================================================================
   // Frontier count pipeline
   // ==========================================================================
-  // A dense flit counts every data bit and a sparse one only the valid bits
-  // left after the filter. Counts reach fxu_modectl in cycle 4.
-  logic [FLIT_WIDTH-1:0] counted_bits;
-  logic [GROUPS*5-1:0]   group_ones;
-  logic                  group_valid;
-  logic                  group_parity;
-  logic [31:0]           quarter_ones;
-  logic                  quarter_valid;
-  logic                  quarter_parity;
-
-  always_comb begin
-    for (int i = 0; i < FLIT_WIDTH; i++) begin
-      counted_bits[i] = stripe_data[i] & (~stripe_sparse | (i % MESSAGE_WIDTH == 31));
-    end
-  end
+  // Every data bit is summed, and for a sparse flit the last stage takes the
+  // number of kept messages instead. Counts reach fxu_modectl in cycle 4.
+  logic [GROUPS*5-1:0] group_ones;
+  logic                group_valid;
+  logic                group_parity;
+  logic                group_sparse;
+  logic [4:0]          group_messages;
+  logic [31:0]         quarter_ones;
+  logic                quarter_valid;
+  logic                quarter_parity;
+  logic                quarter_sparse;
+  logic [4:0]          quarter_messages;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_ones[5*g +: 5] <= ones_of_16(counted_bits[16*g +: 16]);
+      group_ones[5*g +: 5] <= ones_of_16(stripe_data[16*g +: 16]);
     end
-    group_parity <= stripe_parity;
+    group_parity     <= stripe_parity;
+    group_sparse     <= stripe_sparse;
+    group_messages   <= ones_of_16(kept_messages);
     for (int q = 0; q < 4; q++) begin
       quarter_ones[8*q +: 8] <= sum_of_8(group_ones[40*q +: 40]);
     end
-    quarter_parity <= group_parity;
-    count_ones     <= 10'(quarter_ones[7:0]) + 10'(quarter_ones[15:8]) + 10'(quarter_ones[23:16]) + 10'(quarter_ones[31:24]);
-    count_parity   <= quarter_parity;
+    quarter_parity   <= group_parity;
+    quarter_sparse   <= group_sparse;
+    quarter_messages <= group_messages;
+    if (quarter_sparse) begin
+      count_ones <= 10'(quarter_messages);
+    end else begin
+      count_ones <= 10'(quarter_ones[7:0]) + 10'(quarter_ones[15:8]) + 10'(quarter_ones[23:16]) + 10'(quarter_ones[31:24]);
+    end
+    count_parity     <= quarter_parity;
   end
 
   always_ff @(posedge clk) begin
@@ -363,6 +396,7 @@ module fxu_fwd
         assert (credits[s] <= CREDIT_WIDTH'(FLIT_FIFO_DEPTH));
         assert (!accept || credits[s] != '0);
       end
+      assert (!(held_valid && stripe_pending && accept));
     end
   end
 

@@ -12,9 +12,6 @@ module fxu_skid_buffer
   input  logic             reset,
   input  logic             scan_en,
 
-  // Extra condition folded into the registered in_ready
-  input  logic             accept_enable,
-
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -51,7 +48,7 @@ module fxu_skid_buffer
     end else begin
       out_valid  <= main_valid_next;
       skid_valid <= skid_valid_next;
-      in_ready   <= ~skid_valid_next & accept_enable;
+      in_ready   <= ~skid_valid_next;
     end
   end
 
