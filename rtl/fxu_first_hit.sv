@@ -27,11 +27,13 @@ module fxu_first_hit
   logic [SLOTS-1:0]            slot_open;
   logic [LANES-1:0][SLOTS-1:0] slot_select;
   logic [LANES-1:0][LANES-1:0] same_slot;
-  logic [LANES-1:0]            opened_here;
   logic [LANES-1:0]            open;
   logic [LANES-1:0]            stop;
   logic [LANES-1:0]            blocked;
   logic [SLOTS-1:0]            opened;
+  logic [SLOTS-1:0]            ended;
+  logic [SLOTS-1:0]            hit_slots;
+  logic [SLOTS-1:0]            live;
   logic [SLOTS-1:0]            closed;
   logic [SLOTS-1:0]            killed;
 
@@ -39,38 +41,50 @@ module fxu_first_hit
   // Head decode
   // ==========================================================================
   // Everything in this section comes from registers alone and settles while
-  // the hit masks are merged.
+  // the hit masks are merged. A slot is live in the head bundle if it is
+  // open or opens in this bundle.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        slot_select[i][s] = lane_slot[i*SLOT_WIDTH +: SLOT_WIDTH] == SLOT_WIDTH'(s);
+        slot_select[i][s] = lane_valid[i] & (lane_slot[i*SLOT_WIDTH +: SLOT_WIDTH] == SLOT_WIDTH'(s));
       end
-      for (int j = 0; j < LANES; j++) begin
-        same_slot[i][j] = lane_valid[j]
-                        & (lane_slot[i*SLOT_WIDTH +: SLOT_WIDTH] == lane_slot[j*SLOT_WIDTH +: SLOT_WIDTH]);
+      for (int j = 0; j < i; j++) begin
+        same_slot[i][j] = lane_slot[i*SLOT_WIDTH +: SLOT_WIDTH] == lane_slot[j*SLOT_WIDTH +: SLOT_WIDTH];
+      end
+      for (int j = i; j < LANES; j++) begin
+        same_slot[i][j] = 1'b0;
       end
     end
   end
 
-  // A lane of a closed slot counts only if the slot opens in this bundle
+  always_comb begin
+    opened = '0;
+    ended  = '0;
+    for (int i = 0; i < LANES; i++) begin
+      opened = opened | ({SLOTS{lane_first[i]}} & slot_select[i]);
+      ended  = ended | ({SLOTS{lane_last[i]}} & slot_select[i]);
+    end
+  end
+
+  assign live = slot_open | opened;
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      opened_here[i] = |(same_slot[i] & lane_first);
-      open[i]        = lane_valid[i] & (opened_here[i] | |(slot_select[i] & slot_open));
+      open[i] = |(slot_select[i] & live);
     end
   end
 
   // ==========================================================================
   // First-hit select
   // ==========================================================================
+  // The lanes of a slot in one bundle belong to one child and its last lane
+  // is its highest, so a slot is decided by a hit exactly when any of its
+  // lanes hits.
   assign stop = hit | (lane_valid & lane_last);
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      blocked[i] = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        blocked[i] = blocked[i] | (same_slot[i][j] & stop[j]);
-      end
+      blocked[i] = |(same_slot[i] & stop);
     end
   end
 
@@ -78,18 +92,17 @@ module fxu_first_hit
   assign found  = decide & hit;
 
   // ==========================================================================
-  // Slot scatter
+  // Kill vectors
   // ==========================================================================
   always_comb begin
-    opened = '0;
-    closed = '0;
-    killed = '0;
+    hit_slots = '0;
     for (int i = 0; i < LANES; i++) begin
-      opened = opened | ({SLOTS{lane_valid[i] & lane_first[i]}} & slot_select[i]);
-      closed = closed | ({SLOTS{decide[i]}} & slot_select[i]);
-      killed = killed | ({SLOTS{found[i]}} & slot_select[i]);
+      hit_slots = hit_slots | ({SLOTS{hit[i]}} & slot_select[i]);
     end
   end
+
+  assign killed = {SLOTS{commit}} & live & hit_slots;
+  assign closed = {SLOTS{commit}} & live & (hit_slots | ended);
 
   // ==========================================================================
   // Slot open bits and kill register
