@@ -22,7 +22,7 @@ module fxu_skid_buffer
 );
 
   logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
+  logic [WIDTH-1:0] skid_data_n;
   logic             push;
   logic             main_load;
   logic             skid_load;
@@ -69,12 +69,14 @@ module fxu_skid_buffer
     .gated_clk (skid_clk)
   );
 
+  // The skid entry is kept inverted. The kit's flip-flops have a QN output
+  // only, and a plain copy of a register takes an inverter on every bit.
   always_ff @(posedge main_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    out_data <= skid_valid ? ~skid_data_n : in_data;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+    skid_data_n <= ~in_data;
   end
 
   // ==========================================================================
