@@ -27,7 +27,7 @@ The units and their places are listed in the following table.
 ===================  =======  ============================================================
 Module               Level    Function
 ===================  =======  ============================================================
-``fxu_fwd``          top      ring path of three skid stages, striping to slices
+``fxu_fwd``          top      ring path of three two-entry stages, striping to slices
 ``fxu_xbar``         top      probe input skid, lane broadcast, slice credits
 ``fxu_psearch``      top      bundle FIFO, slot table, return merge, first-hit select,
                               kill, pair stage and pair queue
@@ -170,8 +170,9 @@ protocol is as follows.
 -----------
 
 Results leave on ``parent_*`` in retirement order, and the results of one
-bundle in the order of the lanes that decided them. Each beat holds up to
-eight results packed from lane 0. The bits of ``kill_slots`` and
+bundle in the order of the lanes that decided them. Each beat holds up to two
+results packed from lane 0, so lanes 2 to 7 of ``parent_*`` are never valid in
+this revision. The bits of ``kill_slots`` and
 ``kill_closed`` for a result pulse in the cycle in which the hub commits the
 result to the pair queue. The hub commits a result only when the pair queue
 has room, so a full queue stalls retirement and then the probe stream.
@@ -209,8 +210,13 @@ The unit sustains at least 12 probes per cycle on uniformly spread vertices
 while one dense flit per cycle is gathered, provided that the pair queue is
 drained and the fetcher has slots to use. Bank queues of
 ``BANK_QUEUE_DEPTH`` entries and a window of W = ``BANK_QUEUE_DEPTH`` + 8
-bundles in flight carry the rate. A bundle that closes more than eight slots
-needs two result beats.
+bundles in flight carry the rate.
+
+The hub writes at most two children a cycle into the slot table, and every
+child gives exactly one result, so 12 probes a cycle need children of six
+probes or more on average. Results leave the hub at the same two a cycle. A
+bundle that closes more than two slots holds the result packer one cycle more
+for every two further results, and the bundles behind it wait.
 
 5. Levels, completion and clear
 ===============================
@@ -430,29 +436,32 @@ The floorplan and clock tree are described in the floorplan document
 -----------
 
 The ring path registers a flit at the west edge (E0), at the middle of the
-spine (E1) and at the east edge (E2), which drives ``tx_*``. Each stage is a
-two-entry skid buffer, so ready is registered at every stage and never crosses
-the die in one cycle. The flit shows on ``tx_*`` in cycle 3, against the limit
-of 4. The probe path of section 4.4 shows the kill in cycle 7, against the
-limit of 8.
+spine (E1) and at the east edge (E2), which drives ``tx_*``. Each stage holds
+two flits, so ready is registered at every stage and never crosses the die in
+one cycle. At E0 these are the stripe register, which takes every accepted
+flit for the west slices and the count as well, and a held register for a
+flit that E1 has not taken by the next acceptance. E1 and E2 are two-entry
+skid buffers. The flit shows on ``tx_*`` in cycle 3, against the limit of 4.
+The probe path of section 4.4 shows the kill in cycle 7, against the limit of
+8.
 
 9.2 Storage
 -----------
 
 The storage that sets the size of each level is derived in the following
-table, with ``BANK_QUEUE_DEPTH`` = 16 and W = 24.
+table, with ``BANK_QUEUE_DEPTH`` = 8 and W = 16.
 
 ==================================  ===========================  ============
 Storage                             Derivation                   Flip-flops
 ==================================  ===========================  ============
-Ring skid stages                    3 x 2 x 525                  3,150
-Ring stripe registers               512 + 256 + 2 x 13           794
+Ring stages, with the west stripe   3 x 2 x 525                  3,150
+Mid-spine stripe register           256 + 13                     269
 Probe input skid                    2 x 755                      1,510
-Bundle FIFO                         24 x 16 x (6 + 3)            3,456
-Slot table                          64 x 20                      1,280
+Bundle FIFO                         16 x 16 x (6 + 3)            2,304
+Slot table and its write register   64 x 19 + 2 x 26             1,268
 Return beats at the hub             8 x 4 x 44                   1,408
-Pair queue                          8 x 320                      2,560
-Bank queues, per slice              4 x 16 x 19                  1,216
+Pair queue                          6 x 2 x 40                   480
+Bank queues, per slice              4 x 8 x 19                   608
 Lane buffer, per slice              3 x (16 x 19 + 19)           969
 Flit FIFO, per slice                8 x 77                       616
 ==================================  ===========================  ============
@@ -467,3 +476,20 @@ return to the hub. The hub sends a bundle in cycle t, the slice captures it in
 cycle t + 1 and returns the credit in cycle t + 2, and the hub's registered
 count can use it in cycle t + 3. With two bundles the hub could send only two
 bundles in three cycles.
+
+Result beats hold two results because children enter the slot table at two a
+cycle (section 4.5), and the pair stage reads the children of a beat through
+two read ports. The slot table takes a child write one cycle after the hub
+picks it. A slot closed by a bundle can be reused by a bundle accepted in the
+cycle after its kill, and the new child then lands only after the second beat
+of the closing bundle has read the old one. The child writes pause from a
+third beat on.
+
+The pair queue holds six beats because a credit is away from the hub for six
+cycles. A bundle that commits in cycle t takes a credit for its first beat,
+which enters the queue at the east edge at the end of cycle t + 3 and leaves
+it in cycle t + 4. The pop returns the credit through a register at the east
+edge and one at the middle of the spine, so that the hub's registered count
+can use it again in cycle t + 7. Every later beat of a bundle takes a credit
+of its own and waits while none is free, and a commit in the cycle in which a
+later beat takes its credit needs a second one.
