@@ -195,21 +195,23 @@ path. No chain is longer than the longest of its unit before.
 
 The candidates measured and left out are given in the following table.
 
-==========================================  =====================  ============================================
-Candidate                                   Figure                 Reason
-==========================================  =====================  ============================================
-Slices fed from E0 and E1, without the      about 800 cells        a flit would reach the slices only as the
-stripe and spine registers                                         ring moves, which ties merging to the
-                                                                   downstream chip's ready
-Window of ``BANK_QUEUE_DEPTH`` + 4 bundles  12.85, about 1,300     the window is set by the bank queues
-                                            cells                  (specification, section 4.5); bursts to one
-                                                                   bank were not measured
-Probe input skid with its spare entry       +634 logic, xbar       worse
-inverted                                    mapped flat alone
-Stripe register inverted                    +154 logic, ring       worse
-                                            path mapped flat alone
-Bundle FIFO head copy inverted              +5 logic               no change
-Slot table read by index                    +2,725 logic, slot     the one-hot read is smaller
-                                            table alone
-Seven pair-queue entries                    40,540, 12.93          ``reset_apb`` fails (section 5)
-==========================================  =====================  ============================================
+================================  =====================  ============================================
+Candidate                         Figure                 Reason
+================================  =====================  ============================================
+Slices fed from E0 and E1         about 800 cells        without the stripe and spine registers a
+                                                         flit would reach the slices only as the
+                                                         ring moves, which ties merging to the
+                                                         downstream chip's ready
+Window of 12 bundles              12.85, about 1,300     the window is set by the bank queues
+                                  cells                  (specification, section 4.5), and bursts to
+                                                         one bank were not measured
+Probe skid spare entry inverted   +634 logic, xbar       worse
+                                  mapped flat alone
+Stripe register inverted          +154 logic, ring       worse
+                                  path mapped flat
+                                  alone
+Bundle FIFO head copy inverted    +5 logic               no change
+Slot table read by index          +2,725 logic, slot     the one-hot read is smaller
+                                  table alone
+Seven pair-queue entries          40,540, 12.93          ``reset_apb`` fails (section 5)
+================================  =====================  ============================================
