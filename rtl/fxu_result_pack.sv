@@ -96,17 +96,16 @@ module fxu_result_pack
     end
   end
 
-  // Last beat, taken with the first
   always_ff @(posedge clk) begin
     if (pending & (phase == '0)) begin
       last_phase <= PHASE_WIDTH'((results - (RANK_WIDTH+1)'(1)) >> BEAT_WIDTH);
     end
   end
 
-  // A slot closed by this bundle can be reused by a bundle accepted in the
-  // cycle after its kill. That child write reaches the slot table no sooner
-  // than the end of the cycle that reads the second beat, so the writes
-  // pause only from the third beat on, while a beat is still to come.
+  // A slot closed by this bundle can be rewritten by a bundle accepted in the
+  // cycle after its kill, and that child write lands two cycles after it is
+  // made. The second beat is read before it lands; from the third beat on,
+  // the writes pause while a beat is still to come.
   assign child_write_hold = pending & (phase != '0) & ((phase != last_phase) | credit_wait);
 
   fxu_clock_gate u_commit_gate (
