@@ -93,7 +93,7 @@ module fxu_pair_queue
     end
   end
 
-  // Lanes above the beat stay zero
+  // A beat holds at most four results, in lanes 0 to 3
   assign {parent_valid[BEAT_RESULTS-1:0], parent_found[BEAT_RESULTS-1:0],
           parent_child[BEAT_RESULTS*VERTEX_WIDTH-1:0], parent_vertex[BEAT_RESULTS*VERTEX_WIDTH-1:0]} = head;
 

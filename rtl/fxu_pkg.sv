@@ -34,10 +34,8 @@ package fxu_pkg;
   localparam int SLOT_WIDTH   = 6;
   localparam int RESULT_LANES = 8;
 
-  // Results a cycle from the pair stage on, one slot table read port each.
-  // Every child gives one result and at most two children are written a
-  // cycle, so two carry the sustained rate.
-  localparam int BEAT_RESULTS = 2;
+  // Results a cycle from the pair stage on, one slot table read port each
+  localparam int BEAT_RESULTS = 4;
 
   // Return beat: up to two hit lanes with their in-slice positions
   localparam int RETURN_HITS    = 2;

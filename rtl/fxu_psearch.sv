@@ -114,7 +114,6 @@ module fxu_psearch
     .READ_PORTS  (BEAT_RESULTS)
   ) u_slot_table (
     .clk         (clk),
-    .reset       (reset),
     .scan_en     (scan_en),
     .write_valid (child_write_valid),
     .write_slot  (child_write_slot),

@@ -39,7 +39,6 @@ module fxu_result_pack
 
   logic                                 pending;
   logic [PHASE_WIDTH-1:0]               phase;
-  logic [PHASE_WIDTH-1:0]               last_phase;
   logic [RANK_WIDTH:0]                  results;
   logic                                 more;
   logic                                 credit_wait;
@@ -76,18 +75,22 @@ module fxu_result_pack
   // ==========================================================================
   // A bundle stays while more of its results are to come, one beat a cycle,
   // and while a later beat waits for a pair-queue credit. The first-hit
-  // select and the lane parents wait for it.
+  // select and the lane parents wait for it. The children of a later beat
+  // are read after its slots may have been reused, so the slot table writes
+  // pause in the cycle after a hold.
   assign results     = count_ones(decide);
-  assign more        = (phase == '0) ? results > (RANK_WIDTH+1)'(BEAT_RESULTS) : phase != last_phase;
+  assign more        = results > {{1'b0, phase} + (PHASE_WIDTH+1)'(1), BEAT_WIDTH'(0)};
   assign credit_wait = pending & (phase != '0) & ~beat_credit;
   assign hold        = pending & (more | credit_wait);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending <= 1'b0;
-      phase   <= '0;
+      pending          <= 1'b0;
+      phase            <= '0;
+      child_write_hold <= 1'b0;
     end else begin
-      pending <= commit | hold;
+      pending          <= commit | hold;
+      child_write_hold <= hold;
       if (~hold) begin
         phase <= '0;
       end else if (~credit_wait) begin
@@ -95,18 +98,6 @@ module fxu_result_pack
       end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (pending & (phase == '0)) begin
-      last_phase <= PHASE_WIDTH'((results - (RANK_WIDTH+1)'(1)) >> BEAT_WIDTH);
-    end
-  end
-
-  // A slot closed by this bundle can be rewritten by a bundle accepted in the
-  // cycle after its kill, and that child write lands two cycles after it is
-  // made. The second beat is read before it lands; from the third beat on,
-  // the writes pause while a beat is still to come.
-  assign child_write_hold = pending & (phase != '0) & ((phase != last_phase) | credit_wait);
 
   fxu_clock_gate u_commit_gate (
     .clk       (clk),

@@ -7,51 +7,23 @@ module fxu_slot_table
   import fxu_pkg::*;
 #(
   parameter int WRITE_PORTS = 2,
-  parameter int READ_PORTS  = 2
+  parameter int READ_PORTS  = 4
 ) (
   input  logic                                 clk,
-  input  logic                                 reset,
   input  logic                                 scan_en,
 
-  // Child writes, landing in the entries a cycle later
+  // Child writes
   input  logic [WRITE_PORTS-1:0]               write_valid,
   input  logic [WRITE_PORTS*SLOT_WIDTH-1:0]    write_slot,
   input  logic [WRITE_PORTS*VERTEX_WIDTH-1:0]  write_child,
 
-  // Reads, one beat a cycle
+  // Reads, half a beat a cycle
   input  logic [READ_PORTS*SLOT_WIDTH-1:0]     read_slot,
   output logic [READ_PORTS*VERTEX_WIDTH-1:0]   read_child
 );
 
-  logic [WRITE_PORTS-1:0]              staged_valid;
-  logic [WRITE_PORTS*SLOT_WIDTH-1:0]   staged_slot;
-  logic [WRITE_PORTS*VERTEX_WIDTH-1:0] staged_child;
-  logic                                staged_clk;
-  logic [SLOTS-1:0][VERTEX_WIDTH-1:0]  child;
-  logic [READ_PORTS-1:0][SLOTS-1:0]    read_select;
-
-  // ==========================================================================
-  // Write register
-  // ==========================================================================
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      staged_valid <= '0;
-    end else begin
-      staged_valid <= write_valid;
-    end
-  end
-
-  fxu_clock_gate u_staged_gate (
-    .clk       (clk),
-    .enable    (|write_valid),
-    .scan_en   (scan_en),
-    .gated_clk (staged_clk)
-  );
-
-  always_ff @(posedge staged_clk) begin
-    staged_slot  <= write_slot;
-    staged_child <= write_child;
-  end
+  logic [SLOTS-1:0][VERTEX_WIDTH-1:0] child;
+  logic [READ_PORTS-1:0][SLOTS-1:0]   read_select;
 
   // ==========================================================================
   // Entries
@@ -67,8 +39,8 @@ module fxu_slot_table
     always_comb begin
       write_data = '0;
       for (int p = 0; p < WRITE_PORTS; p++) begin
-        write_here[p] = staged_valid[p] & (staged_slot[p*SLOT_WIDTH +: SLOT_WIDTH] == SLOT_WIDTH'(s));
-        write_data    = write_data | ({VERTEX_WIDTH{write_here[p]}} & staged_child[p*VERTEX_WIDTH +: VERTEX_WIDTH]);
+        write_here[p] = write_valid[p] & (write_slot[p*SLOT_WIDTH +: SLOT_WIDTH] == SLOT_WIDTH'(s));
+        write_data    = write_data | ({VERTEX_WIDTH{write_here[p]}} & write_child[p*VERTEX_WIDTH +: VERTEX_WIDTH]);
       end
     end
 
