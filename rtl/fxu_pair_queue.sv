@@ -11,10 +11,10 @@ module fxu_pair_queue
   input  logic                                 scan_en,
 
   // Beat from the mid-spine pair register
-  input  logic [BEAT_RESULTS-1:0]              push_valid,
-  input  logic [BEAT_RESULTS*VERTEX_WIDTH-1:0] push_child,
-  input  logic [BEAT_RESULTS*VERTEX_WIDTH-1:0] push_vertex,
-  input  logic [BEAT_RESULTS-1:0]              push_found,
+  input  logic [RESULT_LANES-1:0]              push_valid,
+  input  logic [RESULT_LANES*VERTEX_WIDTH-1:0] push_child,
+  input  logic [RESULT_LANES*VERTEX_WIDTH-1:0] push_vertex,
+  input  logic [RESULT_LANES-1:0]              push_found,
 
   // Parent results
   output logic [RESULT_LANES-1:0]              parent_valid,
@@ -27,7 +27,7 @@ module fxu_pair_queue
   output logic                                 credit
 );
 
-  localparam int BEAT_WIDTH = BEAT_RESULTS * (2 * VERTEX_WIDTH + 2);
+  localparam int BEAT_WIDTH = RESULT_LANES * (2 * VERTEX_WIDTH + 2);
 
   logic                                            push;
   logic                                            pop;
@@ -38,7 +38,7 @@ module fxu_pair_queue
   logic [BEAT_WIDTH-1:0]                           head;
 
   assign push = |push_valid;
-  assign pop  = parent_ready & parent_valid[0];
+  assign pop  = parent_ready & |parent_valid;
 
   // ==========================================================================
   // Entries
@@ -93,13 +93,6 @@ module fxu_pair_queue
     end
   end
 
-  // A beat holds at most four results, in lanes 0 to 3
-  assign {parent_valid[BEAT_RESULTS-1:0], parent_found[BEAT_RESULTS-1:0],
-          parent_child[BEAT_RESULTS*VERTEX_WIDTH-1:0], parent_vertex[BEAT_RESULTS*VERTEX_WIDTH-1:0]} = head;
-
-  assign parent_valid[RESULT_LANES-1:BEAT_RESULTS]                             = '0;
-  assign parent_found[RESULT_LANES-1:BEAT_RESULTS]                             = '0;
-  assign parent_child[RESULT_LANES*VERTEX_WIDTH-1:BEAT_RESULTS*VERTEX_WIDTH]  = '0;
-  assign parent_vertex[RESULT_LANES*VERTEX_WIDTH-1:BEAT_RESULTS*VERTEX_WIDTH] = '0;
+  assign {parent_valid, parent_found, parent_child, parent_vertex} = head;
 
 endmodule

@@ -34,9 +34,6 @@ package fxu_pkg;
   localparam int SLOT_WIDTH   = 6;
   localparam int RESULT_LANES = 8;
 
-  // Results a cycle from the pair stage on, one slot table read port each
-  localparam int BEAT_RESULTS = 4;
-
   // Return beat: up to two hit lanes with their in-slice positions
   localparam int RETURN_HITS    = 2;
   localparam int POSITION_WIDTH = 16;

@@ -48,6 +48,8 @@ module fxu_psearch
 );
 
   localparam int CREDIT_WIDTH = $clog2(PAIR_QUEUE_DEPTH + 1);
+  localparam int READ_PORTS   = RESULT_LANES / 2;
+  localparam int HALF_CHILD   = READ_PORTS * VERTEX_WIDTH;
 
   logic                                         head_valid;
   logic                                         head_newest;
@@ -72,20 +74,26 @@ module fxu_psearch
   logic                                         credit_taken;
   logic [CREDIT_WIDTH-1:0]                      pair_credit;
   logic [CREDIT_WIDTH-1:0]                      pair_credit_next;
-  logic                                         pair_credit_one;
-  logic                                         pair_credit_two;
+  logic                                         pair_credit_ready;
   logic                                         queue_credit;
   logic                                         spine_credit;
-  logic [BEAT_RESULTS-1:0]                      beat_valid;
-  logic [BEAT_RESULTS*SLOT_WIDTH-1:0]           beat_slot;
-  logic [BEAT_RESULTS-1:0]                      beat_found;
-  logic [BEAT_RESULTS*VERTEX_WIDTH-1:0]         beat_parent;
-  logic [BEAT_RESULTS*VERTEX_WIDTH-1:0]         read_child;
-  logic                                         pair_clk;
-  logic [BEAT_RESULTS-1:0]                      pair_valid;
-  logic [BEAT_RESULTS*VERTEX_WIDTH-1:0]         pair_child;
-  logic [BEAT_RESULTS*VERTEX_WIDTH-1:0]         pair_vertex;
-  logic [BEAT_RESULTS-1:0]                      pair_found;
+  logic [RESULT_LANES-1:0]                      beat_valid;
+  logic [RESULT_LANES*SLOT_WIDTH-1:0]           beat_slot;
+  logic [RESULT_LANES-1:0]                      beat_found;
+  logic [RESULT_LANES*VERTEX_WIDTH-1:0]         beat_parent;
+  logic                                         pack_write_hold;
+  logic                                         wide_beat;
+  logic                                         second_half;
+  logic                                         pair_busy;
+  logic [READ_PORTS*SLOT_WIDTH-1:0]             read_slot;
+  logic [HALF_CHILD-1:0]                        read_child;
+  logic                                         low_clk;
+  logic                                         high_clk;
+  logic [RESULT_LANES-1:0]                      pair_valid;
+  logic [HALF_CHILD-1:0]                        pair_child_low;
+  logic [HALF_CHILD-1:0]                        pair_child_high;
+  logic [RESULT_LANES*VERTEX_WIDTH-1:0]         pair_vertex;
+  logic [RESULT_LANES-1:0]                      pair_found;
 
   // ==========================================================================
   // Bundle window
@@ -111,14 +119,14 @@ module fxu_psearch
 
   fxu_slot_table #(
     .WRITE_PORTS (CHILD_PORTS),
-    .READ_PORTS  (BEAT_RESULTS)
+    .READ_PORTS  (READ_PORTS)
   ) u_slot_table (
     .clk         (clk),
     .scan_en     (scan_en),
     .write_valid (child_write_valid),
     .write_slot  (child_write_slot),
     .write_child (child_write_vertex),
-    .read_slot   (beat_slot),
+    .read_slot   (read_slot),
     .read_child  (read_child)
   );
 
@@ -172,11 +180,10 @@ module fxu_psearch
   // ==========================================================================
   // Retirement
   // ==========================================================================
-  // Every commit takes one pair-queue credit for its first beat, and two
-  // must be free when the last beat of the bundle before takes one in the
-  // same cycle. A bundle whose children are still being written into the
-  // slot table waits, so that its results read them.
-  assign commit = head_valid & all_last & ~hold & (credit_taken ? pair_credit_two : pair_credit_one)
+  // Every commit takes one pair-queue credit for its first beat. A bundle
+  // whose children are still being written into the slot table waits, so
+  // that its results read them.
+  assign commit = head_valid & all_last & pair_credit_ready & ~hold
                 & ~(child_pending & head_newest);
 
   assign pair_credit_next = pair_credit - CREDIT_WIDTH'(commit) - CREDIT_WIDTH'(credit_taken)
@@ -184,13 +191,11 @@ module fxu_psearch
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pair_credit     <= CREDIT_WIDTH'(PAIR_QUEUE_DEPTH);
-      pair_credit_one <= 1'b0;
-      pair_credit_two <= 1'b0;
+      pair_credit       <= CREDIT_WIDTH'(PAIR_QUEUE_DEPTH);
+      pair_credit_ready <= 1'b0;
     end else begin
-      pair_credit     <= pair_credit_next;
-      pair_credit_one <= pair_credit_next != '0;
-      pair_credit_two <= pair_credit_next > CREDIT_WIDTH'(1);
+      pair_credit       <= pair_credit_next;
+      pair_credit_ready <= pair_credit_next != '0;
     end
   end
 
@@ -223,8 +228,9 @@ module fxu_psearch
     .commit_decide    (decide),
     .commit_found     (found),
     .commit_slot      (head_slot),
+    .stall            (pair_busy),
     .hold             (hold),
-    .child_write_hold (child_write_hold),
+    .child_write_hold (pack_write_hold),
     .beat_credit      (pair_credit != '0),
     .credit_return    (credit_return),
     .credit_taken     (credit_taken),
@@ -238,28 +244,52 @@ module fxu_psearch
   // ==========================================================================
   // Mid-spine pair register
   // ==========================================================================
-  // The children of a beat are read here, one port a result
+  // The children are read here, four a cycle, so a beat with more than four
+  // results takes a second cycle and the packer waits. A slot closed by this
+  // beat can be reused by a bundle accepted in the cycle after its kill, whose
+  // child write lands at the end of the first read cycle at the earliest; the
+  // writes pause while a second read or a held bundle is still to come.
+  assign wide_beat = beat_valid[READ_PORTS];
+  assign pair_busy = wide_beat & ~second_half;
+  assign read_slot = second_half ? beat_slot[READ_PORTS*SLOT_WIDTH +: READ_PORTS*SLOT_WIDTH]
+                                 : beat_slot[0 +: READ_PORTS*SLOT_WIDTH];
+
+  assign child_write_hold = pack_write_hold | pair_busy;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      second_half  <= 1'b0;
       pair_valid   <= '0;
       spine_credit <= 1'b0;
     end else begin
-      pair_valid   <= beat_valid;
+      second_half  <= pair_busy;
+      pair_valid   <= pair_busy ? '0 : beat_valid;
       spine_credit <= queue_credit;
     end
   end
 
-  fxu_clock_gate u_pair_gate (
+  fxu_clock_gate u_low_gate (
     .clk       (clk),
-    .enable    (beat_valid[0]),
+    .enable    (beat_valid[0] & ~second_half),
     .scan_en   (scan_en),
-    .gated_clk (pair_clk)
+    .gated_clk (low_clk)
   );
 
-  always_ff @(posedge pair_clk) begin
-    pair_child  <= read_child;
-    pair_vertex <= beat_parent;
-    pair_found  <= beat_found;
+  fxu_clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (second_half),
+    .scan_en   (scan_en),
+    .gated_clk (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    pair_child_low <= read_child;
+    pair_vertex    <= beat_parent;
+    pair_found     <= beat_found;
+  end
+
+  always_ff @(posedge high_clk) begin
+    pair_child_high <= read_child;
   end
 
   // ==========================================================================
@@ -270,7 +300,7 @@ module fxu_psearch
     .reset         (reset),
     .scan_en       (scan_en),
     .push_valid    (pair_valid),
-    .push_child    (pair_child),
+    .push_child    ({pair_child_high, pair_child_low}),
     .push_vertex   (pair_vertex),
     .push_found    (pair_found),
     .parent_valid  (parent_valid),

@@ -15,6 +15,7 @@ module fxu_result_pack
   input  logic [LANES-1:0]                     commit_decide,
   input  logic [LANES-1:0]                     commit_found,
   input  logic [LANES*SLOT_WIDTH-1:0]          commit_slot,
+  input  logic                                 stall,
   output logic                                 hold,
   output logic                                 child_write_hold,
 
@@ -27,32 +28,31 @@ module fxu_result_pack
   input  logic [LANES*VERTEX_WIDTH-1:0]        lane_parent,
 
   // Packed beat
-  output logic [BEAT_RESULTS-1:0]              beat_valid,
-  output logic [BEAT_RESULTS*SLOT_WIDTH-1:0]   beat_slot,
-  output logic [BEAT_RESULTS-1:0]              beat_found,
-  output logic [BEAT_RESULTS*VERTEX_WIDTH-1:0] beat_parent
+  output logic [RESULT_LANES-1:0]              beat_valid,
+  output logic [RESULT_LANES*SLOT_WIDTH-1:0]   beat_slot,
+  output logic [RESULT_LANES-1:0]              beat_found,
+  output logic [RESULT_LANES*VERTEX_WIDTH-1:0] beat_parent
 );
 
-  localparam int RANK_WIDTH  = $clog2(LANES);
-  localparam int BEAT_WIDTH  = $clog2(BEAT_RESULTS);
-  localparam int PHASE_WIDTH = RANK_WIDTH - BEAT_WIDTH;
+  localparam int RANK_WIDTH = $clog2(LANES);
+  localparam int BEAT_WIDTH = $clog2(RESULT_LANES);
 
   logic                                 pending;
-  logic [PHASE_WIDTH-1:0]               phase;
-  logic [RANK_WIDTH:0]                  results;
-  logic                                 more;
+  logic                                 phase;
+  logic                                 two_beats;
   logic                                 credit_wait;
+  logic                                 stay;
   logic                                 commit_clk;
   logic                                 beat_clk;
   logic [LANES-1:0]                     decide;
   logic [LANES-1:0]                     found;
   logic [LANES*SLOT_WIDTH-1:0]          slot;
   logic [RANK_WIDTH-1:0]                rank   [LANES];
-  logic [BEAT_RESULTS-1:0][LANES-1:0]   select;
-  logic [BEAT_RESULTS-1:0]              next_valid;
-  logic [BEAT_RESULTS*SLOT_WIDTH-1:0]   next_slot;
-  logic [BEAT_RESULTS-1:0]              next_found;
-  logic [BEAT_RESULTS*VERTEX_WIDTH-1:0] next_parent;
+  logic [RESULT_LANES-1:0][LANES-1:0]   select;
+  logic [RESULT_LANES-1:0]              next_valid;
+  logic [RESULT_LANES*SLOT_WIDTH-1:0]   next_slot;
+  logic [RESULT_LANES-1:0]              next_found;
+  logic [RESULT_LANES*VERTEX_WIDTH-1:0] next_parent;
 
   function automatic logic [RANK_WIDTH:0] count_ones(input logic [LANES-1:0] bits);
     logic [7:0][1:0] pair;
@@ -73,29 +73,26 @@ module fxu_result_pack
   // ==========================================================================
   // Commit register
   // ==========================================================================
-  // A bundle stays while more of its results are to come, one beat a cycle,
-  // and while a later beat waits for a pair-queue credit. The first-hit
-  // select and the lane parents wait for it. The children of a later beat
-  // are read after its slots may have been reused, so the slot table writes
-  // pause in the cycle after a hold.
-  assign results     = count_ones(decide);
-  assign more        = results > {{1'b0, phase} + (PHASE_WIDTH+1)'(1), BEAT_WIDTH'(0)};
-  assign credit_wait = pending & (phase != '0) & ~beat_credit;
-  assign hold        = pending & (more | credit_wait);
+  // A bundle stays for its second beat, while the pair stage reads the
+  // children of a wide beat, and while its second beat waits for a credit;
+  // the first-hit select and the lane parents wait for it. No bundle commits
+  // in the cycle of a second beat either, so that the two never take the
+  // last credit together. The children are read late, so the slot table
+  // writes pause in the cycle after a hold.
+  assign two_beats   = count_ones(decide) > (RANK_WIDTH+1)'(RESULT_LANES);
+  assign credit_wait = pending & phase & ~beat_credit;
+  assign stay        = pending & (stall | credit_wait | (~phase & two_beats));
+  assign hold        = stay | (pending & phase);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pending          <= 1'b0;
-      phase            <= '0;
+      phase            <= 1'b0;
       child_write_hold <= 1'b0;
     end else begin
-      pending          <= commit | hold;
+      pending          <= commit | stay;
+      phase            <= stay & (phase | ~stall);
       child_write_hold <= hold;
-      if (~hold) begin
-        phase <= '0;
-      end else if (~credit_wait) begin
-        phase <= phase + PHASE_WIDTH'(1);
-      end
     end
   end
 
@@ -112,15 +109,14 @@ module fxu_result_pack
     slot   <= commit_slot;
   end
 
-  // Credits: a commit takes one for its first beat, returned at once when
-  // the bundle has no result, and every later beat takes its own
-  assign credit_return = pending & (phase == '0) & ~|decide;
-  assign credit_taken  = pending & (phase != '0) & ~credit_wait;
+  // Credits: a commit takes one, returned at once when it has no result, and
+  // a second beat takes its own
+  assign credit_return = pending & ~phase & ~stall & ~|decide;
+  assign credit_taken  = pending & phase & ~stall & ~credit_wait;
 
   // ==========================================================================
   // Packing
   // ==========================================================================
-  // Result k of a beat comes from lane k or above
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       rank[i] = RANK_WIDTH'(count_ones(decide & LANES'((1 << i) - 1)));
@@ -128,12 +124,11 @@ module fxu_result_pack
   end
 
   always_comb begin
-    select      = '0;
     next_slot   = '0;
     next_found  = '0;
     next_parent = '0;
-    for (int k = 0; k < BEAT_RESULTS; k++) begin
-      for (int i = k; i < LANES; i++) begin
+    for (int k = 0; k < RESULT_LANES; k++) begin
+      for (int i = 0; i < LANES; i++) begin
         select[k][i] = pending & ~credit_wait & decide[i] & (rank[i] == {phase, BEAT_WIDTH'(k)});
         next_slot[k*SLOT_WIDTH +: SLOT_WIDTH] = next_slot[k*SLOT_WIDTH +: SLOT_WIDTH]
                                               | ({SLOT_WIDTH{select[k][i]}} & slot[i*SLOT_WIDTH +: SLOT_WIDTH]);
@@ -153,13 +148,15 @@ module fxu_result_pack
     if (reset) begin
       beat_valid <= '0;
     end else begin
-      beat_valid <= next_valid;
+      if (~stall) begin
+        beat_valid <= next_valid;
+      end
     end
   end
 
   fxu_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (next_valid[0]),
+    .enable    (next_valid[0] & ~stall),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
