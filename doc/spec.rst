@@ -170,9 +170,8 @@ protocol is as follows.
 -----------
 
 Results leave on ``parent_*`` in retirement order, and the results of one
-bundle in the order of the lanes that decided them. Each beat holds up to two
-results packed from lane 0, so lanes 2 to 7 of ``parent_*`` are never valid in
-this revision. The bits of ``kill_slots`` and
+bundle in the order of the lanes that decided them. Each beat holds up to
+eight results packed from lane 0. The bits of ``kill_slots`` and
 ``kill_closed`` for a result pulse in the cycle in which the hub commits the
 result to the pair queue. The hub commits a result only when the pair queue
 has room, so a full queue stalls retirement and then the probe stream.
@@ -210,13 +209,8 @@ The unit sustains at least 12 probes per cycle on uniformly spread vertices
 while one dense flit per cycle is gathered, provided that the pair queue is
 drained and the fetcher has slots to use. Bank queues of
 ``BANK_QUEUE_DEPTH`` entries and a window of W = ``BANK_QUEUE_DEPTH`` + 8
-bundles in flight carry the rate.
-
-The hub writes at most two children a cycle into the slot table, and every
-child gives exactly one result, so 12 probes a cycle need children of six
-probes or more on average. Results leave the hub at the same two a cycle. A
-bundle that closes more than two slots holds the result packer one cycle more
-for every two further results, and the bundles behind it wait.
+bundles in flight carry the rate. A bundle that closes more than eight slots
+needs two result beats.
 
 5. Levels, completion and clear
 ===============================
@@ -538,9 +532,9 @@ Ring stages, with the west stripe   3 x 2 x 525                  3,150
 Mid-spine stripe register           256 + 13                     269
 Probe input skid                    2 x 755                      1,510
 Bundle FIFO                         16 x 16 x (6 + 3)            2,304
-Slot table and its write register   64 x 19 + 2 x 26             1,268
+Slot table                          64 x 19                      1,216
 Return beats at the hub             8 x 4 x 44                   1,408
-Pair queue                          6 x 2 x 40                   480
+Pair queue                          6 x 8 x 40                   1,920
 Bank queues, per slice              4 x 8 x 19                   608
 Lane buffer, per slice              3 x (16 x 19 + 19)           969
 Flit FIFO, per slice                8 x 77                       616
@@ -556,14 +550,6 @@ return to the hub. The hub sends a bundle in cycle t, the slice captures it in
 cycle t + 1 and returns the credit in cycle t + 2, and the hub's registered
 count can use it in cycle t + 3. With two bundles the hub could send only two
 bundles in three cycles.
-
-Result beats hold two results because children enter the slot table at two a
-cycle (section 4.5), and the pair stage reads the children of a beat through
-two read ports. The slot table takes a child write one cycle after the hub
-picks it. A slot closed by a bundle can be reused by a bundle accepted in the
-cycle after its kill, and the new child then lands only after the second beat
-of the closing bundle has read the old one. The child writes pause from a
-third beat on.
 
 The pair queue holds six beats because a credit is away from the hub for six
 cycles. A bundle that commits in cycle t takes a credit for its first beat,

@@ -215,3 +215,30 @@ Slot table read by index          +2,725 logic, slot     the one-hot read is sma
                                   table alone
 Seven pair-queue entries          40,540, 12.93          ``reset_apb`` fails (section 5)
 ================================  =====================  ============================================
+
+7. Result beats kept at eight
+=============================
+
+Changes 4 and 5 (result beats of four and then of two) were taken out
+again, because they leave lanes 2 to 7 of ``parent_*`` constant at zero on
+a port that the plan and the interface give eight lanes, which the
+structure check of the final netlist rejects as constant outputs. The
+other changes stand. With them the top synthesizes to the figures in the
+following table, and the bench passes all twelve runs with 12.85 probes per
+cycle, a ring latency of 3 and a probe-to-kill of 7 cycles.
+
+==========================  =========  =========  =========
+Netlist                     Cells      Logic      Flip-flops
+==========================  =========  =========  =========
+Start of this record        58,119     52,375     15,050
+Beats of two (not kept)     44,159     40,481     12,104
+Beats of eight (kept)       52,693     46,726     13,890
+==========================  =========  =========  =========
+
+The logic count is 1,274 under the 48,000 that the size check allows, a
+smaller margin than the 2,100 by which the flat mapping was seen to move on
+small edits, and nearly three times the requirements' estimate of 16,000
+for the top. Beats of two remain the largest saving found. They would need
+a change of the interface (two result lanes) and a review of the burst
+behaviour, in which a bundle that closes many slots holds retirement for
+one cycle per two results.
