@@ -20,7 +20,13 @@ read_platform_rc
 # Fill
 # ----------------------------------------------------------------------------
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fillers of every Vt, because the filler placer matches the implant of the
+# cells beside each gap
+set fillers {}
+foreach vt $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
