@@ -43,6 +43,12 @@ module fxu_tb;
   localparam real MIN_PROBE_RATE    = 12.0;
   localparam real MIN_FLIT_RATE     = 0.95;
   localparam int  FLIT_WINDOW       = 700;
+  localparam real MIN_SPREAD_RATE   = 15.0;
+  localparam int  SPREAD_BUNDLES    = 700;
+  localparam int  SPREAD_WINDOW     = 500;
+  localparam int  STALL_CYCLES      = 600;
+  localparam int  LATE_SOURCE       = 9;
+  localparam int  SWEEP_CYCLES      = 256;
 
   localparam logic [SOURCES-1:0] ALL_SOURCES = '1;
   localparam int                 WORDS       = 1024;
@@ -289,6 +295,11 @@ module fxu_tb;
   int                      tx_required;
 
   longint                  lanes_accepted;
+  longint                  bundles_accepted;
+  longint                  bundles_refused;
+  longint                  bundles_idle;
+  int                      refused_run;
+  int                      refused_longest;
   longint                  flits_accepted;
   longint                  results_checked;
   longint                  closes_seen;
@@ -426,6 +437,7 @@ module fxu_tb;
   function automatic void model_bundle(bundle_t bundle);
     bundle.level = levels_ended;
     bundle_q.push_back(bundle);
+    bundles_accepted++;
     lanes_accepted += $countones(bundle.lane_valid);
     if (bundle.level_end) begin
       levels_ended++;
@@ -677,6 +689,12 @@ module fxu_tb;
       else if (!frontier_complete(levels_ended))
         fail($sformatf("probe_frontier_done high while frontier %0d is incomplete", levels_ended));
     end
+
+    // runs of refused bundles
+    refused_run = probe_valid && !probe_ready ? refused_run + 1 : 0;
+    if (probe_valid && !probe_ready) bundles_refused++;
+    if (!probe_valid) bundles_idle++;
+    if (refused_run > refused_longest) refused_longest = refused_run;
 
     // bundle acceptance
     if (probe_valid && probe_ready) begin
@@ -1041,12 +1059,28 @@ module fxu_tb;
 
     // Vertices binned by slice, two messages per slice and flit
     static function void plan_sparse(int frontier, int source, int vertices);
+      logic [VERTEX_WIDTH-1:0] chosen [$];
+      for (int k = 0; k < vertices; k++) chosen.push_back({SOURCE_WIDTH'(source), 15'(rnd64())});
+      plan_vertices(frontier, source, chosen);
+    endfunction
+
+    // Vertices of one source in a few of its words
+    static function void plan_sparse_words(int frontier, int source, int words, int vertices);
+      logic [VERTEX_WIDTH-1:0] chosen [$];
+      logic [INDEX_WIDTH-1:0]  index [$];
+      for (int k = 0; k < words; k++) index.push_back(INDEX_WIDTH'(rnd64()));
+      for (int k = 0; k < vertices; k++)
+        chosen.push_back({SOURCE_WIDTH'(source), index[urand(words)], SLICE_WIDTH'(rnd64()), 6'(rnd64())});
+      plan_vertices(frontier, source, chosen);
+    endfunction
+
+    static function void plan_vertices(int frontier, int source, logic [VERTEX_WIDTH-1:0] chosen [$]);
       logic [VERTEX_WIDTH-1:0] vertex;
       flit_t                   flit;
       bit                      any;
       for (int s = 0; s < SLICES; s++) slice_bins[s].delete();
-      for (int k = 0; k < vertices; k++) begin
-        vertex = {SOURCE_WIDTH'(source), 15'(rnd64())};
+      foreach (chosen[k]) begin
+        vertex = chosen[k];
         slice_bins[vertex[8:6]].push_back(vertex);
         hits[frontier % 8].push_back(vertex);
       end
@@ -1181,6 +1215,32 @@ module fxu_tb;
       child.level = level;
       parent_pool.push_back(vertex);
       children_q.push_back(child);
+    endfunction
+
+    // Every vertex of a list checked against the complete frontier of the
+    // level. A set bit gets a child of its own. Clear bits go in children of
+    // up to 16 probes, so that any bit found set among them decides a child
+    // that the model closes as not found.
+    static function void add_check_children(int level, logic [VERTEX_WIDTH-1:0] vertices [$]);
+      child_t child;
+      child.count = 0;
+      foreach (vertices[k]) begin
+        if (image_bit(level, vertices[k])) begin
+          add_probe_child(level, vertices[k]);
+          continue;
+        end
+        if (child.count == 0) begin
+          child.child = VERTEX_WIDTH'(rnd64());
+          child.start = parent_pool.size();
+          child.level = level;
+        end
+        parent_pool.push_back(vertices[k]);
+        if (++child.count == LANES) begin
+          children_q.push_back(child);
+          child.count = 0;
+        end
+      end
+      if (child.count > 0) children_q.push_back(child);
     endfunction
 
     // A vertex of the given state in the model image, optionally in one slice and bank
@@ -1336,6 +1396,82 @@ module fxu_tb;
       end
     endfunction
 
+    // One child of sixteen misses in one slice, all in one bank, or in any
+    // bank but one when bank is negative
+    static function void push_miss_child(int frontier, int slice, int bank, int avoid);
+      bundle_t                 bundle = '0;
+      logic [VERTEX_WIDTH-1:0] child  = VERTEX_WIDTH'(rnd64());
+      int                      target;
+      for (int lane = 0; lane < LANES; lane++) begin
+        target = bank >= 0 ? bank : (avoid + 1 + urand(BANKS - 1)) % BANKS;
+        set_lane(bundle, lane, directed_slot, pick_vertex(frontier, 0, slice, target), child, lane == 0, lane == LANES - 1);
+      end
+      directed_slot = (directed_slot + 1) % SLOTS;
+      directed_q.push_back(bundle);
+    endfunction
+
+    // One bundle in one slice: the lanes of a mask as single-probe children
+    // that hit in one bank, and the other lanes as one child of misses in
+    // other slices
+    static function void push_hit_lanes(int frontier, int slice, int bank, logic [LANES-1:0] hit_lanes);
+      bundle_t                 bundle = '0;
+      logic [VERTEX_WIDTH-1:0] child  = VERTEX_WIDTH'(rnd64());
+      int                      first_miss = -1;
+      int                      last_miss;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (hit_lanes[lane]) begin
+          single_probe(bundle, frontier, lane, slice, bank, 100);
+        end else begin
+          if (first_miss < 0) first_miss = lane;
+          last_miss = lane;
+        end
+      end
+      if (first_miss >= 0) begin
+        for (int lane = first_miss; lane <= last_miss; lane++) begin
+          if (hit_lanes[lane]) continue;
+          set_lane(bundle, lane, directed_slot, pick_vertex(frontier, 0, (slice + 1 + urand(SLICES - 1)) % SLICES, -1),
+                   child, lane == first_miss, lane == last_miss);
+        end
+        directed_slot = (directed_slot + 1) % SLOTS;
+      end
+      directed_q.push_back(bundle);
+    endfunction
+
+    // A bank of one slice running two bundles ahead. A returns sixteen hits
+    // from two other banks of the slice and B has no lane there, so the hits
+    // of C in the fast bank are read while C waits for a return collector,
+    // and are then taken two a cycle. A hit that lands on the wrong bundle
+    // decides B or D, each one child of misses. The four lane groups of C put
+    // every lane but 0 second in a pair. The groups run twice with a filler
+    // bundle between, so that C meets either collector.
+    static function void push_bank_ahead(int frontier);
+      logic [LANES-1:0] groups [4] = '{16'h00FF, 16'hFF00, 16'h01FE, 16'hFE00};
+      bundle_t          bundle;
+      int               slow;
+      int               other;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          slow  = (bank + 1) % BANKS;
+          other = (bank + 2 + urand(2)) % BANKS;
+          for (int round = 0; round < 2; round++) begin
+            foreach (groups[group]) begin
+              bundle = '0;
+              for (int lane = 0; lane < LANES; lane++) single_probe(bundle, frontier, lane, slice, lane < 8 ? slow : other, 100);
+              directed_q.push_back(bundle);
+              push_miss_child(frontier, (slice + 1) % SLICES, -1, bank);
+              push_hit_lanes(frontier, slice, bank, groups[group]);
+              push_miss_child(frontier, slice, -1, bank);
+            end
+            if (round == 0) begin
+              bundle = '0;
+              single_probe(bundle, frontier, urand(LANES), -1, -1, 0);
+              directed_q.push_back(bundle);
+            end
+          end
+        end
+      end
+    endfunction
+
     // Bundles that close 8 to 13 slots, on random lanes
     static function void push_result_counts();
       bundle_t bundle;
@@ -1356,6 +1492,26 @@ module fxu_tb;
           for (int k = 0; k < number; k++) single_probe(bundle, 0, lanes[k], -1, -1, 50);
           directed_q.push_back(bundle);
         end
+      end
+    endfunction
+
+    // Children of 16 misses, one a bundle. Lanes 0 to 7 go to banks 0 and 2
+    // of slices 0 to 7 in turn and lanes 8 to 15 to banks 1 and 3, so that
+    // every bank gets one probe in two bundles.
+    static function void push_spread(int frontier, int bundles);
+      bundle_t                 bundle;
+      logic [VERTEX_WIDTH-1:0] child;
+      int                      bank;
+      for (int n = 0; n < bundles; n++) begin
+        bundle = '0;
+        child  = VERTEX_WIDTH'(rnd64());
+        for (int lane = 0; lane < LANES; lane++) begin
+          bank = lane / SLICES + 2 * (n % 2);
+          set_lane(bundle, lane, directed_slot, pick_vertex(frontier, 0, lane % SLICES, bank), child, lane == 0,
+                   lane == LANES - 1);
+        end
+        directed_slot = (directed_slot + 1) % SLOTS;
+        directed_q.push_back(bundle);
       end
     endfunction
 
@@ -1760,6 +1916,7 @@ module fxu_tb;
     $display("FIGURE probes_per_cycle %0.2f", rate);
     if (rate < MIN_PROBE_RATE) fail($sformatf("sustained rate %0.2f below %0.1f probes per cycle", rate, MIN_PROBE_RATE));
 
+
     // close both levels
     generator_last_level = 0;
     wait_levels(1, 6000);
@@ -1770,6 +1927,49 @@ module fxu_tb;
     generator_last_level = 1;
     wait_levels(2, 6000);
     wait_idle(8000);
+    bus::check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: spread, outside the sign-off runs
+  // ==========================================================================
+
+  // Bundles without bank conflicts and parent_ready high, so that the lane
+  // buffer credits alone set the rate. Three credits give one bundle a cycle.
+  task automatic test_spread();
+    longint start_lanes;
+    longint start_cycle;
+    longint start_refused;
+    longint start_idle;
+    real    rate;
+    set_rates(100, 100, 100, 100);
+
+    stimulus::plan_start(0);
+    for (int source = 0; source < SOURCES; source++) stimulus::plan_dense(0, source, 64, 2);
+    stimulus::plan_finish(0);
+    stimulus::plan_push(0, 0);
+    wait_done(6000);
+
+    stimulus::push_spread(0, SPREAD_BUNDLES);
+    wait_lanes(lanes_accepted + 1, 2000);
+    wait_cycles(50);
+    start_lanes   = lanes_accepted;
+    start_cycle   = cycle;
+    start_refused = bundles_refused;
+    start_idle    = bundles_idle;
+    wait_cycles(SPREAD_WINDOW);
+    rate = real'(lanes_accepted - start_lanes) / real'(cycle - start_cycle);
+    $display("  spread bundles: %0d cycles with a bundle refused, %0d with none offered",
+             bundles_refused - start_refused, bundles_idle - start_idle);
+    $display("FIGURE spread_probes_per_cycle %0.2f", rate);
+    if (rate < MIN_SPREAD_RATE)
+      fail($sformatf("bundles without bank conflicts taken at %0.2f probes per cycle, below %0.1f", rate, MIN_SPREAD_RATE));
+    if (directed_q.size() == 0) fail("bench: the spread bundles ran out before the end of the window");
+
+    wait_idle(4000);
+    generator_last_level = 0;
+    wait_levels(1, 2000);
+    wait_idle(4000);
     bus::check_registers();
   endtask
 
@@ -1989,11 +2189,140 @@ module fxu_tb;
     wait_idle(12000);
     if (mode_dense) fail("bench: frontier 5 does not turn the mode sparse");
     bus::check_registers();
+
+    // levels 6 and 8 end with nothing to probe while one source is late
+    set_rates(100, 100, 100, 100);
+    late_source_phase(6, 0);
+    late_source_phase(8, 1);
+  endtask
+
+  // Level `level` is ended at once, with no probe, while frontier level + 1
+  // has arrived from every source but one. The sweep of the other image must
+  // wait for that source. The dense variant ends the level once the other
+  // sources' flits are merged, the sparse one while they still stream. Level
+  // level + 1 then probes every bit of the words of frontier level + 1 and
+  // every vertex of frontier level - 1, which shared its image.
+  task automatic late_source_phase(int level, bit sparse);
+    flit_t                   late [$];
+    logic [9:0]              words [$];
+    logic [VERTEX_WIDTH-1:0] probes [$];
+    bundle_t                 bundle;
+    int                      queued;
+    int                      waited;
+    longint                  start;
+    generator_packed = 1;
+    generator_active = SLOTS;
+    slot_random      = 1;
+
+    // frontier of the level, complete
+    stimulus::plan_start(level);
+    for (int source = 0; source < SOURCES; source++) stimulus::plan_sparse(level, source, 4 + urand(8));
+    stimulus::plan_finish(level);
+    stimulus::plan_push(level, 1);
+    wait_done(8000);
+
+    // next frontier from every source but one
+    stimulus::plan_start(level + 1);
+    for (int source = 0; source < SOURCES; source++) begin
+      if (sparse) stimulus::plan_sparse_words(level + 1, source, 1 + (source == LATE_SOURCE), 6 + urand(10));
+      else        stimulus::plan_dense(level + 1, source, 1 + (source == LATE_SOURCE), 2);
+    end
+    stimulus::plan_finish(level + 1);
+    for (int source = 0; source < SOURCES; source++) begin
+      foreach (plan[source][k]) begin
+        flit_t flit = plan[source][k];
+        if (!flit.sparse) begin
+          words.push_back({flit.source, flit.index});
+        end else begin
+          for (int m = 0; m < MESSAGES; m++)
+            if (flit.data[32*m + 31]) words.push_back(flit.data[32*m + 9 +: 10]);
+        end
+      end
+    end
+    words = words.unique();
+    late = plan[LATE_SOURCE];
+    plan[LATE_SOURCE].delete();
+    stimulus::plan_push(level + 1, 1);
+    queued = rx_queue.size();
+
+    // level end with nothing to probe
+    waited = 0;
+    if (sparse) begin
+      while (rx_queue.size() > queued - 4) begin
+        @(negedge clk);
+        if (++waited > 4000) timeout("the first flits of the late frontier");
+      end
+    end else begin
+      while (rx_queue.size() > 0 || rx_valid) begin
+        @(negedge clk);
+        if (++waited > 4000) timeout("the flits of the late frontier");
+      end
+      wait_cycles(40);
+    end
+    bundle           = '0;
+    bundle.level_end = 1;
+    directed_q.push_back(bundle);
+    wait_levels(level + 1, 4000);
+    if (frontier_complete(level + 1)) fail("bench: the late frontier is complete before its last source");
+    wait_cycles(2 * SWEEP_CYCLES);
+    bus::check_registers();
+
+    // the late source completes the frontier
+    foreach (late[k]) stimulus::push_flit(level + 1, late[k]);
+    wait_done(8000);
+    for (int position = 0; position < WORD_WIDTH; position++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        foreach (words[k]) probes.push_back({words[k], SLICE_WIDTH'(slice), 6'(position)});
+      end
+    end
+    probes = {probes, hits[(level + 7) % 8]};
+    stimulus::add_check_children(level + 1, probes);
+    start = cycle;
+    generator_last_level = level + 1;
+    wait_levels(level + 2, 20000);
+    $display("  late frontier %0d: %0d probes in %0d cycles", level + 1, probes.size(), cycle - start);
+    wait_idle(12000);
+    bus::check_registers();
   endtask
 
   // ==========================================================================
   // Run: slots
   // ==========================================================================
+
+  // parent_ready held low for STALL_CYCLES while the fetcher offers bundles
+  // of long children with many hits. The return path has to push back to
+  // probe_ready once the pair queue is full, and every result must still come
+  // out once and in order. Bundles whose lanes are all discarded can retire
+  // during the stall, so the bound on bundles taken is loose.
+  task automatic return_stall_phase(int frontier);
+    int     longest       = 0;
+    int     accepted      = 0;
+    longint bundles_start = 0;
+    longint start_lanes   = lanes_accepted;
+    generator_packed = 1;
+    generator_active = 12;
+    slot_random      = 1;
+    stimulus::add_children(frontier, 140, 16, 40, 85, 0);
+    wait_lanes(start_lanes + 4 * LANES, 2000);
+
+    parent_ready_rate = 0;
+    @(negedge clk);
+    bundles_start   = bundles_accepted;
+    refused_longest = 0;
+    wait_cycles(STALL_CYCLES);
+    parent_ready_rate = 100;
+    accepted = bundles_accepted - bundles_start;
+    longest  = refused_longest;
+
+    $display("  parent stall: %0d bundles taken in %0d cycles, probe_ready held low for up to %0d cycles",
+             accepted, STALL_CYCLES, longest);
+    if (longest < STALL_CYCLES - 150)
+      fail($sformatf("probe_ready held low for only %0d of %0d cycles of a parent stall", longest, STALL_CYCLES));
+    if (accepted > 4 * WINDOW)
+      fail($sformatf("%0d bundles taken during a parent stall of %0d cycles", accepted, STALL_CYCLES));
+    if (children_q.size() == 0) fail("bench: the fetcher ran out of children during the parent stall");
+    wait_idle(8000);
+  endtask
 
   task automatic test_slots();
     bundle_t                 bundle;
@@ -2108,6 +2437,10 @@ module fxu_tb;
     stimulus::push_return_order(0);
     wait_idle(8000);
 
+    // a bank two bundles ahead of another, its probes taken two a cycle
+    stimulus::push_bank_ahead(0);
+    wait_idle(8000);
+
     // pair queue held full, then drained slowly
     generator_active = 24;
     lane_fill        = 80;
@@ -2118,6 +2451,9 @@ module fxu_tb;
     wait_cycles(300);
     parent_ready_rate = 100;
     wait_idle(6000);
+
+    // long parent stall while bundles full of hits keep coming
+    return_stall_phase(0);
 
     generator_last_level = 0;
     wait_levels(1, 3000);
@@ -2573,11 +2909,77 @@ module fxu_tb;
     bus::register_check(0);
   endtask
 
+  // After a reset, two frontiers of one root vertex each, and level by level
+  // a probe into every word of every SRAM of the level's parity, at a random
+  // bit. A word that the reset sweep missed gives a false parent.
+  task automatic root_phase();
+    logic [VERTEX_WIDTH-1:0] root;
+    logic [VERTEX_WIDTH-1:0] roots [$];
+    logic [VERTEX_WIDTH-1:0] probes [$];
+    int                      frontier;
+    longint                  start;
+    set_rates(100, 100, 100, 100);
+    generator_packed = 1;
+    generator_active = SLOTS;
+    slot_random      = 1;
+    for (int step = 0; step < 2; step++) begin
+      frontier = levels_ended;
+      root     = VERTEX_WIDTH'(rnd64());
+      roots    = '{root};
+      stimulus::plan_start(frontier);
+      stimulus::plan_vertices(frontier, root[18:15], roots);
+      stimulus::plan_finish(frontier);
+      stimulus::plan_push(frontier, 1);
+      wait_done(4000);
+      probes = '{root};
+      for (int address = 0; address < 256; address++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          for (int slice = 0; slice < SLICES; slice++)
+            probes.push_back({BANK_WIDTH'(bank), ADDR_WIDTH'(address), SLICE_WIDTH'(slice), 6'(rnd64())});
+        end
+      end
+      stimulus::add_check_children(frontier, probes);
+      start = cycle;
+      generator_last_level = frontier;
+      wait_levels(frontier + 1, 20000);
+      $display("  root frontier %0d: level probed in %0d cycles", frontier, cycle - start);
+    end
+    wait_idle(8000);
+    if (results_checked == 0) fail("bench: no result checked after the reset");
+  endtask
+
+  // Both images filled with dense frontiers, then rst_n while the level probes
+  task automatic core_reset_full_images();
+    int level  = levels_ended;
+    int waited = 0;
+    set_rates(100, 100, 100, 100);
+    generator_packed = 0;
+    generator_active = 16;
+    lane_fill        = 70;
+    for (int frontier = level; frontier < level + 2; frontier++) begin
+      stimulus::plan_start(frontier);
+      for (int source = 0; source < SOURCES; source++) stimulus::plan_dense(frontier, source, 8, 1);
+      stimulus::plan_finish(frontier);
+      stimulus::plan_push(frontier, 1);
+    end
+    stimulus::add_children(level, 400, 1, 8, 50, 0);
+    while (!frontier_complete(level) || !frontier_complete(level + 1)) begin
+      @(negedge clk);
+      if (++waited > 8000) timeout("two complete frontiers before rst_n");
+    end
+    wait_cycles(20);
+    core_reset(CORE_RESET_CYCLES);
+    repeat (APB_ERROR_WINDOW + 1) @(negedge apb_clk);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     bit          error;
     bit          aborted;
     realtime     released;
+
+    // power-up content of the SRAMs swept
+    root_phase();
 
     // rst_n alone in mid-traffic, at its minimum length
     bus::register_write(ADDR_CHIP_ID, 32'd3);
@@ -2622,6 +3024,11 @@ module fxu_tb;
     set_rates(100, 100, 100, 100);
     stimulus::offer_after_reset(hits[0]);
     finish_levels_after_reset();
+
+    // rst_n with both images full, then one root vertex
+    core_reset_full_images();
+    root_phase();
+    bus::check_registers();
   endtask
 
   // Read just after apb_reset_n; a failure is reported, and the read repeated to go on
@@ -2790,6 +3197,11 @@ module fxu_tb;
     drivers_on       = 0;
     core_epoch       = 0;
     lanes_accepted   = 0;
+    bundles_accepted = 0;
+    bundles_refused  = 0;
+    bundles_idle     = 0;
+    refused_run      = 0;
+    refused_longest  = 0;
     flits_accepted   = 0;
     stamp_rx         = 0;
     stamp_probe      = 0;
@@ -2830,6 +3242,7 @@ module fxu_tb;
     random_start();
     case (test_name)
       "workload":   test_workload();
+      "spread":     test_spread();
       "latency":    test_latency();
       "sparse":     test_sparse();
       "levels":     test_levels();
