@@ -1801,25 +1801,14 @@ module fxu_tb;
   endtask
 
   // Random inputs from time zero, then both resets with random traffic offered
-  task automatic random_start();
-    drivers_on = 0;
-    fork
-      repeat (16) begin
-        @(negedge clk);
-        junk_flit_fields();
-        rx_valid        = rnd64() & 1;
-        tx_ready        = rnd64() & 1;
-        probe_valid     = rnd64() & 1;
-        probe_lane_valid = 16'(rnd64());
-        probe_vertex    = (LANES*VERTEX_WIDTH)'(rand_bits());
-        probe_slot      = (LANES*SLOT_WIDTH)'({rnd64(), rnd64()});
-        probe_child     = (LANES*VERTEX_WIDTH)'(rand_bits());
-        probe_first     = 16'(rnd64());
-        probe_last      = 16'(rnd64());
-        probe_level_end = rnd64() & 1;
-        parent_ready    = rnd64() & 1;
-        rst_n           = rnd64() & 1;
-      end
+  // The APB half runs in a process of its own, as the resets below do, for
+  // the same reason: a fork here broke the coverage build.
+  event apb_start_request;
+  bit   apb_start_done;
+
+  initial begin
+    forever begin
+      @(apb_start_request);
       repeat (2) begin
         @(negedge apb_clk);
         apb_sel     = rnd64() & 1;
@@ -1829,7 +1818,31 @@ module fxu_tb;
         apb_wdata   = 32'(rnd64());
         apb_reset_n = rnd64() & 1;
       end
-    join
+      apb_start_done = 1;
+    end
+  end
+
+  task automatic random_start();
+    drivers_on     = 0;
+    apb_start_done = 0;
+    -> apb_start_request;
+    repeat (16) begin
+      @(negedge clk);
+      junk_flit_fields();
+      rx_valid         = rnd64() & 1;
+      tx_ready         = rnd64() & 1;
+      probe_valid      = rnd64() & 1;
+      probe_lane_valid = 16'(rnd64());
+      probe_vertex     = (LANES*VERTEX_WIDTH)'(rand_bits());
+      probe_slot       = (LANES*SLOT_WIDTH)'({rnd64(), rnd64()});
+      probe_child      = (LANES*VERTEX_WIDTH)'(rand_bits());
+      probe_first      = 16'(rnd64());
+      probe_last       = 16'(rnd64());
+      probe_level_end  = rnd64() & 1;
+      parent_ready     = rnd64() & 1;
+      rst_n            = rnd64() & 1;
+    end
+    wait (apb_start_done);
     checks_armed = 1;
     both_resets_random();
   endtask

@@ -394,7 +394,7 @@ module fxu_crossing_tb;
     int          apb_cycles    = APB_RESET_CYCLES + (long_reset ? urand(24) : 0);
     int          phase         = urand(PHASES);
     realtime     offset        = phase == 0          ? real'(urand(40000)) / 1000.0 - 40.0 :
-                                 phase == PHASES - 1 ? real'(urand(40000)) / 1000.0 + 70.0 :
+                                 phase == PHASES - 1 ? real'(urand(50000)) / 1000.0 + 75.0 :
                                                        real'(urand(8000)) / 1000.0 + 10.0 * real'(phase - 1);
     realtime     both_skew     = real'(urand(10000)) / 1000.0;
     realtime     last_rise;
