@@ -12,6 +12,10 @@ corrected for each, and the specification (Hanau-FXU frontier exchange unit)
 states the corrected design. Findings 11 to 16 were found while the
 specification was written and the first synthesis was read.
 
+Findings 17 to 22 come from a second review of the plan. Each was turned into
+a test and run on the design as it stood, and the outcome is given with the
+test that covers it.
+
 2. Findings
 ===========
 
@@ -107,3 +111,33 @@ the following table. Bench runs are named by their plusargs.
      - Low
      - Results are packed into beats of eight, and such a bundle takes a second cycle.
      - ``+test=slots``
+   * - 17
+     - A chip whose vertices are all visited ends level n at once, with no probe, while frontier n + 1 still lacks the flits of one source. A sweep started by the level end alone would erase image n + 1 before those flits arrive.
+     - High
+     - A slice clears an image only when the level that read it has ended and its mask is full (specification, section 5.3).
+     - ``+test=levels``, levels 6 and 8 with source 9 late, dense and sparse, and every bit of the late frontier's words probed. Passes.
+   * - 18
+     - With injection at will, every chip can fill its outgoing link with its own flits, and no flit can then be forwarded.
+     - High
+     - The ring link presents a chip's own flit only while no upstream flit waits (specification, section 5.4, rule 3).
+     - Exchange model: without the rule it deadlocks after 1,460 states, with it the base revision passes 30,293,760 states (``make model``).
+   * - 19
+     - Sparse IDs ORed into words that still hold power-up or pre-reset content would return parents that no frontier holds.
+     - High
+     - Both images are swept after a core reset before any flit is merged (specification, section 5.3).
+     - ``+test=reset_core`` (one root vertex after the first reset and after ``rst_n`` with both images full, a probe into every SRAM word), and the bench with random SRAM content for three seeds. Passes. A model that loses the sweep fails.
+   * - 20
+     - A reset of one clock domain alone clears its toggle. When a synchronizer stage resolves a cycle late, or the crossing paths differ by up to 888 ps, the other domain can see that change before the synchronized reset, and takes it as a request or an acknowledge. RTL simulation with equal delays never shows it.
+     - High
+     - The crossing is reworked so that each side drops a toggle change taken from the other side's reset.
+     - ``make crossing-test``, a register crossing test with late-resolving synchronizers. The crossing as it stands fails every seed with false acknowledges and requests, and the reworked crossing passes every seed.
+   * - 21
+     - Without flow control on the slice returns, a long ``parent_ready`` stall with hits streaming would overflow the hub's return FIFOs and lose results.
+     - High
+     - Return credits from the hub's return FIFOs to each slice, so that a stall reaches ``probe_ready``.
+     - ``+test=slots``, ``parent_ready`` low for 600 cycles. Passes: ``probe_ready`` low for 564 cycles in a row, 24 bundles taken, no result lost.
+   * - 22
+     - With lane buffer credits for two bundles, a credit loop of three cycles would limit the hub to 10.7 probes a cycle.
+     - Medium
+     - The lane buffer holds three bundles (specification, section 9.2), which allows one bundle a cycle.
+     - ``+test=spread`` (outside the sign-off runs), bundles without bank conflicts. Fails: 13.86 probes a cycle against at least 15.

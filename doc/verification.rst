@@ -13,6 +13,12 @@ the two kit cell models and the bench, and each run is selected by plusargs.
 ``+period_ns`` sets the period of ``clk``. ``apb_clk`` runs at 10 ns with a
 random phase to ``clk``.
 
+Outside sign-off the bench is also built with its own models of the two kit
+cells. With ``+sram_seed=N`` its SRAM model fills every instance with random
+words drawn from N and the instance path, as an array holds after power-up.
+In the sign-off runs the kit's SRAM model starts from zeros, and gate
+simulation fills it at random.
+
 The bench drives inputs at the falling edge of their clock and samples at the
 rising edge. A run passes when its last line is ``BENCH PASS``. Every failed
 check prints ``BENCH FAIL`` with the cycle, and a run stops after 24 of them.
@@ -107,6 +113,9 @@ On a settled unit, runs read every register and compare it, with
 2. Runs
 =======
 
+2.1 Sign-off runs
+-----------------
+
 Every run starts with random values on all inputs and both resets at random,
 then holds both resets at their minimum length while valid inputs stay
 random. The runs are given in the following table.
@@ -155,11 +164,18 @@ random. The runs are given in the following table.
        last flit; ``THRESHOLD_DENSE`` written in mid-level 2 and
        ``THRESHOLD_SPARSE`` in mid-level 3; level 4 ended by an empty
        bundle; probes on bits of the frontier two levels back.
+       Then levels 6 and 8 are ended by an empty bundle as soon as their
+       frontier is complete, while frontier 7 (dense) and frontier 9
+       (sparse) lack source 9. Level 6 ends once the other sources' flits
+       are merged and level 8 while they still stream. Source 9 sends its
+       flits after twice the sweep time.
      - Scoreboard; on settled points ``probe_mode_dense``,
        ``FRONTIER_COUNT``, ``STATUS``, ``LEVEL_COUNT`` and
        ``DUPLICATE_COUNT``: the mid-level write applies only from the next
-       decision after the boundary.
-     - Sections 5 and 6; findings 5, 7, 11 and 12
+       decision after the boundary. Every bit of every word of frontiers 7
+       and 9, and every vertex of frontiers 5 and 7, probed in levels 7
+       and 9.
+     - Sections 5 and 6; findings 5, 7, 11, 12 and 17
    * - ``+test=slots``
      - One slot reused right after each ``kill_closed``; children issued
        one at a time on the lowest slot; 100 children without a parent
@@ -170,13 +186,19 @@ random. The runs are given in the following table.
        a bundle of 16 probes to that bank and one with about half of its
        probes there; in every bank of every slice, a bundle of 12 probes to
        that bank followed by one whose probes go to the other three banks;
-       the pair queue held full for 300 cycles. The bank and return order
+       the pair queue held full for 300 cycles; in every bank of every
+       slice, hits read while their bundle waits for a return collector
+       and then taken two a cycle (section 3); ``parent_ready`` held low
+       for 600 cycles while packed children of 16 to 40 probes with 85%
+       hits are offered. The bank and return order
        bundles are repeated on the image of parity 1 in level 1. Probes of
        these bundles are single-probe children, so every lane gives a
        result.
-     - Results in order, kills and closes per cycle.
-     - Sections 4.2 and 4.3; interface, section 5; findings 2, 3, 13
-       and 16
+     - Results in order, kills and closes per cycle. During the long stall
+       ``probe_ready`` low for at least 450 cycles in a row and at most 64
+       bundles taken, then every result once and in order.
+     - Sections 4.2 and 4.3; interface, section 5; findings 2, 3, 13,
+       16 and 21
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Twelve levels of random frontiers (dense, sparse, mixed sources,
        misplaced messages, duplicate and extra flits after a last flit)
@@ -198,12 +220,16 @@ random. The runs are given in the following table.
        ``apb_clk`` cycle after it; APB accesses during a long ``rst_n``;
        ``rst_n`` asserted at each of 48 core cycles from the start of an
        APB write, and every fourth of a read; ``rst_n`` during a write in
-       mid-traffic.
+       mid-traffic. After the first reset, and after ``rst_n`` with both
+       images full of dense frontiers, two frontiers of one root vertex
+       each.
      - Nothing accepted in reset; images cleared (probes on bits set
        before the reset); registers at reset values; ``apb_slverr`` only
        for accesses started within three ``apb_clk`` cycles after
-       ``rst_n`` rises.
-     - Section 7.3; interface, sections 5 and 7; finding 6
+       ``rst_n`` rises. With the root frontiers, a probe into every word
+       of every SRAM of the level's parity finds no parent but the root.
+     - Sections 5.3 and 7.3; interface, sections 5 and 7; findings 6
+       and 19
    * - ``+test=reset_apb``
      - ``apb_reset_n`` alone at 4 cycles in mid-traffic, then a read from
        the first cycle after it; ``apb_reset_n`` at each of the first
@@ -255,12 +281,194 @@ then ends levels n and n + 1 back to back, makes level n + 2 probes return
 hits from frontier n. That stimulus breaks rule 2, so the bench does not use
 it.
 
+2.2 Other tests
+---------------
+
+Some checks cannot stand in the twelve sign-off runs, because they need a
+model that sign-off does not take, a run that would fail the sign-off bench
+and with it the mutant check, or a model of the protocol rather than of the
+RTL. They are given in the following table. The bench and crossing tests
+run from ``make check`` through the Python tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 30 18
+
+   * - Test
+     - Drives
+     - Checks
+     - Seen failing on
+   * - Bench with random SRAM content (Python test ``test_bench_runs``)
+     - The bench built with its own SRAM model, run ``+test=reset_core``
+       with ``+sram_seed`` 1, 2 and 3.
+     - Every check of the run, and with it the root frontiers after the
+       first reset.
+     - An SRAM model that drops every all-zero write, so that no sweep
+       reaches the array. It gives false parents.
+   * - Spread rate (same Python test, ``+test=spread``)
+     - Frontier 0 dense from all sources, then 700 bundles of one child of
+       16 misses each. Lanes 0 to 7 go to slices 0 to 7 in banks 0 or 2 and
+       lanes 8 to 15 in banks 1 or 3, alternating by bundle, so that every
+       bank gets one probe in two bundles. ``parent_ready`` high.
+     - ``FIGURE spread_probes_per_cycle`` over 500 cycles after the first
+       50, at least 15. Three lane buffer credits allow 16, and two would
+       allow 10.7.
+     - The design as it stands (13.86).
+   * - Register crossing (``make crossing-test``)
+     - ``fxu_top`` with its core inputs idle and a model of ``fxu_sync``
+       in place of the RTL one. Each change of a synchronizer input
+       arrives after its own delay of 0 to 888 ps, and the first stage
+       takes it one cycle late at random. ``apb_clk`` starts at a random
+       phase and drifts against ``clk``. 400 trials a seed for seeds 1 to
+       4. A trial makes up to two settled accesses, then one access with
+       ``rst_n``, ``apb_reset_n`` or both at their minimum lengths (30% of
+       trials longer) asserted at a chosen point: half near the launch of
+       the request, the others spread over the phases of the access. Then
+       one access up to seven cycles after the last release, and a read of
+       every register.
+     - No access hangs (64 cycles). An access that completes without
+       ``apb_slverr`` returns the right data, and one to a read-only or
+       unmapped word ends with it. An access started 40 ns or more into
+       ``rst_n`` ends with ``apb_slverr``, and one after the error window
+       of section 5 of the interface ends without it. No register changes
+       but by a write that completed without ``apb_slverr``. A write
+       launched before ``rst_n`` is cleared by it, an abandoned write
+       leaves the old or the new value. ``apb_ready`` only in an access
+       phase. Every reset and phase of the access reached at least three
+       times.
+     - The crossing before the fix, kept as a test case, must fail every
+       seed.
+   * - Protocol models (``make model``)
+     - The Murphi models of the frontier exchange, each variant generated
+       from its switches.
+     - Passing variants pass, and each counterexample variant reports its
+       own fault.
+     - The counterexample variants.
+
+The register crossing test follows the interface, not the RTL, so it runs
+on any revision of ``fxu_apb`` that keeps the ports of ``fxu_top``.
+``make crossing-design CROSSING_ROOT=TREE`` runs it on the RTL of another
+tree.
+
+2.3 Second review cases
+-----------------------
+
+The six cases of the second review of the plan (Hanau-FXU design review,
+findings 17 to 22) are covered as given in the following table, with their
+outcome on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 36 20
+
+   * - No.
+     - Case
+     - Test
+     - Outcome
+   * - 17
+     - Level end with no probe while one source of the next frontier is
+       late
+     - ``+test=levels``, levels 6 and 8
+     - Pass
+   * - 18
+     - Ring deadlock from unlimited injection
+     - ``make model``: ``exchange_base_ring`` must deadlock and
+       ``exchange_base_fixed`` pass. A single-chip bench cannot show it.
+     - Pass, figures below
+   * - 19
+     - Sparse IDs ORed into SRAMs that were not cleared after a reset
+     - ``+test=reset_core`` root frontiers, and the bench with random SRAM
+       content
+     - Pass
+   * - 20
+     - A reset of one clock domain alone making a false request or
+       acknowledge
+     - ``make crossing-test``
+     - Fail on the crossing as it stands, pass on the reworked one, see
+       below
+   * - 21
+     - Slice returns without flow control
+     - ``+test=slots``, parent stall
+     - Pass
+   * - 22
+     - Lane buffer credits limiting the rate
+     - ``+test=spread``
+     - Fail, 13.86 probes a cycle
+
+The protocol models gave the results in the following table with
+``make model`` limited to four threads. Times are about three times those of
+the recorded run on 15 threads, and the ECO variant came within 29 s of the
+300 s limit.
+
+==================================  ==============  ============  =======
+Variant                             Result          States        Time
+==================================  ==============  ============  =======
+``merge``                           pass            6,788         0.1 s
+``exchange_base_fixed``             pass            30,293,760    215.6 s
+``exchange_eco_fixed``              pass            33,258,680    271.0 s
+``exchange_base_fixed_duplicate``   pass            26,179,836    196.8 s
+``exchange_eco_fixed_duplicate``    pass            26,179,836    198.6 s
+``exchange_base``                   F3, duplicate   330           0.0 s
+``exchange_eco``                    F3, duplicate   437           0.0 s
+``exchange_base_ring``              F1, deadlock    1,460         0.0 s
+``exchange_base_clear``             F2              1,277,983     8.7 s
+``exchange_base_inflight``          F3              133,006       0.8 s
+``exchange_base_tag``               F4              3,425         0.0 s
+==================================  ==============  ============  =======
+
+The deadlock of case 18 is shown for three chips with links, FIFOs and
+merge pipelines of one flit. The sixteen-chip ring at the RTL's depths is
+not modelled. The rule binds the ring link outside the unit, so a bench of
+one chip cannot break it or show the deadlock.
+
+The register crossing test gave the results in the following table, with
+400 trials for each of seeds 1 to 4. The crossing before the fix fails every
+seed, with 24 failed checks in 22 trials, all of them with ``rst_n`` alone.
+In 18 of them a false acknowledge completed an access that the core never
+executed: the cleared acknowledge toggle reached the APB side ahead of the
+synchronized reset, so that a read returned the previous response, a write
+to a read-only word ended without ``apb_slverr``, or a write that ended
+without it was lost. In the other 6 a false request changed a register: the
+request toggle was still set when the core left reset, and a write that had
+ended with ``apb_slverr``, or had been cleared by the reset, was executed
+again. The reworked crossing, run from its own tree, passes every seed.
+
+=================================  ==================  ===================
+Crossing                           Seeds that fail     Failed checks
+=================================  ==================  ===================
+Before the fix (test case)         4 of 4              24
+Reworked                           0 of 4              0
+=================================  ==================  ===================
+
+Over the 1,600 trials of the reworked crossing, every reset and every phase
+of the access was reached at least 4 times in each seed. With seed 1, for
+example, ``rst_n`` alone was asserted 54 times before the access, 22 times
+in its setup cycle, 11, 11, 11 and 9 times in access cycles 1 to 4 and
+later, and 5 times after it.
+
+In the spread run the fetcher offers a bundle in every cycle of the window,
+and the unit refuses 67 of them in 500 cycles, about one in seven. The lane
+buffer credits alone would refuse none, so another limit acts. It has not
+been traced, because the bench sees only the ports.
+
+Bundles of 16 single-probe children are also slow. In the root frontiers of
+``+test=reset_core`` such bundles were taken once in 11 cycles, 22 cycles
+passed from a bundle's acceptance to the ``kill_closed`` of its slots, and
+``probe_ready`` was low in 5,107 of 5,620 cycles. Bundles that close 8 and 4
+slots took 5 and 2 cycles each. The unit thus commits about two results a
+cycle, against the eight that a result beat holds. The specification sets
+no rate for children of one probe, so no run fails on it, and the root
+frontiers now check clear bits in children of 16 probes.
+
 3. Mutant survivors
 ===================
 
-The sign-off mutant run left seven survivors. Each was repeated with its own
-command on the bench as it now stands, and the outcome is given in the
-following table.
+The first sign-off mutant runs left seven survivors. Each was answered with
+a test from the specification and repeated with its own command, and the
+outcome is given in the following table. The mutant run on the bench as it
+now stands catches 30 of the 30 mutants drawn over all modules and 20 of the
+20 in control logic, and leaves no survivor. One more mutant was set aside by
+the rule for RAM pins and scan mode, and redrawn.
 
 .. list-table::
    :header-rows: 1
@@ -291,20 +499,44 @@ following table.
      - Caught: flits lost in the slice whose FIFO is out of credit
    * - ``fxu_lane_decode``, line 358: ``remaining[lane] &
        below[lane][port]`` stuck at 1 (slice 1, bank 2, port 2)
-     - ``slots``: 16 and about 8 probes to each bank of each slice, on
-       both parities
-     - Survives. The mutant widens the select of port 2 to every lane
-       with fewer than three of the bank's probes below it. No test has yet
-       made that wider select change a result, which fits a port selector
-       that lets the highest selected lane win. The difference would then
-       lie only in a port that carries no valid probe.
-   * - ``fxu_return``, line 305: ``collector_take`` stuck at 1 in
-       ``taken_hit`` (slice 6, collector 1)
-     - ``slots``: pairs of bundles in which the later bundle's hits in
-       three banks are read while the earlier bundle's twelve probes to
-       one bank are still queued, in every slice and on both parities
-     - Survives
-   * - ``fxu_return``, line 304: ``collector_take`` stuck at 0 in
-       ``write`` (slice 4, collector 0)
-     - As above
-     - Survives
+     - ``levels``: levels 7 and 9 probe every bit of the late frontier's
+       words, so that many probes of one bundle meet in one bank with
+       set and clear bits beside each other
+     - Caught: a found parent lost and a wrong parent vertex
+   * - ``fxu_return``, line 305: ``collector_take[15]`` (collector 1,
+       bank 3, second take port) stuck at 1 in ``taken_hit`` for lane 1
+       (slice 6)
+     - ``slots``: a bank two bundles ahead. In every slice and bank, the
+       hits of one bundle are read while it waits for a return collector
+       and are then taken two a cycle, with every lane but 0 second in a
+       pair in either collector. A child of misses stands in each bundle
+       that a hit of the wrong bundle would reach. The earlier tests took
+       a bank's probes one a cycle as they were read, so the second take
+       port saw few hits.
+     - Caught: ``kill_slots`` and a found result for a child of misses
+   * - ``fxu_return``, line 304: ``collector_take[5]`` (collector 0,
+       bank 2, second take port) stuck at 0 in ``write`` for lane 3
+       (slice 4)
+     - As above. The position of a hit taken on the second port is not
+       stored, so the parent comes from an older probe of the lane.
+     - Caught: wrong parent vertex
+
+4. Coverage
+===========
+
+Coverage is measured by the sign-off coverage check over the twelve runs,
+with line and branch coverage of every module and each module's instances
+counted as one. The results are given in the following table, against a
+target of 90% for each.
+
+==========  =========================  =========================
+Level       Lines                      Branches
+==========  =========================  =========================
+fxu_top     1,015 of 1,015 (100%)      277 of 277 (100%)
+fxu_slice   444 of 444 (100%)          137 of 137 (100%)
+==========  =========================  =========================
+
+No line or branch is left uncovered, so no exclusion is made. The slice is
+measured through the top's bench, as ``dut.u_slice_0``. Coverage says only
+that each line and arm ran, not that its effect was checked, which the
+mutant run covers.
