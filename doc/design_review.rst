@@ -130,7 +130,7 @@ the following table. Bench runs are named by their plusargs.
      - A reset of one clock domain alone clears its toggle. When a synchronizer stage resolves a cycle late, or the crossing paths differ by up to 888 ps, the other domain can see that change before the synchronized reset, and takes it as a request or an acknowledge. RTL simulation with equal delays never shows it.
      - High
      - The crossing is reworked so that each side drops a toggle change taken from the other side's reset.
-     - ``make crossing-test``, a register crossing test with late-resolving synchronizers. The crossing as it stands fails every seed with false acknowledges and requests, and the reworked crossing passes every seed.
+     - ``make crossing-test``, a register crossing test with late-resolving synchronizers. The crossing before the rework, kept as a bad input, fails every seed with false acknowledges and requests, and the reworked crossing passes every seed.
    * - 21
      - Without flow control on the slice returns, a long ``parent_ready`` stall with hits streaming would overflow the hub's return FIFOs and lose results.
      - High
@@ -140,4 +140,4 @@ the following table. Bench runs are named by their plusargs.
      - With lane buffer credits for two bundles, a credit loop of three cycles would limit the hub to 10.7 probes a cycle.
      - Medium
      - The lane buffer holds three bundles (specification, section 9.2), which allows one bundle a cycle.
-     - ``+test=spread`` (outside the sign-off runs), bundles without bank conflicts. Fails: 13.86 probes a cycle against at least 15.
+     - ``+test=spread`` (outside the sign-off runs), bundles without bank conflicts. Fails: 13.86 probes a cycle against at least 15, so the rate of 16 that three credits allow is not reached and its limit is not yet traced. The case itself (10.7 from two credits) does not hold.

@@ -509,3 +509,49 @@ shorten these links.
 
 Only the rising-edge scan flip-flop (``SDFH``) is handled. The stage stops on
 an ``SDFL``, of which the netlists have none.
+
+8. Clock tree, routing and final stages
+=======================================
+
+After scan stitching each level goes through the stages given in the
+following table. Every stage reads the database of the one before and
+writes its own, and its make rule reruns it when the content of its inputs
+or settings changes.
+
+==================  =====================  ===================================================
+Stage               Script                 Work
+==================  =====================  ===================================================
+``5_cts.odb``       ``flow/cts.tcl``       clock gates cloned and put on the leaves, SRAM
+                                           clock pins on the nearest leaf, port budgets
+                                           against the built tree, setup and hold repair
+``6_groute.odb``    ``flow/groute.tcl``    global route, repair on its parasitics,
+                                           incremental global route
+``6_route.odb``     ``flow/droute.tcl``    detailed route on the saved guides
+``6_final.odb``     ``flow/final.tcl``     fillers, DEF and netlists, extraction with the
+                                           kit's rules, SPEF, timing reports at both corners
+``6_final.gds``     ``mk/pnr.mk``          DEF merged with the kit's cell layouts in KLayout
+==================  =====================  ===================================================
+
+The settings of these stages are given in the following table. Margins are
+in ps, the unit that the constraints set.
+
+========================  ===========================  ==============================================
+Setting                   Value                        Reason
+========================  ===========================  ==============================================
+Clock buffers             BUFx4, x8, x12 (LVT), root   the tree on M4 and M5, with the platform's
+                          BUFx12                       clock wire resistance replaced by that of M5
+Clock gate cell           ``ICGx4_ASAP7_75t_L``        drives 24 registers without a tree
+Registers per gate        24                           one leaf cluster
+Sink clusters             20 registers, 40 um          leaf size of the register tree
+Setup margin              10 ps                        extraction after routing moves slack by a few ps
+Hold margin               15 ps                        flat timing reads hold inside a block 4 to 6 ps
+                                                       worse than the block alone
+TNS repair                half of the failing          keeps repair after the tree to minutes
+                          endpoints
+Layer adjustment          0.25 on M2 to the top layer  the same as placement
+========================  ===========================  ==============================================
+
+The clock tree is described in the floorplan document (Hanau-FXU floorplan
+and clocking, section 11), and its runs in ``runs/cts.rst``. The slice's
+views are written from the final database and its SPEF, one corner to a
+session, with ``set_driving_cell`` left out of the constraints.

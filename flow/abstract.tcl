@@ -21,8 +21,14 @@ read_platform_rc
 # port, which the top then counts a second time behind its own driver. The
 # constraints leave set_driving_cell out when timing_view is set.
 set ::timing_view 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUTPUT)

@@ -51,8 +51,10 @@ step_report "Timing-driven global placement"
 # The top's cells stand in strips between the slices, where the placer
 # diverges before it reaches a low overflow. It stops earlier there, and
 # legalization moves the remaining overlap into the strips before repair.
+set legalize_args {}
 if {$::env(PLACE_OVERFLOW) > 0.1} {
-  detailed_placement -max_displacement {2000 400}
+  set legalize_args {-max_displacement {2000 400}}
+  detailed_placement {*}$legalize_args
   step_report "Legalization"
 }
 
@@ -72,7 +74,7 @@ step_report "Repair"
 # Detailed placement
 # ----------------------------------------------------------------------------
 
-detailed_placement
+detailed_placement {*}$legalize_args
 optimize_mirroring
 check_placement -verbose
 step_report "Detailed placement"

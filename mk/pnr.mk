@@ -162,15 +162,21 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb
 	$(call gds_run,fxu_slice,$(SLICE_DIR))
 
 # One session a corner: with several corners loaded, every view would get
-# the slow corner's clock-to-output.
-$(SLICE_DIR)/abstract.hash: $(SLICE_DIR)/4_place.odb $(SLICE_SDC) flow/abstract.tcl $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,)
+# the slow corner's clock-to-output. The views come from the final database
+# and its parasitics; SLICE_ABSTRACT_SOURCE can name an earlier database with
+# a clock tree, whose parasitics are then estimated, to start the top early.
+SLICE_ABSTRACT_SOURCE ?= $(SLICE_DIR)/6_final.odb
+SLICE_ABSTRACT_SPEF = $(if $(filter %6_final.odb,$(SLICE_ABSTRACT_SOURCE)),$(SLICE_DIR)/6_final.spef)
+
+$(SLICE_DIR)/abstract.hash: $(SLICE_ABSTRACT_SOURCE) $(SLICE_SDC) flow/abstract.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(SLICE_ABSTRACT_SPEF))
 $(SLICE_DIR)/fxu_slice_%.lib: $(SLICE_DIR)/abstract.hash
 	$(call pnr_run,flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_$*.log,\
-	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/4_place.odb SDC=$(SLICE_SDC) CORNER=$* OUTPUT=$@)
+	  DESIGN=fxu_slice INPUT=$(SLICE_ABSTRACT_SOURCE) SPEF=$(SLICE_ABSTRACT_SPEF) SDC=$(SLICE_SDC) \
+	  CORNER=$* OUTPUT=$@)
 $(SLICE_DIR)/fxu_slice.lef: $(SLICE_DIR)/abstract.hash
 	$(call pnr_run,flow/abstract.tcl,$(SLICE_DIR)/logs/abstract_lef.log,\
-	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/4_place.odb CORNER=none OUTPUT=$@)
+	  DESIGN=fxu_slice INPUT=$(SLICE_ABSTRACT_SOURCE) CORNER=none OUTPUT=$@)
 
 # ----------------------------------------------------------------------------
 # Top
