@@ -16,7 +16,9 @@ module fakeram_256x64 (
 
   // Power-up content
   // With +sram_seed=N every instance starts from its own random words, mixed
-  // from N and the instance path, as a real array would after power-up.
+  // from N and the instance path, as a real array would after power-up. Yosys
+  // reads this model only for its ports and does not parse the fill.
+`ifndef SYNTHESIS
   initial begin : fill
     longint unsigned seed;
     longint unsigned state;
@@ -35,6 +37,7 @@ module fakeram_256x64 (
       end
     end
   end
+`endif
 
   // Read returns the old word on a write cycle, as the kit's view does
   always_ff @(posedge clk) begin
