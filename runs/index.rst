@@ -4,9 +4,11 @@ Run table
 
 Every run that decided something is listed in the following table, with a
 record of its own beside this file. Slack is at the slow corner (SS, 0.63 V,
-100 C) with the derates and uncertainty of the flow constraints and ideal
-clocks. Hold, DRC and routed figures are not reached yet. Run 7 stopped in global
-placement, which diverged.
+100 C) with the derates and uncertainty of the flow constraints, ideal
+clocks before the clock tree and propagated clocks after it, and hold is at
+both corners. DRC is the router's count, since no deck has run yet. Run 7
+stopped in global placement, which diverged, and run 13 had not finished
+legalization when it was recorded.
 
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
 No.    Level        Change                               Stage reached     WNS      TNS         Hold    Overflow  DRC  Area um2    Record
@@ -18,6 +20,12 @@ No.    Level        Change                               Stage reached     WNS  
 5      both         depth 8                              synthesis         n/a      n/a         n/a     n/a       n/a  8,810 top   ``queue_depth.rst``
 6      slice        depth 8, 21,872 cells                global route      -3.3 ps  -3.3 ps     n/a     0         n/a  8,899       ``place.rst``
 7      top          depth 8, 58,119 cells                floorplan, grid   n/a      n/a         n/a     n/a       n/a  8,810       ``place.rst``
+8      top          smaller parent search and ring       synthesis         n/a      n/a         n/a     n/a       n/a  8,230 top   ``top_size.rst``
+9      slice        gate trees of the tool               clock tree        -187 ps  stopped     n/a     n/a       n/a  n/a         ``cts.rst``
+10     slice        gates at the leaves, 20 um channels  global route      +11 ps   0           +12 ps  218       n/a  9,216       ``cts.rst``
+11     slice        SRAM pair back to back               final             -17 ps   -57.1 ps    +8 ps   0         0    9,312       ``route.rst``
+12     top          beats of two, overflow 0.3 (trial)   placement         -457 ps  -3,001 ns   n/a     n/a       n/a  n/a         ``place_top.rst``
+13     top          kept netlist, 53,722 cells           legalization      n/a      n/a         n/a     n/a       n/a  8,230       ``place_top.rst``
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

@@ -9,11 +9,16 @@ eight copies of the hardened partition `fxu_slice`, each holding eight
 256 x 64 SRAMs. The specification is `doc/spec.rst`, the ports and registers
 are in `doc/interface.rst`.
 
-![Placed slice](runs/fxu_slice_place.png)
+![Routed slice](runs/fxu_slice_route.png)
 
-**Status: not signed off.** The RTL, the bench and the flow through
-placement of the slice are in place. The top is not placed yet, and no level
-has been routed. The open items are listed below and in `signoff/pending`.
+The routed slice, north edge (spine side) at the top, with the eight SRAMs
+in dark grey. The placed top is in `runs/fxu_top_place.png`.
+
+**Status: not signed off.** The slice is routed with a clock tree and scan
+chains, 17 ps short of setup at the slow corner. The top is synthesized
+within its size limit and placed, far short of its clock. No level has had a
+whole `signoff run`, and none has a `SIGNOFF PASS`. The open items are listed below and in
+`signoff/pending`.
 
 ## Targets
 
@@ -22,19 +27,23 @@ results in the following table. Each result names the run that gave it.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained probe rate | at least 12 probes per cycle | 12.85 | `signoff run signoff/fxu_top.toml --only bench`, run `+test=workload`, commit "Testbench from the specification; queue depth 8" |
+| Sustained probe rate | at least 12 probes per cycle | 12.85 | `signoff run signoff/fxu_top.toml --only bench`, `+test=workload`, commit "Result beats of eight kept" |
 | Ring forward latency | at most 4 cycles | 3 | same run, `+test=latency` |
 | Probe to kill | at most 8 cycles | 7 | same run, `+test=latency` |
-| Cells, eight slices and top | about 176,000 | 233,095 (over) | `make cell-count`, `runs/queue_depth.rst` |
-| Top logic cells | at most 48,000 (1.5 x 32,000) | 52,375 (over) | same |
-| Slice logic cells | at most 60,000 (1.5 x 40,000) | 20,285 | same |
-| Placed slow-corner slack, slice | no worse than -44 ps | -3.3 ps, no global-route overflow | `make place-slice`, `runs/place.rst` |
-| Placed slow-corner slack, top | no worse than -44 ps | not reached: global placement diverges | `make place-top`, `runs/place.rst` |
-| Setup and hold at SS and FF, both modes | no negative slack | not run | needs routing |
-| SLVT share | at most 35% of cells | slice 23.7%, top 18.9% (synthesized) | `make cell-count` |
-| Slice utilization | 48% | 47.9% (core 128.7 x 143.6 um) | `make place-slice` |
-| Channels between slices | at most 12 um | 12 um by construction, not yet checked on a placed top | |
-| Static IR drop | slice 1.0%, top 2.0% | slice 0.89% estimated before the clock tree, top not run | `runs/place.rst` |
+| Mutants | 26 of 30 and 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | `signoff run signoff/fxu_top.toml --only mutants`, `doc/verification.rst` |
+| Coverage, lines and branches | at least 90% | 100% at both levels | `signoff run --only coverage`, `doc/verification.rst` |
+| Top logic cells | at most 48,000 (1.5 x 32,000) | 47,680 | `signoff run signoff/fxu_top.toml --only size`, `runs/top_size.rst` |
+| Slice logic cells | at most 60,000 (1.5 x 40,000) | 20,469 | `make synth-slice` |
+| Cells, eight slices and top | about 176,000 | 229,002 synthesized (over) | `make cell-count` |
+| Slow-corner setup, slice | no negative slack | -17.0 ps routed (SRAM address paths) | `flow/final.tcl` on the first routed slice, `runs/route.rst` |
+| Fast-corner hold, slice | no negative slack | +8.0 ps routed | same |
+| Router violations, slice | 0 | 0 | `make route-slice` |
+| Placed setup, top | no worse than -44 ps | -996.5 ps (16,221 endpoints) | `make place-top`, `runs/place_top.rst` |
+| Setup and hold, top | no negative slack | not reached: the top is not routed | |
+| SLVT share | at most 35% of cells | slice 23.3% synthesized, top 16.3% synthesized | `make cell-count` |
+| Slice utilization | 48% | 50% routed (over), core 128.7 x 143.6 um | `make final-slice` |
+| Channels between slices | at most 12 um | 12 um by construction | `make floorplan-top` |
+| Static IR drop | slice 1.0%, top 2.0% | not run on the routed slice yet | |
 
 ## Tools
 
@@ -50,15 +59,23 @@ The test command, which CI runs through `.ci/run`, is:
 
     make check
 
-It runs the Python tests, `signoff run --only lock,design,bench` at both
-levels, the slice flow through placement with the floorplan and scan check,
-and `signoff run --early` on the placed slice and the synthesized top.
+It runs the Python tests (reference model, floorplan and scan checks, the
+register crossing test with late-resolving synchronizers, bench runs with
+random SRAM content), `signoff run --only lock,design,bench` at both levels
+with mutants at the top, the slice flow through placement and scan with the
+floorplan check and a shift through every chain, the four-state reset check,
+and `signoff run --early` on the placed slice and the synthesized top. It
+took 29 minutes on 8 threads from a fresh clone, over the 20 that CI aims
+at, most of it in the Python tests (11 minutes, of which the crossing test's
+two Verilator builds are the largest part) and the mutants (7 minutes).
 
-Other targets: `make model` (protocol models, outside CI), `make bench`
-(the bench in Verilator), `make synth-slice synth-top cell-count`,
-`make place-slice abstract-slice place-top`. Make `build/` a link to a folder
-under `/var/cache` before the first run. Each stage saves a database and is
-redone when the content of its inputs changes.
+Other targets: `make model` (protocol models, outside CI), `make
+synth-slice synth-top cell-count`, `make place-slice scan-slice cts-slice
+route-slice gds-slice`, `make place-top`, `make flat-timing`, `make
+crossing-test`. Make `build/` a link to a folder under `/var/cache` before the
+first run. Each stage saves a database and is redone when the content of its
+inputs changes, and the thread count is part of every placement stage's
+inputs, so use one `THREADS` throughout.
 
 ## Layout
 
@@ -69,26 +86,27 @@ redone when the content of its inputs changes.
 | `model/` | Python reference model and the Murphi protocol models |
 | `constraints/` | SDC of each level and mode |
 | `flow/`, `mk/` | Yosys and OpenROAD scripts and their make fragments |
-| `scripts/` | cell count and floorplan checks |
+| `scripts/` | cell count, floorplan, scan, reset, flat timing and Vt checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review, floorplan, flow, verification |
+| `doc/` | specification, interface, design review, floorplan, flow, checks, verification |
 | `runs/` | run records |
 | `tests/` | Python tests, and their inputs in `tests/cases/` |
 
 ## Open items
 
-- The top is 52,375 logic cells against 48,000, and the unit is 233,095
-  cells against about 176,000 (`runs/queue_depth.rst`).
-- Global placement of the top diverges: about 9,700 um2 of top cells are
-  pulled into a spine that holds about 3,900 um2. The top's placed slack,
-  the channel check on placed cells and a picture of the placed top are
-  missing, so the picture above is of the placed slice.
-- The die is derived from the synthesized slice as 599.4 x 301.05 um
-  against the planned 593 x 294 um, and is not frozen yet.
-- Scan chains are not stitched, and nothing is routed, so the timing,
-  layout, decks and power checks have not run.
-- Coverage and gate-level simulation have not been run.
-- The mutant run passes its bars, and three survivors in the slice's lane
-  decode and return still need better tests (`doc/verification.rst`).
+- The top placed with every cell legal but 996 ps short of the clock at
+  the slow corner, with 16,221 failing endpoints, most on the parent
+  search's one-cycle first-hit and result path (`runs/place_top.rst`). It
+  has no clock tree, routing or GDS.
+- The unit is 229,002 synthesized cells against about 176,000.
+- The die is derived from the synthesized slice (599.4 x 301.05 um against
+  the planned 593 x 294 um) and is not frozen, because the RTL is not frozen
+  while the top is unplaced.
+- The slice has not had a whole `signoff run` yet, so its gate-level
+  simulation, equivalence, crossing, power, IR drop, DRC and LVS results are
+  not known. The flat-timing script has not read routed parasitics.
+- Bundles without bank conflicts are taken at 13.86 probes per cycle, not
+  the one bundle a cycle that three lane-buffer credits allow (expected
+  failure in `tests/test_bench_runs.py`, cause not traced).
 - A repeated last flit after its frontier is complete is merged into the
   frontier two levels on (specification, section 5.6).
