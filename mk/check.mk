@@ -15,8 +15,8 @@ check-python:
 # Lock, design and bench at both levels, mutants at the top, whose bench
 # covers every slice
 check-function:
-	signoff run signoff/fxu_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CHECK_DIR)/top_function
-	signoff run signoff/fxu_slice.toml --only lock,design,bench --out $(CHECK_DIR)/slice_function
+	signoff run signoff/fxu_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CHECK_DIR)/top_function
+	signoff run signoff/fxu_slice.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CHECK_DIR)/slice_function
 
 # Slice through placement and scan, held to the floorplan and scan targets,
 # with a shift through every chain

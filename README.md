@@ -31,7 +31,7 @@ results in the following table. Each result names the run that gave it.
 | Ring forward latency | at most 4 cycles | 3 | same run, `+test=latency` |
 | Probe to kill | at most 8 cycles | 7 | same run, `+test=latency` |
 | Mutants | 26 of 30 and 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | `signoff run signoff/fxu_top.toml --only mutants`, `doc/verification.rst` |
-| Coverage, lines and branches | at least 90% | 100% at both levels | `signoff run --only coverage`, `doc/verification.rst` |
+| Coverage, lines and branches | at least 90% | 100% at both levels (top 1,030 lines and 281 branches, slice 444 and 137) | `signoff run --only coverage` at both levels, commit "Routed slice and placed top recorded", also in CI |
 | Top logic cells | at most 48,000 (1.5 x 32,000) | 47,680 | `signoff run signoff/fxu_top.toml --only size`, `runs/top_size.rst` |
 | Slice logic cells | at most 60,000 (1.5 x 40,000) | 20,469 | `make synth-slice` |
 | Cells, eight slices and top | about 176,000 | 229,002 synthesized (over) | `make cell-count` |
@@ -61,13 +61,14 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the Python tests (reference model, floorplan and scan checks, the
 register crossing test with late-resolving synchronizers, bench runs with
-random SRAM content), `signoff run --only lock,design,bench` at both levels
-with mutants at the top, the slice flow through placement and scan with the
+random SRAM content), `signoff run --only lock,design,bench,coverage` at
+both levels with mutants at the top, the slice flow through placement and scan with the
 floorplan check and a shift through every chain, the four-state reset check,
 and `signoff run --early` on the placed slice and the synthesized top. It
 took 29 minutes on 8 threads from a fresh clone, over the 20 that CI aims
 at, most of it in the Python tests (11 minutes, of which the crossing test's
 two Verilator builds are the largest part) and the mutants (7 minutes).
+Coverage at both levels has been added since, for about 3.5 minutes more.
 
 Other targets: `make model` (protocol models, outside CI), `make
 synth-slice synth-top cell-count`, `make place-slice scan-slice cts-slice
