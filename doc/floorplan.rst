@@ -245,8 +245,7 @@ Rows are cut around every slice with the halo of section 4, so the top's
 own cells can stand only in the hub, the east strip, the spine and the
 channels. Repeaters and spine registers therefore land only in the spine
 and channels. These strips hold about 28,000 um2 of rows. The synthesized
-top (about 58,000 cells, 11,000 um2 after the scan swap) does not yet place
-(section 13).
+top (53,722 cells) places only as section 13 describes.
 
 10. Top pins
 ============
@@ -334,13 +333,12 @@ Scan                   every register a scan flip-flop with SE driven from
 13. Open points
 ===============
 
-Global placement of the synthesized top diverges (GPL-0305). Stopped at an
-overflow of 0.55, it had about 2,700 um2 of its 9,700 um2 of cells over the
-slices, most of them next to the spine, whose rows hold about 3,900 um2 at
-the placement density of 0.6. With the hub widened to 45 um or 60 um the
-first placement converged on one synthesis of the top, but timing-driven
-placement still diverged. The top therefore has a floorplan and a power
-grid, and no placement yet.
+Global placement of the top diverges (GPL-0305) when it is asked for an
+overflow of 0.1. Stopped at 0.3 and legalized, the top places with every
+cell legal, but its parent search lies along the whole spine and up the
+east strip, and its slow-corner setup is about 1 ns short
+(runs/place_top.rst). The hub must give the parent search a compact region
+before the top's clock tree is built.
 
 The static drop of the top has not been analysed, and that of the slice
 rests on an assumed activity before the clock tree. The SRAM timing rests
