@@ -90,6 +90,15 @@ set_input_delay  {*}$core -min 0   $south_inputs
 set_output_delay {*}$core -max 444 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
 
+# Scan enable is free in the flow so that repair also sees the shift
+# paths, and its setup against the core clock then never applies: it is
+# held at 0 in functional mode, and in shift mode it changes between
+# bursts of the 10 ns test clock, against which the shift mode times it.
+# The sign-off modes set fxu_mode and keep every check.
+if {![info exists ::fxu_mode]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------------
 # Port budgets, APB clock
 # ----------------------------------------------------------------------------

@@ -524,13 +524,26 @@ Stage               Script                 Work
 ``5_cts.odb``       ``flow/cts.tcl``       clock gates cloned and put on the leaves, SRAM
                                            clock pins on the nearest leaf, port budgets
                                            against the built tree, setup and hold repair
-``6_groute.odb``    ``flow/groute.tcl``    global route, repair on its parasitics,
-                                           incremental global route
-``6_route.odb``     ``flow/droute.tcl``    detailed route on the saved guides
+``6_groute.odb``    ``flow/groute.tcl``    global route, slew, setup and hold repair on its
+                                           parasitics, a last slew repair, incremental
+                                           global route
+``6_route.odb``     ``flow/droute.tcl``    detailed route on the saved guides, at most 30
+                                           passes
+``6_eco.odb``       ``flow/extract.tcl``,  extraction in a session of its own, then Vt swaps
+                    ``flow/eco.tcl``       on the setup paths within the margin, which keep
+                                           every wire
 ``6_final.odb``     ``flow/final.tcl``     fillers, DEF and netlists, extraction with the
                                            kit's rules, SPEF, timing reports at both corners
 ``6_final.gds``     ``mk/pnr.mk``          DEF merged with the kit's cell layouts in KLayout
 ==================  =====================  ===================================================
+
+Extraction drops the router's patch wires from the database that it runs
+on, so no stage writes a database after extracting in the same session. An
+ECO stage that wrote its database after extraction lost them, and the
+sign-off routing check then found 15,045 M2 minimum-area violations
+(``runs/route.rst``, section 3). The ECO stage makes no change that needs
+new wires, because an incremental detailed route on the routed slice took
+every net up again (``runs/route.rst``, section 2).
 
 The settings of these stages are given in the following table. Margins are
 in ps, the unit that the constraints set.
@@ -540,15 +553,19 @@ Setting                   Value                        Reason
 ========================  ===========================  ==============================================
 Clock buffers             BUFx4, x8, x12 (LVT), root   the tree on M4 and M5, with the platform's
                           BUFx12                       clock wire resistance replaced by that of M5
-Clock gate cell           ``ICGx4_ASAP7_75t_L``        drives 24 registers without a tree
-Registers per gate        24                           one leaf cluster
-Sink clusters             20 registers, 40 um          leaf size of the register tree
-Setup margin              10 ps                        extraction after routing moves slack by a few ps
+Clock gate cell           ``ICGx4_ASAP7_75t_L``        drives its registers without a tree
+Registers per gate        12                           clock slew within 60 ps at the typical corner
+Sink clusters             12 registers, 20 um          as above; 20 registers over 40 um gave 99 ps
+Setup margin, tree        10 ps over half of the       keeps repair after the tree to minutes
+                          failing endpoints
+Setup margin, global      40 ps over every failing     the routed slice read 18 ps worse than its
+route                     endpoint                     global-route estimate
+Slew and capacitance      20% and 10% below the        extraction reads long nets around the SRAMs
+margins                   limits                       slower than the estimate
 Hold margin               15 ps                        flat timing reads hold inside a block 4 to 6 ps
                                                        worse than the block alone
-TNS repair                half of the failing          keeps repair after the tree to minutes
-                          endpoints
 Layer adjustment          0.25 on M2 to the top layer  the same as placement
+Detailed-route passes     30                           one violation stalled the router for two hours
 ========================  ===========================  ==============================================
 
 The clock tree is described in the floorplan document (Hanau-FXU floorplan

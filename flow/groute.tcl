@@ -43,17 +43,27 @@ report_worst_slack -min -digits 1
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-repair_design
+# Extraction after detailed routing reads slews and setup slack worse than
+# these estimates, so repair leaves margins for both.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
+repair_timing -setup -skip_last_gasp -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_repair_timing.rpt
+
+# Timing repair resizes drivers and adds hold buffers on nets that the
+# first pass had mended, so slew and capacitance are repaired once more.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_groute_repair_final.rpt
 step_report "Repair after global route"
 
 estimate_parasitics -global_routing
@@ -64,6 +74,7 @@ report_checks -path_delay min -corner fast -group_path_count 5 \
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators > $reports/6_groute_drv.rpt
 check_placement -verbose
 global_connect
 write_db $::env(OUTPUT)

@@ -24,10 +24,10 @@ HOLD_BUFFERS_PER_INPUT := 5
 SLICE_LOGIC_CHANNEL    := 20
 SLICE_MIN_BAND         := 20
 SLICE_MOUTH_DEPTH      := 4
-SLICE_OUTLINE          ?=
+SLICE_OUTLINE          ?= 130.032 144.180
 MACRO_HALO             := 1.08 0.54
 TAP_DISTANCE           := 25
-TOP_HUB_WIDTH          := 30
+TOP_HUB_WIDTH          := 60
 TOP_EAST_WIDTH         := 15
 TOP_CHANNEL            := 12
 
@@ -41,20 +41,22 @@ TOP_ROUTING_LAYERS     := M2-M7
 PLACE_DENSITY          := 0.60
 SLICE_PLACE_OVERFLOW   := 0.1
 TOP_PLACE_OVERFLOW     := 0.3
+SEARCH_REGION_DENSITY  := 0.55
 
 # Clock tree and repair. Margins are in ps, the unit that the constraints set.
 CTS_ROOT_BUFFER        := BUFx12_ASAP7_75t_L
 CTS_GATE_MASTER        := ICGx4_ASAP7_75t_L
-CTS_GATE_SINKS         := 24
+CTS_GATE_SINKS         := 12
 CTS_BUFFERS            := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-CTS_CLUSTER_SIZE       := 20
-CTS_CLUSTER_DIAMETER   := 40
+CTS_CLUSTER_SIZE       := 12
+CTS_CLUSTER_DIAMETER   := 20
 SETUP_MARGIN           := 10
 HOLD_MARGIN            := 15
 REPAIR_TNS             := 50
 
-# Routing
+# Routing. The routed slice read 18 ps worse than its global-route estimate.
 LAYER_ADJUSTMENT       := 0.25
+ROUTE_SETUP_MARGIN     := 40
 
 FLOORPLAN_SETTINGS = UTILIZATION=$(UTILIZATION) HOLD_BUFFERS_PER_INPUT=$(HOLD_BUFFERS_PER_INPUT) \
   SLICE_LOGIC_CHANNEL=$(SLICE_LOGIC_CHANNEL) SLICE_MIN_BAND=$(SLICE_MIN_BAND) \
@@ -66,8 +68,8 @@ CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS='$(CTS_BUFFERS)' \
   CTS_GATE_MASTER=$(CTS_GATE_MASTER) CTS_GATE_SINKS=$(CTS_GATE_SINKS) \
   CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
   SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_TNS=$(REPAIR_TNS)
-ROUTE_SETTINGS = SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_TNS=$(REPAIR_TNS) \
-  LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT)
+ROUTE_SETTINGS = ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) \
+  HOLD_MARGIN=$(HOLD_MARGIN) LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT)
 
 PNR_ENV = env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(FLOORPLAN_SETTINGS)
 PNR_SCRIPTS = flow/common.tcl
@@ -87,7 +89,7 @@ pnr_hash = mkdir -p $(@D)/logs && \
 pnr_run = rm -f $@ && $(PNR_ENV) $(3) $(OPENROAD) -no_init -exit -threads $(THREADS) $(1) > $(2) 2>&1 || \
   { tail -n 30 $(2); echo "FAILED: $(1), see $(2)"; exit 1; }
 
-.PHONY: FORCE floorplan-slice pdn-slice place-slice cts-slice groute-slice route-slice final-slice gds-slice \
+.PHONY: FORCE floorplan-slice pdn-slice place-slice cts-slice groute-slice route-slice eco-slice final-slice gds-slice \
   abstract-slice floorplan-top pdn-top place-top \
   check-floorplan-slice check-floorplan-top
 FORCE:
@@ -125,6 +127,7 @@ $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/4_place.hash
 cts-slice: $(SLICE_DIR)/5_cts.odb
 groute-slice: $(SLICE_DIR)/6_groute.odb
 route-slice: $(SLICE_DIR)/6_route.odb
+eco-slice: $(SLICE_DIR)/6_eco.odb
 final-slice: $(SLICE_DIR)/6_final.odb
 gds-slice: $(SLICE_DIR)/6_final.gds
 
@@ -151,11 +154,20 @@ $(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6_route.hash
 	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/6_groute.odb OUTPUT=$@ \
 	  ROUTING_LAYERS=$(SLICE_ROUTING_LAYERS) REPORTS=$(SLICE_DIR)/reports)
 
-$(SLICE_DIR)/6_final.hash: $(SLICE_DIR)/6_route.odb $(SLICE_SDC) flow/final.tcl $(PNR_SCRIPTS) FORCE
+$(SLICE_DIR)/6_eco.hash: $(SLICE_DIR)/6_route.odb $(SLICE_SDC) flow/eco.tcl flow/extract.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(ROUTE_SETTINGS) $(SLICE_ROUTING_LAYERS) $(THREADS))
+$(SLICE_DIR)/6_eco.odb: $(SLICE_DIR)/6_eco.hash
+	$(call pnr_run,flow/extract.tcl,$(SLICE_DIR)/logs/6_eco_extract.log,\
+	  INPUT=$(SLICE_DIR)/6_route.odb OUTPUT=$(SLICE_DIR)/6_route.spef)
+	$(call pnr_run,flow/eco.tcl,$(SLICE_DIR)/logs/6_eco.log,\
+	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/6_route.odb SPEF=$(SLICE_DIR)/6_route.spef OUTPUT=$@ \
+	  SDC=$(SLICE_SDC) REPORTS=$(SLICE_DIR)/reports $(ROUTE_SETTINGS))
+
+$(SLICE_DIR)/6_final.hash: $(SLICE_DIR)/6_eco.odb $(SLICE_SDC) flow/final.tcl $(PNR_SCRIPTS) FORCE
 	@$(call pnr_hash,)
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_final.hash
 	$(call pnr_run,flow/final.tcl,$(SLICE_DIR)/logs/6_final.log,\
-	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/6_route.odb OUTPUT=$@ SDC=$(SLICE_SDC) \
+	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/6_eco.odb OUTPUT=$@ SDC=$(SLICE_SDC) \
 	  REPORTS=$(SLICE_DIR)/reports)
 
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb
@@ -201,13 +213,14 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 	$(call pnr_run,flow/pdn.tcl,$(TOP_DIR)/logs/3_pdn.log,\
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/2_floorplan.odb OUTPUT=$@ $(PDN_SETTINGS) $(TOP_VIEWS))
 
-$(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place.tcl $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(TOP_ROUTING_LAYERS) $(THREADS))
+$(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place_top.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(SEARCH_REGION_DENSITY) \
+	  $(TOP_ROUTING_LAYERS) $(THREADS))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
-	$(call pnr_run,flow/place.tcl,$(TOP_DIR)/logs/4_place.log,\
+	$(call pnr_run,flow/place_top.tcl,$(TOP_DIR)/logs/4_place.log,\
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/3_pdn.odb OUTPUT=$@ SDC=$(TOP_SDC) \
 	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports PLACE_DENSITY=$(PLACE_DENSITY) \
-	  PLACE_OVERFLOW=$(TOP_PLACE_OVERFLOW) $(TOP_VIEWS))
+	  PLACE_OVERFLOW=$(TOP_PLACE_OVERFLOW) SEARCH_REGION_DENSITY=$(SEARCH_REGION_DENSITY) $(TOP_VIEWS))
 
 # ----------------------------------------------------------------------------
 # Floorplan check

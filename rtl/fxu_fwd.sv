@@ -390,8 +390,22 @@ module fxu_fwd
   // ==========================================================================
   // Invariants
   // ==========================================================================
+`ifdef SYNTHESIS
+  localparam logic reset_seen = 1'b1;
+`else
+  // The registers power up in any state, so the checks start once a reset
+  // has reached this block.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       for (int s = 0; s < SLICES; s++) begin
         assert (credits[s] <= CREDIT_WIDTH'(FLIT_FIFO_DEPTH));
         assert (!accept || credits[s] != '0);

@@ -82,8 +82,22 @@ module fxu_skid_buffer
   // ==========================================================================
   // Invariants
   // ==========================================================================
+`ifdef SYNTHESIS
+  localparam logic reset_seen = 1'b1;
+`else
+  // The registers power up in any state, so the checks start once a reset
+  // has reached this block.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       assert (!skid_valid || out_valid);
       assert (!push || !skid_valid);
     end

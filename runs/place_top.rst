@@ -81,7 +81,64 @@ a compact region of its own (a wider and shorter hub, or the middle of the
 spine) and place the top's cells into their strips by region instead of by
 legalization.
 
-4. Not run
+4. Parent search region in a wider hub
+======================================
+
+Two trials in scratch folders took the kept netlist with the slice views
+of its clock-tree database, a hub of 60 um (die 631.1 x 301.05 um, aspect
+2.10) and the slice outline frozen at 130.032 x 144.180 um. The top's own
+script (``flow/place_top.tcl``) labels each cell by unit: registers by
+name, and every unnamed cell by the side that most of its neighbours on nets
+of at most 32 pins already have. The labelled cells of the parent search go
+into an exclusive region of the hub centred on the spine, sized from their
+area at a set density.
+
+Trial A put the parent search without its pair queue and pair registers
+(26,560 cells, 4,614 um2) into a region of 57.6 x 160.4 um at 50%. Its
+legalization took 1,192 s against 5,163 s before, and the worst setup after
+repair and final legalization was -629.1 ps. Two causes were read from the
+paths, with the position of every cell.
+
+- The pair registers were placed at x = 616 um, beside the pair queue in
+  the east strip, so the slot-table read crossed the die in the cycle that
+  loads them.
+- The buffers that timing-driven placement and repair added belong to no
+  group, so legalization pushed them out of the exclusive region into the
+  spine and channels, and the critical paths left the region and came
+  back several times.
+
+The flow constraints also timed ``scan_en`` against the core clock with an
+input delay of 444 ps, which made 14,000 scan-enable endpoints of the top
+fail and took repair's effort. Scan enable is constant in functional mode and
+is timed by the shift mode against the 10 ns test clock, so the flow
+constraints now drop its setup check when no mode is set. The sign-off modes
+keep every check.
+
+Trial B added the crossbar and the pair registers to the region (31,341
+cells, 5,572 um2, 57.6 x 176.0 um at 55%) and put every cell that lies inside
+the region after global placement and after repair into its group. Its
+figures are given in the following table, beside those of the run of
+section 3.
+
+=======================================  ==================  ==================
+Step                                     Section 3           Trial B
+=======================================  ==================  ==================
+Legalization                             5,163 s             1,286 s
+Worst setup after legalization           -1,509.5 ps         -820.9 ps
+Worst setup after final legalization     -996.5 ps           -391.3 ps
+TNS after final legalization             -5,401 ns           -480 ns
+=======================================  ==================  ==================
+
+Every failing path of trial B lies inside the parent search and crossbar:
+return registers to the bundle head and the first-hit select (-384 ps),
+result packing to the hit merge (-391 ps) and the slot-table read into the
+pair registers (-361 ps). Timed with no wire parasitics on the database of
+trial A, the worst paths to the same endpoints have +84 to +229 ps of slack,
+and the whole top -35.6 ps (a mode counter fed from ``probe_level_end``), so
+the logic fits the clock and about 500 ps of each failing path is wire in a
+region 176 um tall and 58 um wide.
+
+5. Not run
 ==========
 
 The top has no clock tree, routing or GDS, so no sign-off figure of the top

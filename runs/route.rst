@@ -44,7 +44,51 @@ and +1.2 ps after. Its detailed route was at one violation after 46 passes
 when this record was written, so the make chain's own final database, GDS
 and views were not ready and ``signoff run`` has not judged the slice.
 
-2. Open
+2. Repair on the routed database
+================================
+
+A first ECO stage repaired the routed database of section 1 with its
+extracted parasitics: ``repair_design`` and ``repair_timing`` for setup and
+hold, legalization of the changed cells only, the wires of the 188 changed
+nets destroyed, then ``global_route -end_incremental`` and
+``detailed_route``. The repair itself served, as the following lines of its
+log show.
+
+::
+
+   [INFO RSZ-0034] Found 17 slew violations.
+   [INFO RSZ-0094] Found 25 endpoints with setup violations.
+   final |  0 |  24 |  0 |  0 |  1 | +0.0% |  10.428 |  0.0 |  0.0 |  0 | ...
+   [INFO RSZ-0051] Resized 24 instances: 3 up, 0 up match, 0 down, 21 VT
+   [INFO RSZ-0032] Inserted 106 hold buffers.
+   ECO changed cells: 131, nets rerouted: 188
+
+The route did not. The incremental global route printed nothing, because
+the session held no global route, and the detailed router then took every
+net of the block from the old guides: thousands of ``pin not visited``
+errors, ``checkConnectivity break`` on untouched nets and an exit. A second
+attempt with a fresh global route in the session before the repair reached
+513,441 violations at 40% of its first pass and was stopped.
+
+Two changes followed, both in the make chain.
+
+#. Repair after global routing now keeps margins for the difference that
+   extraction shows: ``repair_design -slew_margin 20 -cap_margin 10`` and a
+   setup margin of 40 ps (``ROUTE_SETUP_MARGIN``) over every failing
+   endpoint, against 10 ps over half of them before. The routed slice of
+   section 1 read 18 ps worse than its global-route estimate.
+#. The ECO stage (``flow/eco.tcl``) now changes only the Vt flavour of
+   cells on the setup paths within the 10 ps margin, one flavour faster a
+   round, and takes a swap back when it brings hold at that cell under its
+   15 ps margin and lowers it. The flavours share footprint and pins, so no
+   wire changes. On the database of section 1 it took setup from -17.0 to
+   +10.9 ps in 119 swaps, with hold unchanged at +8.0 ps.
+
+The detailed router also stalled at one violation from its 30th to its
+49th pass, over two hours, in the rebuild of the chain, and now stops
+after 30 passes (``-droute_end_iter 30``).
+
+3. Open
 =======
 
 The setup misses are SRAM address paths from the lane buffer and need the

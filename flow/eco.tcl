@@ -1,0 +1,110 @@
+# ============================================================================
+# eco.tcl
+# Threshold-voltage swaps on the routed database
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+set design $::env(DESIGN)
+set reports $::env(REPORTS)
+set out_dir [file dirname $::env(OUTPUT)]
+file mkdir $reports
+
+read_db $::env(INPUT)
+read_platform_liberty {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_platform_rc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# From flow/extract.tcl in a session of its own, because extraction drops
+# the router's patch wires from the database that this stage writes
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+
+puts "Before the ECO"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+
+# The three flavours of a cell share footprint and pins, so a swap keeps
+# every wire. Each round moves the cells on the setup paths within the
+# margin one flavour faster (R to L, L to SL) while hold stays above its
+# margin. No patch that needs new wires is made here, because an
+# incremental detailed route on this database rerouted every net.
+proc faster_master {master_name} {
+  foreach {from to} {_75t_R _75t_L _75t_L _75t_SL} {
+    if {[string match "*$from" $master_name]} {
+      return [string range $master_name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+set db [ord::get_db]
+set setup_margin $::env(SETUP_MARGIN)
+set hold_margin $::env(HOLD_MARGIN)
+set swapped 0
+for {set round 0} {$round < 8} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+    -endpoint_path_count 1 -slack_max $setup_margin]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set candidates [dict create]
+  foreach path_end $paths {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set cell [$pin instance]
+      dict set candidates [get_full_name $cell] $cell
+    }
+  }
+  set round_swaps 0
+  foreach cell [dict values $candidates] {
+    set master_name [get_property $cell ref_name]
+    set faster [faster_master $master_name]
+    if {$faster eq "" || [string match "*DFF*" $master_name] || [string match "*ICG*" $master_name]} {
+      continue
+    }
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set hold_before [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_min}]]
+    replace_cell $cell $faster
+    set hold_after [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_min}]]
+    if {$hold_after < $hold_margin && $hold_after < $hold_before} {
+      replace_cell $cell $master_name
+      continue
+    }
+    incr round_swaps
+  }
+  puts "ECO round $round: [llength $paths] failing endpoints, $round_swaps swaps"
+  incr swapped $round_swaps
+  if {$round_swaps == 0} {
+    break
+  }
+}
+puts "ECO swaps: $swapped"
+
+# report_worst_slack keeps a stale figure after replace_cell, so the
+# figures after the swaps come from path searches.
+proc worst_slack {delay} {
+  set path_end [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 \
+    -endpoint_path_count 1] 0]
+  format %.1f [get_property $path_end slack]
+}
+puts "After the ECO"
+puts "worst slack max [worst_slack max]"
+puts "worst slack min [worst_slack min]"
+
+write_db $::env(OUTPUT)
