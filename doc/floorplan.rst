@@ -34,33 +34,37 @@ in the following table.
 ======================================  ============  ==================================
 Term                                    Value         Source
 ======================================  ============  ==================================
-Standard cells, scan flip-flops in      3,019.3 um2   netlist after the scan swap
+Standard cells, scan flip-flops in      3,027.5 um2   netlist after the scan swap
 SRAMs, 8 x 16.72 x 42.0 um              5,617.9 um2   LEF outline
 Hold allowance, 592 inputs x 5 buffers  215.8 um2     74 data, address and control inputs
-Core at 48%                             18,443.7 um2  sum / 0.48
+Core at 48%                             18,460.8 um2  sum / 0.48
 ======================================  ============  ==================================
 
 2.2 Shape
 ---------
 
-The slice aspect is chosen so that the top comes out twice as wide as it is
-tall. With slice outline W x H, the top is 30 + 4W + 3 x 12 + 15 um wide
-and 2H + 12 um tall, so the top is 2:1 when H = W + 14.25 um. The outline
-is the core plus one row (0.27 um) above and below and 0.432 um either
-side. The margin keeps the outermost rails and their via stacks inside the
-die, and keeps the M1 and M2 rails off the die edge, where they would become
-supply pins. Widths are rounded up to 0.432 um (eight sites and nine M5
-tracks) so that a slice placed on that grid keeps its M5 pins on the top's
-tracks, and core heights to 0.54 um (two rows). The result is given in the
-following table.
+The slice aspect was chosen so that the top came out twice as wide as it
+is tall. With slice outline W x H and a hub of 30 um, the top is
+30 + 4W + 3 x 12 + 15 um wide and 2H + 12 um tall, so the top is 2:1 when
+H = W + 14.25 um. The outline is the core plus one row (0.27 um) above and
+below and 0.432 um either side. The margin keeps the outermost rails and
+their via stacks inside the die, and keeps the M1 and M2 rails off the die
+edge, where they would become supply pins. Widths are rounded up to
+0.432 um (eight sites and nine M5 tracks) so that a slice placed on that
+grid keeps its M5 pins on the top's tracks, and core heights to 0.54 um
+(two rows). The result is given in the following table.
 
 =========================  =====================  ===================
 Quantity                   Value                  Note
 =========================  =====================  ===================
-Derived core               128.72 x 143.29 um     from 2.1 and 2.2
-Core                       128.736 x 143.640 um   47.9% utilization
-Slice outline              129.600 x 144.180 um   LEF size
+Derived core               128.78 x 143.35 um     from 2.1 and 2.2
+Core                       129.168 x 143.640 um   47.8% utilization
+Slice outline              130.032 x 144.180 um   LEF size, frozen
 =========================  =====================  ===================
+
+The slice outline is frozen at these values (``SLICE_OUTLINE`` in
+``mk/pnr.mk``) and is not grown after this. The hub was widened to 60 um
+afterwards (section 9), which no longer changes the slice.
 
 3. SRAM placement
 =================
@@ -212,20 +216,30 @@ holds the state in shift mode. A register with no scan twin (for example
 9. Top outline
 ==============
 
-The top outline follows from the slice outline, as given in the following
-table.
+The top outline follows from the slice outline and the strips between the
+slices, as given in the following table. It is frozen with the slice
+outline and is not grown after this.
 
 =====================  ===============================  =============
 Quantity               Derivation                       Value
 =====================  ===============================  =============
-Hub strip (west)       fixed                            30 um
+Hub strip (west)       fixed                            90 um
 Vertical channels      three, fixed                     12 um each
 East strip             fixed                            15 um
-Die width              30 + 4 x 129.600 + 36 + 15       599.400 um
+Die width              90 + 4 x 130.032 + 36 + 15       661.128 um
 Spine channel          fixed                            12 um
 Die height             2 x 144.180 + 12, rounded up to  301.050 um
                        rows, plus 0.54 um of margin
+Die area               661.128 x 301.050                199,032.6 um2
+Aspect                 width / height                   2.20
 =====================  ===============================  =============
+
+The hub was planned at 30 um. The parent search alone needs about
+9,300 um2 of rows at 60% density, which a 30 um hub holds only as a strip
+along its whole height, and its one-cycle paths then missed the clock by
+up to 1 ns. A hub of 60 um left them 391 ps short and one of 90 um 138 ps
+short (runs/place_top.rst, section 4), so the hub is 90 um and the die
+2.20 times as wide as it is tall.
 
 Slice s stands in column s mod 4 and row s div 4, north row first. The
 north row is mirrored (MX), so that the pins and clock pin of every slice
@@ -235,17 +249,30 @@ positions are given in the following table.
 =======  ======  ===  ===========  ============  ===========
 Slices   Column  Row  x (um)       y (um)        Orientation
 =======  ======  ===  ===========  ============  ===========
-0 and 4  0       0/1  30.000       156.45/0.27   MX/R0
-1 and 5  1       0/1  171.600      156.45/0.27   MX/R0
-2 and 6  2       0/1  313.200      156.45/0.27   MX/R0
-3 and 7  3       0/1  454.800      156.45/0.27   MX/R0
+0 and 4  0       0/1  90.000       156.45/0.27   MX/R0
+1 and 5  1       0/1  232.032      156.45/0.27   MX/R0
+2 and 6  2       0/1  374.064      156.45/0.27   MX/R0
+3 and 7  3       0/1  516.096      156.45/0.27   MX/R0
 =======  ======  ===  ===========  ============  ===========
 
 Rows are cut around every slice with the halo of section 4, so the top's
 own cells can stand only in the hub, the east strip, the spine and the
 channels. Repeaters and spine registers therefore land only in the spine
-and channels. These strips hold about 28,000 um2 of rows. The synthesized
-top (53,722 cells) places only as section 13 describes.
+and channels. These strips hold about 48,000 um2 of rows.
+
+9.1 Parent search region
+------------------------
+
+The parent search (without its pair queue), its pair registers and the
+crossbar are placed in an exclusive region of the hub, centred on the spine
+and as wide as the hub less 2 um. Its height follows from the area of its
+cells at 60% (``SEARCH_REGION_DENSITY``), which gives 88 x 106 um for
+31,341 cells. Registers are assigned by name. The other cells carry no unit
+name after synthesis, so each takes the side that most of its neighbours on
+nets of at most 32 pins already have, over up to twelve rounds. Buffers
+that placement and repair add inside the region join it before each
+legalization. The pair queue stays outside and follows the east strip,
+where the parent results leave the die.
 
 10. Top pins
 ============
@@ -262,7 +289,7 @@ Ports                  Edge                         Position
 ``kill_*``             west                         assigned by the pin placer
 ``tx_*``               east                         assigned by the pin placer
 ``parent_*``           east                         assigned by the pin placer
-``apb_*``              south                        within the hub (x below 30 um)
+``apb_*``              south                        within the hub (x below 90 um)
 ``clk``, ``rst_n``     south                        fixed in the central channel
 ``scan_*``             south                        channels and east strip
 =====================  ===========================  =====================================
@@ -271,7 +298,7 @@ Ports                  Edge                         Position
 ============
 
 The clock enters the top on the south edge in the central vertical channel
-(x = 307.2 um), rises in that channel to a root at the middle of the
+(x = 368.076 um), rises in that channel to a root at the middle of the
 spine, and is balanced east and west to the top's registers and the eight
 slice clock pins. Every slice clock pin sits at the middle of the slice edge
 that faces the spine, so the eight pins lie on two lines 12 um apart, and
@@ -280,7 +307,7 @@ the register tree rather than on a macro tree of their own. The trees are
 built in the clock tree stage (``flow/cts.tcl``) as follows.
 
 #. Every clock gate becomes an ``ICGx4_ASAP7_75t_L`` and is cloned until
-   each copy drives at most 24 registers, in groups cut by location. A copy
+   each copy drives at most 12 registers, in groups cut by location. A copy
    stands at the centre of its registers, and no gate needs a tree of its
    own.
 #. The SRAM clock pins and the clock pins of the gates are taken off the
@@ -334,11 +361,17 @@ Scan                   every register a scan flip-flop with SE driven from
 ===============
 
 Global placement of the top diverges (GPL-0305) when it is asked for an
-overflow of 0.1. Stopped at 0.3 and legalized, the top places with every
-cell legal, but its parent search lies along the whole spine and up the
-east strip, and its slow-corner setup is about 1 ns short
-(runs/place_top.rst). The hub must give the parent search a compact region
-before the top's clock tree is built.
+overflow of 0.1, so it stops at 0.3 and legalization follows. With the
+region of section 9.1 in the 90 um hub, the placed top is 137.8 ps short
+of the clock at the slow corner, against the -44 ps that placement must
+reach. The failing paths are the parent search's one-cycle control paths
+from the return registers to the first-hit select and the bundle head, and
+from the result packer back to the bundle head, which have 84 to 229 ps of
+slack without wires. The top has no clock tree yet.
+
+The slice's port budgets (doc/flow.rst, section 4) were derived with the
+30 um hub. The 90 um hub moves every slice 60 um east, which lengthens the
+longest hub-to-slice path from about 520 to 580 um.
 
 The static drop of the top has not been analysed, and that of the slice
 rests on an assumed activity before the clock tree. The SRAM timing rests

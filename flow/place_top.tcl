@@ -225,5 +225,8 @@ write_db $::env(OUTPUT)
 
 # Global route as an early reading of congestion only; the database above
 # carries no guides.
-global_route -verbose -congestion_report_file $reports/4_place_congestion.rpt -allow_congestion
+# The top's route overflows after placement, and the extra passes that try
+# to clear it take hours, so the reading stops after five.
+global_route -verbose -congestion_report_file $reports/4_place_congestion.rpt -allow_congestion \
+  -congestion_iterations 5
 step_report "Global route"

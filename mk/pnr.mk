@@ -27,7 +27,7 @@ SLICE_MOUTH_DEPTH      := 4
 SLICE_OUTLINE          ?= 130.032 144.180
 MACRO_HALO             := 1.08 0.54
 TAP_DISTANCE           := 25
-TOP_HUB_WIDTH          := 60
+TOP_HUB_WIDTH          := 90
 TOP_EAST_WIDTH         := 15
 TOP_CHANNEL            := 12
 
@@ -41,7 +41,7 @@ TOP_ROUTING_LAYERS     := M2-M7
 PLACE_DENSITY          := 0.60
 SLICE_PLACE_OVERFLOW   := 0.1
 TOP_PLACE_OVERFLOW     := 0.3
-SEARCH_REGION_DENSITY  := 0.55
+SEARCH_REGION_DENSITY  := 0.60
 
 # Clock tree and repair. Margins are in ps, the unit that the constraints set.
 CTS_ROOT_BUFFER        := BUFx12_ASAP7_75t_L

@@ -138,7 +138,57 @@ and the whole top -35.6 ps (a mode counter fed from ``probe_level_end``), so
 the logic fits the clock and about 500 ps of each failing path is wire in a
 region 176 um tall and 58 um wide.
 
-5. Not run
+5. Denser region against wider hub
+==================================
+
+Two more trials ran the scripts of trial B with slice views written from a
+routed slice, and changed one thing each.
+
+- Trial C1 kept the 60 um hub and raised the density of the region and of
+  the whole placement to 70%, which made the region 57.6 x 138.8 um.
+- Trial C2 widened the hub to 90 um (die 661.1 x 301.05 um, aspect 2.20)
+  at 60%, which made the region 87.6 x 106.4 um.
+
+Their figures are given in the following table.
+
+=======================================  ==========  ==========  ==========
+Step                                     Trial B     Trial C1    Trial C2
+=======================================  ==========  ==========  ==========
+Worst setup after legalization           -820.9 ps   -835.1 ps   -649.1 ps
+Worst setup after final legalization     -391.3 ps   -327.0 ps   -137.8 ps
+TNS after final legalization             -480 ns     -380 ns     -171 ns
+Legalization                             1,286 s     1,275 s     560 s
+=======================================  ==========  ==========  ==========
+
+A squarer region served far better than a denser one, so the hub is now
+90 um and the region 60% dense (``mk/pnr.mk``). The worst paths of C2 are
+listed in the following table, by start and end register group.
+
+================================================  =========  =========
+Path                                              Endpoints  Worst
+================================================  =========  =========
+return FIFO to first-hit slot state               64         -137.8 ps
+return FIFO to kill-closed register               64         -134.6 ps
+bundle head slot to result-pack found             11         -133.9 ps
+result-pack decide to bundle head slot            96         -133.5 ps
+pair read into the pair registers                 68         -126.6 ps
+crossbar skid to slot table                       1,277      -119.0 ps
+``probe_valid`` to the mode controller's counter  9          -110.9 ps
+pair queue to ``parent_child``                    9          -105.3 ps
+================================================  =========  =========
+
+These are the three attempts on the top's placement: a compact region at
+60 um, a denser region, and a wider hub. The best is -137.8 ps against the
+-44 ps target. What limits it is the wire inside the parent search's
+one-cycle control (commit, hold and the first-hit select fan out to 64
+slots and 16 lanes), whose logic alone has 84 to 229 ps of slack.
+
+The routability-driven placer of C2 estimated 8.8% of the global-route
+tiles overflowed, and the top's global route was still in its extra passes
+to remove overflow after 15 minutes, when the trial was stopped. The top's
+place stage now stops that reading after five passes.
+
+6. Not run
 ==========
 
 The top has no clock tree, routing or GDS, so no sign-off figure of the top

@@ -6,6 +6,9 @@
 include = "signoff/fxu_top.limits.toml"
 design = "design.json"
 
+# The top holds eight slices and 54,000 cells of its own
+patience = 4
+
 [files]
 synth = "build/fxu_top/1_synth.v"
 odb   = "build/fxu_top/6_final.odb"
