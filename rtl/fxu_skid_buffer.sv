@@ -82,11 +82,8 @@ module fxu_skid_buffer
   // ==========================================================================
   // Invariants
   // ==========================================================================
-`ifdef SYNTHESIS
-  localparam logic reset_seen = 1'b1;
-`else
   // The registers power up in any state, so the checks start once a reset
-  // has reached this block.
+  // has reached this block. The flag drives nothing but the checks.
   logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
@@ -94,7 +91,6 @@ module fxu_skid_buffer
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   always_ff @(posedge clk) begin
     if (reset_seen && !reset) begin
