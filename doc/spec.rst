@@ -501,7 +501,21 @@ FIFO entries).
 
 The floorplan and clock tree are described in the floorplan document
 (Hanau-FXU floorplan and clocking), and the constraints in the flow document
-(Hanau-FXU constraints and flow).
+(Hanau-FXU constraints and flow). The outline is frozen as given in the
+following table, and is not grown after this.
+
+=====================  =========================  ==================
+Outline                Width x height             Area
+=====================  =========================  ==================
+Slice ``fxu_slice``    130.032 x 144.180 um       18,748 um2
+Die ``fxu_top``        661.128 x 301.050 um       199,032.6 um2
+=====================  =========================  ==================
+
+The slice outline comes from its synthesized area at 48% with the hold
+allowance of the floorplan document (section 2). The die holds eight slices,
+three 12 um channels, a 15 um east strip and a 90 um hub, which is wider
+than the 30 um planned because the parent search must be placed compactly to
+meet its one-cycle paths (floorplan document, section 9).
 
 9. Sizes and margins
 ====================
@@ -559,3 +573,13 @@ edge and one at the middle of the spine, so that the hub's registered count
 can use it again in cycle t + 7. Every later beat of a bundle takes a credit
 of its own and waits while none is free, and a commit in the cycle in which a
 later beat takes its credit needs a second one.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at the commit that adds this section. The design, its
+ports, registers and protocol are as this document and the interface
+document give them. A later change to the RTL needs a reason from a timing,
+sign-off or simulation report, from a review finding, or from a failing
+test, and that reason is given in its commit and in the run record that
+follows it.

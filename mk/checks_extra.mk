@@ -41,6 +41,14 @@ PARASITICS ?= spef
 flat_parasitics = $(if $(filter none,$(PARASITICS)),--no-parasitics,\
   $(if $(TOP_SPEF),--top-spef $(TOP_SPEF)) $(if $(SLICE_SPEF),--slice-spef $(SLICE_SPEF)))
 
+# Before the top is routed, its placed netlist and the placement estimate
+# of its parasitics stand in for the routed ones:
+#   make flat-timing TOP_NETLIST=build/fxu_top/4_place.v TOP_SPEF=build/fxu_top/4_place.spef ...
+build/fxu_top/4_place.spef: build/fxu_top/4_place.odb flow/estimate.tcl
+	env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) BLOCK_LIB_SLOW=build/fxu_slice/fxu_slice_slow.lib \
+	  INPUT=$< NETLIST=build/fxu_top/4_place.v SPEF=$@ \
+	  $(OPENROAD) -no_init -exit flow/estimate.tcl > build/fxu_top/logs/4_place_estimate.log 2>&1
+
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
 	  $(flat_parasitics) --sdc $(FLAT_SDC) --corners $(TIMING_CORNERS) --paths $(FLAT_PATHS) \

@@ -17,7 +17,9 @@ SIGNOFF_STEPS := \
   "check-floorplan-top scan-top check-scan-top scan-shift-top" \
   "xcheck" \
   "slvt-share SLVT_DB=build/fxu_slice/6_final.odb" \
-  "flat-timing SLICE_NETLIST=build/fxu_slice/6_final.v SLICE_SPEF=build/fxu_slice/6_final.spef"
+  "build/fxu_top/4_place.spef" \
+  "flat-timing TOP_NETLIST=build/fxu_top/4_place.v TOP_SPEF=build/fxu_top/4_place.spef \
+    SLICE_NETLIST=build/fxu_slice/6_final.v SLICE_SPEF=build/fxu_slice/6_final.spef"
 
 .PHONY: signoff-slice signoff-top
 

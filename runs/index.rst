@@ -6,9 +6,11 @@ Every run that decided something is listed in the following table, with a
 record of its own beside this file. Slack is at the slow corner (SS, 0.63 V,
 100 C) with the derates and uncertainty of the flow constraints, ideal
 clocks before the clock tree and propagated clocks after it, and hold is at
-both corners. DRC is the router's count, since no deck has run yet. Run 7
-stopped in global placement, which diverged, and run 13 had not finished
-legalization when it was recorded.
+both corners. DRC is the router's count. Run 7 stopped in global
+placement, which diverged. Runs 14, 15, 17 and 18 are trials in scratch
+folders at 4 threads. Runs 16 and 19 were judged by a whole ``signoff
+run``, which found the first one's routing and slew misses
+(``route.rst``, section 3).
 
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
 No.    Level        Change                               Stage reached     WNS      TNS         Hold    Overflow  DRC  Area um2    Record
@@ -25,7 +27,14 @@ No.    Level        Change                               Stage reached     WNS  
 10     slice        gates at the leaves, 20 um channels  global route      +11 ps   0           +12 ps  218       n/a  9,216       ``cts.rst``
 11     slice        SRAM pair back to back               final             -17 ps   -57.1 ps    +8 ps   0         0    9,312       ``route.rst``
 12     top          beats of two, overflow 0.3 (trial)   placement         -457 ps  -3,001 ns   n/a     n/a       n/a  n/a         ``place_top.rst``
-13     top          kept netlist, 53,722 cells           legalization      n/a      n/a         n/a     n/a       n/a  8,230       ``place_top.rst``
+13     top          kept netlist, 53,722 cells           placement         -997 ps  -5,401 ns   n/a     n/a       n/a  8,230       ``place_top.rst``
+14     top          search region, 60 um hub (trial A)   placement         -629 ps  -4,375 ns   n/a     n/a       n/a  n/a         ``place_top.rst``
+15     top          region with crossbar (trial B)       placement         -391 ps  -480 ns     n/a     n/a       n/a  n/a         ``place_top.rst``
+16     slice        global-route margins, Vt-swap ECO    sign-off          +20 ps   0           +6 ps   0         0    9,328       ``route.rst``
+17     top          region at 70% (trial C1)             placement         -327 ps  -380 ns     n/a     n/a       n/a  n/a         ``place_top.rst``
+18     top          90 um hub (trial C2)                 placement         -138 ps  -171 ns     n/a     n/a       n/a  n/a         ``place_top.rst``
+19     slice        12 registers a gate, last slew       sign-off          +25 ps   0           +10 ps  0         1    9,377       ``route.rst``
+                    repair, extraction apart
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

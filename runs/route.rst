@@ -88,12 +88,88 @@ The detailed router also stalled at one violation from its 30th to its
 49th pass, over two hours, in the rebuild of the chain, and now stops
 after 30 passes (``-droute_end_iter 30``).
 
-3. Open
+3. Whole sign-off run and the rebuilt chain
+===========================================
+
+The first whole ``signoff run`` of the slice judged the database of the
+chain rebuilt with section 2's first changes (commit "Routed-database ECO
+by Vt swap, slew repair after timing repair, parent search region at the
+top", before its extraction split). Most groups passed, and it found the
+following new classes.
+
+- Routing and DRC: 15,045 M2 minimum-area violations, thousands of corner
+  spacings and 10,698 V1 enclosures, which the router had not reported.
+  That ECO stage wrote its database after extracting in the same session,
+  and extraction drops the router's patch wires. Extraction now runs in a
+  session of its own (``flow/extract.tcl``).
+- Signal slew: 46 pins over 320 ps at the slow corner, worst 423 ps, on
+  nets of 160 to 180 um routed around the middle SRAM pair. The global-route
+  estimate already read 423 ps on the saved database: timing repair had
+  resized drivers after the slew repair. A last ``repair_design`` now
+  follows timing repair.
+- Clock slew: 292 clock pins over 60 ps at the typical corner, worst 99 ps,
+  on leaves of 13 to 20 registers over clusters of 40 um. Gates now drive
+  at most 12 registers, and sink clusters are 12 registers over 20 um.
+- Gate-level simulation: the invariant checks of the top's forward path
+  fired at time 0 in two of three random start states, before a reset had
+  reached them. They now start after the first reset.
+
+The chain was rebuilt from the clock tree stage with these changes. Its
+figures are given in the following table.
+
+=====================================  ==============================================
+Figure                                 Value
+=====================================  ==============================================
+Clock gates                            95 cloned into 322, at most 12 registers each
+Hold buffers after the tree            3,498
+After the tree                         setup +10.3 ps, hold +12.7 ps
+Global route                           no overflow, 27.2% of M2 to M5
+After repair on the global route       setup +34.7 ps, hold +11.1 ps, 430 and 28
+                                       slew buffers, 91 hold buffers
+Detailed route                         2,645 s, 1 violation after 30 passes
+ECO swaps                              none needed
+Final setup, slow corner               +25.5 ps
+Final hold                             +7.0 ps
+Slew, capacitance                      no violation
+Design area                            9,377 um2, 51% of the core
+=====================================  ==============================================
+
+The remaining router violation is an M5 spacing between the input pin
+``lane_vertex[278]`` and a VSS strap at the north edge (x = 89.0 um).
+
+The whole ``signoff run`` of this database (``runs/signoff.csv``) passed
+every group but two: ``routing``, with the M5 spacing above, and
+``clocks``, where 10 clock pins behind one gate (``g_bank[2]``, queue
+entry 4) reach 67.8 ps at the typical corner against 60 ps. Its other
+figures are given in the following table.
+
+=====================================  ==============================================
+Figure                                 Value
+=====================================  ==============================================
+Setup, slow / typical / fast           +25.5 / +199.9 / +275.4 ps
+Hold, slow / typical / fast            +18.6 / +14.7 / +9.7 ps
+Shift mode, setup and hold             +6,188 ps and +9.7 ps
+Port-register skew, slow corner        41.5 ps (at most 44.4 ps)
+Power, typical corner, workload        44.7 mW, of which SRAMs 37.4 mW
+Static IR drop, each rail              0.18% (1.28 mV), ideal supplies on the M5
+                                       pins
+DRC                                    0 violations on 42 of 210 windows
+LVS (traced, no device extraction)     0 shorts, 0 opens of 28,919 nets
+Gate-level simulation                  the 12 bench runs pass on the synthesized
+                                       and on the final netlist
+=====================================  ==============================================
+
+A trial of the ECO stage that gave the next flavour to every clock driver
+with a pin over 70 ps at the slow corner swapped three drivers. The worst
+clock pin went from 82.9 to 75.9 ps at the slow corner, which is about
+62 ps at the typical one, and setup fell from +25.5 to +18.3 ps, so it was
+not kept. The gate's registers need a shorter net, which means a new clock
+tree stage.
+
+4. Open
 =======
 
-The setup misses are SRAM address paths from the lane buffer and need the
-planned ECO stage of timing repair on the routed database. The slew misses
-are long nets that repair after global routing left, and need
-``repair_design`` in the same stage. The utilization of 50% is over the 48%
-for which the outline was sized, because the hold buffers (3,828 after the
-tree) exceed the floorplan's allowance of 2,960.
+The utilization of 51% is over the 48% for which the outline was sized,
+because the hold buffers (3,498 after the tree) exceed the floorplan's
+allowance of 2,960 and the slew repair adds 458 buffers. The pin beside the
+VSS strap needs a pin-placement change, which reruns the whole slice.

@@ -14,36 +14,52 @@ are in `doc/interface.rst`.
 The routed slice, north edge (spine side) at the top, with the eight SRAMs
 in dark grey. The placed top is in `runs/fxu_top_place.png`.
 
-**Status: not signed off.** The slice is routed with a clock tree and scan
-chains, 17 ps short of setup at the slow corner. The top is synthesized
-within its size limit and placed, far short of its clock. No level has had a
-whole `signoff run`, and none has a `SIGNOFF PASS`. The open items are listed below and in
+**Status: not signed off.** The slice is routed, with its GDS and views,
+and its whole `signoff run` passes every group but two: 10 clock pins
+behind one clock gate reach 67.8 ps of slew at the typical corner against
+60 ps, and one M5 spacing remains at a pin. The top is synthesized within
+its size limit and placed 137.8 ps short of the clock at the slow corner
+after three placement attempts. It has no clock tree, routing or GDS. No
+level has a `SIGNOFF PASS`. The open items are listed below and in
 `signoff/pending`.
+
+The RTL is frozen from this point, and so is the outline: the slice at
+130.032 x 144.180 um and the die at 661.128 x 301.050 um (199,032.6 um2,
+aspect 2.20). Later RTL changes need a reason from a report, a review or a
+failing test (`doc/spec.rst`, section 10).
 
 ## Targets
 
 The targets of the specification are given against the latest measured
 results in the following table. Each result names the run that gave it.
+"Slice sign-off" is the whole `signoff run signoff/fxu_slice.toml` at commit
+"Invariant checks of the top's forward path and skid buffer start after the
+first reset", whose figures are in `runs/signoff.csv` and `runs/route.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained probe rate | at least 12 probes per cycle | 12.85 | `signoff run signoff/fxu_top.toml --only bench`, `+test=workload`, commit "Result beats of eight kept" |
+| Sustained probe rate | at least 12 probes per cycle | 12.85 | slice sign-off, `+test=workload` |
 | Ring forward latency | at most 4 cycles | 3 | same run, `+test=latency` |
 | Probe to kill | at most 8 cycles | 7 | same run, `+test=latency` |
-| Mutants | 26 of 30 and 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | `signoff run signoff/fxu_top.toml --only mutants`, `doc/verification.rst` |
-| Coverage, lines and branches | at least 90% | 100% at both levels (top 1,030 lines and 281 branches, slice 444 and 137) | `signoff run --only coverage` at both levels, commit "Routed slice and placed top recorded", also in CI |
-| Top logic cells | at most 48,000 (1.5 x 32,000) | 47,680 | `signoff run signoff/fxu_top.toml --only size`, `runs/top_size.rst` |
-| Slice logic cells | at most 60,000 (1.5 x 40,000) | 20,469 | `make synth-slice` |
-| Cells, eight slices and top | about 176,000 | 229,002 synthesized (over) | `make cell-count` |
-| Slow-corner setup, slice | no negative slack | -17.0 ps routed (SRAM address paths) | `flow/final.tcl` on the first routed slice, `runs/route.rst` |
-| Fast-corner hold, slice | no negative slack | +8.0 ps routed | same |
-| Router violations, slice | 0 | 0 | `make route-slice` |
-| Placed setup, top | no worse than -44 ps | -996.5 ps (16,221 endpoints) | `make place-top`, `runs/place_top.rst` |
+| Mutants | 26 of 30 and 14 of 20 in control | no survivor at either level | slice sign-off; top in CI, `doc/verification.rst` |
+| Coverage, lines and branches | at least 90% | 100% at both levels | slice sign-off; top in CI |
+| Top logic cells | at most 48,000 (1.5 x 32,000) | 47,699 | `make synth-top`, `build/fxu_top/cell_count.txt` |
+| Slice logic cells | at most 60,000 (1.5 x 40,000) | 20,469 | slice sign-off, `size` |
+| Cells, eight slices and top | about 176,000 | 230,047 synthesized (over) | `make cell-count` |
+| Setup, slice, slow / typical / fast | no negative slack | +25.5 / +199.9 / +275.4 ps | slice sign-off |
+| Hold, slice, slow / typical / fast | no negative slack | +18.6 / +14.7 / +9.7 ps | slice sign-off |
+| Clock slew, slice | at most 60 ps (typical) | 67.8 ps on 10 pins (miss) | slice sign-off, `clocks` |
+| Port-register skew, slice | at most 44.4 ps | 41.5 ps | slice sign-off, `clocks` |
+| Routing and DRC, slice | none | 1 M5 spacing at a pin (miss); deck 0 | slice sign-off, `routing`, `drc` |
+| LVS, slice | clean | 0 shorts, 0 opens (traced, the kit has no deck) | slice sign-off, `lvs` |
+| Static IR drop, slice | at most 1.0% | 0.18% | slice sign-off, `ir` |
+| Power, slice | reported | 44.7 mW at the typical corner (SRAMs 37.4 mW) | slice sign-off, `power` |
+| Gate-level simulation, slice | every bench run | 12 runs pass on the synthesized and final netlists | slice sign-off, `gatesim` |
+| Placed setup, top | no worse than -44 ps | -137.8 ps (miss after three attempts) | `runs/place_top.rst`, section 5 |
 | Setup and hold, top | no negative slack | not reached: the top is not routed | |
-| SLVT share | at most 35% of cells | slice 23.3% synthesized, top 16.3% synthesized | `make cell-count` |
-| Slice utilization | 48% | 50% routed (over), core 128.7 x 143.6 um | `make final-slice` |
+| SLVT share | at most 35% of cells | slice 23.3% synthesized, top 15.5% synthesized | `make cell-count` |
+| Slice utilization | 48% | 51% routed (over), core 129.2 x 143.6 um | `runs/route.rst` |
 | Channels between slices | at most 12 um | 12 um by construction | `make floorplan-top` |
-| Static IR drop | slice 1.0%, top 2.0% | not run on the routed slice yet | |
 
 ## Tools
 
@@ -70,10 +86,17 @@ at, most of it in the Python tests (11 minutes, of which the crossing test's
 two Verilator builds are the largest part) and the mutants (7 minutes).
 Coverage at both levels has been added since, for about 3.5 minutes more.
 
+`make signoff` rebuilds both levels as far as their flows go (the slice to
+GDS and views, the top to placement), runs `signoff run` on each level and
+then the project's checks (floorplan, scan chains and shift, four-state
+reset, SLVT share, flat timing), and keeps its log in `build/signoff.log`.
+It fails while any level or check fails, which is the case until the open
+items below are closed.
+
 Other targets: `make model` (protocol models, outside CI), `make
 synth-slice synth-top cell-count`, `make place-slice scan-slice cts-slice
-route-slice gds-slice`, `make place-top`, `make flat-timing`, `make
-crossing-test`. Make `build/` a link to a folder under `/var/cache` before the
+groute-slice route-slice eco-slice final-slice gds-slice abstract-slice`,
+`make place-top`, `make flat-timing`, `make crossing-test`. Make `build/` a link to a folder under `/var/cache` before the
 first run. Each stage saves a database and is redone when the content of its
 inputs changes, and the thread count is part of every placement stage's
 inputs, so use one `THREADS` throughout.
@@ -95,19 +118,29 @@ inputs, so use one `THREADS` throughout.
 
 ## Open items
 
-- The top placed with every cell legal but 996 ps short of the clock at
-  the slow corner, with 16,221 failing endpoints, most on the parent
-  search's one-cycle first-hit and result path (`runs/place_top.rst`). It
-  has no clock tree, routing or GDS.
-- The unit is 229,002 synthesized cells against about 176,000.
-- The die is derived from the synthesized slice (599.4 x 301.05 um against
-  the planned 593 x 294 um) and is not frozen, because the RTL is not frozen
-  while the top is unplaced.
-- The slice has not had a whole `signoff run` yet, so its gate-level
-  simulation, equivalence, crossing, power, IR drop, DRC and LVS results are
-  not known. The flat-timing script has not read routed parasitics.
+- Top placement: three attempts (a region for the parent search in a 60 um
+  hub, a denser region, and a 90 um hub) reached -137.8 ps against the
+  -44 ps target. The limit is the wire inside the parent search's one-cycle
+  control, whose logic alone has 84 to 229 ps of slack
+  (`runs/place_top.rst`). The top has no clock tree, routing or GDS, and its
+  global route still overflowed after the first extra passes.
+- Slice clock slew: 10 registers behind one clock gate see 67.8 ps at the
+  typical corner against 60 ps, which needs another clock tree stage.
+- Slice routing: one M5 spacing between the pin `lane_vertex[278]` and a
+  VSS strap, which needs a pin-placement change.
+- The unit is 230,047 synthesized cells against about 176,000.
+- The slice fills 51% of its core against 48%, from hold and slew buffers
+  beyond the floorplan's allowance.
+- Flat timing has read the routed slice but only the placement estimate of
+  the top.
+- The slice's port budgets were derived with the planned 30 um hub; the
+  90 um hub lengthens the longest hub-to-slice path by about 60 um.
 - Bundles without bank conflicts are taken at 13.86 probes per cycle, not
   the one bundle a cycle that three lane-buffer credits allow (expected
   failure in `tests/test_bench_runs.py`, cause not traced).
+- The top's gate-level simulation will start the slice RTL's invariant
+  checks from a random state. Their guard is in the top's RTL only, because
+  any edit of the slice RTL changes its synthesized netlist and reruns the
+  slice.
 - A repeated last flit after its frontier is complete is merged into the
   frontier two levels on (specification, section 5.6).
