@@ -10,6 +10,9 @@ PYTHON  ?= python3
 
 export TMPDIR ?= /tmp
 
+# The ASAP7 platform of OpenROAD-flow-scripts, which the scripts read too
+export FLOW_HOME ?= /opt/orfs/flow
+
 .PHONY: all test ci signoff clean
 
 all: place-top
