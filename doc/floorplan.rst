@@ -363,8 +363,11 @@ Scan                   every register a scan flip-flop with SE driven from
 Global placement of the top diverges (GPL-0305) when it is asked for an
 overflow of 0.1, so it stops at 0.3 and legalization follows. With the
 region of section 9.1 in the 90 um hub, the placed top is 137.8 ps short
-of the clock at the slow corner, against the -44 ps that placement must
-reach. The failing paths are the parent search's one-cycle control paths
+of the clock at the slow corner in the best trial and 196.8 ps short from
+the make chain, against the -44 ps that placement must reach. Its early
+global route overflows by 783,589 after five passes, most on M6 over the
+slices, so the top's routing resources need planning before its clock
+tree. The failing paths are the parent search's one-cycle control paths
 from the return registers to the first-hit select and the bundle head, and
 from the result packer back to the bundle head, which have 84 to 229 ps of
 slack without wires. The top has no clock tree yet.

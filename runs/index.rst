@@ -35,6 +35,7 @@ No.    Level        Change                               Stage reached     WNS  
 18     top          90 um hub (trial C2)                 placement         -138 ps  -171 ns     n/a     n/a       n/a  n/a         ``place_top.rst``
 19     slice        12 registers a gate, last slew       sign-off          +25 ps   0           +10 ps  0         1    9,377       ``route.rst``
                     repair, extraction apart
+20     top          make chain, 90 um hub, 8 threads     placement         -197 ps  -230 ns     n/a     783,589   n/a  n/a         ``place_top.rst``
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

@@ -188,7 +188,60 @@ tiles overflowed, and the top's global route was still in its extra passes
 to remove overflow after 15 minutes, when the trial was stopped. The top's
 place stage now stops that reading after five passes.
 
-6. Not run
+6. The make chain at 90 um
+==========================
+
+``make place-top`` at 8 threads, with the views of the routed slice of
+``runs/route.rst`` section 3 and the netlist with the guarded invariant
+checks (53,767 cells), gave the figures in the following table. The picture
+is ``runs/fxu_top_place.png`` (slices dark grey, the parent search in
+magenta, the ring path in orange, the crossbar in blue).
+
+=======================================  ===============================
+Step                                     Result
+=======================================  ===============================
+Region                                   31,403 cells, 87.6 x 105.8 um
+Timing-driven global placement           891 s
+Legalization                             526 s
+Worst setup after legalization           -654.9 ps
+Worst setup after final legalization     -196.8 ps, TNS -230 ns
+Early global route, five passes          overflow 783,589 (M6 274,883),
+                                         38.4% of M2 to M7 used
+=======================================  ===============================
+
+The worst paths are given in the following table.
+
+================================================  =========  =========
+Path                                              Endpoints  Worst
+================================================  =========  =========
+``rx_source`` to the ring input's stripe state    2          -196.8 ps
+result-pack decide to bundle head slot            96         -169.8 ps
+bundle head slot to result-pack decide and found  30         -159.8 ps
+return FIFO to first-hit slot state               62         -157.3 ps
+result-pack decide to hit merge                   16         -157.2 ps
+================================================  =========  =========
+
+The chain reads 59 ps worse than trial C2 at the same settings, because the
+thread count, the slice views and the netlist differ. The ring input now
+binds too: its logic stands outside the region, which fills the middle of
+the hub, while ``rx_*`` enter on the west edge. The global route overflows
+heavily, on M6 over the slices and on M2 to M5 in the hub and spine, so the
+top needs its routing resources planned before it gets a clock tree.
+
+Flat timing (``make flat-timing``) read this placed netlist with its
+placement estimate written as SPEF (``flow/estimate.tcl``) and the routed
+slice's netlist and SPEF in every slice, with ideal clocks. It reported the
+figures in the following table and failed, as it must, on the negative setup
+and on 431 drivers that the estimate left without parasitics.
+
+======  ==============  =============  ========
+Corner  Setup WNS       Setup TNS      Hold WNS
+======  ==============  =============  ========
+slow    -196.8 ps       -238.6 ns      +12.9 ps
+fast    -32.8 ps        -62.8 ps       +0.8 ps
+======  ==============  =============  ========
+
+7. Not run
 ==========
 
 The top has no clock tree, routing or GDS, so no sign-off figure of the top

@@ -12,14 +12,16 @@ are in `doc/interface.rst`.
 ![Routed slice](runs/fxu_slice_route.png)
 
 The routed slice, north edge (spine side) at the top, with the eight SRAMs
-in dark grey. The placed top is in `runs/fxu_top_place.png`.
+in dark grey. The placed top is in `runs/fxu_top_place.png`, with the parent search
+(magenta) in its region of the 90 um hub.
 
 **Status: not signed off.** The slice is routed, with its GDS and views,
 and its whole `signoff run` passes every group but two: 10 clock pins
 behind one clock gate reach 67.8 ps of slew at the typical corner against
 60 ps, and one M5 spacing remains at a pin. The top is synthesized within
-its size limit and placed 137.8 ps short of the clock at the slow corner
-after three placement attempts. It has no clock tree, routing or GDS. No
+its size limit and placed 196.8 ps short of the clock at the slow corner
+by the make chain (137.8 ps in the best of three placement attempts), and
+its early global route overflows. It has no clock tree, routing or GDS. No
 level has a `SIGNOFF PASS`. The open items are listed below and in
 `signoff/pending`.
 
@@ -55,7 +57,8 @@ first reset", whose figures are in `runs/signoff.csv` and `runs/route.rst`.
 | Static IR drop, slice | at most 1.0% | 0.18% | slice sign-off, `ir` |
 | Power, slice | reported | 44.7 mW at the typical corner (SRAMs 37.4 mW) | slice sign-off, `power` |
 | Gate-level simulation, slice | every bench run | 12 runs pass on the synthesized and final netlists | slice sign-off, `gatesim` |
-| Placed setup, top | no worse than -44 ps | -137.8 ps (miss after three attempts) | `runs/place_top.rst`, section 5 |
+| Placed setup, top | no worse than -44 ps | -196.8 ps from `make place-top`, -137.8 ps in the best trial (miss after three attempts) | `runs/place_top.rst`, sections 5 and 6 |
+| Global-route overflow, top | none | 783,589 after five passes (miss) | `make place-top`, `runs/place_top.rst`, section 6 |
 | Setup and hold, top | no negative slack | not reached: the top is not routed | |
 | SLVT share | at most 35% of cells | slice 23.3% synthesized, top 15.5% synthesized | `make cell-count` |
 | Slice utilization | 48% | 51% routed (over), core 129.2 x 143.6 um | `runs/route.rst` |
@@ -120,10 +123,13 @@ inputs, so use one `THREADS` throughout.
 
 - Top placement: three attempts (a region for the parent search in a 60 um
   hub, a denser region, and a 90 um hub) reached -137.8 ps against the
-  -44 ps target. The limit is the wire inside the parent search's one-cycle
-  control, whose logic alone has 84 to 229 ps of slack
-  (`runs/place_top.rst`). The top has no clock tree, routing or GDS, and its
-  global route still overflowed after the first extra passes.
+  -44 ps target, and the make chain at the kept settings -196.8 ps. The
+  limit is the wire inside the parent search's one-cycle control, whose
+  logic alone has 84 to 229 ps of slack, and now the ring input at the west
+  edge (`runs/place_top.rst`). The top has no clock tree, routing or GDS.
+- Top routing: the early global route of the placed top overflows by
+  783,589 after five passes, on M6 over the slices and on M2 to M5 in the
+  hub and spine.
 - Slice clock slew: 10 registers behind one clock gate see 67.8 ps at the
   typical corner against 60 ps, which needs another clock tree stage.
 - Slice routing: one M5 spacing between the pin `lane_vertex[278]` and a
@@ -132,7 +138,9 @@ inputs, so use one `THREADS` throughout.
 - The slice fills 51% of its core against 48%, from hold and slew buffers
   beyond the floorplan's allowance.
 - Flat timing has read the routed slice but only the placement estimate of
-  the top.
+  the top, with ideal clocks: setup -196.8 ps at the slow corner and
+  -32.8 ps at the fast one, hold +12.9 and +0.8 ps, and 431 top drivers
+  without parasitics, so the check fails.
 - The slice's port budgets were derived with the planned 30 um hub; the
   90 um hub lengthens the longest hub-to-slice path by about 60 um.
 - Bundles without bank conflicts are taken at 13.86 probes per cycle, not
