@@ -22,7 +22,8 @@ behind one clock gate reach 67.8 ps of slew at the typical corner against
 its size limit and placed 196.8 ps short of the clock at the slow corner
 by the make chain (137.8 ps in the best of three placement attempts), and
 its early global route overflows. It has no clock tree, routing or GDS. No
-level has a `SIGNOFF PASS`. The open items are listed below and in
+level has a `SIGNOFF PASS`: the slice's whole run ends in `SIGNOFF OPEN`
+(26 groups passed, `routing` and `clocks` open on the pending list). The open items are listed below and in
 `signoff/pending`.
 
 The RTL is frozen from this point, and so is the outline: the slice at
@@ -83,11 +84,12 @@ register crossing test with late-resolving synchronizers, bench runs with
 random SRAM content), `signoff run --only lock,design,bench,coverage` at
 both levels with mutants at the top, the slice flow through placement and scan with the
 floorplan check and a shift through every chain, the four-state reset check,
-and `signoff run --early` on the placed slice and the synthesized top. It
-took 29 minutes on 8 threads from a fresh clone, over the 20 that CI aims
-at, most of it in the Python tests (11 minutes, of which the crossing test's
-two Verilator builds are the largest part) and the mutants (7 minutes).
-Coverage at both levels has been added since, for about 3.5 minutes more.
+and `signoff run --early` on the placed slice and the synthesized top. From
+a fresh clone with an empty environment it passed at commit "FLOW_HOME
+exported by the Makefile" in 30.6 minutes on 8 threads, run at low priority
+beside other runs, against the 20 that CI aims at. Most of it is the Python
+tests (12.6 minutes, of which the crossing test's two Verilator builds are
+the largest part) and the mutants (7 minutes).
 
 `make signoff` rebuilds both levels as far as their flows go (the slice to
 GDS and views, the top to placement), runs `signoff run` on each level and
