@@ -274,6 +274,34 @@ that placement and repair add inside the region join it before each
 legalization. The pair queue stays outside and follows the east strip,
 where the parent results leave the die.
 
+9.2 Ring stages
+---------------
+
+The ring's three stages (doc/spec.rst) are placed in exclusive regions of
+their own, each sized from the area of its cells at 50%
+(``STAGE_REGION_DENSITY``), as given in the following table. Registers are
+assigned by name and the other cells by the vote of section 9.1, except
+that a cell whose labelled neighbours belong to more than one unit stays
+free, so that logic shared by two stages lies on the wire between them.
+
+=====  ===========================================  ==============================================
+Stage  Cells                                        Region
+=====  ===========================================  ==============================================
+E0     stripe and held registers, the flit counts,  the hub's width, just north of the parent
+       the slices' credit counters                  search
+E1     middle stage, mid-spine stripe register      central vertical channel, against the core's
+                                                    north edge
+E2     east stage                                   east strip, against the core's north edge
+=====  ===========================================  ==============================================
+
+E1 and E2 stand north of the spine, not on it, so that the 525-bit ring bus
+runs on M6 over the north half of the north slices, away from the band
+along the spine where the wiring of every slice pin lies. The ring's pins
+follow its stages: ``rx_*`` on the west edge north of the parent search and
+``tx_*`` on the east edge north of the spine. The parent results leave on
+the east edge south of the spine, so that the pair bus runs over the south
+slices.
+
 10. Top pins
 ============
 
@@ -284,11 +312,11 @@ pin stands on the north edge, and no south pin stands in front of a slice.
 =====================  ===========================  =====================================
 Ports                  Edge                         Position
 =====================  ===========================  =====================================
-``rx_*``               west                         assigned by the pin placer
-``probe_*``            west                         assigned by the pin placer
-``kill_*``             west                         assigned by the pin placer
-``tx_*``               east                         assigned by the pin placer
-``parent_*``           east                         assigned by the pin placer
+``rx_*``               west                         north of the parent search region
+``probe_*``            west                         beside the parent search region
+``kill_*``             west                         beside the parent search region
+``tx_*``               east                         north of the spine's centre line
+``parent_*``           east                         south of the spine's centre line
 ``apb_*``              south                        within the hub (x below 90 um)
 ``clk``, ``rst_n``     south                        fixed in the central channel
 ``scan_*``             south                        channels and east strip

@@ -1,6 +1,6 @@
 # ============================================================================
 # place_top.tcl
-# Top placement with the parent search in a hub region
+# Top placement with the parent search and the ring stages in regions
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -44,11 +44,37 @@ buffer_ports
 # because the slot table is read in the cycle that loads them. Only wire
 # then lies between them and the pair queue, which stays free to follow
 # the east strip.
-proc search_member {name} {
+# The ring's three stages stand where the plan puts them: the west stage
+# (E0), with the flit counts that read it and the slices' credit counters
+# that gate rx_ready, in the hub north of the parent search, the middle stage (E1) in the
+# central vertical channel and the east stage (E2) in the east strip. Left
+# free, the placer smeared every 525-bit stage along the whole spine, which
+# then held 17,000 cells and the buses' local wiring in 12 um and overflowed
+# on every layer near it (runs/place_top.rst, section 7).
+set unit_names {other search west middle east}
+
+proc unit_of {name} {
   if {[string match "u_psearch.u_pair_queue.*" $name]} {
     return 0
   }
-  expr {[string match "u_psearch.*" $name] || [string match "u_xbar.*" $name]}
+  if {[string match "u_psearch.*" $name] || [string match "u_xbar.*" $name]} {
+    return 1
+  }
+  foreach pattern {u_fwd.stripe_* u_fwd.held_* u_fwd.u_stripe_gate.* u_fwd.u_held_gate.* \
+    u_fwd.group_* u_fwd.quarter_* u_fwd.count_* u_fwd.misplaced_* u_fwd.credit*} {
+    if {[string match $pattern $name]} {
+      return 2
+    }
+  }
+  foreach pattern {u_fwd.u_stage_middle.* u_fwd.spine_* u_fwd.u_spine_gate.*} {
+    if {[string match $pattern $name]} {
+      return 3
+    }
+  }
+  if {[string match "u_fwd.u_stage_east.*" $name]} {
+    return 4
+  }
+  return 0
 }
 
 proc region_candidate {inst} {
@@ -56,16 +82,17 @@ proc region_candidate {inst} {
   expr {[$master getType] eq "CORE" && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}}
 }
 
-# Combinational cells carry no unit name, so each takes the side that most
-# of its neighbours on nets of at most 32 pins already have.
+# Combinational cells carry no unit name after synthesis, so each takes the
+# unit that most of its neighbours on nets of at most 32 pins already have.
 proc label_cells {block} {
+  set units [llength $::unit_names]
   set label [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![region_candidate $inst] || [string match "_*" $name]} {
       continue
     }
-    dict set label $name [search_member $name]
+    dict set label $name [unit_of $name]
   }
   for {set round 0} {$round < 12} {incr round} {
     set found [dict create]
@@ -74,7 +101,7 @@ proc label_cells {block} {
       if {[dict exists $label $name] || ![region_candidate $inst]} {
         continue
       }
-      set votes {0 0}
+      set votes [lrepeat $units 0]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
@@ -83,12 +110,27 @@ proc label_cells {block} {
         foreach other [$net getITerms] {
           set other_name [[$other getInst] getName]
           if {$other_name ne $name && [dict exists $label $other_name]} {
-            lset votes [dict get $label $other_name] [expr {[lindex $votes [dict get $label $other_name]] + 1}]
+            set unit [dict get $label $other_name]
+            lset votes $unit [expr {[lindex $votes $unit] + 1}]
           }
         }
       }
-      if {[lindex $votes 0] + [lindex $votes 1] > 0} {
-        dict set found $name [expr {[lindex $votes 1] > [lindex $votes 0]}]
+      set best 0
+      set total 0
+      for {set unit 0} {$unit < $units} {incr unit} {
+        incr total [lindex $votes $unit]
+        if {[lindex $votes $unit] > [lindex $votes $best]} {
+          set best $unit
+        }
+      }
+      # A cell between two stages of the ring, or between a stage and the
+      # rest, stays free, so that the placer puts it on the wire between
+      # them rather than in one of the stages' regions.
+      if {$best >= 2 && [lindex $votes $best] < $total} {
+        set best 0
+      }
+      if {$total > 0} {
+        dict set found $name $best
       }
     }
     if {[dict size $found] == 0} {
@@ -108,54 +150,136 @@ proc region_box_contains {box inst} {
   expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}
 }
 
-set label [label_cells $block]
-set search_cells {}
-set search_area 0.0
-dict for {name member} $label {
-  if {$member} {
-    set inst [$block findInst $name]
-    lappend search_cells $inst
-    set search_area [expr {$search_area + [master_area [$inst getMaster]]}]
+proc dict_value {dictionary key default} {
+  if {[dict exists $dictionary $key]} {
+    return [dict get $dictionary $key]
   }
+  return $default
 }
-utl::info FLW 201 [format "Parent search region: %d of %d labelled cells, %.1f um2." \
-  [llength $search_cells] [dict size $label] $search_area]
+
+set label [label_cells $block]
+set unit_cells [dict create]
+set unit_area [dict create]
+dict for {name unit} $label {
+  set inst [$block findInst $name]
+  dict lappend unit_cells $unit $inst
+  dict set unit_area $unit [expr {[dict_value $unit_area $unit 0.0] + [master_area [$inst getMaster]]}]
+}
+for {set unit 1} {$unit < [llength $unit_names]} {incr unit} {
+  utl::info FLW 201 [format "Unit %s: %d of %d labelled cells, %.1f um2." [lindex $unit_names $unit] \
+    [llength [dict_value $unit_cells $unit {}]] [dict size $label] [dict_value $unit_area $unit 0.0]]
+}
 
 set core [$block getCoreArea]
 set row_height 0.27
-set region_density $::env(SEARCH_REGION_DENSITY)
-set region_west [ord::dbu_to_microns [$core xMin]]
-set region_east [expr {$::env(TOP_HUB_WIDTH) - 2.0}]
-set region_height [expr {$search_area / $region_density / ($region_east - $region_west)}]
-set region_height [expr {ceil($region_height / (2 * $row_height)) * 2 * $row_height}]
-set centre [expr {([ord::dbu_to_microns [$core yMin]] + [ord::dbu_to_microns [$core yMax]]) / 2.0}]
-set region_south [expr {round(($centre - $region_height / 2.0) / $row_height) * $row_height}]
-set region_north [expr {$region_south + $region_height}]
-utl::info FLW 202 [format "Parent search region %.3f %.3f %.3f %.3f um at %.0f%%." \
-  $region_west $region_south $region_east $region_north [expr {100 * $region_density}]]
+set core_west [ord::dbu_to_microns [$core xMin]]
+set core_east [ord::dbu_to_microns [$core xMax]]
+set core_south [ord::dbu_to_microns [$core yMin]]
+set core_north [ord::dbu_to_microns [$core yMax]]
+set centre [expr {($core_south + $core_north) / 2.0}]
 
-set region [odb::dbRegion_create $block search_region]
-$region setRegionType EXCLUSIVE
-set region_box [odb::dbBox_create $region \
-  [ord::microns_to_dbu $region_west] [ord::microns_to_dbu $region_south] \
-  [ord::microns_to_dbu $region_east] [ord::microns_to_dbu $region_north]]
-set group [odb::dbGroup_create $region search_group]
-foreach inst $search_cells {
-  $group addInst $inst
+# A region's height follows from its cells' area at the given density and
+# its width, rounded up to pairs of rows.
+proc region_height {area density width} {
+  set height [expr {$area / $density / $width}]
+  expr {ceil($height / (2 * $::row_height)) * 2 * $::row_height}
+}
+
+proc snap_row {y} {
+  expr {round($y / $::row_height) * $::row_height}
+}
+
+# Parent search and crossbar: the width of the hub less 2 um, centred on
+# the spine.
+set region_density $::env(SEARCH_REGION_DENSITY)
+set stage_density $::env(STAGE_REGION_DENSITY)
+set hub_east [expr {$::env(TOP_HUB_WIDTH) - 2.0}]
+set height [region_height [dict get $unit_area 1] $region_density [expr {$hub_east - $core_west}]]
+set search_south [snap_row [expr {$centre - $height / 2.0}]]
+set search_north [expr {$search_south + $height}]
+dict set boxes 1 [list $core_west $search_south $hub_east $search_north]
+
+# West stage: the hub's full width, just north of the parent search.
+set height [region_height [dict get $unit_area 2] $stage_density [expr {$hub_east - $core_west}]]
+set west_south [expr {$search_north + 2 * $row_height}]
+dict set boxes 2 [list $core_west $west_south $hub_east [expr {$west_south + $height}]]
+
+# The ring's stages stand north of the spine, so that the 525-bit ring
+# bus runs on M6 over the north half of the north slices. Centred on the
+# spine, they put it in the same band as every slice pin's wiring, and M6
+# overflowed there (runs/place_top.rst, section 7).
+#
+# Middle stage: the central vertical channel, against the core's north
+# edge. Slices stand from the die's west edge, not the core's.
+set slice_width [slice_width]
+set middle_west [expr {$::env(TOP_HUB_WIDTH) + 2 * $slice_width + $::env(TOP_CHANNEL)}]
+set middle_east [expr {$middle_west + $::env(TOP_CHANNEL)}]
+set height [region_height [dict get $unit_area 3] $stage_density $::env(TOP_CHANNEL)]
+set middle_north [snap_row [expr {$core_north - $row_height}]]
+dict set boxes 3 [list $middle_west [expr {$middle_north - $height}] $middle_east $middle_north]
+
+# East stage: the east strip, against the core's north edge.
+set east_west [expr {$core_east - $::env(TOP_EAST_WIDTH) + 0.5}]
+set height [region_height [dict get $unit_area 4] $stage_density [expr {$core_east - $east_west}]]
+set east_north [snap_row [expr {$core_north - $row_height}]]
+dict set boxes 4 [list $east_west [expr {$east_north - $height}] $core_east $east_north]
+
+set groups [dict create]
+dict for {unit box} $boxes {
+  set name [lindex $unit_names $unit]
+  lassign $box west south east north
+  utl::info FLW 202 [format "Region %s %.3f %.3f %.3f %.3f um." $name $west $south $east $north]
+  set region [odb::dbRegion_create $block ${name}_region]
+  $region setRegionType EXCLUSIVE
+  set region_box [odb::dbBox_create $region \
+    [ord::microns_to_dbu $west] [ord::microns_to_dbu $south] \
+    [ord::microns_to_dbu $east] [ord::microns_to_dbu $north]]
+  set group [odb::dbGroup_create $region ${name}_group]
+  foreach inst [dict get $unit_cells $unit] {
+    $group addInst $inst
+  }
+  dict set groups $unit [list $group $region_box]
 }
 
 # Buffers that timing-driven placement and repair place inside the region
 # join its group, since the resizer gives a new cell no group and the
 # legalizer would push it out.
-proc adopt_region_cells {block group box} {
+proc adopt_region_cells {block groups} {
   set adopted 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] eq "NULL" && [region_candidate $inst] && [region_box_contains $box $inst]} {
-      $group addInst $inst
-      incr adopted
+    if {[$inst getGroup] ne "NULL" || ![region_candidate $inst]} {
+      continue
+    }
+    dict for {unit entry} $groups {
+      lassign $entry group box
+      if {[region_box_contains $box $inst]} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
     }
   }
-  utl::info FLW 203 "Cells adopted into the parent search region: $adopted."
+  utl::info FLW 203 "Cells adopted into the regions: $adopted."
+}
+
+# The ring's pins face its stages: rx_* on the west edge beside the west
+# stage and tx_* on the east edge beside the east stage, both north of the
+# spine. The parent results leave south of it, so that the pair bus runs
+# over the south slices. Probes and kills enter beside the parent search.
+proc apply_top_pin_constraints {} {
+  global boxes core_south core_north centre
+  set hub $::env(TOP_HUB_WIDTH)
+  set slice_width [slice_width]
+  set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+  set east_edge [expr {$die_width - $::env(TOP_EAST_WIDTH)}]
+  lassign [dict get $boxes 1] - search_south - search_north
+  clear_io_pin_constraints
+  set_io_pin_constraint -region left:$search_north-$core_north -pin_names {rx_*}
+  set_io_pin_constraint -region left:$search_south-$search_north -pin_names {probe_* kill_*}
+  set_io_pin_constraint -region right:$centre-$core_north -pin_names {tx_*}
+  set_io_pin_constraint -region right:$core_south-$centre -pin_names {parent_*}
+  set_io_pin_constraint -region bottom:0-$hub -pin_names {apb_*}
+  set_io_pin_constraint -region bottom:[expr {$hub + $slice_width}]-$east_edge -pin_names {scan_*}
 }
 
 # ----------------------------------------------------------------------------
@@ -167,13 +291,13 @@ step_start
 global_placement -density $::env(PLACE_DENSITY) -overflow $::env(PLACE_OVERFLOW)
 step_report "Global placement for pin assignment"
 
-apply_pin_constraints $design
+apply_top_pin_constraints
 place_pins {*}[pin_placement_arguments $design]
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -overflow $::env(PLACE_OVERFLOW)
 step_report "Timing-driven global placement"
-adopt_region_cells $block $group $region_box
+adopt_region_cells $block $groups
 
 # The top's cells stand in strips between the slices, where the placer
 # diverges before it reaches a low overflow. It stops earlier there, and
@@ -194,7 +318,7 @@ report_tns -digits 1
 repair_design
 repair_timing -setup -skip_last_gasp
 step_report "Repair"
-adopt_region_cells $block $group $region_box
+adopt_region_cells $block $groups
 
 # ----------------------------------------------------------------------------
 # Detailed placement
@@ -230,3 +354,7 @@ write_db $::env(OUTPUT)
 global_route -verbose -congestion_report_file $reports/4_place_congestion.rpt -allow_congestion \
   -congestion_iterations 5
 step_report "Global route"
+
+source [file dirname [info script]]/congestion_map.tcl
+write_congestion_map $reports/4_place_congestion_map.txt {M2 M3 M4 M5 M6 M7} 15
+step_report "Congestion map"

@@ -42,6 +42,7 @@ PLACE_DENSITY          := 0.60
 SLICE_PLACE_OVERFLOW   := 0.1
 TOP_PLACE_OVERFLOW     := 0.3
 SEARCH_REGION_DENSITY  := 0.60
+STAGE_REGION_DENSITY   := 0.50
 
 # Clock tree and repair. Margins are in ps, the unit that the constraints set.
 CTS_ROOT_BUFFER        := BUFx12_ASAP7_75t_L
@@ -214,13 +215,74 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/2_floorplan.odb OUTPUT=$@ $(PDN_SETTINGS) $(TOP_VIEWS))
 
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place_top.tcl $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(SEARCH_REGION_DENSITY) \
+	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(SEARCH_REGION_DENSITY) $(STAGE_REGION_DENSITY) \
 	  $(TOP_ROUTING_LAYERS) $(THREADS))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	$(call pnr_run,flow/place_top.tcl,$(TOP_DIR)/logs/4_place.log,\
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/3_pdn.odb OUTPUT=$@ SDC=$(TOP_SDC) \
 	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports PLACE_DENSITY=$(PLACE_DENSITY) \
-	  PLACE_OVERFLOW=$(TOP_PLACE_OVERFLOW) SEARCH_REGION_DENSITY=$(SEARCH_REGION_DENSITY) $(TOP_VIEWS))
+	  PLACE_OVERFLOW=$(TOP_PLACE_OVERFLOW) SEARCH_REGION_DENSITY=$(SEARCH_REGION_DENSITY) \
+	  STAGE_REGION_DENSITY=$(STAGE_REGION_DENSITY) $(TOP_VIEWS))
+
+# Clock tree to GDS. The top reads the slice's views at every corner, and
+# runs the shared stage scripts through flow/top_stage.tcl, which widens the
+# legalization window and bounds the overflow passes of global route.
+TOP_VIEWS_ALL = $(TOP_VIEWS) BLOCK_LIB_FAST=$(SLICE_DIR)/fxu_slice_fast.lib \
+  BLOCK_LIB_TYPICAL=$(SLICE_DIR)/fxu_slice_typical.lib
+TOP_CONGESTION_ITERATIONS := 10
+TOP_STAGE = flow/top_stage.tcl
+TOP_STAGE_ENV = $(TOP_VIEWS_ALL) TOP_CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS)
+TOP_LIBS = $(SLICE_DIR)/fxu_slice_slow.lib $(SLICE_DIR)/fxu_slice_fast.lib $(SLICE_DIR)/fxu_slice_typical.lib
+
+.PHONY: cts-top groute-top route-top eco-top final-top gds-top
+cts-top: $(TOP_DIR)/5_cts.odb
+groute-top: $(TOP_DIR)/6_groute.odb
+route-top: $(TOP_DIR)/6_route.odb
+eco-top: $(TOP_DIR)/6_eco.odb
+final-top: $(TOP_DIR)/6_final.odb
+gds-top: $(TOP_DIR)/6_final.gds
+
+$(TOP_DIR)/5_cts.hash: $(TOP_DIR)/4_scan.odb $(TOP_SDC) $(TOP_LIBS) flow/cts.tcl $(TOP_STAGE) $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(CTS_SETTINGS) $(THREADS))
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash
+	$(call pnr_run,$(TOP_STAGE),$(TOP_DIR)/logs/5_cts.log,\
+	  STAGE_SCRIPT=flow/cts.tcl DESIGN=fxu_top INPUT=$(TOP_DIR)/4_scan.odb OUTPUT=$@ SDC=$(TOP_SDC) \
+	  REPORTS=$(TOP_DIR)/reports $(CTS_SETTINGS) $(TOP_STAGE_ENV))
+
+$(TOP_DIR)/6_groute.hash: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/groute.tcl $(TOP_STAGE) $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(ROUTE_SETTINGS) $(TOP_ROUTING_LAYERS) $(TOP_CONGESTION_ITERATIONS) $(THREADS))
+$(TOP_DIR)/6_groute.odb: $(TOP_DIR)/6_groute.hash
+	$(call pnr_run,$(TOP_STAGE),$(TOP_DIR)/logs/6_groute.log,\
+	  STAGE_SCRIPT=flow/groute.tcl DESIGN=fxu_top INPUT=$(TOP_DIR)/5_cts.odb OUTPUT=$@ SDC=$(TOP_SDC) \
+	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports $(ROUTE_SETTINGS) $(TOP_STAGE_ENV))
+
+# Detailed routing starts only from a global route without overflow.
+$(TOP_DIR)/6_route.hash: $(TOP_DIR)/6_groute.odb flow/droute.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(TOP_ROUTING_LAYERS) $(THREADS))
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.hash
+	@python3 scripts/groute_overflow.py $(TOP_DIR)/logs/6_groute.log
+	$(call pnr_run,flow/droute.tcl,$(TOP_DIR)/logs/6_route.log,\
+	  DESIGN=fxu_top INPUT=$(TOP_DIR)/6_groute.odb OUTPUT=$@ \
+	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports $(TOP_VIEWS_ALL))
+
+$(TOP_DIR)/6_eco.hash: $(TOP_DIR)/6_route.odb $(TOP_SDC) flow/eco.tcl flow/extract.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(ROUTE_SETTINGS) $(TOP_ROUTING_LAYERS) $(THREADS))
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.hash
+	$(call pnr_run,flow/extract.tcl,$(TOP_DIR)/logs/6_eco_extract.log,\
+	  INPUT=$(TOP_DIR)/6_route.odb OUTPUT=$(TOP_DIR)/6_route.spef $(TOP_VIEWS_ALL))
+	$(call pnr_run,flow/eco.tcl,$(TOP_DIR)/logs/6_eco.log,\
+	  DESIGN=fxu_top INPUT=$(TOP_DIR)/6_route.odb SPEF=$(TOP_DIR)/6_route.spef OUTPUT=$@ \
+	  SDC=$(TOP_SDC) REPORTS=$(TOP_DIR)/reports $(ROUTE_SETTINGS) $(TOP_VIEWS_ALL))
+
+$(TOP_DIR)/6_final.hash: $(TOP_DIR)/6_eco.odb $(TOP_SDC) flow/final.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,)
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.hash
+	$(call pnr_run,flow/final.tcl,$(TOP_DIR)/logs/6_final.log,\
+	  DESIGN=fxu_top INPUT=$(TOP_DIR)/6_eco.odb OUTPUT=$@ SDC=$(TOP_SDC) \
+	  REPORTS=$(TOP_DIR)/reports $(TOP_VIEWS_ALL))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds
+	$(call gds_run,fxu_top,$(TOP_DIR),$(abspath $(SLICE_DIR)/fxu_slice.lef),$(abspath $(SLICE_DIR)/6_final.gds))
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -36,6 +36,8 @@ No.    Level        Change                               Stage reached     WNS  
 19     slice        12 registers a gate, last slew       sign-off          +25 ps   0           +10 ps  0         1    9,377       ``route.rst``
                     repair, extraction apart
 20     top          make chain, 90 um hub, 8 threads     placement         -197 ps  -230 ns     n/a     783,589   n/a  n/a         ``place_top.rst``
+21     top          ring stages in regions on the spine  placement         -1017    -241 ns     n/a     656,616   n/a  n/a         ``place_top.rst``
+                                                                           ps
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

@@ -241,8 +241,78 @@ slow    -196.8 ps       -238.6 ns      +12.9 ps
 fast    -32.8 ps        -62.8 ps       +0.8 ps
 ======  ==============  =============  ========
 
-7. Not run
-==========
+7. Where the overflow lies
+==========================
+
+The placed database of section 6 was routed globally again with one
+overflow pass, and the usage and capacity of every gcell were read per
+layer (``flow/congestion_map.tcl`` writes the same map in 15 um tiles).
+The reading gave the following.
+
+- The overflow lies in a band from about 105 to 210 um, over the full
+  width of the die, on M6 and on M2 and M4 (which the slices block, so the
+  router spills onto them only where it has no choice), and on M3, M5 and
+  M7 only in the hub's parent search region.
+- Far from the spine, M6 over a slice carries 3 of its 6 usable tracks a
+  gcell: the 1,500 or so nets that cross any north-to-south cut through the
+  slices (1,496 at x = 300 um) already spread over the whole height.
+- The 12 um spine held 17,058 cells (2,899 um2 in about 6,850 um2 of rows)
+  against 7% to 10% in the vertical channels and the east strip. All six
+  525-bit registers of the ring (stripe, held, and the middle and east
+  stages' output and skid registers) were spread along the spine from
+  x = 145 to 650 um, and their local wiring and the slice pins' wiring
+  shared the band.
+
+The plan puts the ring's stages at the west edge (E0), the middle of the
+spine (E1) and the east edge (E2), and keeps only repeaters and spine
+registers in the spine and channels (doc/floorplan.rst, section 9.2).
+
+8. Ring stages in regions (run 21)
+==================================
+
+The place stage then put each ring stage into an exclusive region of its
+own, as the parent search is: E0 in the hub just north of the parent
+search, E1 in the central vertical channel and E2 in the east strip, both
+centred on the spine, at 50% density. ``rx_*`` were held to the west edge
+north of the parent search, ``probe_*`` and ``kill_*`` beside it, and
+``tx_*`` to the east edge within 60 um of the spine. Every other setting was
+that of section 6. The figures are given in the following table.
+
+=======================================  ===============  ===============
+Step                                     Section 6        Run 21
+=======================================  ===============  ===============
+Cells in the spine                       17,058           11,933
+Nets across x = 380 um                   1,488            2,541
+Legalization                             526 s            81 s
+Worst setup after legalization           -654.9 ps        -1,396.9 ps
+Worst setup after final legalization     -196.8 ps        -1,016.9 ps
+TNS after final legalization             -230 ns          -241 ns
+Early global route, five passes          783,589          656,616
+  of which M6                            274,883          492,220
+  of which M3, M5 and M7                 280,149          9,104
+=======================================  ===============  ===============
+
+Two things were read from it.
+
+- The vertical overflow in the hub was gone, but M6 overflowed more, in the
+  same band: the regions of E1 and E2 were centred on the spine, so the
+  ring's 525 wires ran in the band that the slice pins' wiring already
+  filled.
+- The worst paths ran from ``u_fwd.stripe_flit`` through the flit's
+  population count to ``u_fwd.group_messages`` (-1,016.9 ps), whose
+  registers had been left free and placed 300 um from the stripe register,
+  and around the middle stage's ``in_ready`` (-279.1 ps), because cells
+  shared by two stages had been voted into one stage's region.
+
+The place stage therefore now counts the flit counts and the credit
+counters with E0, leaves a cell whose neighbours belong to more than one
+stage free, and stands E1 and E2 against the north edge of the core, with
+``tx_*`` on the east edge north of the spine and ``parent_*`` south of it,
+so that the ring bus runs over the north half of the north slices and the
+pair bus over the south slices.
+
+10. Not run
+===========
 
 The top has no clock tree, routing or GDS, so no sign-off figure of the top
 beyond the synthesized netlist (size, lock, bench, mutants, coverage) exists.
