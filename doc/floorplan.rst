@@ -393,9 +393,12 @@ overflow of 0.1, so it stops at 0.3 and legalization follows. With the
 region of section 9.1 in the 90 um hub, the placed top is 137.8 ps short
 of the clock at the slow corner in the best trial and 196.8 ps short from
 the make chain, against the -44 ps that placement must reach. Its early
-global route overflows by 783,589 after five passes, most on M6 over the
-slices, so the top's routing resources need planning before its clock
-tree. The failing paths are the parent search's one-cycle control paths
+global route overflowed by 783,589 after five passes (run 20), in a band
+along the spine where the ring's registers had been spread, so the ring's
+stages now have regions of their own (section 9.2); with them the
+overflow falls to 256,015 and the placed top is 587.9 ps short (run 22),
+from one cell of the flit count voted into the middle stage's region
+(``runs/place_top.rst``, section 9). The failing paths are the parent search's one-cycle control paths
 from the return registers to the first-hit select and the bundle head, and
 from the result packer back to the bundle head, which have 84 to 229 ps of
 slack without wires. The top has no clock tree yet.

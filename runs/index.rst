@@ -38,6 +38,7 @@ No.    Level        Change                               Stage reached     WNS  
 20     top          make chain, 90 um hub, 8 threads     placement         -197 ps  -230 ns     n/a     783,589   n/a  n/a         ``place_top.rst``
 21     top          ring stages in regions on the spine  placement         -1017    -241 ns     n/a     656,616   n/a  n/a         ``place_top.rst``
                                                                            ps
+22     top          ring stages north of the spine       placement         -588 ps  -186 ns     n/a     256,015   n/a  n/a         ``place_top.rst``
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

@@ -65,9 +65,9 @@ Final legalization (wide window)         placed every cell, largest move
 Worst setup after final legalization     -996.5 ps, TNS -5,401 ns
 =======================================  ==========================
 
-The placed top is shown in ``runs/fxu_top_place.png`` (slices dark grey,
-the parent search in magenta, the ring path in orange). The parent search
-lies along the whole spine and up the east strip rather than in the hub.
+The picture of this run was replaced by those of later runs and is not
+kept. It showed the parent search along the whole spine and up the east
+strip rather than in the hub.
 
 The worst endpoints are registers of the result packer
 (``u_psearch.u_result_pack.decide`` and ``found``), whose inputs come from
@@ -194,7 +194,7 @@ place stage now stops that reading after five passes.
 ``make place-top`` at 8 threads, with the views of the routed slice of
 ``runs/route.rst`` section 3 and the netlist with the guarded invariant
 checks (53,767 cells), gave the figures in the following table. The picture
-is ``runs/fxu_top_place.png`` (slices dark grey, the parent search in
+is ``runs/fxu_top_place_run20.png`` (slices dark grey, the parent search in
 magenta, the ring path in orange, the crossbar in blue).
 
 =======================================  ===============================
@@ -310,6 +310,52 @@ stage free, and stands E1 and E2 against the north edge of the core, with
 ``tx_*`` on the east edge north of the spine and ``parent_*`` south of it,
 so that the ring bus runs over the north half of the north slices and the
 pair bus over the south slices.
+
+9. Ring stages north of the spine (run 22)
+=========================================
+
+``make place-top`` with the changes that close section 8 labelled 4,919
+cells (891.5 um2) into E0, 2,668 (604.5 um2) into E1 and 1,586
+(433.1 um2) into E2, and placed E1 at 362.1 to 374.1 um by 199.5 to
+300.5 um and E2 at 646.2 to 660.7 um by 240.6 to 300.5 um. The figures
+are given in the following table.
+
+=======================================  ===============  ===============
+Step                                     Run 21           Run 22
+=======================================  ===============  ===============
+Timing-driven global placement           1,210 s          1,232 s
+Legalization                             81 s             133 s
+Worst setup after legalization           -1,396.9 ps      -1,030.3 ps
+Worst setup after final legalization     -1,016.9 ps      -587.9 ps
+TNS after final legalization             -241 ns          -186 ns
+Early global route, five passes          656,616          256,015
+  of which M6                            492,220          182,614
+  of which M2 and M4                     155,292          68,179
+=======================================  ===============  ===============
+
+The overflow fell to 39% of run 21's and 33% of run 20's. The map that the
+place stage now writes (``reports/4_place_congestion_map.txt``) puts what
+is left of M6 over the two west columns of slices, in both rows, and over
+the north row, where the ring bus now runs; the band along the spine in
+the east half is nearly clear.
+
+The TNS is the lowest of the make chain's runs (-230 ns in run 20), but the
+worst paths still run from ``u_fwd.stripe_flit`` through the population
+count to ``u_fwd.group_messages`` (-587.9 ps). Their cells were read with
+their positions: the stripe register and the count registers stand in
+E0's region (x = 46 to 87 um, y = 204 to 224 um), but one XOR of the count
+(``_55278_``) was voted into E1's region at x = 363 um, and the path
+crosses the die to it and back through 18 buffers. The vote labels a cell
+in the round in which its first neighbours are labelled, so a cell of the
+count whose first labelled neighbour was a mid-spine register went to E1
+although most of its fan-out stays in E0. The next attempt labels a cell
+into a stage only when all of its neighbours, labelled or not, belong to
+that stage's registers or cells, and leaves every other cell free.
+
+The placed top of run 22 is ``runs/fxu_top_place.png`` (slices dark grey,
+the parent search and pair queue in magenta, the crossbar in blue, the
+ring in orange): E0 north of the parent search in the hub, E1 at the north
+end of the central channel and E2 at the north end of the east strip.
 
 10. Not run
 ===========

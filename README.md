@@ -12,16 +12,21 @@ are in `doc/interface.rst`.
 ![Routed slice](runs/fxu_slice_route.png)
 
 The routed slice, north edge (spine side) at the top, with the eight SRAMs
-in dark grey. The placed top is in `runs/fxu_top_place.png`, with the parent search
-(magenta) in its region of the 90 um hub.
+in dark grey. The placed top of run 22 is in `runs/fxu_top_place.png`, with the
+parent search (magenta) in its region of the 90 um hub and the ring's three
+stages (orange) north of it, at the north end of the central channel and at
+the north end of the east strip.
 
 **Status: not signed off.** The slice is routed, with its GDS and views,
 and its whole `signoff run` passes every group but two: 10 clock pins
 behind one clock gate reach 67.8 ps of slew at the typical corner against
 60 ps, and one M5 spacing remains at a pin. The top is synthesized within
-its size limit and placed 196.8 ps short of the clock at the slow corner
-by the make chain (137.8 ps in the best of three placement attempts), and
-its early global route overflows. It has no clock tree, routing or GDS. No
+its size limit. Its best placement was 137.8 ps short of the clock at the
+slow corner (a trial) and 196.8 ps short from the make chain (run 20);
+the make chain at this commit, which puts the ring's stages into regions
+of their own to clear the overflow along the spine, is 587.9 ps short
+(run 22). Its early global route overflows. It has no clock tree, routing
+or GDS. No
 level has a `SIGNOFF PASS`: the slice's whole run ends in `SIGNOFF OPEN`
 (26 groups passed, `routing` and `clocks` open on the pending list). The open items are listed below and in
 `signoff/pending`.
@@ -58,8 +63,8 @@ first reset", whose figures are in `runs/signoff.csv` and `runs/route.rst`.
 | Static IR drop, slice | at most 1.0% | 0.18% | slice sign-off, `ir` |
 | Power, slice | reported | 44.7 mW at the typical corner (SRAMs 37.4 mW) | slice sign-off, `power` |
 | Gate-level simulation, slice | every bench run | 12 runs pass on the synthesized and final netlists | slice sign-off, `gatesim` |
-| Placed setup, top | no worse than -44 ps | -196.8 ps from `make place-top`, -137.8 ps in the best trial (miss after three attempts) | `runs/place_top.rst`, sections 5 and 6 |
-| Global-route overflow, top | none | 783,589 after five passes (miss) | `make place-top`, `runs/place_top.rst`, section 6 |
+| Placed setup, top | no worse than -44 ps | -587.9 ps from `make place-top` at this commit (run 22); best -137.8 ps in a trial and -196.8 ps from the make chain at commit 6955f9c (run 20) (miss after three attempts) | `runs/place_top.rst`, sections 5, 6 and 9 |
+| Global-route overflow, top | none | 256,015 after five passes from `make place-top` at this commit (run 22); 783,589 from run 20 (miss) | `make place-top`, `runs/place_top.rst`, sections 6 to 9 |
 | Setup and hold, top | no negative slack | not reached: the top is not routed | |
 | SLVT share | at most 35% of cells | slice 23.3% synthesized, top 15.5% synthesized | `make cell-count` |
 | Slice utilization | 48% | 51% routed (over), core 129.2 x 143.6 um | `runs/route.rst` |
@@ -125,13 +130,22 @@ inputs, so use one `THREADS` throughout.
 
 - Top placement: three attempts (a region for the parent search in a 60 um
   hub, a denser region, and a 90 um hub) reached -137.8 ps against the
-  -44 ps target, and the make chain at the kept settings -196.8 ps. The
-  limit is the wire inside the parent search's one-cycle control, whose
-  logic alone has 84 to 229 ps of slack, and now the ring input at the west
-  edge (`runs/place_top.rst`). The top has no clock tree, routing or GDS.
-- Top routing: the early global route of the placed top overflows by
-  783,589 after five passes, on M6 over the slices and on M2 to M5 in the
-  hub and spine.
+  -44 ps target, and the make chain -196.8 ps (run 20). The limit there is
+  the wire inside the parent search's one-cycle control, whose logic alone
+  has 84 to 229 ps of slack. With the ring's stages in regions of their
+  own (runs 21 and 22), the make chain now gives -587.9 ps, because one
+  cell of the flit count was voted into the middle stage's region 300 um
+  from the rest of the count (`runs/place_top.rst`, section 9). The top
+  has no clock tree, routing or GDS; its make rules from the clock tree to
+  GDS are written but not run.
+- Top routing: the early global route of the placed top overflowed by
+  783,589 after five passes (run 20), in a band along the spine on M6 and
+  on M2 and M4, where all six ring registers and 17,000 cells stood in the
+  12 um spine. With the ring's stages in regions on the spine (run 21) the
+  hub's vertical overflow was gone but M6 overflowed more (656,616 in all).
+  Run 22 moves the ring north of the spine, and the overflow falls to
+  256,015, mostly on M6 over the two west columns of slices and the north
+  row.
 - Slice clock slew: 10 registers behind one clock gate see 67.8 ps at the
   typical corner against 60 ps, which needs another clock tree stage.
 - Slice routing: one M5 spacing between the pin `lane_vertex[278]` and a
