@@ -99,6 +99,14 @@ if {![info exists ::fxu_mode]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# For the same reason the scan data pins are timed for setup by the shift
+# mode alone: with scan enable at 0 no flip-flop selects its scan input.
+# Hold stays, because shift paths are real at every clock.
+if {![info exists ::fxu_mode]} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_pins */SI]
+}
+
 # ----------------------------------------------------------------------------
 # Port budgets, APB clock
 # ----------------------------------------------------------------------------

@@ -32,6 +32,14 @@ reads the ``flow`` file of the same level, so the two cannot drift apart. Every
 file sets the command units to ps and fF, because the SRAM Liberty is in ns
 and pF and would otherwise set the units if it were read first.
 
+With ``scan_en`` free, the top's ``flow`` file would time the shift paths
+for setup against the 888 ps core clock. It therefore drops the setup check
+from ``scan_en`` and ``scan_in`` and to every scan data pin (``SI``) of a
+flip-flop, and keeps their hold checks. The drop is safe because
+``scan_en`` is held at 0 in mode ``func``, where no flip-flop selects its
+scan input, and mode ``shift`` times the same paths against its 10 ns clock.
+The sign-off modes read the file with the mode set and keep every check.
+
 2. Clocks and variation
 =======================
 

@@ -55,8 +55,11 @@ buffer_ports
 # on every layer near it (runs/place_top.rst, section 7).
 set unit_names {other search west middle east}
 
+# The pair queue's credit returns to the search region through a register
+# that belongs on the spine between the two, so that register stays free
+# (run 27 placed it in the hub and the credit crossed the die in one cycle).
 proc unit_of {name} {
-  if {[string match "u_psearch.u_pair_queue.*" $name]} {
+  if {[string match "u_psearch.u_pair_queue.*" $name] || [string match "u_psearch.spine_credit*" $name]} {
     return 0
   }
   foreach pattern {u_psearch.* u_xbar.* u_modectl.*} {

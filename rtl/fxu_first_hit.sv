@@ -18,6 +18,7 @@ module fxu_first_hit
   input  logic                        commit,
 
   // Results
+  output logic [LANES-1:0]            candidate,
   output logic [LANES-1:0]            decide,
   output logic [LANES-1:0]            found,
   output logic [SLOTS-1:0]            kill_slots,
@@ -88,7 +89,8 @@ module fxu_first_hit
     end
   end
 
-  assign decide = {LANES{commit}} & open & stop & ~blocked;
+  assign candidate = open & stop & ~blocked;
+  assign decide    = {LANES{commit}} & candidate;
   assign found  = decide & hit;
 
   // ==========================================================================

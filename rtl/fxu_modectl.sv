@@ -126,15 +126,30 @@ module fxu_modectl
   // ==========================================================================
   // Level boundary
   // ==========================================================================
+  // The level end comes from the probe port in its cycle of acceptance, so
+  // the level count takes it one cycle later from a register, which keeps
+  // the incrementer's carry chain off the port's path.
+  logic level_end_seen;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      active_dense  <= DENSE_RESET;
-      active_sparse <= SPARSE_RESET;
-      level_count   <= '0;
-    end else if (level_end) begin
-      active_dense  <= threshold_dense;
-      active_sparse <= threshold_sparse;
-      level_count   <= level_count + 16'd1;
+      active_dense   <= DENSE_RESET;
+      active_sparse  <= SPARSE_RESET;
+      level_end_seen <= 1'b0;
+    end else begin
+      if (level_end) begin
+        active_dense  <= threshold_dense;
+        active_sparse <= threshold_sparse;
+      end
+      level_end_seen <= level_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      level_count <= '0;
+    end else if (level_end_seen) begin
+      level_count <= level_count + 16'd1;
     end
   end
 

@@ -67,6 +67,7 @@ module fxu_psearch
   logic [LANES-1:0]                             hit;
   logic [LANES*VERTEX_WIDTH-1:0]                lane_parent;
   logic                                         commit;
+  logic [LANES-1:0]                             candidate;
   logic [LANES-1:0]                             decide;
   logic [LANES-1:0]                             found;
   logic                                         hold;
@@ -211,6 +212,7 @@ module fxu_psearch
     .lane_last   (head_last),
     .hit         (hit),
     .commit      (commit),
+    .candidate   (candidate),
     .decide      (decide),
     .found       (found),
     .kill_slots  (kill_slots),
@@ -225,6 +227,7 @@ module fxu_psearch
     .reset            (reset),
     .scan_en          (scan_en),
     .commit           (commit),
+    .commit_candidate (candidate),
     .commit_decide    (decide),
     .commit_found     (found),
     .commit_slot      (head_slot),

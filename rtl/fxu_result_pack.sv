@@ -12,6 +12,7 @@ module fxu_result_pack
 
   // Commit from the first-hit select
   input  logic                                 commit,
+  input  logic [LANES-1:0]                     commit_candidate,
   input  logic [LANES-1:0]                     commit_decide,
   input  logic [LANES-1:0]                     commit_found,
   input  logic [LANES*SLOT_WIDTH-1:0]          commit_slot,
@@ -36,10 +37,13 @@ module fxu_result_pack
 
   localparam int RANK_WIDTH = $clog2(LANES);
   localparam int BEAT_WIDTH = $clog2(RESULT_LANES);
+  localparam int HALF       = LANES / 2;
 
   logic                                 pending;
   logic                                 phase;
   logic                                 two_beats;
+  logic [RANK_WIDTH:0]                  count_low;
+  logic [RANK_WIDTH:0]                  count_high;
   logic                                 credit_wait;
   logic                                 stay;
   logic                                 commit_clk;
@@ -79,7 +83,6 @@ module fxu_result_pack
   // in the cycle of a second beat either, so that the two never take the
   // last credit together. The children are read late, so the slot table
   // writes pause in the cycle after a hold.
-  assign two_beats   = count_ones(decide) > (RANK_WIDTH+1)'(RESULT_LANES);
   assign credit_wait = pending & phase & ~beat_credit;
   assign stay        = pending & (stall | credit_wait | (~phase & two_beats));
   assign hold        = stay | (pending & phase);
@@ -103,11 +106,18 @@ module fxu_result_pack
     .gated_clk (commit_clk)
   );
 
+  // The candidates equal the decided lanes in a commit cycle. Their count
+  // is registered in two halves, so that the hold path adds only two small
+  // counts and the candidates' path ends after an 8-lane count.
   always_ff @(posedge commit_clk) begin
-    decide <= commit_decide;
-    found  <= commit_found;
-    slot   <= commit_slot;
+    decide     <= commit_decide;
+    found      <= commit_found;
+    slot       <= commit_slot;
+    count_low  <= count_ones({HALF'(0), commit_candidate[HALF-1:0]});
+    count_high <= count_ones({HALF'(0), commit_candidate[LANES-1:HALF]});
   end
+
+  assign two_beats = count_low + count_high > (RANK_WIDTH+1)'(RESULT_LANES);
 
   // Credits: a commit takes one, returned at once when it has no result, and
   // a second beat takes its own

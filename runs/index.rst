@@ -12,7 +12,7 @@ folders at 4 threads. Runs 16, 19 and 24 were judged by a whole ``signoff
 run``, which found the first one's routing and slew misses
 (``route.rst``, section 3). Run 23's early global route stopped with a
 FastRoute error (``place_top.rst``, section 10). The overflow of runs 25
-and 26 is CUGR's total wire overflow, which is not comparable with
+to 28 is CUGR's total wire overflow, which is not comparable with
 FastRoute's figure of the earlier runs.
 
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
@@ -48,6 +48,10 @@ No.    Level        Change                               Stage reached     WNS  
 25     top          mode controller in the search        placement         -55 ps   -16 ns      n/a     154,564   n/a  n/a         ``place_top.rst``
                     region, CUGR reading
 26     top          last-gasp repair pass                placement         -55 ps   -14 ns      n/a     153,319   n/a  n/a         ``place_top.rst``
+27     top          bundle count from the candidates,    placement         -92 ps   -0.51 ns    n/a     153,458   n/a  n/a         ``place_top.rst``
+                    level count apart
+28     top          halved count, level end registered,  placement         -15 ps   -0.03 ns    n/a     150,341   n/a  n/a         ``place_top.rst``
+                    spine credit free
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

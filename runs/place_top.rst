@@ -522,7 +522,98 @@ this round on the placed top: strict stage labels (run 23, -139.0 ps), the
 mode controller in the search region (run 25, -54.9 ps) and the last-gasp
 pass (run 26, -55.0 ps). The target of -44 ps stays missed by 11 ps.
 
-13. Not run
+13. Bundle count and level count off the hold path (run 27)
+==========================================================
+
+The RTL is frozen, and the two changes below take their reason from the
+placed timing report of run 26 (``reports/4_place_setup.rpt``). Of its 215
+endpoints worse than -20 ps, 205 started at ``u_result_pack.decide`` or at
+the ``probe_valid`` port. The worst path read as follows.
+
+::
+
+    u_psearch.u_result_pack.decide[0]_reg/QN        42.1   42.1
+    _49510_/Y (XNOR2x2, popcount)                   ...   238.9
+    _53101_/Y (OR5x1, count above 8)                 ...   413.7
+    place12916/Y (BUFx16f, hold to 96 loads)         ...   556.9
+    u_psearch.u_bundle_fifo.head_slot[30]_reg/D     ...   869.5
+    slack (VIOLATED)                                      -55.0
+
+The packer counts its decided lanes to learn whether a bundle needs a second
+beat, and that count fed the hold, the commit and the bundle head's load
+select in one cycle. The count now comes from the first-hit select's
+candidates (its decided lanes without the commit term), which equal the
+decided lanes in every commit cycle, and is registered with them. The level
+counter took the level end from the ``probe_valid`` port (445 ps of input
+delay) into its 16-bit incrementer, so its next value was registered apart
+from it. The flow constraints also stopped timing the scan data pins for
+setup against the core clock (doc/flow.rst, section 1).
+
+Run 27 is ``make place-top`` at 8 threads with these changes. It gave
+-91.5 ps and a TNS of -514 ps, with three groups of paths left.
+
+- ``u_reset_pipe.core_reset`` to ``u_pair_queue.credit`` (-91.5 ps). The
+  credit register had been placed in the hub at x = 128 um, beside the
+  search region's ``spine_credit``, while its logic stood with the pair
+  queue at x = 493 um. The search region had taken ``spine_credit`` by its
+  name, although it is the spine stage of the credit's return.
+- ``probe_valid`` to ``level_count_next`` (-67.6 ps). Synthesis folded the
+  level end into the carry input of the separate incrementer, so the port
+  still ran through the carry chain.
+- ``head_slot`` to ``two_beats`` (-57.0 ps): a 16-lane count after the
+  candidates.
+
+Run 28 registers the level end once and counts it in the next cycle, which
+moves ``LEVEL_COUNT`` one cycle later and changes nothing else, registers
+the candidates' count as two 8-lane halves that the hold path adds, and
+leaves ``spine_credit`` out of the search region. The bench gives the same
+figures as before (12.85 probes per cycle, ring latency 3, probe to kill 7).
+The figures of the three runs are given in the following table.
+
+=======================================  ===============  ===============  ===============
+Step                                     Run 26           Run 27           Run 28
+=======================================  ===============  ===============  ===============
+Timing-driven global placement           1,435 s          1,455 s          1,429 s
+Legalization                             162 s            177 s            192 s
+Worst setup after legalization           -438.5 ps        -464.9 ps        -437.7 ps
+Repair                                   230 s            295 s            422 s
+Worst setup after final legalization     -55.0 ps         -91.5 ps         -14.6 ps
+TNS after final legalization             -14 ns           -0.51 ns         -0.03 ns
+CUGR total wire overflow                 153,319          153,458          150,341
+=======================================  ===============  ===============  ===============
+
+Run 28 meets the -44 ps that placement must reach. Its five failing
+endpoints are two ``parent_child`` outputs from the pair queue's occupancy
+(-14.6 and -5.0 ps) and three bits of the candidates' count (-4.4 ps and
+better). The figures are estimates, because the slices' views rest on the
+typical-only SRAM model.
+
+14. Global routers on the placed top
+====================================
+
+CUGR's overflow stays near 150,000 whatever the placement, so the reason
+was looked for in the routers. With every buffer removed from run 27's
+placement, CUGR still gave 146,999, so the repeaters in the spine are not
+its cause.
+
+FastRoute takes half of the M6 tracks over a slice as used because of a
+rule of its own. It halves a layer's capacity wherever a macro obstructs
+the layer below, if the layer's default via is wider than 0.8 of its track
+pitch, to leave room for those vias over macros (OpenROAD,
+``src/grt/src/GlobalRouter.cpp``, ``adjustTransitionLayers``). VIA67's M6
+enclosure is 54 nm on a 64 nm pitch. The default vias are those marked
+``OR_DEFAULT`` when any are, so marking every other default via leaves M6
+without one and with its full capacity. The stop with GRT-0229 came from
+the unbuffered ``clk`` net of 1,270 pins before the tree. On run 23's
+placement, with M6 at full capacity, ``clk`` left out, the derating of M2
+to M5 at 0.25 and of M6 and M7 at zero, and ten overflow passes at 2
+threads, FastRoute finished in 410 s with a total overflow of
+4,055 (M3 1,271, M5 1,181, M7 1,095, M6 388) and M6 29% used. The top's
+global-route stage therefore uses FastRoute with those marks
+(``flow/top_route.tcl``), set only while it runs. The place stage's early
+reading still uses CUGR until the next placement run.
+
+15. Not run
 ===========
 
 The top has no kept clock tree, routing or GDS, so no sign-off figure of
