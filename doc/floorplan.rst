@@ -358,6 +358,39 @@ each gate a tree of its own and puts the gate early by that tree's delay.
 The gates' enables then lost up to 180 ps, and 1,306 endpoints of the slice
 failed after the tree, against 175 with the arrangement above (runs/cts.rst).
 
+At the top, the clock tree stage builds the trunk of the plan before the
+tree builder runs (``flow/top_clock.tcl``). An entry buffer stands at the
+``clk`` pin, and a root buffer at the middle of the spine in the central
+channel. The root drives a repeater at the west and at the east channel
+crossing of the spine, and taps are fed from these three points as given in
+the following table. Each register tap takes the registers of its band of
+the die, and each column tap drives the two slice clock pins that face each
+other across the spine.
+
+=============  ==========================  ==========  ==========================
+Tap            Place                       Fed from    Sinks
+=============  ==========================  ==========  ==========================
+hub            east edge of the hub        west        registers west of x = 90 um
+west           west channel crossing       west        registers up to the middle
+                                                       of column 1
+middle         root                        root        registers between the
+                                                       middles of columns 1 and 2
+east_spine     east channel crossing       east        registers from the middle
+                                                       of column 2 to the east
+                                                       strip
+east           east strip                  east        registers of the east strip
+column 0 to 3  middle of the column        nearest     the column's two slice
+                                                       clock pins
+=============  ==========================  ==========  ==========================
+
+The tree builder builds one tree below each register tap. The taps are then
+balanced by ``BUFx4_ASAP7_75t_L`` delay buffers ahead of the early ones, at
+the slow corner, until the mean arrival of every register tap and the mean
+arrival at each column's slice registers (the clock pin's arrival plus the
+mean of the slow view's shortest and longest clock path, 163.2 ps) agree
+within one buffer. The slice thus sees the clock at its pin early by its own
+insertion delay.
+
 12. Routing layers and checks
 =============================
 

@@ -228,12 +228,13 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 
 # Clock tree to GDS. The top reads the slice's views at every corner, and
 # runs the shared stage scripts through flow/top_stage.tcl, which widens the
-# legalization window and routes globally with CUGR.
+# legalization window, routes globally with FastRoute over the full M6
+# (flow/top_route.tcl) and builds the top's clock (flow/top_clock.tcl).
 TOP_VIEWS_ALL = $(TOP_VIEWS) BLOCK_LIB_FAST=$(SLICE_DIR)/fxu_slice_fast.lib \
   BLOCK_LIB_TYPICAL=$(SLICE_DIR)/fxu_slice_typical.lib
-TOP_GLOBAL_ROUTER := cugr
 TOP_STAGE = flow/top_stage.tcl
-TOP_STAGE_ENV = $(TOP_VIEWS_ALL) TOP_GLOBAL_ROUTER=$(TOP_GLOBAL_ROUTER)
+TOP_STAGE_FILES = $(TOP_STAGE) flow/top_route.tcl
+TOP_STAGE_ENV = $(TOP_VIEWS_ALL)
 TOP_LIBS = $(SLICE_DIR)/fxu_slice_slow.lib $(SLICE_DIR)/fxu_slice_fast.lib $(SLICE_DIR)/fxu_slice_typical.lib
 
 .PHONY: cts-top groute-top route-top eco-top final-top gds-top
@@ -244,15 +245,22 @@ eco-top: $(TOP_DIR)/6_eco.odb
 final-top: $(TOP_DIR)/6_final.odb
 gds-top: $(TOP_DIR)/6_final.gds
 
-$(TOP_DIR)/5_cts.hash: $(TOP_DIR)/4_scan.odb $(TOP_SDC) $(TOP_LIBS) flow/cts.tcl $(TOP_STAGE) $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,$(CTS_SETTINGS) $(THREADS))
+# The top's tree hangs below a root at the middle of the spine, with taps
+# balanced by delay buffers of about CTS_DELAY_STEP ps each.
+CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+CTS_DELAY_STEP   := 25
+TOP_CTS_SETTINGS = $(CTS_SETTINGS) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) CTS_DELAY_STEP=$(CTS_DELAY_STEP)
+
+$(TOP_DIR)/5_cts.hash: $(TOP_DIR)/4_scan.odb $(TOP_SDC) $(TOP_LIBS) flow/cts.tcl flow/top_clock.tcl $(TOP_STAGE_FILES) \
+  $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(TOP_CTS_SETTINGS) $(THREADS))
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash
 	$(call pnr_run,$(TOP_STAGE),$(TOP_DIR)/logs/5_cts.log,\
 	  STAGE_SCRIPT=flow/cts.tcl DESIGN=fxu_top INPUT=$(TOP_DIR)/4_scan.odb OUTPUT=$@ SDC=$(TOP_SDC) \
-	  REPORTS=$(TOP_DIR)/reports $(CTS_SETTINGS) $(TOP_STAGE_ENV))
+	  REPORTS=$(TOP_DIR)/reports $(TOP_CTS_SETTINGS) $(TOP_STAGE_ENV))
 
-$(TOP_DIR)/6_groute.hash: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/groute.tcl $(TOP_STAGE) $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,$(ROUTE_SETTINGS) $(TOP_ROUTING_LAYERS) $(TOP_GLOBAL_ROUTER) $(THREADS))
+$(TOP_DIR)/6_groute.hash: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/groute.tcl $(TOP_STAGE_FILES) $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(ROUTE_SETTINGS) $(TOP_ROUTING_LAYERS) $(THREADS))
 $(TOP_DIR)/6_groute.odb: $(TOP_DIR)/6_groute.hash
 	$(call pnr_run,$(TOP_STAGE),$(TOP_DIR)/logs/6_groute.log,\
 	  STAGE_SCRIPT=flow/groute.tcl DESIGN=fxu_top INPUT=$(TOP_DIR)/5_cts.odb OUTPUT=$@ SDC=$(TOP_SDC) \

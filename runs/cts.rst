@@ -159,3 +159,61 @@ its cause. It lies in the top's own register tree, which spans the hub,
 the spine, the channels and the east strip from one root at the south
 edge of the central channel. The plan's root in the middle of the spine,
 with a balanced trunk to each strip, is the next change to the tree.
+
+5. Root at the middle of the spine (trials)
+===========================================
+
+The top's clock stage now builds the plan's trunk before the tree builder
+runs (``flow/top_clock.tcl``, doc/floorplan.rst section 11). Two trials ran
+on the scanned placement of run 26 in a scratch folder at 4 threads, and
+were stopped after the tree and the tap balance, ahead of repair.
+
+Trial A gave the tree builder one register tap for the hub, one for the
+east strip, one for everything between them and one for the eight slice
+clock pins. The middle tap's 3,264 registers spread over the spine, the
+channels and the middle ring stage, and its tree had 212 um of average sink
+wire. One register in the spine (``u_pair_queue.credit``) was left on a copy
+of the tap at 238.5 ps, against 639.6 ps for the reset pipeline, and the
+slice clock pins of the east column came 87 ps after those of the middle
+columns.
+
+Trial B, the stage as committed, splits the registers into five bands and
+gives each column of slices its own tap. The taps' mean arrivals at the slow
+corner before and after the delay buffers are given in the following table.
+A column's figure is its clock pins' arrival plus the slices' own insertion
+delay (163.2 ps from their slow view).
+
+=============  ======  ===========  =============  ==========
+Tap            Sinks   Tree levels  Before         After
+=============  ======  ===========  =============  ==========
+hub            9,512   6            565.8 ps       563.0 ps
+west           1       0            292.2 ps       546.5 ps
+middle         1,326   3            316.5 ps       546.4 ps
+east_spine     1,938   4            445.4 ps       546.0 ps
+east           1,053   3            475.3 ps       548.9 ps
+column 0       2       0            477.9 ps       553.3 ps
+column 1       2       0            388.8 ps       568.9 ps
+column 2       2       0            387.9 ps       568.0 ps
+column 3       2       0            485.5 ps       561.3 ps
+=============  ======  ===========  =============  ==========
+
+The project's clock report (``make clock-report-top``) read the trial's
+database as given in the following table, beside the tree of section 4.
+Its minimum is a slice clock pin, which the plan puts early by the slices'
+own insertion delay.
+
+=======  ======  =========  ==========  ==========  ==========  ==========
+Trial    Corner  Buffers    Min         Mean        Max         Skew
+=======  ======  =========  ==========  ==========  ==========  ==========
+run 26   slow    1,461      336.8 ps    629.2 ps    829.9 ps    493.1 ps
+B        slow    1,364      371.4 ps    573.0 ps    626.3 ps    254.9 ps
+B        fast    1,364      241.0 ps    373.1 ps    420.4 ps    179.5 ps
+=======  ======  =========  ==========  ==========  ==========  ==========
+
+The latest register is 203 ps earlier than in section 4. Within the hub the
+registers still spread by about 90 ps, from 588 ps near the spine to
+677 ps at the APB block on the south edge. Before repair, the worst setup
+endpoints were the ``scan_out`` ports of chains that end in the east stage,
+300 um from their pins (-994.9 ps), and the enables of cloned gates, such as
+the probe skid's accept term driving 75 gate copies through one AND3x1
+(-719.9 ps). Neither was repaired in the trials.
