@@ -427,20 +427,17 @@ Scan                   every register a scan flip-flop with SE driven from
 
 Global placement of the top diverges (GPL-0305) when it is asked for an
 overflow of 0.1, so it stops at 0.3 and legalization follows. With the
-regions of section 9, the make chain places the top 55.0 ps short of the
-clock at the slow corner (run 26), against the -44 ps that placement must
-reach. The failing paths are the parent search's one-cycle control paths
-to the bundle head, the mode controller's probe count, and the crossbar's
-lanes to the slices of the east column (``runs/place_top.rst``, sections
-10 to 12).
+regions of section 9, the make chain places the top at -14.6 ps at the slow
+corner (run 28), within the -44 ps that placement must reach
+(``runs/place_top.rst``, section 13).
 
-The top's global route overflows along the spine. Between 1,700 and 2,550
+The top's buses must run on M6 over the slices. Between 1,700 and 2,550
 nets cross each vertical cut through the slices, and the 12 um spine holds
-about 500 tracks of M2, M4 and M6 after derating, so most of the buses must
-run on M6 over the slices. FastRoute counts half of those M6 tracks as used
-because the slices' M5 is obstructed, and it stopped with an internal error
-on the placed top. CUGR keeps the buses in the spine (a total wire overflow
-of 153,319). The top has no kept clock tree yet.
+about 500 tracks of M2, M4 and M6 after derating. FastRoute halves M6 over
+the slices by a rule of its own unless the default vias are marked, and
+CUGR keeps the buses in the spine (a total wire overflow of about 150,000),
+so the top's global route uses FastRoute with the marks
+(``runs/place_top.rst``, section 14).
 
 The slice's port budgets (doc/flow.rst, section 4) were derived with the
 30 um hub. The 90 um hub moves every slice 60 um east, which lengthens the

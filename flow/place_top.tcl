@@ -390,12 +390,11 @@ report_design_area
 write_db $::env(OUTPUT)
 
 # Global route as an early reading of congestion only; the database above
-# carries no guides.
-# The reading uses CUGR. FastRoute stopped in its first overflow passes with
-# an edge usage of 65535 (GRT-0229) on two runs of the same placement, and
-# it takes half of the M6 tracks over a slice as used, because the slice's
-# M5 below is obstructed (runs/place_top.rst, section 10).
-global_route -use_cugr -verbose -allow_congestion
+# carries no guides. The clock net is left out, because it has no tree yet
+# and its 1,270 pins stopped FastRoute with GRT-0229 (runs/place_top.rst,
+# section 14).
+source [file dirname [info script]]/top_route.tcl
+global_route -verbose -skip_large_fanout_nets 1000 -congestion_report_file $reports/4_place_congestion.rpt
 step_report "Global route"
 
 source [file dirname [info script]]/congestion_map.tcl

@@ -29,11 +29,13 @@ proc mark_default_vias {marked} {
 }
 
 # Every whole route may end with overflow, which the overflow gate ahead of
-# detailed routing reads from the last congestion table.
+# detailed routing reads from the last congestion table. Its overflow
+# passes stop after TOP_ROUTE_ITERATIONS: the top's later passes took up
+# to 4 minutes each.
 rename global_route global_route_default
 proc global_route {args} {
   if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
-    lappend args -allow_congestion
+    lappend args -allow_congestion -congestion_iterations $::env(TOP_ROUTE_ITERATIONS)
   }
   mark_default_vias 1
   set failed [catch {global_route_default {*}$args} message options]

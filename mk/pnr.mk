@@ -58,6 +58,7 @@ REPAIR_TNS             := 50
 
 # Routing. The routed slice read 18 ps worse than its global-route estimate.
 LAYER_ADJUSTMENT       := 0.25
+TOP_ROUTE_ITERATIONS   := 10
 ROUTE_SETUP_MARGIN     := 40
 
 FLOORPLAN_SETTINGS = UTILIZATION=$(UTILIZATION) HOLD_BUFFERS_PER_INPUT=$(HOLD_BUFFERS_PER_INPUT) \
@@ -216,15 +217,15 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 	$(call pnr_run,flow/pdn.tcl,$(TOP_DIR)/logs/3_pdn.log,\
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/2_floorplan.odb OUTPUT=$@ $(PDN_SETTINGS) $(TOP_VIEWS))
 
-$(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place_top.tcl $(PNR_SCRIPTS) FORCE
+$(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place_top.tcl flow/top_route.tcl $(PNR_SCRIPTS) FORCE
 	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(SEARCH_REGION_DENSITY) $(STAGE_REGION_DENSITY) \
-	  $(TOP_ROUTING_LAYERS) $(THREADS))
+	  $(TOP_ROUTING_LAYERS) $(TOP_ROUTE_ITERATIONS) $(THREADS))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	$(call pnr_run,flow/place_top.tcl,$(TOP_DIR)/logs/4_place.log,\
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/3_pdn.odb OUTPUT=$@ SDC=$(TOP_SDC) \
 	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports PLACE_DENSITY=$(PLACE_DENSITY) \
 	  PLACE_OVERFLOW=$(TOP_PLACE_OVERFLOW) SEARCH_REGION_DENSITY=$(SEARCH_REGION_DENSITY) \
-	  STAGE_REGION_DENSITY=$(STAGE_REGION_DENSITY) $(TOP_VIEWS))
+	  STAGE_REGION_DENSITY=$(STAGE_REGION_DENSITY) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_VIEWS))
 
 # Clock tree to GDS. The top reads the slice's views at every corner, and
 # runs the shared stage scripts through flow/top_stage.tcl, which widens the
@@ -234,7 +235,7 @@ TOP_VIEWS_ALL = $(TOP_VIEWS) BLOCK_LIB_FAST=$(SLICE_DIR)/fxu_slice_fast.lib \
   BLOCK_LIB_TYPICAL=$(SLICE_DIR)/fxu_slice_typical.lib
 TOP_STAGE = flow/top_stage.tcl
 TOP_STAGE_FILES = $(TOP_STAGE) flow/top_route.tcl
-TOP_STAGE_ENV = $(TOP_VIEWS_ALL)
+TOP_STAGE_ENV = $(TOP_VIEWS_ALL) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 TOP_LIBS = $(SLICE_DIR)/fxu_slice_slow.lib $(SLICE_DIR)/fxu_slice_fast.lib $(SLICE_DIR)/fxu_slice_typical.lib
 
 .PHONY: cts-top groute-top route-top eco-top final-top gds-top
@@ -260,7 +261,7 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash
 	  REPORTS=$(TOP_DIR)/reports $(TOP_CTS_SETTINGS) $(TOP_STAGE_ENV))
 
 $(TOP_DIR)/6_groute.hash: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/groute.tcl $(TOP_STAGE_FILES) $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,$(ROUTE_SETTINGS) $(TOP_ROUTING_LAYERS) $(THREADS))
+	@$(call pnr_hash,$(ROUTE_SETTINGS) $(TOP_ROUTING_LAYERS) $(TOP_ROUTE_ITERATIONS) $(THREADS))
 $(TOP_DIR)/6_groute.odb: $(TOP_DIR)/6_groute.hash
 	$(call pnr_run,$(TOP_STAGE),$(TOP_DIR)/logs/6_groute.log,\
 	  STAGE_SCRIPT=flow/groute.tcl DESIGN=fxu_top INPUT=$(TOP_DIR)/5_cts.odb OUTPUT=$@ SDC=$(TOP_SDC) \

@@ -52,6 +52,8 @@ No.    Level        Change                               Stage reached     WNS  
                     level count apart
 28     top          halved count, level end registered,  placement         -15 ps   -0.03 ns    n/a     150,341   n/a  n/a         ``place_top.rst``
                     spine credit free
+29     top          east stage over the strip's north    placement         -844 ps  -6.8 ns     n/a     stopped   n/a  n/a         ``place_top.rst``
+                    half
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

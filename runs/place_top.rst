@@ -610,8 +610,45 @@ to M5 at 0.25 and of M6 and M7 at zero, and ten overflow passes at 2
 threads, FastRoute finished in 410 s with a total overflow of
 4,055 (M3 1,271, M5 1,181, M7 1,095, M6 388) and M6 29% used. The top's
 global-route stage therefore uses FastRoute with those marks
-(``flow/top_route.tcl``), set only while it runs. The place stage's early
-reading still uses CUGR until the next placement run.
+(``flow/top_route.tcl``), set only while it runs.
+
+The same reading of run 28's placement, with the flow's derating of 0.25 on
+every layer and ten overflow passes, took 1,154 s at 2 threads and ended
+as given in the following table. A second reading with 50 passes was still
+running after 40 minutes, with its later passes taking about 4 minutes
+each, so the top's whole routes now stop after ten passes
+(``TOP_ROUTE_ITERATIONS``).
+
+=====  ==========  ===========  ======  ==============
+Layer  Resource    Demand       Usage   Overflow
+=====  ==========  ===========  ======  ==============
+M2     1,308,884   376,949      28.8%   306
+M3     1,718,370   553,650      32.2%   3,890
+M4     1,316,034   390,378      29.7%   976
+M5     1,261,506   383,257      30.4%   4,203
+M6     3,451,681   1,366,833    39.6%   2,238
+M7     3,270,035   292,462      8.9%    3,052
+Total  12,326,510  3,363,529    27.3%   14,665
+=====  ==========  ===========  ======  ==============
+
+Its map puts nearly all of the overflow in one spot, in the east strip
+from about 225 to 260 um, at the south end of the east stage's region
+(53 um tall against the core's north edge), where the ``tx_*`` wires leave
+the region southwards to pins spread over the strip's north half. The
+spine and the hub overflow only in single tiles.
+
+Run 29 gave the east stage's region the whole north half of the strip
+(14.5 x 143.5 um, from the spine to the core's north edge), so that its
+cells would stand beside their pins. Repair reached -26.6 ps, but the
+final legalization took 270 s against 106 s, moved cells by up to
+143.9 um (66.0 um in run 28), and left -844.1 ps (TNS -6.8 ns). The worst path lies inside
+the east stage, where a NAND2x1 of the output mux drove 51.5 fF with an
+812 ps slew to its register after legalization. The cause was not traced
+further.
+The run was stopped before its reading, and the region went back to its
+size of run 28. The east strip's congestion stays open. The place stage's
+early reading is now FastRoute's, without the clock net, which it runs
+after the database is written.
 
 15. Not run
 ===========

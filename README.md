@@ -11,18 +11,17 @@ are in `doc/interface.rst`.
 
 ![Placed top](runs/fxu_top_place.png)
 
-The placed top of run 25 (slices dark grey), with the parent search and
-mode controller (magenta) in their region of the 90 um hub, the crossbar
-(blue), and the ring's three stages (orange) north of the search region,
-at the north end of the central channel and at the north end of the east
-strip. The routed slice of run 24 is in `runs/fxu_slice_route.png`.
+The placed top of run 28 (slices dark grey), with the parent search
+(magenta) in its region of the 90 um hub, the crossbar (blue), the mode
+controller (green), the ring's three stages (orange) north of the search
+region, at the north end of the central channel and at the north end of
+the east strip, and the pair queue (magenta) in the spine's east half. The routed slice of run 24 is in `runs/fxu_slice_route.png`.
 
 **Status: the slice is signed off, the top is not.** The slice's whole
 `signoff run` ends in `SIGNOFF PASS` (run 24, 28 groups passed). The top
 is synthesized within its size limit and placed by the make chain at
--54.9 ps against the -44 ps that placement must reach (run 25). Its global
-route still overflows along the spine, and it has no kept clock tree,
-routing or GDS, so it has no whole `signoff run`. The open items are
+-14.6 ps, within the -44 ps that placement must reach (run 28). It has no
+routing or GDS yet, so it has no whole `signoff run`. The open items are
 listed below and in `signoff/pending`.
 
 The RTL is frozen from this point, and so is the outline: the slice at
@@ -46,9 +45,9 @@ section 4.
 | Probe to kill | at most 8 cycles | 7 | same run, `+test=latency` |
 | Mutants | 26 of 30 and 14 of 20 in control | no survivor at either level | slice sign-off; top in CI, `doc/verification.rst` |
 | Coverage, lines and branches | at least 90% | 100% at both levels | slice sign-off; top in CI |
-| Top logic cells | at most 48,000 (1.5 x 32,000) | 47,699 | `make synth-top`, `build/fxu_top/cell_count.txt` |
+| Top logic cells | at most 48,000 (1.5 x 32,000) | 47,314 | `make synth-top`, `build/fxu_top/cell_count.txt` |
 | Slice logic cells | at most 60,000 (1.5 x 40,000) | 20,469 | slice sign-off, `size` |
-| Cells, eight slices and top | about 176,000 | 230,047 synthesized (over) | `make cell-count` |
+| Cells, eight slices and top | about 176,000 | 229,113 synthesized (over) | `make cell-count` |
 | Setup, slice, slow / typical / fast | no negative slack | +11.0 / +152.2 / +225.4 ps | slice sign-off |
 | Hold, slice, slow / typical / fast | no negative slack | +15.0 / +16.1 / +4.1 ps | slice sign-off |
 | Clock slew, slice | at most 60 ps (typical) | 48.8 ps | slice sign-off, `clocks` |
@@ -59,10 +58,10 @@ section 4.
 | Static IR drop, slice | at most 1.0% | 0.22% | slice sign-off, `ir` |
 | Power, slice | reported | 44.6 mW at the typical corner (SRAMs 37.4 mW) | slice sign-off, `power` |
 | Gate-level simulation, slice | every bench run | 12 runs pass on the synthesized and final netlists | slice sign-off, `gatesim` |
-| Placed setup, top | no worse than -44 ps | -55.0 ps, TNS -14 ns, from `make place-top` at this commit (run 26); -54.9 ps at commit 87f8019 (run 25) (miss after three attempts of this round and three before) | `runs/place_top.rst`, sections 10 to 12 |
+| Placed setup, top | no worse than -44 ps | -14.6 ps, TNS -0.03 ns, from `make place-top` at commit 70f738c (run 28) | `runs/place_top.rst`, section 13 |
 | Global-route overflow, top | none | CUGR total wire overflow 153,319 from `make place-top` at this commit (run 26), along the spine on M4 and M6 and in the hub; FastRoute stopped with GRT-0229 (run 23) (miss) | `runs/place_top.rst`, sections 10 to 12 |
 | Setup and hold, top | no negative slack | not reached: the top is not routed | |
-| SLVT share | at most 35% of cells | slice 23.3% synthesized, top 15.5% synthesized | `make cell-count` |
+| SLVT share | at most 35% of cells | slice 23.3% synthesized, top 20.3% synthesized | `make cell-count` |
 | Slice utilization | 48% | 50.7% routed (over), core 129.2 x 143.6 um | slice sign-off, `runs/route.rst` section 5 |
 | Channels between slices | at most 12 um | 12 um by construction | `make floorplan-top` |
 
@@ -128,14 +127,6 @@ inputs, so use one `THREADS` throughout.
 
 ## Open items
 
-- Top placement: the make chain places the top at -55.0 ps against the
-  -44 ps target (run 26). This round's three attempts were strict stage
-  labels (run 23, -139.0 ps), the mode controller in the parent search's
-  region (run 25, -54.9 ps) and the last-gasp repair pass (run 26). The
-  paths that bind are the parent search's bundle head, the mode
-  controller's probe count and the crossbar's lanes to the slices of the
-  east column, all limited by wire (`runs/place_top.rst`, sections 10 to
-  12).
 - Top routing: FastRoute stopped with GRT-0229 (an edge usage of 65535) on
   the placed top, and it counts half of the M6 tracks over a slice as used
   because the slice's M5 is obstructed. CUGR, which the top's stages now
@@ -150,7 +141,7 @@ inputs, so use one `THREADS` throughout.
   register tree, and the first was stopped in hold repair
   (`runs/cts.rst`, section 4). The flow constraints also time the scan
   shift paths against the core clock.
-- The unit is 230,047 synthesized cells against about 176,000.
+- The unit is 229,113 synthesized cells against about 176,000.
 - The slice fills 50.7% of its core against 48%, from hold and slew
   buffers beyond the floorplan's allowance.
 - Flat timing of run 26's placement estimate with the routed slice of run
