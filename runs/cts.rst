@@ -217,3 +217,52 @@ endpoints were the ``scan_out`` ports of chains that end in the east stage,
 300 um from their pins (-994.9 ps), and the enables of cloned gates, such as
 the probe skid's accept term driving 75 gate copies through one AND3x1
 (-719.9 ps). Neither was repaired in the trials.
+
+6. Repair after the top's tree (run 28, trials)
+===============================================
+
+``make cts-top`` was run on the scanned placement of run 28. The tree and
+the tap balance came out as in trial B of section 5, with the taps' means
+at 548.2 to 571.6 ps at the slow corner after two rounds, and the worst
+slack after the tree was -985.4 ps for setup and -95.0 ps for hold. Setup
+repair then showed no progress line for 40 minutes and was stopped. Stack
+samples of the process showed the repair in full searches of arrivals and
+required times, and in the clock reconvergence pessimism removal (CRPR) of
+each path end, after every move.
+
+The same repair was timed on the tree of trial B with CRPR on and off. In
+the same three minutes it made 130 moves with CRPR and 1,640 without, and
+without CRPR it ended after 295 s. The top's stages therefore repair setup
+without CRPR (``flow/top_stage.tcl``), which reads every slack worse by the
+credit of the common clock path, and they repair slew, capacitance and
+fanout first in the clock stage. A second trial on run 28's scanned
+placement, with 6 threads, gave the figures in the following table.
+
+=======================================  ====================================
+Step                                     Result
+=======================================  ====================================
+Tree and tap balance                     73 s, taps 548.2 to 571.6 ps
+Design repair                            189 slew and 1 capacitance
+                                         violations, 324 buffers
+Worst setup after design repair          -276.9 ps (``scan_out[83]``)
+Setup repair without CRPR                6,100 moves, 733 buffers, 4,031
+                                         cells resized (2,128 Vt swaps)
+Worst setup after repair, without CRPR   -179.3 ps (``scan_out[83]``),
+                                         3,741 endpoints had failed
+Hold endpoints after setup repair        11,504 at the fast corner
+Hold repair                              stopped after 8 minutes without a
+                                         progress line, no database kept
+=======================================  ====================================
+
+The hold endpoints were read on the tree of trial B before any repair
+(fast corner, CRPR on): 3,046 fail, 2,062 of them at D pins and 984 at scan
+inputs. 811 fail by more than 50 ps and the worst by 95.0 ps. The crossbar's
+skid registers (1,622) and the ring's stripe register (546) lead, and
+their worst paths come from the ``probe_*`` and ``rx_*`` ports, whose
+minimum input delay of 0 counts from the mean clock arrival, while the
+hub's input registers are clocked up to about 100 ps after it. After setup
+repair on run 28's placement 11,504 endpoints failed. The two readings
+differ in placement as well, so the share that setup repair's faster cells
+added was not measured. Hold at the top is therefore open, with three causes to work on: the
+hub's input registers against the port budget's reference, the scan paths
+between gated and free registers, and the cost of CRPR in hold repair.

@@ -13,7 +13,8 @@ run``, which found the first one's routing and slew misses
 (``route.rst``, section 3). Run 23's early global route stopped with a
 FastRoute error (``place_top.rst``, section 10). The overflow of runs 25
 to 28 is CUGR's total wire overflow, which is not comparable with
-FastRoute's figure of the earlier runs.
+FastRoute's figure of the earlier runs. Run 30's is FastRoute's again,
+with the full M6 over the slices and ten overflow passes.
 
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
 No.    Level        Change                               Stage reached     WNS      TNS         Hold    Overflow  DRC  Area um2    Record
@@ -54,6 +55,7 @@ No.    Level        Change                               Stage reached     WNS  
                     spine credit free
 29     top          east stage over the strip's north    placement         -844 ps  -6.8 ns     n/a     stopped   n/a  n/a         ``place_top.rst``
                     half
+30     top          FastRoute early reading              placement         -15 ps   -0.03 ns    n/a     14,581    n/a  n/a         ``place_top.rst``
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

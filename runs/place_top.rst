@@ -650,10 +650,48 @@ size of run 28. The east strip's congestion stays open. The place stage's
 early reading is now FastRoute's, without the clock net, which it runs
 after the database is written.
 
-15. Not run
+15. Run 30 and flat timing
+==========================
+
+Run 30 is ``make place-top`` at 8 threads with run 28's regions and the
+FastRoute reading. Its placement repeats run 28's step for step (-437.7 ps
+after legalization, -14.6 ps and a TNS of -26.3 ps after the final
+legalization), as the stage's changes act only after the database is
+written. Its early reading took 1,398 s and ended at a total overflow of
+14,581 (M3 4,231, M5 3,718, M7 3,191, M6 2,053, M4 961, M2 427), with the
+same spot in the east strip as the scratch reading of section 14.
+
+Flat timing (``make flat-timing``) read run 30's placed netlist with its
+placement estimate and the routed slice of run 24 with its extracted
+parasitics, ideal clocks, in both corners. It fails as given in the
+following table.
+
+======  ==========  ===========  ========  ==========================
+Corner  Setup WNS   Setup TNS    Hold WNS  Drivers without parasitics
+======  ==========  ===========  ========  ==========================
+slow    -298.7 ps   -97,178 ps   +12.0 ps  359
+fast    -50.2 ps    -349 ps      +0.1 ps   359
+======  ==========  ===========  ========  ==========================
+
+::
+
+    -298.74  u_xbar.u_skid.out_data[604]_reg/QN -> u_slice_7/u_lane_decode.capture_vertex[300]_reg/D
+    -297.55  u_xbar.u_skid.out_data[604]_reg/QN -> u_slice_3/u_lane_decode.capture_vertex[300]_reg/D
+    -212.21  u_xbar.u_skid.out_data[606]_reg/QN -> u_slice_2/u_lane_decode.capture_vertex[302]_reg/D
+
+Every failing path runs from the crossbar's skid registers in the hub to
+the lane registers of the slices, worst in the east column (slices 3 and
+7) and next in column 2. The top's own timing, which reads the slice
+through its slow view, passed the same lanes (+70.6 ps on ``lane_mask``
+of slice 3 in run 26), and the cause of the difference has not been
+traced. The plan leaves one cycle of the probe-to-kill limit (7 cycles
+against 8) for a spine register on the broadcast, which is the next
+change for these lanes.
+
+16. Not run
 ===========
 
 The top has no kept clock tree, routing or GDS, so no sign-off figure of
 the top beyond the synthesized netlist (size, lock, bench, mutants,
-coverage) exists. A first clock tree was built in a trial and stopped in
-hold repair (``runs/cts.rst``, section 4).
+coverage) exists. The clock stage's trials are in ``runs/cts.rst``,
+sections 4 to 6.

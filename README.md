@@ -52,14 +52,14 @@ section 4.
 | Hold, slice, slow / typical / fast | no negative slack | +15.0 / +16.1 / +4.1 ps | slice sign-off |
 | Clock slew, slice | at most 60 ps (typical) | 48.8 ps | slice sign-off, `clocks` |
 | Port-register skew, slice | at most 44.4 ps | 36.8 ps | slice sign-off, `clocks` |
-| Clock insertion delay and skew | recorded per level | slice 160.9 to 240.6 ps, skew 79.6 ps (slow); top: no kept tree, a trial on run 26 reached 336.8 to 829.9 ps, skew 493.1 ps (slow) (`runs/cts.rst`, section 4) | `make clock-report-slice` on run 24, `make clock-report-top` on the trial |
+| Clock insertion delay and skew | recorded per level | slice 160.9 to 240.6 ps, skew 79.6 ps (slow); top: no kept tree; the root-at-the-spine tree of a trial on run 26 reached 371.4 to 626.3 ps, skew 254.9 ps at the slow corner, of which the slice clock pins are early by design (`runs/cts.rst`, sections 5 and 6) | `make clock-report-slice` on run 24, `make clock-report-top` on the trial |
 | Routing and DRC, slice | none | router 0, deck 0 | slice sign-off, `routing`, `drc` |
 | LVS, slice | clean | 0 shorts, 0 opens (traced, the kit has no deck) | slice sign-off, `lvs` |
 | Static IR drop, slice | at most 1.0% | 0.22% | slice sign-off, `ir` |
 | Power, slice | reported | 44.6 mW at the typical corner (SRAMs 37.4 mW) | slice sign-off, `power` |
 | Gate-level simulation, slice | every bench run | 12 runs pass on the synthesized and final netlists | slice sign-off, `gatesim` |
-| Placed setup, top | no worse than -44 ps | -14.6 ps, TNS -0.03 ns, from `make place-top` at commit 70f738c (run 28) | `runs/place_top.rst`, section 13 |
-| Global-route overflow, top | none | CUGR total wire overflow 153,319 from `make place-top` at this commit (run 26), along the spine on M4 and M6 and in the hub; FastRoute stopped with GRT-0229 (run 23) (miss) | `runs/place_top.rst`, sections 10 to 12 |
+| Placed setup, top | no worse than -44 ps | -14.6 ps, TNS -0.03 ns, from `make place-top` at commit 70f738c (run 28), and the same at commit 822fa55 (run 30) | `runs/place_top.rst`, sections 13 and 15 |
+| Global-route overflow, top | none | FastRoute with the full M6, ten passes: total overflow 14,581 from `make place-top` at commit 822fa55 (run 30), nearly all in the east strip below the east stage (miss); CUGR read about 150,000 | `runs/place_top.rst`, sections 14 and 15 |
 | Setup and hold, top | no negative slack | not reached: the top is not routed | |
 | SLVT share | at most 35% of cells | slice 23.3% synthesized, top 20.3% synthesized | `make cell-count` |
 | Slice utilization | 48% | 50.7% routed (over), core 129.2 x 143.6 um | slice sign-off, `runs/route.rst` section 5 |
@@ -127,28 +127,35 @@ inputs, so use one `THREADS` throughout.
 
 ## Open items
 
-- Top routing: FastRoute stopped with GRT-0229 (an edge usage of 65535) on
-  the placed top, and it counts half of the M6 tracks over a slice as used
-  because the slice's M5 is obstructed. CUGR, which the top's stages now
-  use, reports a total wire overflow of 153,319 (run 26), in the 12 um
-  spine on M4 and M6 and in the hub: 1,700 to 2,550 nets cross each cut
-  through the slices and CUGR keeps them on the spine rather than on M6
-  over the slices. The buses of the spine need a routing plan before the
-  top gets a clock tree and detailed routing.
-- Top clock tree: two trials built a tree from one root at the south edge
-  of the central channel. The second, on run 26, spans 336.8 to 829.9 ps
-  of latency at the slow corner (493.1 ps of skew), in the top's own
-  register tree, and the first was stopped in hold repair
-  (`runs/cts.rst`, section 4). The flow constraints also time the scan
-  shift paths against the core clock.
+- Top routing: FastRoute, with every default via but VIA67 marked so that
+  it keeps the full M6 over the slices, ends ten overflow passes on run
+  30's placement with a total overflow of 14,581, nearly all of it in the
+  east strip below the east stage, where the `tx_*` wires leave the
+  stage's 53 um region. Spreading the stage over the strip's north half
+  (run 29) lost 844 ps in legalization and was withdrawn. Detailed routing
+  has not started (`runs/place_top.rst`, section 14).
+- Top clock tree and repair: the clock stage builds the plan's trunk from
+  a root at the middle of the spine with nine balanced taps
+  (`flow/top_clock.tcl`), whose means agree within 23 ps. Setup repair
+  after the tree runs without CRPR, which made it about 12 times faster,
+  and reached -179.3 ps on run 28 (CRPR off). Hold fails on 3,046
+  endpoints after the tree and on 11,504 after setup repair, mostly input
+  registers of the hub against ports whose minimum delay counts from the
+  mean clock arrival, and hold repair made no progress in 8 minutes. No
+  tree of the top is kept yet (`runs/cts.rst`, sections 5 and 6).
 - The unit is 229,113 synthesized cells against about 176,000.
 - The slice fills 50.7% of its core against 48%, from hold and slew
   buffers beyond the floorplan's allowance.
-- Flat timing of run 26's placement estimate with the routed slice of run
-  24, ideal clocks: setup -218.7 ps at the slow corner, from the crossbar's
-  skid registers to the lane-decode registers of slices 3 and 7, and hold
-  -0.06 ps at the fast corner, with 359 top drivers without parasitics, so
-  the check fails.
+- Flat timing of run 30's placement estimate with the routed slice of run
+  24, ideal clocks: setup -298.7 ps at the slow corner and -50.2 ps at the
+  fast corner, from the crossbar's skid registers to the lane-decode
+  registers of slices 3 and 7, and hold +12.0 and +0.1 ps, with 359 top
+  drivers without parasitics, so the check fails. The top's own timing,
+  which reads the slice through its slow view, passed the same lane on run
+  26 by +70.6 ps; the cause of the difference has not been traced. The
+  plan keeps one
+  spare cycle of the probe-to-kill limit for a spine register on this path
+  (probe to kill is 7 cycles against 8).
 - The slice's port budgets were derived with the planned 30 um hub; the
   90 um hub lengthens the longest hub-to-slice path by about 60 um, and
   the lanes to the east column are the worst paths of the flat timing.
