@@ -250,8 +250,9 @@ Setup repair without CRPR                6,100 moves, 733 buffers, 4,031
 Worst setup after repair, without CRPR   -179.3 ps (``scan_out[83]``),
                                          3,741 endpoints had failed
 Hold endpoints after setup repair        11,504 at the fast corner
-Hold repair                              stopped after 8 minutes without a
-                                         progress line, no database kept
+Hold repair                              stopped after 8 minutes (the stage
+                                         prints no progress), no database
+                                         kept
 =======================================  ====================================
 
 The hold endpoints were read on the tree of trial B before any repair
@@ -266,3 +267,21 @@ differ in placement as well, so the share that setup repair's faster cells
 added was not measured. Hold at the top is therefore open, with three causes to work on: the
 hub's input registers against the port budget's reference, the scan paths
 between gated and free registers, and the cost of CRPR in hold repair.
+
+Hold repair was then timed on the tree of trial B after design repair, at
+6 threads, as given in the following table. Without CRPR it ended in
+156 s, but it read 18,962 failing endpoints against 3,046 with CRPR, so the
+credit of the common clock path decides most of the top's hold checks and
+hold repair must keep it. With CRPR it made 4,740 moves and 8,538 buffers
+in about 10 minutes, and its worst endpoint, a scan input of the probe
+skid's spare register, stayed at -46.4 ps from the first minutes on.
+
+=======================================  ==============  ==============
+Hold repair on trial B                   CRPR on         CRPR off
+=======================================  ==============  ==============
+Failing endpoints before repair          3,046           18,962
+Worst hold before repair                 -95.0 ps        -127.1 ps
+Buffers                                  8,538, running  2,253
+Worst hold after repair                  -46.4 ps        -98.8 ps
+TNS after repair                         -13.0 ns        -318.2 ns
+=======================================  ==============  ==============

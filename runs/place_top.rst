@@ -681,7 +681,10 @@ fast    -50.2 ps    -349 ps      +0.1 ps   359
 
 Every failing path runs from the crossbar's skid registers in the hub to
 the lane registers of the slices, worst in the east column (slices 3 and
-7) and next in column 2. The top's own timing, which reads the slice
+7) and next in column 2. On the worst path, 758.3 ps of the 1,136.8 ps
+lie in one stage, from the top's last repeater (``place17091``, a
+BUFx12f) to the first of the slice's hold buffers behind its pin, and the
+slice's four hold buffers and input buffer add another 190 ps. The top's own timing, which reads the slice
 through its slow view, passed the same lanes (+70.6 ps on ``lane_mask``
 of slice 3 in run 26), and the cause of the difference has not been
 traced. The plan leaves one cycle of the probe-to-kill limit (7 cycles

@@ -141,7 +141,8 @@ inputs, so use one `THREADS` throughout.
   and reached -179.3 ps on run 28 (CRPR off). Hold fails on 3,046
   endpoints after the tree and on 11,504 after setup repair, mostly input
   registers of the hub against ports whose minimum delay counts from the
-  mean clock arrival, and hold repair made no progress in 8 minutes. No
+  mean clock arrival. Hold repair on a trial tree added 8,538 buffers in
+  10 minutes and stayed at -46.4 ps. No
   tree of the top is kept yet (`runs/cts.rst`, sections 5 and 6).
 - The unit is 229,113 synthesized cells against about 176,000.
 - The slice fills 50.7% of its core against 48%, from hold and slew
