@@ -437,11 +437,15 @@ about 500 tracks of M2, M4 and M6 after derating. FastRoute halves M6 over
 the slices by a rule of its own unless the default vias are marked, and
 CUGR keeps the buses in the spine (a total wire overflow of about 150,000),
 so the top's global route uses FastRoute with the marks
-(``runs/place_top.rst``, section 14).
+(``runs/place_top.rst``, section 14). It ends ten overflow passes at a
+total overflow of 14,581 (run 30), nearly all in the east strip below the
+east stage, where the ``tx_*`` wires leave the stage's region.
 
 The slice's port budgets (doc/flow.rst, section 4) were derived with the
 30 um hub. The 90 um hub moves every slice 60 um east, which lengthens the
-longest hub-to-slice path from about 520 to 580 um.
+longest hub-to-slice path from about 520 to 580 um. Flat timing of run 30
+fails on these lanes by 298.7 ps at the slow corner, and the spare cycle
+of the probe-to-kill limit is kept for a spine register on them.
 
 The static drop of the top has not been analysed, and that of the slice
 rests on an assumed activity before the clock tree. The SRAM timing rests
