@@ -94,7 +94,10 @@ def run_corner(corner, args, work):
         elif kind == "PARASITICS":
             outcome["parasitics"] = False
         elif kind == "ANNOTATION":
-            outcome["annotation"] = (int(fields[1]), int(fields[3]))
+            if len(fields) != 6:
+                problems.append(f"{corner}: unparsed line: {text}")
+            else:
+                outcome["annotation"] = (int(fields[1]), int(fields[3]), int(fields[5]))
         elif kind == "SLACK":
             outcome["slack"][fields[0]] = (parse_number(fields[2]), parse_number(fields[4]))
         elif kind == "BOUNDARY":
@@ -138,8 +141,9 @@ def describe(outcome):
     if not outcome["parasitics"]:
         print("  NO PARASITICS READ: wire delays and wire loads are zero")
     elif outcome["annotation"] is not None:
-        unannotated, partial = outcome["annotation"]
-        print(f"  unannotated drivers {unannotated}, partially annotated drivers {partial}")
+        unannotated, partial, loadless = outcome["annotation"]
+        print(f"  unannotated drivers {unannotated} ({loadless} of them drive no load), "
+              f"partially annotated drivers {partial}")
 
     if outcome["slack"]:
         print()
@@ -175,10 +179,11 @@ def judge(outcome):
     if outcome["parasitics"]:
         if outcome["annotation"] is None:
             problems.append(f"{outcome['corner']}: no annotation figures")
-        elif outcome["annotation"] != (0, 0):
-            unannotated, partial = outcome["annotation"]
-            problems.append(f"{outcome['corner']}: {unannotated} drivers without parasitics, "
-                            f"{partial} partially annotated")
+        else:
+            unannotated, partial, loadless = outcome["annotation"]
+            if unannotated - loadless or partial:
+                problems.append(f"{outcome['corner']}: {unannotated - loadless} drivers with loads "
+                                f"and without parasitics, {partial} partially annotated")
     return problems
 
 

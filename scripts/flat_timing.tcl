@@ -16,6 +16,26 @@ proc require_file {path} {
   }
 }
 
+# A driver whose net has no load has nothing to annotate: SPEF writers
+# leave such nets out, and no path runs through them. A name that is
+# neither a pin nor a port counts as loaded, so that it still fails.
+proc driver_without_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    return 0
+  }
+  if {![llength $net]} {
+    return 1
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $loads] == 0 && [llength $outputs] == 0}]
+}
+
 proc ui_time {value} {
   if {$value eq "" || abs($value) > 1e20} {
     return none
@@ -129,13 +149,22 @@ set status [catch {
     report_parasitic_annotation -report_unannotated > $report_file.annotation
     set unannotated 0
     set partial 0
+    set loadless 0
+    set section ""
     set channel [open $report_file.annotation]
     foreach line [split [read $channel] \n] {
-      regexp {^Found (\d+) unannotated drivers\.} $line -> unannotated
-      regexp {^Found (\d+) partially unannotated drivers\.} $line -> partial
+      if {[regexp {^Found (\d+) unannotated drivers\.} $line -> unannotated]} {
+        set section unannotated
+      } elseif {[regexp {^Found (\d+) partially unannotated drivers\.} $line -> partial]} {
+        set section partial
+      } elseif {$section eq "unannotated" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+        if {[driver_without_loads $name]} {
+          incr loadless
+        }
+      }
     }
     close $channel
-    flat ANNOTATION unannotated $unannotated partial $partial
+    flat ANNOTATION unannotated $unannotated partial $partial loadless $loadless
   }
 
   # --------------------------------------------------------------------------

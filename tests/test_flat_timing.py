@@ -160,7 +160,7 @@ def test_sample_passes_with_every_net_annotated(sample):
     code, output = run_check(sample)
     assert code == 0, output
     assert "FLAT TIMING PASS" in output
-    assert "unannotated drivers 0, partially annotated drivers 0" in output
+    assert "unannotated drivers 0 (0 of them drive no load), partially annotated drivers 0" in output
     assert "read spef" in output and "path u_slice_1" in output
     assert "r_in/QN -> u_slice_0/r/D" in output
 
@@ -181,7 +181,24 @@ def test_slice_net_missing_from_spef_fails(sample):
     (sample / "partial.spef").write_text(slice_spef(nets))
     code, output = run_check(sample, slice_spef_name="partial.spef", corners=("slow",))
     assert code == 1, output
-    assert "slow: 2 drivers without parasitics" in output
+    assert "slow: 2 drivers with loads and without parasitics" in output
+
+
+def test_driver_without_loads_needs_no_parasitics(sample):
+    # A buffer whose output net has no load, as a clock tree leaf left
+    # empty, is absent from the SPEF. The check names it and passes.
+    text = SLICE_NETLIST.replace("endmodule", "  wire idle;\n  BUFx2_ASAP7_75t_R spare (.A(q), .Y(idle));\nendmodule")
+    (sample / "slice.v").write_text(text)
+    nets = {
+        "clk": ("clk", ["r:CLK"]),
+        "d_in": ("d_in", ["r:D"]),
+        "q": ("r:QN", ["b:A", "spare:A"]),
+        "q_out": ("b:Y", ["q_out"]),
+    }
+    (sample / "spare.spef").write_text(slice_spef(nets))
+    code, output = run_check(sample, slice_spef_name="spare.spef", corners=("slow",))
+    assert code == 0, output
+    assert "unannotated drivers 2 (2 of them drive no load)" in output
 
 
 def test_unknown_net_in_spef_fails(sample):
