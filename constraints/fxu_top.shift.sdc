@@ -44,6 +44,14 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 
 set_load 4 [all_outputs]
+
+# The slices' timing views give their pins no slew limit, so without a
+# limit of the design's own the top left a lane broadcast to six slices
+# on one repeater, with 1.5 ns of slew at the slice pins, and timed it
+# through the views' setup tables at their edge. The kit's own limit of
+# 320 ps (its Liberty's default_max_transition) now holds at every pin.
+set_max_transition 320 [current_design]
+
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # ----------------------------------------------------------------------------

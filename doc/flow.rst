@@ -102,6 +102,14 @@ itself before the tree is built. Each input is driven by
 ``BUFx2_ASAP7_75t_R`` and each output is loaded with 4 fF. The minimum input
 and output delay is 0 on every port.
 
+The top's constraints also set the kit's own slew limit of 320 ps (the
+Liberty's ``default_max_transition``) on the whole design. The slice's timing
+views give its pins no limit, and without one the placed top drove a lane
+broadcast to six slices from one repeater, with 1.5 ns of slew at the slice
+pins. The views' setup tables end well below that slew, so the top's own
+timing passed those lanes while flat timing failed them by 298.7 ps
+(``runs/place_top.rst``, section 17).
+
 The functional budgets of the top are given in the following table. A ready or
 status signal that goes back on an interface shares its budget.
 

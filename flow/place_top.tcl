@@ -84,6 +84,33 @@ proc unit_of {name} {
   return 0
 }
 
+# The buffers of the ports that face a region (the probe stream and kills
+# beside the parent search, the ring's pins beside its west and east
+# stages) take their unit from their neighbours, like combinational cells.
+# Labelled free, the east stage's 526 output buffers stood outside its
+# exclusive region, south of it, and their wires ran from the region down
+# to them and up again to the pins, where the top's global route overflowed
+# most (runs/place_top.rst, section 17).
+proc facing_port_buffer {inst} {
+  if {![regexp {^(input|output)\d+$} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pattern {probe_* kill_* rx_* tx_*} {
+        if {[string match $pattern [$bterm getName]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc region_candidate {inst} {
   set master [$inst getMaster]
   expr {[$master getType] eq "CORE" && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}}
@@ -96,7 +123,7 @@ proc label_cells {block} {
   set label [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![region_candidate $inst] || [string match "_*" $name]} {
+    if {![region_candidate $inst] || [string match "_*" $name] || [facing_port_buffer $inst]} {
       continue
     }
     dict set label $name [unit_of $name]
@@ -313,10 +340,15 @@ proc apply_top_pin_constraints {} {
   set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
   set east_edge [expr {$die_width - $::env(TOP_EAST_WIDTH)}]
   lassign [dict get $boxes 1] - search_south - search_north
+  lassign [dict get $boxes 4] - east_south
   clear_io_pin_constraints
   set_io_pin_constraint -region left:$search_north-$core_north -pin_names {rx_*}
   set_io_pin_constraint -region left:$search_south-$search_north -pin_names {probe_* kill_*}
-  set_io_pin_constraint -region right:$centre-$core_north -pin_names {tx_*}
+  # The transmit pins face the east stage's region, whose registers drive
+  # them. Spread over the strip's north half, their wires left the region
+  # southwards through the 14.5 um strip, where nearly all of the top's
+  # global-route overflow stood (runs/place_top.rst, section 15).
+  set_io_pin_constraint -region right:$east_south-$core_north -pin_names {tx_*}
   set_io_pin_constraint -region right:$core_south-$centre -pin_names {parent_*}
   set_io_pin_constraint -region bottom:0-$hub -pin_names {apb_*}
   set_io_pin_constraint -region bottom:[expr {$hub + $slice_width}]-$east_edge -pin_names {scan_*}

@@ -56,6 +56,10 @@ No.    Level        Change                               Stage reached     WNS  
 29     top          east stage over the strip's north    placement         -844 ps  -6.8 ns     n/a     stopped   n/a  n/a         ``place_top.rst``
                     half
 30     top          FastRoute early reading              placement         -15 ps   -0.03 ns    n/a     14,581    n/a  n/a         ``place_top.rst``
+31     top          slew limit at slice pins, transmit   placement         -65 ps   -0.09 ns    n/a     20,090    n/a  n/a         ``place_top.rst``
+                    pins facing the east stage
+32     top          port buffers in their stages'        placement         -4 ps    -0.01 ns    n/a     4,092     n/a  n/a         ``place_top.rst``
+                    regions
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

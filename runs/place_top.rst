@@ -691,7 +691,98 @@ traced. The plan leaves one cycle of the probe-to-kill limit (7 cycles
 against 8) for a spine register on the broadcast, which is the next
 change for these lanes.
 
-16. Not run
+17. Run 31: slew limit at the slice pins, transmit pins
+======================================================
+
+The difference between the top's own timing and flat timing in section 15
+was traced on run 30's placement. The top's timing of the worst lane gave
+the same wire as flat timing: ``place17091``, a BUFx12f, drove
+``lane_vertex[300]`` to six slices over 91 fF, with 505 ps of wire delay
+and 1,518 ps of slew at the pins of slices 3 and 7. The slice's timing
+view gives its pins no slew limit, so the top's design repair never saw
+that slew, and the view's setup table, which ends far below it, gave the
+path +5.4 ps. With ``set_max_transition 320`` on the design, the same
+session listed 1,538 slew violations at slice pins, every one on a lane.
+The top's constraints now set that limit, the kit's own
+``default_max_transition`` (doc/flow.rst, section 3).
+
+Run 31 is ``make place-top`` at 8 threads with that limit, and with the
+``tx_*`` pins moved from the strip's north half to the span of the east
+stage's region. Design repair inserted 659 buffers on 394 nets, against
+the 1,538 slew violations. The worst placed path is now the pair queue's
+credit from ``parent_ready`` (-64.5 ps, TNS -94.2 ps, against the -44 ps
+target), whose last wire still carries 588 ps of slew after the final
+legalization. The placement target is missed in this run.
+
+Flat timing (``make flat-timing``) of run 31's placement estimate with the
+routed slice of run 24, ideal clocks, gave the figures in the following
+table. The 359 drivers without parasitics all drive no load: 320 are clock
+tree leaf buffers of the slice whose registers moved behind clock gates (40
+in each slice), and 39 are top inputs without a sink. The check now counts
+such drivers apart and fails only on drivers with loads.
+
+======  ==========  ===========  ========  ==============================
+Corner  Setup WNS   Setup TNS    Hold WNS  Drivers without parasitics
+======  ==========  ===========  ========  ==============================
+slow    -114.0 ps   -11,549 ps   +11.7 ps  359, none with a load
+fast    +50.1 ps    0            +0.1 ps   359, none with a load
+======  ==========  ===========  ========  ==============================
+
+The worst path is still a lane to slice 7: seven repeaters of BUFx6f to
+BUFx2 in the top bring the lane to the slice pin at 664 ps, and the slice's
+input buffer and four hold buffers add 282 ps. The top's timing through
+the view does not see the last 100 to 150 ps of that, so its repair left
+the chain as it was.
+
+The early reading of run 31 ended at a total overflow of 20,090, against
+14,581 for run 30, in the same spot. A count of the nets whose pins span
+the spot (x from 615 um to the die's east edge, y from 211 to 256 um)
+gave 446 nets of the east stage's skid registers, 317 of its output
+registers and 324 of the ``tx_data`` output buffers. The output buffers
+had been labelled free, so they could not stand in the east stage's
+exclusive region, which covers the strip's whole width in front of the
+pins, and stood south of it. Each transmit bit thus ran from the region
+down to its buffer and back up to its pin.
+
+18. Run 32: port buffers in their stages' regions
+=================================================
+
+The buffers of the ports that face a region (``probe_*`` and ``kill_*``
+beside the parent search, ``rx_*`` beside the west stage, ``tx_*`` beside
+the east stage) now take their unit from their neighbours, as
+combinational cells do (``flow/place_top.tcl``), so they join the region's
+group and stand inside it, between its registers and the pins. The east
+stage's cells came to 445.7 um2, and its region grew to 14.5 x 61.6 um
+(from 239.0 um to the core's north edge).
+
+Run 32 is ``make place-top`` at 8 threads. Design repair inserted 1,082
+buffers on 680 nets, and after the final legalization the worst setup slack
+is -3.7 ps with a TNS of -5.2 ps at the slow corner, within the -44 ps
+target. The worst paths are a lane to slice 7 through the view (-3.7 ps)
+and two pair-queue outputs (-0.8 and -0.7 ps). 95 slew violations remain,
+the worst on lanes to slices 3 and 7 (1,488 ps at ``lane_vertex[292]``),
+which the clock stage's design repair takes next.
+
+Its early reading ended at a total overflow of 4,092, against 20,090 for
+run 31, as given in the following table. What remains lies in two spots:
+the north end of the east stage's region (y from about 270 to 300 um) and
+the middle stage's region in the central channel (y from about 240 to 270
+um), both on the vertical layers, where the ring's 525-bit stages stand in
+strips 14.5 and 12 um wide.
+
+=====  ===========  ==========
+Layer  Usage        Overflow
+=====  ===========  ==========
+M2     28.2%        72
+M3     32.0%        1,373
+M4     28.8%        353
+M5     28.1%        1,129
+M6     38.9%        420
+M7     8.3%         745
+Total  26.5%        4,092
+=====  ===========  ==========
+
+19. Not run
 ===========
 
 The top has no kept clock tree, routing or GDS, so no sign-off figure of
