@@ -18,6 +18,11 @@ TCL = ROOT / "scripts" / "flat_timing.tcl"
 
 RESULT = re.compile(r"^FLAT (?P<kind>[A-Z]+) ?(?P<rest>.*)$")
 
+# Filler and tap cells have no Liberty view, so the netlist reader makes
+# them black boxes. They carry no signal, so only that warning, and only
+# for those masters, is counted instead of failing the check.
+PHYSICAL_ONLY = re.compile(r"^Warning 198: .* module (?P<master>(FILLER|TAPCELL)\w*_ASAP7_75t_\w+) not found\.")
+
 
 class CheckError(Exception):
     pass
@@ -66,12 +71,15 @@ def run_corner(corner, args, work):
     print(f"     exit {result.returncode} after {seconds:.0f} s, log {log}, paths in {report}", flush=True)
 
     outcome = {"corner": corner, "read": [], "slack": {}, "paths": {"setup": [], "hold": []},
-               "annotation": None, "parasitics": True, "derate": False, "done": False, "seconds": seconds}
+               "annotation": None, "parasitics": True, "derate": False, "done": False, "seconds": seconds,
+               "physical_only": 0}
     problems = []
     for text in lines:
         found = RESULT.match(text)
         if not found:
-            if re.match(r"^(Warning|Error)\b", text):
+            if PHYSICAL_ONLY.match(text):
+                outcome["physical_only"] += 1
+            elif re.match(r"^(Warning|Error)\b", text):
                 problems.append(f"{corner}: sta {text}")
             elif text.strip():
                 problems.append(f"{corner}: unparsed line: {text}")
@@ -136,6 +144,8 @@ def describe(outcome):
     if "instances" in outcome:
         print(f"  {outcome['instances']} instances, slices {' '.join(outcome.get('slices', []))}, "
               f"{outcome.get('boundary_pins', 0)} slice pins")
+    if outcome["physical_only"]:
+        print(f"  {outcome['physical_only']} filler and tap masters read as black boxes (no Liberty view)")
     if outcome["derate"]:
         print("  SRAM cell delays derated 0.90 early and 1.10 late")
     if not outcome["parasitics"]:

@@ -201,6 +201,22 @@ def test_driver_without_loads_needs_no_parasitics(sample):
     assert "unannotated drivers 2 (2 of them drive no load)" in output
 
 
+def test_tap_cell_without_liberty_is_counted(sample):
+    text = TOP_NETLIST.replace("endmodule", "  TAPCELL_ASAP7_75t_R tap ();\nendmodule")
+    (sample / "top.v").write_text(text)
+    code, output = run_check(sample, corners=("slow",))
+    assert code == 0, output
+    assert "1 filler and tap masters read as black boxes" in output
+
+
+def test_unknown_cell_without_liberty_fails(sample):
+    text = TOP_NETLIST.replace("endmodule", "  MYSTERY_ASAP7_75t_R odd ();\nendmodule")
+    (sample / "top.v").write_text(text)
+    code, output = run_check(sample, corners=("slow",))
+    assert code == 1, output
+    assert "module MYSTERY_ASAP7_75t_R not found" in output
+
+
 def test_unknown_net_in_spef_fails(sample):
     text = slice_spef().replace("*D_NET q 1.0", "*D_NET q_renamed 1.0")
     (sample / "renamed.spef").write_text(text)
