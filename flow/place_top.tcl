@@ -366,9 +366,52 @@ step_report "Global placement for pin assignment"
 apply_top_pin_constraints
 place_pins {*}[pin_placement_arguments $design]
 
+# The pair queue's credit leaves the queue's register and crosses to the
+# parent search through the spine register. Left free, both registers
+# stood beside the hub in run 32 (x of 128 and 93 um), while the queue's
+# cells centred at x = 580 um, so the queue's pop, timed from the
+# parent_ready port, crossed the die in the cycle that it was due
+# (-101.6 ps after the clock tree). During timing-driven placement the
+# queue's register is held at the queue's centre and the spine register
+# midway between it and the search region, so each of the two wires gets
+# a cycle of its own; both are free again for legalization.
+proc hold_credit_registers {block status} {
+  global centre
+  set queue [$block findInst u_psearch.u_pair_queue.credit_reg]
+  set spine [$block findInst u_psearch.spine_credit_reg]
+  if {$queue eq "NULL" || $spine eq "NULL"} {
+    utl::error FLW 206 "The pair queue's credit registers are not in the netlist."
+  }
+  if {$status eq "PLACED"} {
+    $queue setPlacementStatus PLACED
+    $spine setPlacementStatus PLACED
+    return
+  }
+  set sum_x 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_psearch.u_pair_queue.*" [$inst getName]]} {
+      set sum_x [expr {$sum_x + [lindex [$inst getLocation] 0]}]
+      incr count
+    }
+  }
+  set queue_x [expr {round($sum_x / $count)}]
+  set search_east [ord::microns_to_dbu [expr {$::env(TOP_HUB_WIDTH) - 2.0}]]
+  set spine_x [expr {($queue_x + $search_east) / 2}]
+  set y [ord::microns_to_dbu $centre]
+  $queue setLocation $queue_x $y
+  $spine setLocation $spine_x $y
+  $queue setPlacementStatus FIRM
+  $spine setPlacementStatus FIRM
+  utl::info FLW 207 [format "Credit registers held at x = %.1f and %.1f um." \
+    [ord::dbu_to_microns $queue_x] [ord::dbu_to_microns $spine_x]]
+}
+
+hold_credit_registers $block FIRM
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -overflow $::env(PLACE_OVERFLOW)
 step_report "Timing-driven global placement"
+hold_credit_registers $block PLACED
 adopt_region_cells $block $groups
 
 # The top's cells stand in strips between the slices, where the placer

@@ -6,8 +6,48 @@
 # The top's cells stand in strips between the slices, where the default
 # legalization window leaves cells unplaced (runs/place_top.rst, section 2),
 # so every legalization of the top uses the wide window of its placement.
+#
+# The place stage's regions are exclusive, and a cell that joins no group
+# may not stand in them. Tree buffers, clock gate copies and repair buffers
+# that a stage puts inside a region therefore join its group before each
+# legalization. Without that, 1,304 of the 3,015 tree buffers and gates of a
+# trial tree were pushed out of the regions' edges, up to 132 um from their
+# sinks, and registers of the hub's one tap arrived from 356 to 559 ps at
+# the fast corner (runs/cts.rst, section 7).
+proc adopt_into_regions {} {
+  set block [ord::get_db_block]
+  set entries {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend entries [list [lindex $groups 0] $box]
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"
+        || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach entry $entries {
+      lassign $entry group box
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  utl::info FLW 410 "Cells adopted into the regions before legalization: $adopted."
+}
+
 rename detailed_placement detailed_placement_default
 proc detailed_placement {args} {
+  adopt_into_regions
   detailed_placement_default -max_displacement {2000 400} {*}$args
 }
 
@@ -33,6 +73,16 @@ if {[file tail $::env(STAGE_SCRIPT)] eq "cts.tcl"} {
 rename repair_timing repair_timing_default
 proc repair_timing {args} {
   if {"-setup" ni $args} {
+    # Hold repair at the top runs for a quarter of an hour, so it reports
+    # its progress. It may use the kit's hold buffers (HB1xp67 to HB4xp67),
+    # which the platform's *xp* pattern bars: on one trial tree they fixed
+    # hold with 3,668 buffers and left setup at -154.3 ps, against 7,691
+    # buffers and -202.8 ps with the plain buffers alone (runs/cts.rst,
+    # section 7).
+    if {"-hold" in $args} {
+      unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+      lappend args -verbose
+    }
     return [repair_timing_default {*}$args]
   }
   if {[file tail $::env(STAGE_SCRIPT)] eq "cts.tcl" && ![info exists ::top_design_repaired]} {

@@ -250,7 +250,13 @@ gds-top: $(TOP_DIR)/6_final.gds
 # balanced by delay buffers of about CTS_DELAY_STEP ps each.
 CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 CTS_DELAY_STEP   := 25
-TOP_CTS_SETTINGS = $(CTS_SETTINGS) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) CTS_DELAY_STEP=$(CTS_DELAY_STEP)
+# Hold repair at the top keeps 5 ps, not the slice's 15: a trial tree then
+# needed 3,668 hold buffers, and most of the top's hold paths enter from
+# ports or cross the hub, where the buffers crowd the placement
+# (runs/cts.rst, section 7).
+TOP_HOLD_MARGIN  := 5
+TOP_CTS_SETTINGS = $(CTS_SETTINGS) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) CTS_DELAY_STEP=$(CTS_DELAY_STEP) \
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 $(TOP_DIR)/5_cts.hash: $(TOP_DIR)/4_scan.odb $(TOP_SDC) $(TOP_LIBS) flow/cts.tcl flow/top_clock.tcl $(TOP_STAGE_FILES) \
   $(PNR_SCRIPTS) FORCE
@@ -261,11 +267,11 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash
 	  REPORTS=$(TOP_DIR)/reports $(TOP_CTS_SETTINGS) $(TOP_STAGE_ENV))
 
 $(TOP_DIR)/6_groute.hash: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/groute.tcl $(TOP_STAGE_FILES) $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,$(ROUTE_SETTINGS) $(TOP_ROUTING_LAYERS) $(TOP_ROUTE_ITERATIONS) $(THREADS))
+	@$(call pnr_hash,$(ROUTE_SETTINGS) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_ROUTING_LAYERS) $(TOP_ROUTE_ITERATIONS) $(THREADS))
 $(TOP_DIR)/6_groute.odb: $(TOP_DIR)/6_groute.hash
 	$(call pnr_run,$(TOP_STAGE),$(TOP_DIR)/logs/6_groute.log,\
 	  STAGE_SCRIPT=flow/groute.tcl DESIGN=fxu_top INPUT=$(TOP_DIR)/5_cts.odb OUTPUT=$@ SDC=$(TOP_SDC) \
-	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports $(ROUTE_SETTINGS) $(TOP_STAGE_ENV))
+	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports $(ROUTE_SETTINGS) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_STAGE_ENV))
 
 # Detailed routing starts only from a global route without overflow.
 $(TOP_DIR)/6_route.hash: $(TOP_DIR)/6_groute.odb flow/droute.tcl $(PNR_SCRIPTS) FORCE
@@ -277,13 +283,13 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.hash
 	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports $(TOP_VIEWS_ALL))
 
 $(TOP_DIR)/6_eco.hash: $(TOP_DIR)/6_route.odb $(TOP_SDC) flow/eco.tcl flow/extract.tcl $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,$(ROUTE_SETTINGS) $(TOP_ROUTING_LAYERS) $(THREADS))
+	@$(call pnr_hash,$(ROUTE_SETTINGS) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_ROUTING_LAYERS) $(THREADS))
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.hash
 	$(call pnr_run,flow/extract.tcl,$(TOP_DIR)/logs/6_eco_extract.log,\
 	  INPUT=$(TOP_DIR)/6_route.odb OUTPUT=$(TOP_DIR)/6_route.spef $(TOP_VIEWS_ALL))
 	$(call pnr_run,flow/eco.tcl,$(TOP_DIR)/logs/6_eco.log,\
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/6_route.odb SPEF=$(TOP_DIR)/6_route.spef OUTPUT=$@ \
-	  SDC=$(TOP_SDC) REPORTS=$(TOP_DIR)/reports $(ROUTE_SETTINGS) $(TOP_VIEWS_ALL))
+	  SDC=$(TOP_SDC) REPORTS=$(TOP_DIR)/reports $(ROUTE_SETTINGS) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_VIEWS_ALL))
 
 $(TOP_DIR)/6_final.hash: $(TOP_DIR)/6_eco.odb $(TOP_SDC) flow/final.tcl $(PNR_SCRIPTS) FORCE
 	@$(call pnr_hash,)

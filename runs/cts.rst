@@ -285,3 +285,124 @@ Buffers                                  8,538, running  2,253
 Worst hold after repair                  -46.4 ps        -98.8 ps
 TNS after repair                         -13.0 ns        -318.2 ns
 =======================================  ==============  ==============
+
+7. Regions, hold buffers and the hold margin (trials on run 30)
+===============================================================
+
+Three trials ran the clock stage on run 30's scanned placement in scratch
+folders at 6 threads, with the slew limit of doc/flow.rst, section 3, and a
+hold margin of 5 ps. The first read the hold paths after setup repair:
+the worst (-221.3 ps at the fast corner) ran from a ``probe_*`` port to a
+skid register of the hub, whose clock arrived at 556 ps against 340 ps at
+the port's reference pin, and registers of the hub's one tap arrived from
+356 to 559 ps. The tree's buffers and gate copies had been moved far from
+their sinks: 1,304 of 3,015 stood more than 20 um from the centre of their
+sinks, up to 132 um, in rows just outside the parent search's and the
+middle stage's regions. Those regions are exclusive, and the buffers that
+the stage adds join no group, so legalization pushed every one that the
+tree builder had put inside a region out of it.
+
+The top's stages now add every placed core cell that stands inside a
+region to the region's group before each legalization
+(``flow/top_stage.tcl``). The second trial adopted 1,630 cells before the
+first legalization and 1,124 after the tree. Its largest distance of a
+tree buffer from the centre of its sinks was then 50 um, and the top
+level's buffers stood about 30 um from theirs, as the tree builder placed
+them. The project's clock report read its database as given in the
+following table (minimum at a slice clock pin, which the plan puts early by
+the slices' own insertion delay).
+
+=======  ======  =========  ==========  ==========  ==========  ==========
+Trial    Corner  Buffers    Min         Mean        Max         Skew
+=======  ======  =========  ==========  ==========  ==========  ==========
+second   slow    1,368      350.9 ps    545.5 ps    606.5 ps    255.7 ps
+second   fast    1,368      235.0 ps    361.3 ps    398.2 ps    163.3 ps
+=======  ======  =========  ==========  ==========  ==========  ==========
+
+The second and third trials differ only in the buffers that hold repair may
+use, as given in the following table. Both fixed hold, at the placement
+estimate, after the final legalization. With the kit's hold buffers the
+repair needed half as many cells and left setup 48.6 ps better, so the
+top's hold repair may use them. In both, the worst setup path after hold
+repair runs from a ``probe_*`` port through hold buffers whose wires reach
+100 um, to the crossbar's skid registers: the probe ports' input buffers
+stood outside the parent search's region, away from their pins, in run 30
+(``runs/place_top.rst``, section 17).
+
+=====================================  ===================  ==============
+Trial                                  Second               Third
+=====================================  ===================  ==============
+Hold repair may use                    BUFx2 and HB1 to     BUFx2
+                                       HB4 (xp67)
+Hold endpoints before repair (fast)    3,614                3,614
+Hold buffers                           3,668                7,691
+Hold repair time                       1,011 s              999 s
+Worst hold after legalization          +2.1 ps              +2.1 ps
+Worst setup after legalization         -154.3 ps            -202.8 ps
+Setup TNS                              -31.9 ns             -35.2 ns
+=====================================  ===================  ==============
+
+8. The top's clock stage on run 32
+==================================
+
+``make cts-top`` at 8 threads ran the clock stage on run 32's scanned
+placement (``runs/place_top.rst``, section 18) with the region adoption,
+the hold buffers and the 5 ps hold margin of section 7, and kept its
+database. Its steps are given in the following table.
+
+=======================================  ====================================
+Step                                     Result
+=======================================  ====================================
+Clock gates                              149 cloned into 1,900, at most 12
+                                         registers within 20 um each
+Cells adopted into regions               1,557 before the first legalization,
+                                         1,120 after the tree, 3,204 after
+                                         repair
+Taps after balance (slow)                549.8 to 569.2 ps
+Design repair                            139 slew violations, 304 buffers
+Setup repair without CRPR                -209.2 to -101.6 ps, 214 buffers,
+                                         3,066 cells resized (2,017 Vt
+                                         swaps), 288 endpoints left
+Hold repair                              3,565 endpoints, 3,455 hold buffers
+Repair time                              1,521 s
+Final legalization                       largest move 71.1 um
+Worst setup, slow corner (CRPR on)       -137.0 ps, TNS -9.8 ns
+Worst hold, fast corner                  +2.7 ps
+Design area                              162,236 um2
+=======================================  ====================================
+
+The project's clock report gave the figures in the following table. The
+minimum is a slice clock pin, which the plan puts early by the slices' own
+insertion delay.
+
+=======  ======  =========  ==========  ==========  ==========  ==========
+Clock    Corner  Buffers    Min         Mean        Max         Skew
+=======  ======  =========  ==========  ==========  ==========  ==========
+clk      slow    1,369      368.5 ps    561.5 ps    610.1 ps    241.5 ps
+clk      fast    1,369      240.1 ps    363.9 ps    406.1 ps    166.0 ps
+apb_clk  slow    9          114.7 ps    131.9 ps    159.8 ps    45.1 ps
+apb_clk  fast    9          63.4 ps     73.8 ps     94.5 ps     31.1 ps
+=======  ======  =========  ==========  ==========  ==========  ==========
+
+Every failing setup path after the stage starts at a ``probe_*`` port,
+whose 445 ps input delay counts from the mean arrival's reference pin, and
+ends at a skid register of the crossbar. On the worst, hold repair put an
+HB4xp67 at the port, ahead of the input buffer, where it drives the 12.4 fF
+wire to that buffer with 226 ps of delay at the slow corner, and a second
+one ahead of the register (109 ps). The port's reference pin is timed late
+(591 ps with the 5% derate) and the register's clock early (505 ps), with
+no credit for a common path, so the derates alone take about 56 ps of the
+cycle from every port path at the slow corner and about 36 ps at the fast
+corner, where they add to the hold requirement that the hold buffers meet.
+
+The registers on port paths were counted by tracing from every port but
+the clocks, ``scan_*`` and ``apb_*`` through combinational cells to the
+first registers (5,790 registers), and their clock latency, midway between
+early and late as the port budgets' ``sdc.tcl`` measures it, was compared
+with the mean latency of all the top's registers. At the slow corner the
+mean is 553.7 ps and the port registers lie from -39.4 to +39.5 ps of it,
+142 of them beyond 30 ps. At the fast corner the mean is 359.6 ps, the
+range -32.3 to +28.8 ps, and 12 lie beyond 30 ps. The outliers at both
+ends are registers of the pair queue. The trace is a scratch script on the
+kept database, not a project check; the sign-off's clock check judges
+these registers in the whole run.

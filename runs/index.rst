@@ -60,6 +60,8 @@ No.    Level        Change                               Stage reached     WNS  
                     pins facing the east stage
 32     top          port buffers in their stages'        placement         -4 ps    -0.01 ns    n/a     4,092     n/a  n/a         ``place_top.rst``
                     regions
+33     top          pair queue's credit registers held   placement         -36 ps   -1.1 ns     n/a     6,275     n/a  n/a         ``place_top.rst``
+                    apart
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ===  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

@@ -782,7 +782,40 @@ M7     8.3%         745
 Total  26.5%        4,092
 =====  ===========  ==========
 
-19. Not run
+19. Run 33: the pair queue's credit registers held apart
+========================================================
+
+After the clock stage of run 32 the pair queue's credit was the worst path
+of setup repair (-101.6 ps without CRPR). Both of its registers stood
+beside the hub (x of 128 and 93 um) while the pair queue's cells centred at
+x = 580 um, so the queue's pop, timed from the ``parent_ready`` port,
+crossed the die in one cycle. During timing-driven placement the queue's
+register is now held at the queue's centre after the first placement, and
+the spine register midway between it and the parent search's region; both
+are free again for legalization (``flow/place_top.tcl``).
+
+Run 33 is ``make place-top`` at 8 threads with that change. The registers
+were held at x = 541.9 and 314.9 um. After the final legalization the
+credit's paths read +77.2 ps into the queue's register and +463.3 ps into
+the spine register. The worst setup slack is -35.8 ps with a TNS of
+-1.1 ns, within the -44 ps target, on paths from the return FIFO's read
+pointer to the bundle FIFO's head inside the parent search's region, and
+11 slew violations remain (the worst 329.5 ps against 320 ps).
+
+Flat timing of run 33's placement estimate with the routed slice of run
+24, ideal clocks, gave setup -101.9 ps (TNS -14.1 ns) at the slow corner
+and +91.1 ps at the fast corner, and hold +11.9 and +0.2 ps.
+
+Its early reading ended at a total overflow of 6,275 (M3 2,070, M5 1,527,
+M7 1,154, M6 714, M4 613, M2 132), against 4,092 for run 32, in the same
+two spots: the north end of the east stage's region and the middle stage's
+region, where it grew. Both stages stand in strips 14.5 and 12 um wide,
+and the ring's 525-bit buses enter and leave them from the side, so their
+vertical layers carry every bit's way to its register. The central
+channel cannot grow beyond the 12 um limit of the specification, while the
+east strip can.
+
+20. Not run
 ===========
 
 The top has no kept clock tree, routing or GDS, so no sign-off figure of
