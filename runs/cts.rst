@@ -406,3 +406,58 @@ range -32.3 to +28.8 ps, and 12 lie beyond 30 ps. The outliers at both
 ends are registers of the pair queue. The trace is a scratch script on the
 kept database, not a project check; the sign-off's clock check judges
 these registers in the whole run.
+
+The global-route stage was started on this database in a scratch folder at
+6 threads. Its first whole route, which unlike the place stage's reading
+includes the 3,280 clock nets, ran four rounds of FastRoute's ten overflow
+passes in 75 minutes without ending, and was stopped. No global-route
+figure after the clock stage exists yet.
+
+9. The top's clock stage on run 33
+==================================
+
+``make cts-top`` at 8 threads ran the clock stage on run 33's scanned
+placement (``runs/place_top.rst``, section 19), whose database the make
+chain now holds. Its figures are given in the following table, beside run
+32's of section 8.
+
+=======================================  ==================  ==================
+Step                                     Run 32              Run 33
+=======================================  ==================  ==================
+Taps after balance (slow)                549.8 to 569.2 ps   538.9 to 562.2 ps
+Design repair                            304 buffers         301 buffers
+Setup repair without CRPR, end           -101.6 ps, 288      -42.3 ps, 175
+                                         endpoints (credit)  endpoints
+                                                             (``rx_ready``)
+Hold endpoints before repair (fast)      3,565               3,817
+Hold buffers                             3,455               3,839
+Worst setup, slow corner (CRPR on)       -137.0 ps           -131.7 ps
+Setup TNS                                -9.8 ns             -6.8 ns
+Worst hold, fast corner                  +2.7 ps             +3.7 ps
+Design area                              162,236 um2         162,240 um2
+=======================================  ==================  ==================
+
+Setup repair now ends at -42.3 ps with the credit registers held apart.
+Hold repair then takes the worst setup to -131.7 ps, on the same paths as
+in run 32, from ``probe_*`` ports through hold buffers at the port to the
+crossbar's skid registers. The project's clock report gave the figures in
+the following table.
+
+=======  ======  =========  ==========  ==========  ==========  ==========
+Clock    Corner  Buffers    Min         Mean        Max         Skew
+=======  ======  =========  ==========  ==========  ==========  ==========
+clk      slow    1,377      363.8 ps    551.7 ps    621.4 ps    257.7 ps
+clk      fast    1,377      238.3 ps    360.8 ps    409.4 ps    171.1 ps
+apb_clk  slow    9          69.7 ps     83.5 ps     101.4 ps    31.7 ps
+apb_clk  fast    9          39.2 ps     47.1 ps     57.1 ps     18.0 ps
+=======  ======  =========  ==========  ==========  ==========  ==========
+
+The same scratch trace as in section 8 found the 5,790 registers on port
+paths from -40.4 to +24.8 ps of the mean (544.0 ps) at the slow corner,
+56 of them beyond 30 ps, and from -31.9 to +27.2 ps of the mean (356.4 ps)
+at the fast corner, 11 beyond 30 ps. The outliers are the east stage's
+output valid register and the pair queue's credit register.
+
+``signoff run signoff/fxu_top.toml --early`` on run 33's scanned
+placement passed lock, placement (taps), constrained, exceptions and sdc
+(SIGNOFF PARTIAL, 64,674 timed endpoints, 10 exceptions).

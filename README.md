@@ -52,15 +52,15 @@ section 4.
 | Hold, slice, slow / typical / fast | no negative slack | +15.0 / +16.1 / +4.1 ps | slice sign-off |
 | Clock slew, slice | at most 60 ps (typical) | 48.8 ps | slice sign-off, `clocks` |
 | Port-register skew, slice | at most 44.4 ps | 36.8 ps | slice sign-off, `clocks` |
-| Clock insertion delay and skew | recorded per level | slice 160.9 to 240.6 ps, skew 79.6 ps (slow); top: no kept tree; the root-at-the-spine tree of a trial on run 26 reached 371.4 to 626.3 ps, skew 254.9 ps at the slow corner, of which the slice clock pins are early by design (`runs/cts.rst`, sections 5 and 6) | `make clock-report-slice` on run 24, `make clock-report-top` on the trial |
+| Clock insertion delay and skew | recorded per level | slice 160.9 to 240.6 ps, skew 79.6 ps (slow); top 363.8 to 621.4 ps, mean 551.7 ps, skew 257.7 ps (slow), of which the slice clock pins are early by design (`runs/cts.rst`, section 9) | `make clock-report-slice` on run 24, `make clock-report-top` on the clock stage of run 33 |
 | Routing and DRC, slice | none | router 0, deck 0 | slice sign-off, `routing`, `drc` |
 | LVS, slice | clean | 0 shorts, 0 opens (traced, the kit has no deck) | slice sign-off, `lvs` |
 | Static IR drop, slice | at most 1.0% | 0.22% | slice sign-off, `ir` |
 | Power, slice | reported | 44.6 mW at the typical corner (SRAMs 37.4 mW) | slice sign-off, `power` |
 | Gate-level simulation, slice | every bench run | 12 runs pass on the synthesized and final netlists | slice sign-off, `gatesim` |
-| Placed setup, top | no worse than -44 ps | -14.6 ps, TNS -0.03 ns, from `make place-top` at commit 70f738c (run 28), and the same at commit 822fa55 (run 30) | `runs/place_top.rst`, sections 13 and 15 |
-| Global-route overflow, top | none | FastRoute with the full M6, ten passes: total overflow 14,581 from `make place-top` at commit 822fa55 (run 30), nearly all in the east strip below the east stage (miss); CUGR read about 150,000 | `runs/place_top.rst`, sections 14 and 15 |
-| Setup and hold, top | no negative slack | not reached: the top is not routed | |
+| Placed setup, top | no worse than -44 ps | -35.8 ps, TNS -1.1 ns, from `make place-top` at commit f7de0e0 (run 33); run 32 at commit 5c9530b gave -3.7 ps | `runs/place_top.rst`, sections 18 and 19 |
+| Global-route overflow, top | none | FastRoute with the full M6, ten passes: total overflow 6,275 in the place stage's reading of run 33 and 4,092 in run 32's (miss), in the east and middle stages' regions; the global-route stage after the tree has not ended | `runs/place_top.rst`, sections 18 and 19 |
+| Setup and hold, top | no negative slack | after the clock stage of run 33, placement estimate: setup -131.7 ps (TNS -6.8 ns), hold +3.7 ps (miss); the top is not routed | `runs/cts.rst`, section 9 |
 | SLVT share | at most 35% of cells | slice 23.3% synthesized, top 20.3% synthesized | `make cell-count` |
 | Slice utilization | 48% | 50.7% routed (over), core 129.2 x 143.6 um | slice sign-off, `runs/route.rst` section 5 |
 | Channels between slices | at most 12 um | 12 um by construction | `make floorplan-top` |
@@ -127,36 +127,44 @@ inputs, so use one `THREADS` throughout.
 
 ## Open items
 
-- Top routing: FastRoute, with every default via but VIA67 marked so that
-  it keeps the full M6 over the slices, ends ten overflow passes on run
-  30's placement with a total overflow of 14,581, nearly all of it in the
-  east strip below the east stage, where the `tx_*` wires leave the
-  stage's 53 um region. Spreading the stage over the strip's north half
-  (run 29) lost 844 ps in legalization and was withdrawn. Detailed routing
-  has not started (`runs/place_top.rst`, section 14).
-- Top clock tree and repair: the clock stage builds the plan's trunk from
-  a root at the middle of the spine with nine balanced taps
-  (`flow/top_clock.tcl`), whose means agree within 23 ps. Setup repair
-  after the tree runs without CRPR, which made it about 12 times faster,
-  and reached -179.3 ps on run 28 (CRPR off). Hold fails on 3,046
-  endpoints after the tree and on 11,504 after setup repair, mostly input
-  registers of the hub against ports whose minimum delay counts from the
-  mean clock arrival. Hold repair on a trial tree added 8,538 buffers in
-  10 minutes and stayed at -46.4 ps. No
-  tree of the top is kept yet (`runs/cts.rst`, sections 5 and 6).
+- Top routing: the place stage's FastRoute reading of run 33 ends ten
+  overflow passes at a total overflow of 6,275 (4,092 in run 32, 14,581 in
+  run 30), on the
+  vertical layers in the east stage's region at the strip's north end and
+  in the middle stage's region in the central channel, where the ring's
+  525-bit stages stand in strips 14.5 and 12 um wide. The gate of the
+  global-route stage needs none, so detailed routing has not started
+  (`runs/place_top.rst`, sections 18 and 19).
+- Top clock tree and repair (run 33, `runs/cts.rst`, section 9): the
+  clock stage is kept, with setup at -131.7 ps (TNS -6.8 ns) and hold at
+  +3.7 ps at the placement estimate after 3,839 hold buffers. Setup repair
+  ends at -42.3 ps; every worse path comes from hold repair, which puts
+  hold buffers at the `probe_*` ports ahead of their input buffers. The
+  5% derates take about 56 ps from every port path, whose reference pin
+  has no common clock path with the register. 56 of the 5,790 registers
+  on port paths lie more than 30 ps from the mean arrival at the slow
+  corner (within 40.4 ps) and 11 at the fast corner, by a scratch trace.
+- The global-route stage after the tree ran four rounds of FastRoute's ten
+  overflow passes in 75 minutes on run 32's clock stage without ending its
+  first whole route, and was stopped (`runs/cts.rst`, section 8).
 - The unit is 229,113 synthesized cells against about 176,000.
 - The slice fills 50.7% of its core against 48%, from hold and slew
   buffers beyond the floorplan's allowance.
-- Flat timing of run 30's placement estimate with the routed slice of run
-  24, ideal clocks: setup -298.7 ps at the slow corner and -50.2 ps at the
-  fast corner, from the crossbar's skid registers to the lane-decode
-  registers of slices 3 and 7, and hold +12.0 and +0.1 ps, with 359 top
-  drivers without parasitics, so the check fails. The top's own timing,
-  which reads the slice through its slow view, passed the same lane on run
-  26 by +70.6 ps; the cause of the difference has not been traced. The
-  plan keeps one
-  spare cycle of the probe-to-kill limit for a spine register on this path
-  (probe to kill is 7 cycles against 8).
+- Flat timing of run 33's placement estimate with the routed slice of run
+  24, ideal clocks: setup -101.9 ps at the slow corner and +91.1 ps at the
+  fast corner, on the lanes from the crossbar's skid registers to the
+  lane-decode registers of slices 3 and 7, and hold +11.9 and +0.2 ps.
+  The 359 drivers without parasitics drive no load. The top's constraints
+  now hold a 320 ps slew limit at the slice pins, which the slice's views
+  lack; that took the lanes from -298.7 ps. The top still reads the lanes
+  through the views' setup tables, which leave out 100 to 150 ps of the
+  slice's input path at the top's slew, and the plan keeps one spare cycle
+  of the probe-to-kill limit for a spine register on them (probe to kill
+  is 7 cycles against 8).
+- The slice's clock stage leaves 40 tree leaf buffers without a load:
+  their registers all moved behind clock gates, whose inputs took other
+  leaves. They cost area and clock power, and are not removed, because a
+  change of the shared clock stage reruns the signed-off slice.
 - The slice's port budgets were derived with the planned 30 um hub; the
   90 um hub lengthens the longest hub-to-slice path by about 60 um, and
   the lanes to the east column are the worst paths of the flat timing.
