@@ -815,7 +815,25 @@ vertical layers carry every bit's way to its register. The central
 channel cannot grow beyond the 12 um limit of the specification, while the
 east strip can.
 
-20. Not run
+20. Trial: a 25 um east strip (not kept)
+========================================
+
+To test whether the width of the east strip causes the remaining overflow,
+the floorplan, grid and place stages of run 33's code ran in a scratch
+folder at 6 threads with ``TOP_EAST_WIDTH=25`` in place of 15, which makes
+the die 671.128 um wide. The east stage's region came to 24.5 x 36.7 um.
+The early reading ended at a total overflow of 166 (M2 21, M3 5, M4 49,
+M5 10, M6 74, M7 7), against 6,275 for run 33, and the middle stage's
+region no longer overflowed either. Placed setup was -82.2 ps (TNS
+-0.23 ns), inside the east stage from its input ready register to its
+output valid register, against the -44 ps target.
+
+The outline is frozen (doc/floorplan.rst, section 9), so the strip cannot
+grow by widening the die, and the trial is not kept. The width it needs
+must come from within the outline, from the hub (90 um) or from a region
+shape that gives the east stage's buses more vertical tracks.
+
+21. Not run
 ===========
 
 The top has no kept clock tree, routing or GDS, so no sign-off figure of

@@ -134,7 +134,9 @@ inputs, so use one `THREADS` throughout.
   in the middle stage's region in the central channel, where the ring's
   525-bit stages stand in strips 14.5 and 12 um wide. The gate of the
   global-route stage needs none, so detailed routing has not started
-  (`runs/place_top.rst`, sections 18 and 19).
+  (`runs/place_top.rst`, sections 18 and 19). A scratch trial with a
+  25 um east strip read an overflow of 166 and placed at -82.2 ps, but it
+  widens the frozen outline by 10 um and is not kept (section 20).
 - Top clock tree and repair (run 33, `runs/cts.rst`, section 9): the
   clock stage is kept, with setup at -131.7 ps (TNS -6.8 ns) and hold at
   +3.7 ps at the placement estimate after 3,839 hold buffers. Setup repair
