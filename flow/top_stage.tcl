@@ -79,9 +79,28 @@ proc repair_timing {args} {
     # hold with 3,668 buffers and left setup at -154.3 ps, against 7,691
     # buffers and -202.8 ps with the plain buffers alone (runs/cts.rst,
     # section 7).
+    #
+    # The nets from the functional input ports to their input buffers are
+    # held from hold repair. It otherwise put hold buffers ahead of the
+    # input buffers, driving the wire to them (226 ps at the slow corner on
+    # a probe port), and took setup from -42.3 to -131.7 ps on run 33;
+    # with the nets held, the stage ended at -44.6 ps with hold met
+    # (runs/cts.rst, section 10).
     if {"-hold" in $args} {
       unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
       lappend args -verbose
+      set port_nets {}
+      foreach port [get_ports -filter "direction == input" {probe_* rx_* tx_ready parent_ready}] {
+        set net [get_nets -quiet [get_full_name $port]]
+        if {[llength $net]} {
+          lappend port_nets $net
+        }
+      }
+      utl::info FLW 420 "Port nets held from hold repair: [llength $port_nets]."
+      set_dont_touch $port_nets
+      set failed [catch {repair_timing_default {*}$args} message options]
+      unset_dont_touch $port_nets
+      return -options $options $message
     }
     return [repair_timing_default {*}$args]
   }

@@ -461,3 +461,29 @@ output valid register and the pair queue's credit register.
 ``signoff run signoff/fxu_top.toml --early`` on run 33's scanned
 placement passed lock, placement (taps), constrained, exceptions and sdc
 (SIGNOFF PARTIAL, 64,674 timed endpoints, 10 exceptions).
+
+10. Port nets held from hold repair (trial on run 33)
+=====================================================
+
+The clock stage ran again in a scratch folder on run 33's scanned
+placement at 8 threads, with one change: during hold repair the 1,282 nets
+from the functional input ports (``probe_*``, ``rx_*``, ``tx_ready``,
+``parent_ready``) to their input buffers are held (``set_dont_touch``),
+so that hold buffers go after the input buffers, which drive the wire.
+Everything before hold repair came out as in section 9. The figures are
+given in the following table; the top's stage now holds these nets
+(``flow/top_stage.tcl``).
+
+=======================================  ==================  ==================
+Figure                                   Section 9           Port nets held
+=======================================  ==================  ==================
+Hold buffers                             3,839               3,774
+Worst setup, slow corner (CRPR on)       -131.7 ps           -44.6 ps
+Setup TNS                                -6.8 ns             -0.60 ns
+Worst hold, fast corner                  +3.7 ps             +3.7 ps
+=======================================  ==================  ==================
+
+The worst setup paths are now a chain end to ``scan_out[77]`` (-44.6 ps),
+``rx_source[1]`` to the ring's receive ready register (-40.7 ps) and a
+pair-queue register to ``scan_out[81]`` (-40.4 ps). 21 slew and
+capacitance violations remain at the placement estimate.
