@@ -487,3 +487,8 @@ The worst setup paths are now a chain end to ``scan_out[77]`` (-44.6 ps),
 ``rx_source[1]`` to the ring's receive ready register (-40.7 ps) and a
 pair-queue register to ``scan_out[81]`` (-40.4 ps). 21 slew and
 capacitance violations remain at the placement estimate.
+
+``make cts-top`` at 8 threads at commit f3352d6 then rebuilt the make
+chain's clock stage of run 33 with the change, and gave the same figures
+(-44.6 ps, TNS -0.60 ns, hold +3.7 ps, 3,774 hold buffers). The tree is
+built ahead of hold repair, so its clock figures are those of section 9.

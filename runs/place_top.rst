@@ -833,7 +833,19 @@ grow by widening the die, and the trial is not kept. The width it needs
 must come from within the outline, from the hub (90 um) or from a region
 shape that gives the east stage's buses more vertical tracks.
 
-21. Not run
+21. Trial: hub 80 um and east strip 25 um (same outline)
+========================================================
+
+The same scratch trial with ``TOP_HUB_WIDTH=80`` and ``TOP_EAST_WIDTH=25``
+keeps the frozen die of 661.128 x 301.050 um. The parent search's region
+came to 77.6 x 124.2 um and the east stage's to 24.5 x 36.7 um. The early
+reading ended at a total overflow of 371 (M2 15, M3 61, M4 47, M5 43,
+M6 156, M7 49), and placed setup was -52.9 ps (TNS -1.09 ns), on the
+ring's hop from the west stage's held valid register to the middle stage's
+output registers, 8.9 ps beyond the -44 ps target. It ran at 6 threads in
+a scratch folder, so the make chain has not repeated it.
+
+22. Not run
 ===========
 
 The top has no kept clock tree, routing or GDS, so no sign-off figure of

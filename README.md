@@ -60,7 +60,7 @@ section 4.
 | Gate-level simulation, slice | every bench run | 12 runs pass on the synthesized and final netlists | slice sign-off, `gatesim` |
 | Placed setup, top | no worse than -44 ps | -35.8 ps, TNS -1.1 ns, from `make place-top` at commit f7de0e0 (run 33); run 32 at commit 5c9530b gave -3.7 ps | `runs/place_top.rst`, sections 18 and 19 |
 | Global-route overflow, top | none | FastRoute with the full M6, ten passes: total overflow 6,275 in the place stage's reading of run 33 and 4,092 in run 32's (miss), in the east and middle stages' regions; the global-route stage after the tree has not ended | `runs/place_top.rst`, sections 18 and 19 |
-| Setup and hold, top | no negative slack | after the clock stage of run 33, placement estimate: setup -131.7 ps (TNS -6.8 ns), hold +3.7 ps (miss); the top is not routed | `runs/cts.rst`, section 9 |
+| Setup and hold, top | no negative slack | after `make cts-top` on run 33 at commit f3352d6, placement estimate: setup -44.6 ps (TNS -0.60 ns), hold +3.7 ps (miss); the top is not routed | `runs/cts.rst`, section 10 |
 | SLVT share | at most 35% of cells | slice 23.3% synthesized, top 20.3% synthesized | `make cell-count` |
 | Slice utilization | 48% | 50.7% routed (over), core 129.2 x 143.6 um | slice sign-off, `runs/route.rst` section 5 |
 | Channels between slices | at most 12 um | 12 um by construction | `make floorplan-top` |
@@ -136,16 +136,19 @@ inputs, so use one `THREADS` throughout.
   global-route stage needs none, so detailed routing has not started
   (`runs/place_top.rst`, sections 18 and 19). A scratch trial with a
   25 um east strip read an overflow of 166 and placed at -82.2 ps, but it
-  widens the frozen outline by 10 um and is not kept (section 20).
-- Top clock tree and repair (run 33, `runs/cts.rst`, section 9): the
-  clock stage is kept, with setup at -131.7 ps (TNS -6.8 ns) and hold at
-  +3.7 ps at the placement estimate after 3,839 hold buffers. Setup repair
-  ends at -42.3 ps; every worse path comes from hold repair, which puts
-  hold buffers at the `probe_*` ports ahead of their input buffers. The
-  5% derates take about 56 ps from every port path, whose reference pin
-  has no common clock path with the register. 56 of the 5,790 registers
-  on port paths lie more than 30 ps from the mean arrival at the slow
-  corner (within 40.4 ps) and 11 at the fast corner, by a scratch trace.
+  widens the frozen outline by 10 um and is not kept (section 20). One
+  with the hub at 80 um and the east strip at 25 um keeps the outline,
+  read 371 and placed at -52.9 ps (section 21); it is the next floorplan
+  to try in the make chain.
+- Top clock tree and repair (run 33 at commit f3352d6, `runs/cts.rst`,
+  sections 9 and 10): the clock stage is kept, with setup at -44.6 ps
+  (TNS -0.60 ns) and hold at +3.7 ps at the placement estimate after
+  3,774 hold buffers, the worst paths on chain ends to `scan_out` ports
+  and on `rx_*` to the receive ready register. The 5% derates take about
+  56 ps from every port path, whose reference pin has no common clock path
+  with the register. 56 of the 5,790 registers on port paths lie more
+  than 30 ps from the mean arrival at the slow corner (within 40.4 ps) and
+  11 at the fast corner, by a scratch trace.
 - The global-route stage after the tree ran four rounds of FastRoute's ten
   overflow passes in 75 minutes on run 32's clock stage without ending its
   first whole route, and was stopped (`runs/cts.rst`, section 8).
