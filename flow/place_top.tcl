@@ -414,9 +414,9 @@ step_report "Timing-driven global placement"
 hold_credit_registers $block PLACED
 adopt_region_cells $block $groups
 
-# The top's cells stand in strips between the slices, where the placer
-# diverges before it reaches a low overflow. It stops earlier there, and
-# legalization moves the remaining overlap into the strips before repair.
+# Legalization moves what overlap global placement leaves into the strips
+# and regions before repair; the stop overflow (PLACE_OVERFLOW) sets how
+# much that is.
 set legalize_args {-max_displacement {2000 400}}
 detailed_placement {*}$legalize_args
 step_report "Legalization"

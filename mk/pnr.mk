@@ -41,7 +41,12 @@ SLICE_ROUTING_LAYERS   := M2-M5
 TOP_ROUTING_LAYERS     := M2-M7
 PLACE_DENSITY          := 0.60
 SLICE_PLACE_OVERFLOW   := 0.1
-TOP_PLACE_OVERFLOW     := 0.3
+# The top's global placement once stopped at 0.3, since the placer diverged
+# in the strips between the slices before the regions held most cells.
+# With the regions, run 37 ended each region at 0.3 and legalization packed
+# the overlap left into bins of up to 95% (runs/place_top.rst, section 29):
+# the regions' placement now runs on to 0.1, like the slice's.
+TOP_PLACE_OVERFLOW     := 0.1
 # The regions are sized for their synthesized cells, and the clock, hold and
 # repair buffers that join them later fill them further: in run 36 the
 # search region grew from 63.5% after placement to 72.6% at global route
