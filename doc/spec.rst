@@ -543,6 +543,7 @@ table, with ``BANK_QUEUE_DEPTH`` = 8 and W = 16.
 Storage                             Derivation                   Flip-flops
 ==================================  ===========================  ============
 Ring stages, with the west stripe   3 x 2 x 525                  3,150
+Ring select copies                  3 x 8                        24
 Mid-spine stripe register           256 + 13                     269
 Probe input skid                    2 x 755                      1,510
 Bundle FIFO                         16 x 16 x (6 + 3)            2,304
@@ -583,3 +584,31 @@ document give them. A later change to the RTL needs a reason from a timing,
 sign-off or simulation report, from a review finding, or from a failing
 test, and that reason is given in its commit and in the run record that
 follows it.
+
+10.1 Changes after the freeze
+-----------------------------
+
+The changes made since the freeze are listed in the following table.
+
+=========================  ===============================================  ==========================
+Change                     Reason                                           Report
+=========================  ===============================================  ==========================
+Packer's bundle count      Placed setup of -55.0 ps (run 26): 205 of the    Top placement record,
+from the first-hit         215 endpoints worse than -20 ps started at the   section 13
+candidates, in two         packer's decided lanes or at ``probe_valid``
+registered halves, and
+the level end registered
+before it is counted
+Eight copies of each       Placed setup of -160.3 ps and -82.8 ps on the    Top placement record,
+ring stage's select        selects of the middle stage (``skid_valid``)     section 29
+register (``held_valid``   and the west stage (``held_valid``), each
+at E0, ``skid_valid`` at   driving 525 multiplexers through a tree of six
+E1 and E2), each copy      buffers, and -198.6 ps after the clock stage
+selecting 66 of the 525    on ``held_valid`` into the middle stage
+bits
+=========================  ===============================================  ==========================
+
+The copies load the same next value as the register that they copy and are
+reset with it, so the stage's behaviour is unchanged. An assertion in each
+stage checks that every copy equals the register, and synthesis keeps the
+copies apart by a keep attribute.

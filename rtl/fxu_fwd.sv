@@ -54,6 +54,8 @@ module fxu_fwd
   localparam int EAST_SLICES   = SLICES / 2;
   localparam int GROUPS        = FLIT_WIDTH / 16;
   localparam int CREDIT_WIDTH  = $clog2(FLIT_FIFO_DEPTH + 1);
+  localparam int SELECT_COPIES = 8;
+  localparam int SELECT_GROUP  = (STAGE_WIDTH + SELECT_COPIES - 1) / SELECT_COPIES;
 
   // ==========================================================================
   // Popcount helpers
@@ -181,8 +183,33 @@ module fxu_fwd
     held_flit <= stripe_flit;
   end
 
+  // Copies of held_valid each select one group of the flit's bits, for the
+  // same reason as in the skid stages: one register had a fanout of 525
+  // multiplexers. The keep attribute stops synthesis from merging them.
+  logic [SELECT_COPIES-1:0] held_select;
+
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : held_select_copy
+    logic select;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        select <= 1'b0;
+      end else begin
+        select <= held_valid_next;
+      end
+    end
+
+    assign held_select[copy] = select;
+  end
+
   assign west_valid = held_valid | stripe_pending;
-  assign west_flit  = held_valid ? held_flit : stripe_flit;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < STAGE_WIDTH; bit_index++) begin
+      west_flit[bit_index] = held_select[bit_index / SELECT_GROUP] ? held_flit[bit_index]
+                                                                  : stripe_flit[bit_index];
+    end
+  end
 
   // ==========================================================================
   // Middle and east stages (E1, E2)
@@ -193,7 +220,8 @@ module fxu_fwd
   logic                   middle_ready;
 
   fxu_skid_buffer #(
-    .WIDTH (STAGE_WIDTH)
+    .WIDTH         (STAGE_WIDTH),
+    .SELECT_COPIES (SELECT_COPIES)
   ) u_stage_middle (
     .clk       (clk),
     .reset     (reset),
@@ -207,7 +235,8 @@ module fxu_fwd
   );
 
   fxu_skid_buffer #(
-    .WIDTH (STAGE_WIDTH)
+    .WIDTH         (STAGE_WIDTH),
+    .SELECT_COPIES (SELECT_COPIES)
   ) u_stage_east (
     .clk       (clk),
     .reset     (reset),
@@ -407,6 +436,7 @@ module fxu_fwd
         assert (!accept || credits[s] != '0);
       end
       assert (!(held_valid && stripe_pending && accept));
+      assert (held_select == {SELECT_COPIES{held_valid}});
     end
   end
 

@@ -6,7 +6,8 @@
 module fxu_skid_buffer
   import fxu_pkg::*;
 #(
-  parameter int WIDTH = 8
+  parameter int WIDTH         = 8,
+  parameter int SELECT_COPIES = 1
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -21,8 +22,11 @@ module fxu_skid_buffer
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_data_n;
+  localparam int SELECT_GROUP = (WIDTH + SELECT_COPIES - 1) / SELECT_COPIES;
+
+  logic                     skid_valid;
+  logic [SELECT_COPIES-1:0] skid_select;
+  logic [WIDTH-1:0]         skid_data_n;
   logic             push;
   logic             main_load;
   logic             skid_load;
@@ -52,6 +56,23 @@ module fxu_skid_buffer
     end
   end
 
+  // Each copy of skid_valid selects one group of the output's bits, so that
+  // no register drives the whole width. The keep attribute stops synthesis
+  // from merging the copies back into one register.
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : skid_select_copy
+    logic select;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        select <= 1'b0;
+      end else begin
+        select <= skid_valid_next;
+      end
+    end
+
+    assign skid_select[copy] = select;
+  end
+
   // ==========================================================================
   // Entries
   // ==========================================================================
@@ -72,7 +93,10 @@ module fxu_skid_buffer
   // The skid entry is kept inverted. The kit's flip-flops have a QN output
   // only, and a plain copy of a register takes an inverter on every bit.
   always_ff @(posedge main_clk) begin
-    out_data <= skid_valid ? ~skid_data_n : in_data;
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      out_data[bit_index] <= skid_select[bit_index / SELECT_GROUP] ? ~skid_data_n[bit_index]
+                                                                    : in_data[bit_index];
+    end
   end
 
   always_ff @(posedge skid_clk) begin
@@ -96,6 +120,7 @@ module fxu_skid_buffer
     if (reset_seen && !reset) begin
       assert (!skid_valid || out_valid);
       assert (!push || !skid_valid);
+      assert (skid_select == {SELECT_COPIES{skid_valid}});
     end
   end
 
