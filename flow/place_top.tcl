@@ -409,7 +409,7 @@ proc hold_credit_registers {block status} {
 
 hold_credit_registers $block FIRM
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-  -overflow $::env(PLACE_OVERFLOW)
+  -overflow $::env(PLACE_OVERFLOW) -routability_max_density $::env(ROUTABILITY_DENSITY)
 step_report "Timing-driven global placement"
 hold_credit_registers $block PLACED
 adopt_region_cells $block $groups

@@ -47,6 +47,11 @@ SLICE_PLACE_OVERFLOW   := 0.1
 # the overlap left into bins of up to 95% (runs/place_top.rst, section 29):
 # the regions' placement now runs on to 0.1, like the slice's.
 TOP_PLACE_OVERFLOW     := 0.1
+# Routability-driven placement inflates the cells of congested bins and
+# raises the target density to make room. Inside an exclusive region the
+# cells cannot leave, and the search region's target rose from 0.60 to
+# 0.92, which packed it (run 38, stopped in placement). The top caps it.
+TOP_ROUTABILITY_DENSITY := 0.70
 # The regions are sized for their synthesized cells, and the clock, hold and
 # repair buffers that join them later fill them further: in run 36 the
 # search region grew from 63.5% after placement to 72.6% at global route
@@ -233,13 +238,15 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/2_floorplan.odb OUTPUT=$@ $(PDN_SETTINGS) $(TOP_VIEWS))
 
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place_top.tcl flow/top_route.tcl $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(SEARCH_REGION_DENSITY) $(STAGE_REGION_DENSITY) \
+	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(TOP_ROUTABILITY_DENSITY) \
+	  $(SEARCH_REGION_DENSITY) $(STAGE_REGION_DENSITY) \
 	  $(TOP_ROUTING_LAYERS) $(TOP_ROUTE_ITERATIONS) $(THREADS))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	$(call pnr_run,flow/place_top.tcl,$(TOP_DIR)/logs/4_place.log,\
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/3_pdn.odb OUTPUT=$@ SDC=$(TOP_SDC) \
 	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports PLACE_DENSITY=$(PLACE_DENSITY) \
-	  PLACE_OVERFLOW=$(TOP_PLACE_OVERFLOW) SEARCH_REGION_DENSITY=$(SEARCH_REGION_DENSITY) \
+	  PLACE_OVERFLOW=$(TOP_PLACE_OVERFLOW) ROUTABILITY_DENSITY=$(TOP_ROUTABILITY_DENSITY) \
+	  SEARCH_REGION_DENSITY=$(SEARCH_REGION_DENSITY) \
 	  STAGE_REGION_DENSITY=$(STAGE_REGION_DENSITY) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_VIEWS))
 
 # Clock tree to GDS. The top reads the slice's views at every corner, and
