@@ -414,6 +414,23 @@ step_report "Timing-driven global placement"
 hold_credit_registers $block PLACED
 adopt_region_cells $block $groups
 
+# The regions' cells spread on to REGION_OVERFLOW while every free cell is
+# held. Run 39 took the whole top below an overflow of 0.3, and the free
+# cells in the strips between the slices diverged (half-perimeter wire
+# from 1.4 to 12.8 m), while the regions alone reach 0.1.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_cells $inst
+  }
+}
+global_placement -incremental -density $::env(PLACE_DENSITY) -overflow $::env(REGION_OVERFLOW)
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
+step_report "Region spreading"
+
 # Legalization moves what overlap global placement leaves into the strips
 # and regions before repair; the stop overflow (PLACE_OVERFLOW) sets how
 # much that is.

@@ -41,12 +41,13 @@ SLICE_ROUTING_LAYERS   := M2-M5
 TOP_ROUTING_LAYERS     := M2-M7
 PLACE_DENSITY          := 0.60
 SLICE_PLACE_OVERFLOW   := 0.1
-# The top's global placement once stopped at 0.3, since the placer diverged
-# in the strips between the slices before the regions held most cells.
-# With the regions, run 37 ended each region at 0.3 and legalization packed
-# the overlap left into bins of up to 95% (runs/place_top.rst, section 29):
-# the regions' placement now runs on to 0.1, like the slice's.
-TOP_PLACE_OVERFLOW     := 0.1
+# The top's global placement stops at 0.3, since the free cells in the
+# strips between the slices diverge below it (run 39). Run 37 ended each
+# region at 0.3 as well, and legalization packed the overlap left into
+# bins of up to 95% (runs/place_top.rst, section 29), so the regions'
+# cells spread on to 0.1 afterwards with the free cells held.
+TOP_PLACE_OVERFLOW     := 0.3
+TOP_REGION_OVERFLOW    := 0.1
 # Routability-driven placement inflates the cells of congested bins and
 # raises the target density to make room. Inside an exclusive region the
 # cells cannot leave, and the search region's target rose from 0.60 to
@@ -238,14 +239,15 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/2_floorplan.odb OUTPUT=$@ $(PDN_SETTINGS) $(TOP_VIEWS))
 
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place_top.tcl flow/top_route.tcl $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(TOP_ROUTABILITY_DENSITY) \
+	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(TOP_REGION_OVERFLOW) $(TOP_ROUTABILITY_DENSITY) \
 	  $(SEARCH_REGION_DENSITY) $(STAGE_REGION_DENSITY) \
 	  $(TOP_ROUTING_LAYERS) $(TOP_ROUTE_ITERATIONS) $(THREADS))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	$(call pnr_run,flow/place_top.tcl,$(TOP_DIR)/logs/4_place.log,\
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/3_pdn.odb OUTPUT=$@ SDC=$(TOP_SDC) \
 	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports PLACE_DENSITY=$(PLACE_DENSITY) \
-	  PLACE_OVERFLOW=$(TOP_PLACE_OVERFLOW) ROUTABILITY_DENSITY=$(TOP_ROUTABILITY_DENSITY) \
+	  PLACE_OVERFLOW=$(TOP_PLACE_OVERFLOW) REGION_OVERFLOW=$(TOP_REGION_OVERFLOW) \
+	  ROUTABILITY_DENSITY=$(TOP_ROUTABILITY_DENSITY) \
 	  SEARCH_REGION_DENSITY=$(SEARCH_REGION_DENSITY) \
 	  STAGE_REGION_DENSITY=$(STAGE_REGION_DENSITY) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_VIEWS))
 
