@@ -417,7 +417,9 @@ adopt_region_cells $block $groups
 # The regions' cells spread on to REGION_OVERFLOW while every free cell is
 # held. Run 39 took the whole top below an overflow of 0.3, and the free
 # cells in the strips between the slices diverged (half-perimeter wire
-# from 1.4 to 12.8 m), while the regions alone reach 0.1.
+# from 1.4 to 12.8 m), while the regions alone reach 0.1. The placer
+# starts from the cells' places, since -incremental places only unplaced
+# cells.
 set held_cells {}
 foreach inst [$block getInsts] {
   if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
@@ -425,7 +427,7 @@ foreach inst [$block getInsts] {
     lappend held_cells $inst
   }
 }
-global_placement -incremental -density $::env(PLACE_DENSITY) -overflow $::env(REGION_OVERFLOW)
+global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -overflow $::env(REGION_OVERFLOW)
 foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }

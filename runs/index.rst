@@ -21,7 +21,9 @@ placed at -52.9 ps, and after the clock stage read -67.8 ps for run 34 and
 global-route parasitics after slew repair, and its DRC count is the
 detailed router's after its third pass, when the run was stopped as not
 converging. Run 37's figures are after the clock stage on placement
-parasitics (placed at -160.3 ps).
+parasitics (placed at -160.3 ps). Run 38 was stopped in its timing-driven
+placement, whose routability rounds packed the search region
+(``place_top.rst``, section 30).
 
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 No.    Level        Change                               Stage reached     WNS      TNS         Hold    Overflow  DRC     Area um2    Record
@@ -75,6 +77,8 @@ No.    Level        Change                               Stage reached     WNS  
 36     top          M6 and M7 at 0.10, slew repair on    detailed route,   -493 ps  -51.6 ns    -30     0         73,761  n/a         ``place_top.rst``
                     global-route parasitics              stopped
 37     top          regions at 50% and 35%               clock tree        -199 ps  -47.7 ns    +4      n/a       n/a     160,918     ``place_top.rst``
+38     top          regions to overflow 0.1              placement,        n/a      n/a         n/a     n/a       n/a     n/a         ``place_top.rst``
+                                                         stopped
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings
