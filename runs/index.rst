@@ -23,7 +23,8 @@ detailed router's after its third pass, when the run was stopped as not
 converging. Run 37's figures are after the clock stage on placement
 parasitics (placed at -160.3 ps). Run 38 was stopped in its timing-driven
 placement, whose routability rounds packed the search region
-(``place_top.rst``, section 30).
+(``place_top.rst``, section 30). Run 39 was stopped in repair after its
+free cells diverged in global placement (section 31).
 
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 No.    Level        Change                               Stage reached     WNS      TNS         Hold    Overflow  DRC     Area um2    Record
@@ -79,6 +80,8 @@ No.    Level        Change                               Stage reached     WNS  
 37     top          regions at 50% and 35%               clock tree        -199 ps  -47.7 ns    +4      n/a       n/a     160,918     ``place_top.rst``
 38     top          regions to overflow 0.1              placement,        n/a      n/a         n/a     n/a       n/a     n/a         ``place_top.rst``
                                                          stopped
+39     top          routability target capped at 0.70,   placement,        n/a      n/a         n/a     n/a       n/a     n/a         ``place_top.rst``
+                   select copies                        stopped
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings
