@@ -10,15 +10,14 @@ SIGNOFF_LOG := $(BUILD)/signoff.log
 # reported and the rest still run, and the target fails if any step failed.
 SIGNOFF_STEPS := \
   "gds-slice abstract-slice" \
-  "place-top" \
+  "gds-top" \
   "signoff-slice" \
   "signoff-top" \
   "check-floorplan-slice check-scan-slice scan-shift-slice" \
   "check-floorplan-top scan-top check-scan-top scan-shift-top" \
   "xcheck" \
   "slvt-share SLVT_DB=build/fxu_slice/6_final.odb" \
-  "build/fxu_top/4_place.spef" \
-  "flat-timing TOP_NETLIST=build/fxu_top/4_place.v TOP_SPEF=build/fxu_top/4_place.spef \
+  "flat-timing TOP_NETLIST=build/fxu_top/6_final.v TOP_SPEF=build/fxu_top/6_final.spef \
     SLICE_NETLIST=build/fxu_slice/6_final.v SLICE_SPEF=build/fxu_slice/6_final.spef"
 
 .PHONY: signoff-slice signoff-top

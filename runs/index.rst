@@ -24,7 +24,9 @@ converging. Run 37's figures are after the clock stage on placement
 parasitics (placed at -160.3 ps). Run 38 was stopped in its timing-driven
 placement, whose routability rounds packed the search region
 (``place_top.rst``, section 30). Run 39 was stopped in repair after its
-free cells diverged in global placement (section 31).
+free cells diverged in global placement (section 31). Run 40's figures are
+the final stage's on extracted parasitics with the flow's constraints; its
+whole ``signoff run`` is in ``place_top.rst``, section 35.
 
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 No.    Level        Change                               Stage reached     WNS      TNS         Hold    Overflow  DRC     Area um2    Record
@@ -82,6 +84,8 @@ No.    Level        Change                               Stage reached     WNS  
                                                          stopped
 39     top          routability target capped at 0.70,   placement,        n/a      n/a         n/a     n/a       n/a     n/a         ``place_top.rst``
                    select copies                        stopped
+40     top          regions spread with the free cells   sign-off          -209 ps  -97.8 ns    -44     0         0       162,453     ``place_top.rst``
+                   held, first detailed route
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings
