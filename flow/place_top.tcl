@@ -205,6 +205,44 @@ proc label_cells {block} {
     dict set label $name 0
   }
   puts "Stage labels withdrawn from [llength $mixed] cells with neighbours of other labels"
+
+  # A free cell whose loads all belong to one stage joins that stage. Left
+  # free, the middle stage's input multiplexers, which read the west
+  # stage's flit, stood up to 134 um from the registers that they load
+  # (run 40, -573 ps after placement).
+  set joined 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "_*" $name] || ![region_candidate $inst] || [dict_value $label $name 0] != 0} {
+      continue
+    }
+    set stage -1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set unit [dict_value $label [[$load getInst] getName] 0]
+        if {$unit < 2 || ($stage >= 0 && $unit != $stage)} {
+          set stage -2
+          break
+        }
+        set stage $unit
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        set stage -2
+      }
+    }
+    if {$stage >= 2} {
+      dict set label $name $stage
+      incr joined
+    }
+  }
+  puts "Free cells joined to the stage of their loads: $joined"
   return $label
 }
 
