@@ -136,14 +136,19 @@ inputs, so use one `THREADS` throughout.
   densest 86.4% at global route, run 37: 97.6%). The detailed router then
   converged for the first time: 39,766 violations after its first pass and
   none after its tenth (45.7 minutes). The top has a final database and a
-  GDS, and its first whole `signoff run` is in `runs/place_top.rst`,
-  section 35.
+  GDS. Its first whole `signoff run` (`runs/place_top.rst`, section 35)
+  passed LVS (traced), DRC on 416 windows, equivalence, placement, grid
+  and power, and left slack, slew, gate-level simulation and structure
+  open. It was stopped at the session's end before ir, routing, macros,
+  clocks, constrained, sdc, exceptions, crossings, levels and record
+  reported, so the top has no verdict.
 - Top timing (run 40, final database, flow constraints, extracted
   parasitics): setup -209.2 ps (TNS -97.8 ns) and hold -43.9 ps. The
   middle stage's input multiplexers read the west stage's flit, so the
   placement labels left them free, and they stood up to 134 um outside the
   stage's region; a scratch placement with them in the region reached
-  -35.6 ps, within the placement target. The clock's root drives the west
+  -35.6 ps, within the placement target. That labelling is now in the
+  flow, and the make chain has not run it yet. The clock's root drives the west
   trunk over about 140 um with no repeater, which on routed parasitics
   takes 154 ps with a 458 ps slew, so the hub is clocked late: the
   crossbar's lanes to slices 3 and 7 (-138.7 ps) and hold at the transmit
