@@ -91,12 +91,25 @@ set_output_delay {*}$core -min 0   $parent_outputs
 set_input_delay  {*}$core -max 400 [get_ports parent_ready]
 set_input_delay  {*}$core -min 0   [get_ports parent_ready]
 
-# Reset and scan, south edge
-set south_inputs [get_ports {rst_n scan_en scan_in*}]
+# Reset and scan, south edge. The last chain holds the APB registers and
+# shifts on apb_clk, so its scan ports have APB budgets below.
+set apb_scan_ports [get_ports {scan_in[88] scan_out[88]}]
+set south_inputs {}
+foreach port [get_ports {rst_n scan_en scan_in*}] {
+  if {$port ni $apb_scan_ports} {
+    lappend south_inputs $port
+  }
+}
+set scan_outputs {}
+foreach port [get_ports scan_out*] {
+  if {$port ni $apb_scan_ports} {
+    lappend scan_outputs $port
+  }
+}
 set_input_delay  {*}$core -max 444 $south_inputs
 set_input_delay  {*}$core -min 0   $south_inputs
-set_output_delay {*}$core -max 444 [get_ports scan_out*]
-set_output_delay {*}$core -min 0   [get_ports scan_out*]
+set_output_delay {*}$core -max 444 $scan_outputs
+set_output_delay {*}$core -min 0   $scan_outputs
 
 # Scan enable is free in the flow so that repair also sees the shift
 # paths, and its setup against the core clock then never applies: it is
@@ -107,13 +120,10 @@ if {![info exists ::fxu_mode]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-# For the same reason the scan data pins are timed for setup by the shift
-# mode alone: with scan enable at 0 no flip-flop selects its scan input.
-# Hold stays, because shift paths are real at every clock.
-if {![info exists ::fxu_mode]} {
-  set_false_path -setup -from [get_ports scan_in*]
-  set_false_path -setup -to [get_pins */SI]
-}
+# The scan data pins keep their setup checks in the flow: sign-off's
+# functional mode times them against the core clock, and run 40's worst
+# functional path was a scan input that repair had not seen (-153.8 ps at
+# a slice's scan pin, runs/place_top.rst, section 35).
 
 # ----------------------------------------------------------------------------
 # Port budgets, APB clock
@@ -123,8 +133,8 @@ set apb [at_mean_arrival apb_clk]
 
 # APB, south edge at the west end. Half the period is given to each side
 # because the bridge samples the read data on the next edge.
-set apb_inputs  [get_ports -filter "direction == input" {apb_reset_n apb_sel apb_enable apb_write apb_addr* apb_wdata*}]
-set apb_outputs [get_ports -filter "direction == output" apb_*]
+set apb_inputs  [get_ports -filter "direction == input" {apb_reset_n apb_sel apb_enable apb_write apb_addr* apb_wdata* scan_in[88]}]
+set apb_outputs [get_ports -filter "direction == output" {apb_* scan_out[88]}]
 set_input_delay  {*}$apb -max 5000 $apb_inputs
 set_input_delay  {*}$apb -min 0    $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs

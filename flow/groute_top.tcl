@@ -6,10 +6,11 @@
 # The shared stage (groute.tcl) repairs slew, load and timing on global-route
 # parasitics and then routes again. At the top, repair_design on those
 # parasitics takes about an hour, so this stage runs it once with progress
-# rows, routes the repaired nets incrementally, and leaves setup and hold to
-# the ECO stage on extracted parasitics (runs/place_top.rst, sections 23 and
-# 28). The overflow gate ahead of detailed routing reads the congestion
-# table of the incremental route, which is the last in the log.
+# rows, repairs hold, routes the repaired nets incrementally, and leaves
+# setup to the ECO stage on extracted parasitics (runs/place_top.rst,
+# sections 23 and 28). The overflow gate ahead of detailed routing reads
+# the congestion table of the incremental route, which is the last in the
+# log.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/congestion_map.tcl
@@ -69,6 +70,15 @@ report_check_types -max_slew -max_capacitance -violators > $reports/6_groute_drv
 # so repair keeps the shared stage's margins.
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 step_report "Repair of slew and load"
+
+# Hold on global-route parasitics. Run 40 left this stage at -46.5 ps of
+# hold, which the ECO's threshold-voltage swaps took only to -43.9 ps on
+# extracted parasitics, since they add no delay cells (runs/place_top.rst,
+# section 34). The new hold buffers are routed by the incremental route
+# below, ahead of detailed routing.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+step_report "Hold repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_repair_design.rpt -verbose

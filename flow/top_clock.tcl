@@ -78,12 +78,17 @@ proc spine_points {} {
 # Trunks and taps
 # ----------------------------------------------------------------------------
 
-# The root drives a repeater at the west and at the east channel crossing
-# of the spine. Register taps stand at the hub, at each repeater, at the
-# root and in the east strip, and each takes the registers of its band of
-# the die. Each column of slices gets a tap at the middle of the column,
-# where its two clock pins face each other across the spine, fed from the
-# nearest trunk point. Returns the tap nets by group.
+# The trunks run west and east from the root along the spine, with a
+# repeater at each column's middle and at each channel crossing, so that no
+# span is longer than about 77 um. Run 40's root drove the west channel's
+# repeater over 142 um with none between: 153.8 ps and a 457.6 ps slew at
+# the slow corner on global-route parasitics, so the hub was clocked late
+# and every other tap was delayed to match it (runs/place_top.rst, section
+# 32). Register taps stand at the hub, at the channel repeaters, at the root
+# and in the east strip, and each takes the registers of its band of the
+# die. Each column of slices gets a tap at the middle of the column, where
+# its two clock pins face each other across the spine, fed from the trunk's
+# repeater there. Returns the tap nets by group.
 proc build_spine_trunks {clock_net} {
   set points [spine_points]
   set spine_y [dict get $points spine_y]
@@ -134,23 +139,28 @@ proc build_spine_trunks {clock_net} {
   }
 
   # Entry at the port, root at the middle of the spine, trunk repeaters
+  lassign $columns column_0 column_1 column_2 column_3
   set entry [clock_buffer clock_entry $trunk_master $middle_channel 1.0 $clock_net]
   set root [clock_buffer clock_root $trunk_master $middle_channel $spine_y $entry]
-  set west_trunk [clock_buffer clock_trunk_west $trunk_master $west_channel $spine_y $root]
-  set east_trunk [clock_buffer clock_trunk_east $trunk_master $east_channel $spine_y $root]
+  set west_1 [clock_buffer clock_trunk_west_1 $trunk_master $column_1 $spine_y $root]
+  set west_trunk [clock_buffer clock_trunk_west $trunk_master $west_channel $spine_y $west_1]
+  set west_0 [clock_buffer clock_trunk_west_0 $trunk_master $column_0 $spine_y $west_trunk]
+  set east_2 [clock_buffer clock_trunk_east_2 $trunk_master $column_2 $spine_y $root]
+  set east_trunk [clock_buffer clock_trunk_east $trunk_master $east_channel $spine_y $east_2]
+  set east_3 [clock_buffer clock_trunk_east_3 $trunk_master $column_3 $spine_y $east_trunk]
 
   # Taps
   set taps [dict create]
   set plan [list \
-    hub        [expr {$hub - 1.0}]                   $west_trunk \
+    hub        [expr {$hub - 1.0}]                   $west_0 \
     west       $west_channel                         $west_trunk \
     middle     $middle_channel                       $root \
     east_spine $east_channel                         $east_trunk \
-    east       [expr {($east_edge + $die_width) / 2}] $east_trunk \
-    column_0   [lindex $columns 0]                   $west_trunk \
-    column_1   [lindex $columns 1]                   $root \
-    column_2   [lindex $columns 2]                   $root \
-    column_3   [lindex $columns 3]                   $east_trunk]
+    east       [expr {($east_edge + $die_width) / 2}] $east_3 \
+    column_0   $column_0                             $west_0 \
+    column_1   $column_1                             $west_1 \
+    column_2   $column_2                             $east_2 \
+    column_3   $column_3                             $east_3]
   foreach {group x feed} $plan {
     if {[llength [dict get $groups $group]] == 0} {
       continue
