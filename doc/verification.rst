@@ -110,6 +110,15 @@ Read data 0 with ``apb_slverr``        Interface, section 3
 On a settled unit, runs read every register and compare it, with
 ``probe_mode_dense`` and ``probe_frontier_done``, against the model.
 
+The design's own assertions are switched off (``$assertoff``) at the start
+of a run and on (``$asserton``) at the first edge at which the bench's reset
+checks apply, that is after more than four cycles of ``rst_n`` low once the
+random start is over. The registers power up in any state in gate-level
+simulation, and the hardened slice is simulated there as its RTL, whose
+assertions are guarded only by the block's registered reset: from a random
+start they fired at time 0 in every gate-level run of the top (run 40's
+whole sign-off run, runs/place_top.rst, section 35).
+
 2. Runs
 =======
 

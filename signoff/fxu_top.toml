@@ -86,3 +86,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace the plain ones at the floorplan and the chains are stitched after placement; the scan ports stand in the RTL with their outputs tied low"
+
+# ----------------------------------------------------------------------------
+# Constant and unread ports
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_rdata[21]", "apb_rdata[23]", "apb_rdata[24]", "apb_rdata[27]", "apb_rdata[28]", "apb_rdata[29]", "apb_rdata[31]"]
+reason = "read data bits 20 to 31 come only from the unit identifier, 0x46580001, since every other register is at most 20 bits wide; these seven are 0 in it (Hanau-FXU interface, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "registers are word-aligned, so address bits 1:0 select nothing, and no writable register is wider than 20 bits, so write data bits 20 to 31 are not stored (Hanau-FXU interface, section 3)"

@@ -594,6 +594,10 @@ module fxu_tb;
   int                      reset_high_edges;
   bit                      core_known;
   bit                      checks_armed;
+  // The design's own assertions are off until the bench's reset checks
+  // begin: the registers power up in any state, and a hardened slice is
+  // simulated as its RTL at the top.
+  bit                      design_checks_on;
 
   longint                  stamp_rx;
   longint                  stamp_probe;
@@ -783,6 +787,10 @@ module fxu_tb;
       if (reset_low_edges > RESET_PIPELINE && checks_armed) begin
         if (core_known) check_reset_outputs();
         core_known = 1;
+        if (!design_checks_on) begin
+          $asserton;
+          design_checks_on = 1;
+        end
       end
       clear_edge_history();
     end else if (core_known) begin
@@ -3186,6 +3194,8 @@ module fxu_tb;
   initial begin : main
     longint unsigned name_hash = 0;
 
+    $assertoff;
+    design_checks_on = 0;
     cycle            = 0;
     errors           = 0;
     clk              = 0;

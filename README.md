@@ -185,9 +185,13 @@ inputs, so use one `THREADS` throughout.
 - Bundles without bank conflicts are taken at 13.86 probes per cycle, not
   the one bundle a cycle that three lane-buffer credits allow (expected
   failure in `tests/test_bench_runs.py`, cause not traced).
-- The top's gate-level simulation will start the slice RTL's invariant
-  checks from a random state. Their guard is in the top's RTL only, because
-  any edit of the slice RTL changes its synthesized netlist and reruns the
-  slice.
+- The slice RTL's invariant checks are guarded only by the block's
+  registered reset, so the bench switches the design's assertions off until
+  its own reset checks begin (doc/verification.rst, section 1.3). A guard in
+  the slice RTL itself, as in the top's, was tried in two forms and changed
+  the synthesized slice netlist each time (21,997 and 22,416 cells against
+  22,035, with the functional logic unchanged), which would rerun the
+  signed-off slice; the unchanged RTL synthesizes to the same netlist byte
+  for byte.
 - A repeated last flit after its frontier is complete is merged into the
   frontier two levels on (specification, section 5.6).
