@@ -14,6 +14,37 @@
 # trial tree were pushed out of the regions' edges, up to 132 um from their
 # sinks, and registers of the hub's one tap arrived from 356 to 559 ps at
 # the fast corner (runs/cts.rst, section 7).
+#
+# A cell that repair puts over a slice must leave it for the nearest
+# channel. Where a region fills that channel at the cell's height, the cell
+# joins the region: left free, it was legalized into the next free channel.
+# A buffer on the middle stage's output, put over column 1 by the trial's
+# clock stage, went to the west channel 138 um away, and its bit ran 140 um
+# west and 280 um back east to the east stage (-185.5 ps, runs/place_top.rst,
+# section 33).
+proc adopt_over_block {inst x y blocks entries} {
+  foreach block_box $blocks {
+    if {$x < [$block_box xMin] || $x >= [$block_box xMax]
+        || $y < [$block_box yMin] || $y >= [$block_box yMax]} {
+      continue
+    }
+    set exit [expr {min($x - [$block_box xMin], [$block_box xMax] - $x) + $::env(TOP_CHANNEL) * 1000}]
+    foreach entry $entries {
+      lassign $entry group box
+      if {$y < [$box yMin] || $y >= [$box yMax]} {
+        continue
+      }
+      set distance [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+      if {$distance <= $exit} {
+        $group addInst $inst
+        return 1
+      }
+    }
+    return 0
+  }
+  return 0
+}
+
 proc adopt_into_regions {} {
   set block [ord::get_db_block]
   set entries {}
@@ -26,23 +57,36 @@ proc adopt_into_regions {} {
       lappend entries [list [lindex $groups 0] $box]
     }
   }
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
   set adopted 0
+  set adopted_over_blocks 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"
         || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
       continue
     }
     lassign [$inst getLocation] x y
+    set inside 0
     foreach entry $entries {
       lassign $entry group box
       if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
         $group addInst $inst
         incr adopted
+        set inside 1
         break
       }
     }
+    if {!$inside && [adopt_over_block $inst $x $y $blocks $entries]} {
+      incr adopted_over_blocks
+    }
   }
   utl::info FLW 410 "Cells adopted into the regions before legalization: $adopted."
+  utl::info FLW 411 "Cells over a slice adopted into the region in their channel: $adopted_over_blocks."
 }
 
 rename detailed_placement detailed_placement_default
