@@ -27,6 +27,68 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
+# Region adoption of cells over the slices
+# ----------------------------------------------------------------------------
+
+# The shared legalization (flow/top_stage.tcl) lets a cell that repair puts
+# over a slice join the region that fills its channel at its height. Here
+# only a cell that shares a net with one of that region's cells joins it.
+# In run 41's global-route stage, slew repair's buffers on nets that merely
+# pass over the slices also joined (198 cells), the middle stage's region
+# was packed to 97% in 10 um bins, and the density gate stopped the flow
+# before detailed routing (runs/place_top.rst, section 37). The decision is
+# taken for all cells before any joins, so that a chain of buffers does not
+# join one by one through each other.
+proc shares_net_with_group {inst group} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set owner [$other getInst]
+      if {[$owner getGroup] ne "NULL" && [[$owner getGroup] getName] eq [$group getName]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc adopt_over_block {inst x y blocks entries} {
+  foreach block_box $blocks {
+    if {$x < [$block_box xMin] || $x >= [$block_box xMax]
+        || $y < [$block_box yMin] || $y >= [$block_box yMax]} {
+      continue
+    }
+    set exit [expr {min($x - [$block_box xMin], [$block_box xMax] - $x) + $::env(TOP_CHANNEL) * 1000}]
+    foreach entry $entries {
+      lassign $entry group box
+      if {$y < [$box yMin] || $y >= [$box yMax]} {
+        continue
+      }
+      set distance [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+      if {$distance <= $exit && [shares_net_with_group $inst $group]} {
+        lappend ::pending_adoptions $inst $group
+        return 0
+      }
+    }
+    return 0
+  }
+  return 0
+}
+
+rename adopt_into_regions adopt_into_regions_shared
+proc adopt_into_regions {} {
+  set ::pending_adoptions {}
+  adopt_into_regions_shared
+  foreach {inst group} $::pending_adoptions {
+    $group addInst $inst
+  }
+  utl::info FLW 412 "Cells over a slice that share a net with the region in their channel: [expr {[llength $::pending_adoptions] / 2}]."
+}
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
