@@ -54,14 +54,14 @@ section 4.
 | Hold, slice, slow / typical / fast | no negative slack | +15.0 / +16.1 / +4.1 ps | slice sign-off |
 | Clock slew, slice | at most 60 ps (typical) | 48.8 ps | slice sign-off, `clocks` |
 | Port-register skew, slice | at most 44.4 ps | 36.8 ps | slice sign-off, `clocks` |
-| Clock insertion delay and skew | recorded per level | slice 160.9 to 240.6 ps, skew 79.6 ps (slow); top 359.6 to 581.7 ps, mean 554.1 ps, skew 222.1 ps (slow, placement estimate), of which the slice clock pins are early by design (`runs/cts.rst`, section 11) | `make clock-report-slice` on run 24, `make clock-report-top` on the clock stage of run 34 |
+| Clock insertion delay and skew | recorded per level | slice 160.9 to 240.6 ps, skew 79.6 ps (slow); top 372.0 to 605.2 ps, mean 572.4 ps, skew 233.2 ps (slow, placement estimate), of which the slice clock pins are early by design (`runs/cts.rst`, section 11) | `make clock-report-slice` on run 24, `make clock-report-top` on the clock stage of run 41 (commit 46910a7) |
 | Routing and DRC, slice | none | router 0, deck 0 | slice sign-off, `routing`, `drc` |
 | Routing, top | none | router 0 after ten passes (run 40, `make route-top` at commit bcf3dba) | `runs/place_top.rst`, section 34 |
 | LVS, slice | clean | 0 shorts, 0 opens (traced, the kit has no deck) | slice sign-off, `lvs` |
 | Static IR drop, slice | at most 1.0% | 0.22% | slice sign-off, `ir` |
 | Power, slice | reported | 44.6 mW at the typical corner (SRAMs 37.4 mW) | slice sign-off, `power` |
 | Gate-level simulation, slice | every bench run | 12 runs pass on the synthesized and final netlists | slice sign-off, `gatesim` |
-| Placed setup, top | no worse than -44 ps | best in the make chain -52.9 ps, TNS -1.09 ns (run 34, commit 11ab765, miss); run 40 at commit bcf3dba -573.3 ps, on the middle stage's input multiplexers left outside its region; a scratch placement at 6 threads with those cells in the stage's region gave -35.6 ps (TNS -1.70 ns), which the make chain has not run yet | `runs/place_top.rst`, sections 22, 32 and 33 |
+| Placed setup, top | no worse than -44 ps | -4.4 ps, TNS -0.02 ns (run 41, placed at commit d2a6814) | `runs/place_top.rst`, section 36 |
 | Global-route overflow, top | none | 0 after the whole route and after repair, run 40 at commit bcf3dba (`make route-top`, M6 and M7 at an adjustment of 0.10) | `runs/place_top.rst`, sections 27 and 32 |
 | Setup and hold, top | no negative slack | run 40 at commit bcf3dba, final database on extracted parasitics with the flow's constraints: setup -209.2 ps at the slow corner (TNS -97.8 ns) and hold -43.9 ps at the fast corner (miss); sign-off figures in the open items | `runs/place_top.rst`, section 34 |
 | SLVT share | at most 35% of cells | slice 23.3% synthesized, top 20.3% synthesized | `make cell-count` |
