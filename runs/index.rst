@@ -26,7 +26,11 @@ placement, whose routability rounds packed the search region
 (``place_top.rst``, section 30). Run 39 was stopped in repair after its
 free cells diverged in global placement (section 31). Run 40's figures are
 the final stage's on extracted parasitics with the flow's constraints; its
-whole ``signoff run`` is in ``place_top.rst``, section 35.
+whole ``signoff run`` is in ``place_top.rst``, section 35. Run 41 placed at
+-4.4 ps and left the clock stage at -63.9 ps (TNS -2.03 ns, hold +3.0 ps);
+its figures are those of its second global-route stage after repair, on
+global-route parasitics, which the density gate kept from detailed
+routing (``place_top.rst``, sections 36 to 38).
 
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 No.    Level        Change                               Stage reached     WNS      TNS         Hold    Overflow  DRC     Area um2    Record
@@ -83,9 +87,12 @@ No.    Level        Change                               Stage reached     WNS  
 38     top          regions to overflow 0.1              placement,        n/a      n/a         n/a     n/a       n/a     n/a         ``place_top.rst``
                                                          stopped
 39     top          routability target capped at 0.70,   placement,        n/a      n/a         n/a     n/a       n/a     n/a         ``place_top.rst``
-                   select copies                        stopped
+                    select copies                        stopped
 40     top          regions spread with the free cells   sign-off          -209 ps  -97.8 ns    -44     0         0       162,453     ``place_top.rst``
-                   held, first detailed route
+                    held, first detailed route
+41     top          trunk repeaters, stage labels, scan  global route,     -314 ps  -37.9 ns    -49     0         n/a     n/a         ``place_top.rst``
+                    inputs timed, hold repair at         density gate
+                    global route
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

@@ -62,7 +62,7 @@ section 4.
 | Power, slice | reported | 44.6 mW at the typical corner (SRAMs 37.4 mW) | slice sign-off, `power` |
 | Gate-level simulation, slice | every bench run | 12 runs pass on the synthesized and final netlists | slice sign-off, `gatesim` |
 | Placed setup, top | no worse than -44 ps | -4.4 ps, TNS -0.02 ns (run 41, placed at commit d2a6814) | `runs/place_top.rst`, section 36 |
-| Global-route overflow, top | none | 0 after the whole route and after repair, run 40 at commit bcf3dba (`make route-top`, M6 and M7 at an adjustment of 0.10) | `runs/place_top.rst`, sections 27 and 32 |
+| Global-route overflow, top | none | 0 after the whole route and after repair, run 40 at commit bcf3dba and both global-route stages of run 41 (commits 46910a7 and 0125446), M6 and M7 at an adjustment of 0.10 | `runs/place_top.rst`, sections 27, 32, 37 and 38 |
 | Setup and hold, top | no negative slack | run 40 at commit bcf3dba, final database on extracted parasitics with the flow's constraints: setup -209.2 ps at the slow corner (TNS -97.8 ns) and hold -43.9 ps at the fast corner (miss); sign-off figures in the open items | `runs/place_top.rst`, section 34 |
 | SLVT share | at most 35% of cells | slice 23.3% synthesized, top 20.3% synthesized | `make cell-count` |
 | Slice utilization | 48% | 50.7% routed (over), core 129.2 x 143.6 um | slice sign-off, `runs/route.rst` section 5 |
@@ -130,39 +130,37 @@ inputs, so use one `THREADS` throughout.
 
 ## Open items
 
-- Top routing and sign-off (run 40, `runs/place_top.rst`, sections 30 to
-  34). The regions are now spread inside by a second global placement
-  with the free cells held, which keeps every bin of 10 um under 90% (the
-  densest 86.4% at global route, run 37: 97.6%). The detailed router then
-  converged for the first time: 39,766 violations after its first pass and
-  none after its tenth (45.7 minutes). The top has a final database and a
-  GDS. Its first whole `signoff run` (`runs/place_top.rst`, section 35)
-  passed LVS (traced), DRC on 416 windows, equivalence, placement, grid
-  and power, and left slack, slew, gate-level simulation and structure
-  open. It was stopped at the session's end before ir, routing, macros,
-  clocks, constrained, sdc, exceptions, crossings, levels and record
-  reported, so the top has no verdict.
-- Top timing (run 40, final database, flow constraints, extracted
-  parasitics): setup -209.2 ps (TNS -97.8 ns) and hold -43.9 ps. The
-  middle stage's input multiplexers read the west stage's flit, so the
-  placement labels left them free, and they stood up to 134 um outside the
-  stage's region; a scratch placement with them in the region reached
-  -35.6 ps, within the placement target. That labelling is now in the
-  flow, and the make chain has not run it yet. The clock's root drives the west
-  trunk over about 140 um with no repeater, which on routed parasitics
-  takes 154 ps with a 458 ps slew, so the hub is clocked late: the
-  crossbar's lanes to slices 3 and 7 (-138.7 ps) and hold at the transmit
-  ports (-43.9 ps) follow from it. The trunk needs repeaters before the
-  next clock stage.
-- Top clock tree and repair (run 35, `runs/cts.rst`, section 11, and
-  `runs/place_top.rst`, section 26): setup -15.7 ps (TNS -0.60 ns) and
-  hold +3.3 ps at the placement estimate after 3,607 hold buffers, now
-  that the scan stage moves the top chains' ports to the chains (run 34:
-  -67.8 ps, with chain-end links up to 1,274.7 um). The worst paths are a
-  chain end to `scan_out[82]` and `probe_vertex` ports into the
-  crossbar's skid registers. 81 of the 5,790 port registers lie more than
-  30 ps from the mean arrival at the slow corner (within 41.0 ps) and none
-  at the fast corner, by a scratch trace.
+- Top routing and sign-off. Run 40 (commit bcf3dba) is the top's last
+  routed database: the router converged (0 after ten passes), and a GDS
+  exists. Its first whole `signoff run` was stopped before ten groups
+  reported (`runs/place_top.rst`, section 35); those groups were then run
+  one by one with `--only` (section 39). Passed: lock, size, design,
+  bench, coverage, mutants, equiv, rtl, structure (with the APB bits under
+  [[allow]]), gatesim (with the bench's assertion hold), crossings,
+  macros, placement, grid, power, IR (0.85%), routing, LVS (traced), DRC
+  on 416 windows, corners, parasitics, sdc, constrained, exceptions and
+  levels. Open: slack, electrical (509 pins over the slew limit at SS),
+  clocks (port-register skew 93.3 ps against 44.4 ps at SS, and one clock
+  pin at 68.8 ps of slew at TT against 60 ps) and record. The top has no
+  whole-run verdict.
+- Top timing. Run 40's final database reads setup -209.2 ps (TNS -97.8 ns)
+  and hold -43.9 ps on extracted parasitics with the flow's constraints,
+  and sign-off's func setup -271.6 ps at SS. Run 41 (placed at commit
+  d2a6814, `runs/place_top.rst`, sections 36 to 38) took the middle
+  stage's input multiplexers into its region, repeated the clock trunks,
+  gave the APB chain's scan ports APB budgets and timed the scan inputs
+  in the flow: placed at -4.4 ps (TNS -0.02 ns, within the -44 ps
+  target) and -63.9 ps after the clock stage (TNS -2.03 ns, hold +3.0
+  ps; run 40: -131.9 ps). Its global-route stage ran twice and was
+  stopped both times by the density gate ahead of detailed routing: the
+  middle stage's region, 12 um wide, was full after the clock stage
+  (90.1% in its densest bin), and the slew and hold repairs of global
+  route moved 1,889 of its cells by more than 20 um, which left setup at
+  -313.8 ps and hold at -48.7 ps inside the stage. The region needs more
+  room at placement, or the stage fewer cells. The clock stage's worst
+  paths of run 41 are the slices' scan inputs from the south edge
+  (-63.9 ps), whose input buffers placement's legalization put 133 um
+  from their ports.
 - The unit is 229,113 synthesized cells against about 176,000.
 - The slice fills 50.7% of its core against 48%, from hold and slew
   buffers beyond the floorplan's allowance.
