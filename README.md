@@ -156,8 +156,11 @@ inputs, so use one `THREADS` throughout.
   middle stage's region, 12 um wide, was full after the clock stage
   (90.1% in its densest bin), and the slew and hold repairs of global
   route moved 1,889 of its cells by more than 20 um, which left setup at
-  -313.8 ps and hold at -48.7 ps inside the stage. The region needs more
-  room at placement, or the stage fewer cells. The clock stage's worst
+  -313.8 ps and hold at -48.7 ps inside the stage. Its worst path also
+  carries two hold buffers (430 ps) that hold repair put on a select
+  copy's whole output net for the sake of its scan link. The region needs
+  more room where the ring bus's registers gather, and the select copies'
+  scan links their hold delay on the scan branch alone. The clock stage's worst
   paths of run 41 are the slices' scan inputs from the south edge
   (-63.9 ps), whose input buffers placement's legalization put 133 um
   from their ports.
