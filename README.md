@@ -19,11 +19,16 @@ the 25 um east strip, and the pair queue (magenta) at the east end of the
 spine. The routed slice of run 24 is in `runs/fxu_slice_route.png`.
 
 **Status: the slice is signed off, the top is not.** The slice's whole
-`signoff run` ends in `SIGNOFF PASS` (run 24, 28 groups passed). The top
-is synthesized within its size limit, placed by the make chain at
--52.9 ps against the -44 ps that placement must reach (run 34), clocked,
-and routed globally without overflow (run 36). Its detailed route did not
-converge and was stopped, so it has no GDS and no whole `signoff run`. The open items are
+`signoff run` ends in `SIGNOFF PASS` (run 24, 28 groups passed; run again
+at commit 1c8c365 with the same figures). The top is synthesized within its
+size limit and was routed to GDS in run 40 (commit bcf3dba), with the
+router at 0 and no overflow. Every sign-off group but goals and record
+has been judged on that database, in a whole run that was stopped and in
+runs of single groups; slack, electrical and clocks are open, and the top
+has no whole-run verdict (`runs/place_top.rst`, sections 35 and 39). Run 41 then placed the top at
+-4.4 ps, within the -44 ps that placement must reach, and its clock stage
+at -63.9 ps, but its global-route stage was stopped twice by the density
+gate ahead of detailed routing (sections 36 to 38). The open items are
 listed below and in `signoff/pending`.
 
 The RTL is frozen from this point, and so is the outline: the slice at
