@@ -6,11 +6,10 @@
 # The shared stage (groute.tcl) repairs slew, load and timing on global-route
 # parasitics and then routes again. At the top, repair_design on those
 # parasitics takes about an hour, so this stage runs it once with progress
-# rows, repairs hold, routes the repaired nets incrementally, and leaves
-# setup to the ECO stage on extracted parasitics (runs/place_top.rst,
-# sections 23 and 28). The overflow gate ahead of detailed routing reads
-# the congestion table of the incremental route, which is the last in the
-# log.
+# rows, routes the repaired nets incrementally, and leaves setup and hold to
+# the ECO stage on extracted parasitics (runs/place_top.rst, sections 23 and
+# 28). The overflow gate ahead of detailed routing reads the congestion
+# table of the incremental route, which is the last in the log.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/congestion_map.tcl
@@ -27,65 +26,19 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
-# Region adoption of cells over the slices
+# No region adoption from over the slices
 # ----------------------------------------------------------------------------
 
 # The shared legalization (flow/top_stage.tcl) lets a cell that repair puts
-# over a slice join the region that fills its channel at its height. Here
-# only a cell that shares a net with one of that region's cells joins it.
-# In run 41's global-route stage, slew repair's buffers on nets that merely
-# pass over the slices also joined (198 cells), the middle stage's region
-# was packed to 97% in 10 um bins, and the density gate stopped the flow
-# before detailed routing (runs/place_top.rst, section 37). The decision is
-# taken for all cells before any joins, so that a chain of buffers does not
-# join one by one through each other.
-proc shares_net_with_group {inst group} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set owner [$other getInst]
-      if {[$owner getGroup] ne "NULL" && [[$owner getGroup] getName] eq [$group getName]} {
-        return 1
-      }
-    }
-  }
+# over a slice join the region that fills its channel at its height. This
+# stage does not: with it and a hold repair here, run 41's two global-route
+# stages packed the middle stage's region to 96.9% and 96.4% in 10 um bins
+# and ended at -515.8 and -313.8 ps, while the same clock-stage database
+# through this stage without either ended at -157.3 ps, with its densest
+# bin at 90.5% (runs/place_top.rst, sections 37, 38 and 40). Hold is left
+# to the clock stage's repair and the ECO, as in run 40.
+proc adopt_over_block {args} {
   return 0
-}
-
-proc adopt_over_block {inst x y blocks entries} {
-  foreach block_box $blocks {
-    if {$x < [$block_box xMin] || $x >= [$block_box xMax]
-        || $y < [$block_box yMin] || $y >= [$block_box yMax]} {
-      continue
-    }
-    set exit [expr {min($x - [$block_box xMin], [$block_box xMax] - $x) + $::env(TOP_CHANNEL) * 1000}]
-    foreach entry $entries {
-      lassign $entry group box
-      if {$y < [$box yMin] || $y >= [$box yMax]} {
-        continue
-      }
-      set distance [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
-      if {$distance <= $exit && [shares_net_with_group $inst $group]} {
-        lappend ::pending_adoptions $inst $group
-        return 0
-      }
-    }
-    return 0
-  }
-  return 0
-}
-
-rename adopt_into_regions adopt_into_regions_shared
-proc adopt_into_regions {} {
-  set ::pending_adoptions {}
-  adopt_into_regions_shared
-  foreach {inst group} $::pending_adoptions {
-    $group addInst $inst
-  }
-  utl::info FLW 412 "Cells over a slice that share a net with the region in their channel: [expr {[llength $::pending_adoptions] / 2}]."
 }
 
 # ----------------------------------------------------------------------------
@@ -132,15 +85,6 @@ report_check_types -max_slew -max_capacitance -violators > $reports/6_groute_drv
 # so repair keeps the shared stage's margins.
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 step_report "Repair of slew and load"
-
-# Hold on global-route parasitics. Run 40 left this stage at -46.5 ps of
-# hold, which the ECO's threshold-voltage swaps took only to -43.9 ps on
-# extracted parasitics, since they add no delay cells (runs/place_top.rst,
-# section 34). The new hold buffers are routed by the incremental route
-# below, ahead of detailed routing.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
-step_report "Hold repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_repair_design.rpt -verbose

@@ -163,9 +163,15 @@ inputs, so use one `THREADS` throughout.
   route moved 1,889 of its cells by more than 20 um, which left setup at
   -313.8 ps and hold at -48.7 ps inside the stage. Its worst path also
   carries two hold buffers (430 ps) that hold repair put on a select
-  copy's whole output net for the sake of its scan link. The region needs
-  more room where the ring bus's registers gather, and the select copies'
-  scan links their hold delay on the scan branch alone. The clock stage's worst
+  copy's whole output net for the sake of its scan link. The same
+  clock-stage database through run 40's global-route stage (no hold
+  repair, no joins from over the slices) reached -157.3 ps and hold
+  -25.2 ps with 86 slew pins, its worst paths the crossbar's lanes to
+  slices 3 and 7, but one bin at 90.5% is still over the gate
+  (`runs/place_top.rst`, section 40); the flow's global-route stage is
+  now that one. The region needs more room where the ring bus's
+  registers gather, and the select copies' scan links their hold delay
+  on the scan branch alone. The clock stage's worst
   paths of run 41 are the slices' scan inputs from the south edge
   (-63.9 ps), whose input buffers placement's legalization put 133 um
   from their ports.
