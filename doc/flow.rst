@@ -556,10 +556,12 @@ Stage               Script                     Work
 ``6_groute.odb``    ``flow/groute.tcl``        global route, slew, setup and hold repair on its
                                                parasitics, a last slew repair, incremental
                                                global route
-``6_groute.odb``    ``flow/groute_top.tcl``    the top's global route with M6 and M7 at 0.10,
-(top)                                          its timing and overflow reports, rounds of slew
-                                               repair on its parasitics and hold repair, each
-                                               with an incremental global route
+``6_groute.odb``    ``flow/groute_top.tcl``    the top's global route with M6 and M7 at 0.10
+(top)                                          and the edge strips blocked on M2 and M4, taps
+                                               and port registers balanced on its parasitics,
+                                               its timing and overflow reports, rounds of slew
+                                               repair and hold repair, each with an incremental
+                                               global route
 ``6_route.odb``     ``flow/droute.tcl``        detailed route on the saved guides, at most 30
                                                passes
 ``6_eco.odb``       ``flow/extract.tcl``,      extraction in a session of its own, then Vt swaps
@@ -608,14 +610,31 @@ top's own (``flow/groute_top.tcl``), both through ``flow/top_stage.tcl``,
 which gives every legalization of the top the wide window of its placement
 and stops global route's overflow passes after ten (30 in the top's
 global-route stage). The top's global-route stage sets M6 and M7, which
-hold no cell pins over the slices, at an adjustment of 0.10, routes once
-and reports timing on its parasitics. It then repairs slew and load in up
-to four rounds. Each round takes only the nets with a pin over the
+hold no cell pins over the slices, at an adjustment of 0.10, blocks M2
+and M4 in the strips between the slices and the die's north and south
+edges, and routes once. Run 44's two worst slews ran 280 um on M4 in the
+north strip; blocked there, such a net takes M6 or M7, whose resistance is
+42% below M4's, or a channel. On the route's parasitics the stage then
+balances the clock taps again, in up to three rounds, with root-buffer
+cells put behind the early taps, so that the trunk's nets keep their
+routes, and reads the port registers' clock arrivals against their mean
+(``flow/clock_rebalance.tcl``). Run 44's taps, balanced within 23 ps on
+the clock stage's estimate, were 89 ps apart once routed, and its port
+registers 76.5 ps from their mean against sign-off's 44.4 ps
+(``runs/place_top.rst``, section 51). The same file can also move single
+port registers (an early one behind a delay buffer of its own, a late one
+up one level of its tree), but that is not in use
+(``TOP_PORT_REGISTER_ROUNDS`` is 0): on the placement estimate two rounds
+did not narrow the spread. The stage then reports timing and repairs slew
+and load in up to four rounds. Each round takes only the nets with a pin over the
 capacitance limit or over 80% of the slew limit, holds every other net,
 and routes the changed nets incrementally, because legalization moves
 repair's buffers from over the slices into the channels and leaves some
 nets over the limit again (run 42 ended with 134 pins over it after one
-round). Hold repair with the clock stage's 5 ps margin follows, and the
+round). Hold repair with the clock stage's 5 ps margin follows, with
+20 ps more on the scan inputs (their input delay's minimum lowered for
+this repair only), since run 44's routed scan inputs missed hold by up to
+24.8 ps at the fast corner after this repair had met its margin. The
 overflow map of every layer (``flow/congestion_map.tcl``) is written before
 and after repair. The database after the slew rounds is kept as
 ``6_groute_slew.odb``. Setup repair on global-route parasitics is left

@@ -14,6 +14,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/congestion_map.tcl
+source [file dirname [info script]]/clock_rebalance.tcl
 
 set reports $::env(REPORTS)
 file mkdir $reports
@@ -62,6 +63,56 @@ foreach layer $::env(TOP_UPPER_LAYERS) {
 }
 
 # ----------------------------------------------------------------------------
+# Strips along the die's north and south edges
+# ----------------------------------------------------------------------------
+
+# Between the slices and the die's north edge lies a strip of 0.42 um, and
+# at the south edge one of 0.27 um, where the slices' M1 to M5 do not
+# block. Run 42's worst slews were nets that ran 273 um on M4 in the north
+# strip between repeaters in two channels (821.4 ps at the slow corner),
+# and run 44's two worst (591.3 and 581.4 ps) ran there too from the west
+# channel to the east one (runs/place_top.rst, sections 48 and 51). The
+# strips over the slices are blocked on the horizontal layers below M6, so
+# that such a net takes M6 or M7, whose resistance is 42% lower than M4's,
+# or a channel. The vertical layers stay open for the south edge's pins on
+# M5.
+proc block_edge_strips {layers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set strips {}
+    if {[$die yMax] - [$box yMax] < [ord::microns_to_dbu 1.0]} {
+      lappend strips [list [$box yMax] [$die yMax]]
+    }
+    if {[$box yMin] - [$die yMin] < [ord::microns_to_dbu 1.0]} {
+      lappend strips [list [$die yMin] [$box yMin]]
+    }
+    foreach strip $strips {
+      lassign $strip bottom top
+      if {$top <= $bottom} {
+        continue
+      }
+      foreach name $layers {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+          utl::error FLW 435 "No layer $name for the edge strips."
+        }
+        odb::dbObstruction_create $block $layer [$box xMin] $bottom [$box xMax] $top
+        incr count
+      }
+    }
+  }
+  utl::info FLW 436 "Routing blockages in the edge strips over the slices: $count."
+}
+block_edge_strips $::env(TOP_STRIP_LAYERS)
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -72,6 +123,15 @@ step_report "Global route"
 write_congestion_map $reports/6_groute_congestion_map.txt {M2 M3 M4 M5 M6 M7} 15
 
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Clock taps and port registers on the global route's parasitics
+# ----------------------------------------------------------------------------
+
+# flow/clock_rebalance.tcl gives the reasons
+rebalance_taps 3 $::env(TOP_TAP_STEP)
+adjust_port_registers $::env(TOP_PORT_REGISTER_ROUNDS) $::env(TOP_PORT_REGISTER_WINDOW) $::env(CTS_DELAY_STEP)
+
 estimate_parasitics -global_routing
 puts "Before repair"
 report_worst_slack -max -digits 1
@@ -166,6 +226,31 @@ write_db [file rootname $::env(OUTPUT)]_slew.odb
 # in a first try of run 44, most of them scan-chain inputs, and repair had
 # placed 670 buffers in its first 10 minutes (runs/place_top.rst, section
 # 50).
+# The scan inputs get a margin of their own. Run 44's repair here met its
+# 5 ps margin, yet sign-off read hold misses of up to -24.8 ps at the fast
+# corner from scan_in ports into the first register of their chains once
+# routed, since the routed clock reached those registers later against the
+# mean arrival that the input budgets count from (runs/place_top.rst,
+# section 51). Their input delay's minimum is lowered by
+# TOP_SCAN_HOLD_MARGIN for this repair only; the sign-off modes' budgets
+# are unchanged.
+proc scan_input_hold_margin {margin} {
+  set names [array names ::clock_arrival::chosen clk,*]
+  if {[llength $names] != 1} {
+    utl::error FLW 434 "The constraints' reference pin for the core clock is not known."
+  }
+  set reference $::clock_arrival::chosen([lindex $names 0])
+  set ports {}
+  foreach port [get_ports scan_in*] {
+    if {[get_full_name $port] ne {scan_in[88]}} {
+      lappend ports $port
+    }
+  }
+  set_input_delay -min [expr {-$margin}] -clock clk -reference_pin $reference $ports
+  utl::info FLW 437 "Scan inputs with a hold margin of $margin ps: [llength $ports]."
+}
+scan_input_hold_margin $::env(TOP_SCAN_HOLD_MARGIN)
+
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 step_report "Hold repair"
@@ -189,7 +274,31 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -format full_clock_expanded > $reports/6_groute_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/6_groute_drv.rpt
+# Every pin over half the slew limit on this estimate, to set against the
+# extraction of the routed database
+set_max_transition [expr {0.5 * $slew_limit}] [current_design]
+report_check_types -max_slew -violators > $reports/6_groute_slew_half.rpt
+set_max_transition $slew_limit [current_design]
 check_placement -verbose
-global_connect
+
+# global_connect leaves instances that are held from repair unconnected, and
+# the clock stage holds the tree's buffers (flow/top_clock.tcl), so their
+# supply pins were on no net in run 44 (2,690 pins in sign-off's grid
+# check). They are released for the connection and held again.
+proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  utl::info FLW 438 "Supplies connected, [llength $held] held instances among them."
+}
+connect_supplies
 
 write_db $::env(OUTPUT)

@@ -89,6 +89,20 @@ TOP_GROUTE_ITERATIONS  := 30
 # legalized (run 42 left 134 pins over the slew limit after one round)
 TOP_SLEW_ROUNDS        := 4
 TOP_ROUTE_HOLD_MARGIN  := 5
+# Extra hold margin of the scan inputs in that stage, and the window about
+# their mean within which port registers' clock arrivals are left alone
+# there (flow/groute_top.tcl, flow/clock_rebalance.tcl; sign-off allows
+# 44.4 ps)
+TOP_SCAN_HOLD_MARGIN   := 20
+TOP_PORT_REGISTER_WINDOW := 20
+# Rounds of port-register moves there; 0 reads the arrivals only
+TOP_PORT_REGISTER_ROUNDS := 0
+# First guess of the delay that one root-buffer cell ahead of a tap adds in
+# that stage's tap balance; later rounds use what each tap's buffers gave
+TOP_TAP_STEP           := 20
+# Horizontal layers below M6 blocked in the strips between the slices and
+# the die's north and south edges
+TOP_STRIP_LAYERS       := M2 M4
 ROUTE_SETUP_MARGIN     := 40
 
 FLOORPLAN_SETTINGS = UTILIZATION=$(UTILIZATION) HOLD_BUFFERS_PER_INPUT=$(HOLD_BUFFERS_PER_INPUT) \
@@ -272,7 +286,11 @@ TOP_STAGE_FILES = $(TOP_STAGE) flow/top_route.tcl
 TOP_STAGE_ENV = $(TOP_VIEWS_ALL) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 TOP_GROUTE_SETTINGS = TOP_UPPER_LAYERS='$(TOP_UPPER_LAYERS)' TOP_UPPER_ADJUSTMENT=$(TOP_UPPER_ADJUSTMENT) \
   TOP_ROUTE_ITERATIONS=$(TOP_GROUTE_ITERATIONS) TOP_SLEW_ROUNDS=$(TOP_SLEW_ROUNDS) \
-  ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN)
+  ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) TOP_SCAN_HOLD_MARGIN=$(TOP_SCAN_HOLD_MARGIN) \
+  TOP_PORT_REGISTER_WINDOW=$(TOP_PORT_REGISTER_WINDOW) \
+  TOP_PORT_REGISTER_ROUNDS=$(TOP_PORT_REGISTER_ROUNDS) TOP_STRIP_LAYERS='$(TOP_STRIP_LAYERS)' \
+  CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) CTS_DELAY_STEP=$(CTS_DELAY_STEP) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
+  TOP_TAP_STEP=$(TOP_TAP_STEP)
 TOP_LIBS = $(SLICE_DIR)/fxu_slice_slow.lib $(SLICE_DIR)/fxu_slice_fast.lib $(SLICE_DIR)/fxu_slice_typical.lib
 
 .PHONY: cts-top groute-top route-top eco-route-top eco-top final-top gds-top
@@ -306,7 +324,8 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.hash
 	  STAGE_SCRIPT=flow/cts.tcl DESIGN=fxu_top INPUT=$(TOP_DIR)/4_scan.odb OUTPUT=$@ SDC=$(TOP_SDC) \
 	  REPORTS=$(TOP_DIR)/reports $(TOP_CTS_SETTINGS) $(TOP_STAGE_ENV))
 
-$(TOP_DIR)/6_groute.hash: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/groute_top.tcl flow/congestion_map.tcl $(TOP_STAGE_FILES) \
+$(TOP_DIR)/6_groute.hash: $(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/groute_top.tcl flow/congestion_map.tcl \
+  flow/clock_rebalance.tcl flow/top_clock.tcl $(TOP_STAGE_FILES) \
   $(PNR_SCRIPTS) FORCE
 	@$(call pnr_hash,$(ROUTE_SETTINGS) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_ROUTING_LAYERS) $(TOP_GROUTE_SETTINGS) $(THREADS))
 $(TOP_DIR)/6_groute.odb: $(TOP_DIR)/6_groute.hash
