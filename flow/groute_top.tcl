@@ -129,7 +129,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 # flow/clock_rebalance.tcl gives the reasons
-rebalance_taps 3 $::env(TOP_TAP_STEP)
+rebalance_taps $::env(TOP_TAP_ROUNDS) $::env(TOP_TAP_STEP)
 adjust_port_registers $::env(TOP_PORT_REGISTER_ROUNDS) $::env(TOP_PORT_REGISTER_WINDOW) $::env(CTS_DELAY_STEP)
 
 estimate_parasitics -global_routing

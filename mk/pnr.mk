@@ -97,8 +97,13 @@ TOP_SCAN_HOLD_MARGIN   := 20
 TOP_PORT_REGISTER_WINDOW := 20
 # Rounds of port-register moves there; 0 reads the arrivals only
 TOP_PORT_REGISTER_ROUNDS := 0
-# First guess of the delay that one root-buffer cell ahead of a tap adds in
-# that stage's tap balance; later rounds use what each tap's buffers gave
+# Rounds of that stage's tap balance, and the first guess of the delay that
+# one root-buffer cell behind a tap adds (later rounds use what each tap's
+# buffers gave). With 0 the stage reads the taps only: run 45's first
+# round moved taps that it had not changed by up to 69 ps on the next
+# reading, so the global route's estimate of the clock does not hold from
+# one route to the next (runs/place_top.rst, section 52).
+TOP_TAP_ROUNDS         := 0
 TOP_TAP_STEP           := 20
 # Horizontal layers below M6 blocked in the strips between the slices and
 # the die's north and south edges
@@ -290,7 +295,7 @@ TOP_GROUTE_SETTINGS = TOP_UPPER_LAYERS='$(TOP_UPPER_LAYERS)' TOP_UPPER_ADJUSTMEN
   TOP_PORT_REGISTER_WINDOW=$(TOP_PORT_REGISTER_WINDOW) \
   TOP_PORT_REGISTER_ROUNDS=$(TOP_PORT_REGISTER_ROUNDS) TOP_STRIP_LAYERS='$(TOP_STRIP_LAYERS)' \
   CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) CTS_DELAY_STEP=$(CTS_DELAY_STEP) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
-  TOP_TAP_STEP=$(TOP_TAP_STEP)
+  TOP_TAP_ROUNDS=$(TOP_TAP_ROUNDS) TOP_TAP_STEP=$(TOP_TAP_STEP)
 TOP_LIBS = $(SLICE_DIR)/fxu_slice_slow.lib $(SLICE_DIR)/fxu_slice_fast.lib $(SLICE_DIR)/fxu_slice_typical.lib
 
 .PHONY: cts-top groute-top route-top eco-route-top eco-top final-top gds-top
@@ -350,13 +355,36 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.hash
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/6_groute.odb OUTPUT=$@ \
 	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports $(TOP_VIEWS_ALL))
 
-$(TOP_DIR)/6_eco.hash: $(TOP_DIR)/6_route.odb $(TOP_SDC) flow/eco.tcl flow/extract.tcl $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,$(ROUTE_SETTINGS) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_ROUTING_LAYERS) $(THREADS))
+# The top's ECO stage first balances the clock taps and the port registers
+# by threshold-voltage swaps of the tree's buffers on the extracted
+# parasitics (flow/eco_clock.tcl), then swaps on the data paths.
+# A tap is balanced to within TOP_TAP_TOLERANCE ps at both corners where
+# its swaps allow; a port register's clock path is swapped up to buffers
+# whose tree holds at most TOP_SUBTREE_LIMIT registers, in
+# TOP_PORT_SWAP_ROUNDS rounds (on run 44's routed database these values
+# took the port registers from -51.1 to +28.7 ps and -58.6 to +19.5 ps
+# about their means to -29.0 to +33.7 ps and -43.1 to +17.5 ps at the slow
+# and fast corners, runs/place_top.rst, section 52).
+TOP_TAP_TOLERANCE      := 5
+TOP_SUBTREE_LIMIT      := 500
+TOP_PORT_SWAP_ROUNDS   := 2
+TOP_ECO_CLOCK_SETTINGS = TAP_TOLERANCE=$(TOP_TAP_TOLERANCE) SUBTREE_LIMIT=$(TOP_SUBTREE_LIMIT) \
+  PORT_REGISTER_ROUNDS=$(TOP_PORT_SWAP_ROUNDS) \
+  TOP_PORT_REGISTER_WINDOW=$(TOP_PORT_REGISTER_WINDOW) CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) \
+  CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER)
+
+$(TOP_DIR)/6_eco.hash: $(TOP_DIR)/6_route.odb $(TOP_SDC) flow/eco.tcl flow/extract.tcl flow/eco_clock.tcl \
+  flow/clock_rebalance.tcl flow/top_clock.tcl $(PNR_SCRIPTS) FORCE
+	@$(call pnr_hash,$(ROUTE_SETTINGS) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_ROUTING_LAYERS) $(TOP_ECO_CLOCK_SETTINGS) \
+	  $(THREADS))
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.hash
 	$(call pnr_run,flow/extract.tcl,$(TOP_DIR)/logs/6_eco_extract.log,\
 	  INPUT=$(TOP_DIR)/6_route.odb OUTPUT=$(TOP_DIR)/6_route.spef $(TOP_VIEWS_ALL))
+	$(call pnr_run,flow/eco_clock.tcl,$(TOP_DIR)/logs/6_eco_clock.log,\
+	  DESIGN=fxu_top INPUT=$(TOP_DIR)/6_route.odb SPEF=$(TOP_DIR)/6_route.spef OUTPUT=$(TOP_DIR)/6_eco_clock.odb \
+	  SDC=$(TOP_SDC) $(TOP_VIEWS_ALL) $(TOP_ECO_CLOCK_SETTINGS))
 	$(call pnr_run,flow/eco.tcl,$(TOP_DIR)/logs/6_eco.log,\
-	  DESIGN=fxu_top INPUT=$(TOP_DIR)/6_route.odb SPEF=$(TOP_DIR)/6_route.spef OUTPUT=$@ \
+	  DESIGN=fxu_top INPUT=$(TOP_DIR)/6_eco_clock.odb SPEF=$(TOP_DIR)/6_route.spef OUTPUT=$@ \
 	  SDC=$(TOP_SDC) REPORTS=$(TOP_DIR)/reports $(ROUTE_SETTINGS) HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_VIEWS_ALL))
 
 # Repair with an incremental route on the routed database
