@@ -564,8 +564,10 @@ Stage               Script                     Work
                                                global route
 ``6_route.odb``     ``flow/droute.tcl``        detailed route on the saved guides, at most 30
                                                passes
-``6_eco.odb``       ``flow/extract.tcl``,      extraction in a session of its own, then Vt swaps
-                    ``flow/eco.tcl``           on the setup paths within the margin, which keep
+``6_eco.odb``       ``flow/extract.tcl``,      extraction in a session of its own, then (top
+                    ``flow/eco_clock.tcl``,    only) the taps and port registers balanced by Vt
+                    ``flow/eco.tcl``           swaps of the clock tree, then Vt swaps on the
+                                               setup paths within the margin; every swap keeps
                                                every wire
 ``6_final.odb``     ``flow/final.tcl``         fillers, DEF and netlists, extraction with the
                                                kit's rules, SPEF, timing reports at both corners
@@ -615,18 +617,15 @@ and M4 in the strips between the slices and the die's north and south
 edges, and routes once. Run 44's two worst slews ran 280 um on M4 in the
 north strip; blocked there, such a net takes M6 or M7, whose resistance is
 42% below M4's, or a channel. On the route's parasitics the stage then
-balances the clock taps again, in up to three rounds, with root-buffer
-cells put behind the early taps, so that the trunk's nets keep their
-routes, and reads the port registers' clock arrivals against their mean
-(``flow/clock_rebalance.tcl``). Run 44's taps, balanced within 23 ps on
-the clock stage's estimate, were 89 ps apart once routed, and its port
-registers 76.5 ps from their mean against sign-off's 44.4 ps
-(``runs/place_top.rst``, section 51). The same file can also move single
-port registers (an early one behind a delay buffer of its own, a late one
-up one level of its tree), but that is not in use
-(``TOP_PORT_REGISTER_ROUNDS`` is 0): on the placement estimate two rounds
-did not narrow the spread. The stage then reports timing and repairs slew
-and load in up to four rounds. Each round takes only the nets with a pin over the
+reads the clock taps' latencies and the port registers' clock arrivals
+(``flow/clock_rebalance.tcl``). The same file can balance the taps there
+with root-buffer cells behind the early ones and move single port
+registers, but neither is in use (``TOP_TAP_ROUNDS`` and
+``TOP_PORT_REGISTER_ROUNDS`` are 0): in run 45's trials the first
+incremental route moved taps that had not been changed by up to 69 ps,
+so the global route's estimate of the clock does not hold from one route
+to the next (``runs/place_top.rst``, section 52). The stage then reports
+timing and repairs slew and load in up to four rounds. Each round takes only the nets with a pin over the
 capacitance limit or over 80% of the slew limit, holds every other net,
 and routes the changed nets incrementally, because legalization moves
 repair's buffers from over the slices into the channels and leaves some
@@ -640,6 +639,20 @@ and after repair. The database after the slew rounds is kept as
 ``6_groute_slew.odb``. Setup repair on global-route parasitics is left
 out: in a scratch session it took 95 minutes more (``runs/place_top.rst``,
 sections 27 and 50).
+
+The top's ECO stage balances the clock on the routed database, where no
+wire moves any more (``flow/eco_clock.tcl``). Each tap's own buffers (its
+delay chain, the tap, then its tree level by level) are swapped one
+flavour slower or faster until the tap is within 5 ps of the middle of
+the earliest and latest tap at both corners, or no step brings it
+nearer. Then each port register whose clock arrives more than 20 ps from
+the mean arrival of all registers (the mean that sign-off's port skew
+reads) has the buffers on its clock path swapped, from its leaf upwards
+while a buffer's tree holds at most 500 registers, with a swap kept only
+where it brings the register nearer without taking either corner beyond
+the window or beyond where it was. Run 44's taps were 89 ps apart once
+routed, and its port registers up to 66.6 ps from the mean against
+sign-off's 44.4 ps (``runs/place_top.rst``, sections 51 and 52).
 
 The top's clock stage holds the tree's buffers from repair once the taps
 are balanced. Its setup repair had otherwise swapped the middle tap's

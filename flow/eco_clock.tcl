@@ -263,7 +263,7 @@ utl::info FLW 452 "Taps after $total swaps: [format %.1f [tap_spread $latencies 
 # their tap's tree: on run 44's routed database the mode controller's
 # registers at the hub's east edge arrived 51 ps before the port
 # registers' mean. Each port register that arrives more than the window
-# from the mean has the buffers on its clock path, from its leaf up towards
+# from the mean of all registers has the buffers on its clock path, from its leaf up towards
 # its tap, swapped one at a time (slower where it is early, faster where
 # it is late), while the buffer's tree holds at most SUBTREE_LIMIT
 # registers, until it is inside the window at both corners. A swap is
@@ -327,13 +327,24 @@ proc improves {before after means window} {
   return 1
 }
 
+# Sign-off reads the port registers against the mean arrival of all the
+# clock's registers (run 44's whole run: core_reset_reg at 550.9 ps
+# against a mean of 617.5 ps at SS), not against their own mean, which
+# lay 9.9 ps later. The constraints' own proc gives that mean by corner.
+proc register_means {} {
+  lassign [::clock_arrival::measure clk] clock_name pins means
+  if {[dict size $means] == 0} {
+    utl::error FLW 458 "No mean arrival of the core clock."
+  }
+  return [dict map {corner seconds} $means {sta::time_sta_ui $seconds}]
+}
+
 proc balance_port_registers {registers window rounds subtree_limit} {
   set swapped [dict create]
   set sizes [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     worst_slack -max
     set arrivals [dict create]
-    set totals [dict create slow 0.0 fast 0.0]
     dict for {name inst} $registers {
       set iterm [clock_iterm $inst]
       if {$iterm eq ""} {
@@ -344,12 +355,8 @@ proc balance_port_registers {registers window rounds subtree_limit} {
         continue
       }
       dict set arrivals $name [list $corners $iterm]
-      foreach corner {slow fast} {
-        dict set totals $corner [expr {[dict get $totals $corner] + [dict get $corners $corner]}]
-      }
     }
-    set count [dict size $arrivals]
-    set means [dict map {corner total} $totals {expr {$total / $count}}]
+    set means [register_means]
     set outliers {}
     dict for {name item} $arrivals {
       lassign $item corners iterm
@@ -424,7 +431,7 @@ proc port_register_spread {registers corner} {
       lappend values [sta::time_sta_ui [dict get $arrivals clk $corner]]
     }
   }
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set mean [dict get [register_means] $corner]
   return [list $mean [expr {[tcl::mathfunc::min {*}$values] - $mean}] \
     [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
 }
@@ -432,7 +439,7 @@ proc port_register_spread {registers corner} {
 proc report_port_register_spread {registers label} {
   foreach corner {slow fast} {
     lassign [port_register_spread $registers $corner] mean low high
-    utl::info FLW 455 "Port registers $label, $corner corner: mean [format %.1f $mean] ps,\
+    utl::info FLW 455 "Port registers $label, $corner corner: registers' mean [format %.1f $mean] ps,\
       [format %+.1f $low] to [format %+.1f $high] ps."
   }
 }
