@@ -31,11 +31,17 @@ group's 3.72% is held open as a limitation of the command, against which
 the project's own check reads 1.38% (section 45). The record group failed
 only on a stale pending row, which is removed. Run 44 (commits 971aca4
 to 14c5e0d), with the tree's buffers held from repair and slew and hold
-repaired at global route, went to GDS with the router at 0. Its slack and
-electrical groups (`signoff run --only slack,electrical` at commit 52850b8)
-read func setup -68.7 ps at the slow corner, hold -24.8 ps and 174 slew
-pins, and stay open; its whole sign-off run has not been made. The open
-items are listed below and in `signoff/pending`.
+repaired at global route, went to GDS with the router at 0. Its whole
+`signoff run` (`make signoff-top` at commit 1780a8f, signoff 1.6d,
+`runs/place_top.rst`, section 52) ends in `SIGNOFF FAIL` with 24 groups
+passed, LVS, DRC, routing and power among them. Slack (func setup
+-68.7 ps at the slow corner, hold -24.8 ps), electrical (174 slew pins)
+and clocks (port-register skew 66.6 ps against 44.4 ps) stay open; grid
+failed on the supply pins of the held tree buffers, which left IR
+uncomputed, and record on its unrecorded setup figure. Run 45 connects
+those supplies, blocks the edge strips for long wires and balances the
+clock by Vt swaps on the routed database; it has not been judged. The
+open items are listed below and in `signoff/pending`.
 
 The RTL is frozen from this point, and so is the outline: the slice at
 130.032 x 144.180 um and the die at 661.128 x 301.050 um (199,032.6 um2,
@@ -69,14 +75,14 @@ section 4.
 | Routing and DRC, slice | none | router 0, deck 0 | slice sign-off, `routing`, `drc` |
 | Routing, top | none | router 0 (run 44, `make gds-top` from commit 14c5e0d) | `runs/place_top.rst`, section 51 |
 | LVS, slice | clean | 0 shorts, 0 opens (traced, the kit has no deck) | slice sign-off, `lvs` |
-| LVS and DRC, top | clean | LVS traced clean, DRC passes on 416 windows, router 0 (run 42) | `runs/place_top.rst`, section 49 |
+| LVS and DRC, top | clean | LVS traced clean, DRC passes on 416 windows, routing check clean (run 44, whole run at commit 1780a8f; run 42 alike) | `runs/place_top.rst`, sections 49 and 52 |
 | Static IR drop, slice | at most 1.0% | 0.22% | slice sign-off, `ir` |
 | Power, slice | reported | 44.6 mW at the typical corner (SRAMs 37.4 mW) | slice sign-off, `power` |
 | Gate-level simulation, slice | every bench run | 12 runs pass on the synthesized and final netlists | slice sign-off, `gatesim` |
 | Placed setup, top | no worse than -44 ps | -31.7 ps, TNS -0.30 ns (run 42, placed at commit 39c16b1) | `runs/place_top.rst`, section 41 |
 | Global-route overflow, top | none | 0 after the whole route and after every repair round (run 44), M6 and M7 at an adjustment of 0.10 | `runs/place_top.rst`, section 51 |
 | Setup and hold, top | no negative slack | run 44, `signoff run --only slack,electrical` at commit 52850b8: func setup -68.7 ps at SS, met at TT and FF and in shift; hold -19.0 ps at SS, -22.4 ps at TT and -24.8 ps at FF (miss; run 42: -108.2 and -37.0 ps) | `runs/place_top.rst`, sections 49 and 51 |
-| Port-register skew, top | at most 44.4 ps | clocks group on run 42: 117.2 ps at SS, 96.4 ps at TT, 82.3 ps at FF (miss); run 44, from the slack group's clock arrivals (the clocks group not run): 76.5, 75.3 and 75.1 ps (miss) | `runs/place_top.rst`, sections 47 and 51 |
+| Port-register skew, top | at most 44.4 ps | clocks group on run 44 (whole run at commit 1780a8f): 66.6 ps at SS, 64.0 ps at TT, 63.4 ps at FF (miss; run 42: 117.2, 96.4 and 82.3 ps); the ECO stage's clock swaps read -32.8 to +39.2 ps at SS and -35.7 to +24.9 ps at FF on run 44's routed database (not judged) | `runs/place_top.rst`, sections 47, 51 and 52 |
 | Static IR drop, top | at most 2% | `ir` group 3.72% on VDD, 3.64% on VSS (run 42, open as a tool limitation); `make ir-spread` with the slices' current spread along their pins 1.38% and 1.34% (pass) | `runs/place_top.rst`, sections 44 and 45 |
 | SLVT share | at most 35% of cells | slice 23.3% synthesized, top 20.3% synthesized | `make cell-count` |
 | Slice utilization | 48% | 50.7% routed (over), core 129.2 x 143.6 um | slice sign-off, `runs/route.rst` section 5 |
@@ -146,14 +152,14 @@ inputs, so use one `THREADS` throughout.
 ## Open items
 
 - Top sign-off. Run 44 (commits 971aca4 to 14c5e0d) is the top's last
-  routed database: no overflow, the router at 0, and a GDS. Only its slack
-  and electrical groups have been run, and both stay open (func setup
-  -68.7 ps at SS, hold -24.8 ps at FF from the scan inputs, 174 slew pins
-  at SS, worst 591.3 ps). Port-register skew, read from the same run's
-  clock arrivals, is 76.5 ps at SS against 44.4 ps, from the routed taps'
-  spread. The last whole `signoff run` is run 42's (`runs/place_top.rst`,
-  section 49, `SIGNOFF FAIL`, 25 groups passed, LVS, DRC and routing among
-  them).
+  routed database: no overflow, the router at 0, and a GDS. Its whole
+  `signoff run` (commit 1780a8f, signoff 1.6d) ends in `SIGNOFF FAIL`
+  with 24 groups passed; slack, electrical and clocks stay open (func
+  setup -68.7 ps at SS, hold -24.8 ps at FF from the scan inputs, 174
+  slew pins at SS, worst 591.3 ps, port-register skew 66.6 ps at SS),
+  grid failed on 2,690 supply pins of the tree buffers that the clock
+  stage holds from repair, and IR could not be computed for the same
+  reason (`runs/place_top.rst`, section 52).
 - Top IR drop, a limitation of the sign-off command. Its `ir` group puts
   each slice's whole current on the midpoint of each of the slice's M5
   supply pins, 143.7 um straps that the slice's rows feed along their
@@ -204,8 +210,16 @@ inputs, so use one `THREADS` throughout.
   first register of their chains, and 174 slew pins at SS (run 42: 428).
   From the same run's clock arrivals, the port-register skew is 76.5 ps
   at SS against 44.4 ps: routed, the middle tap still arrives 43 ps before
-  the hub tap and the east spine tap 46 ps after it. The clocks, IR, DRC
-  and LVS groups have not been run on it.
+  the hub tap and the east spine tap 46 ps after it.
+- Top clock balance, run 45 (commits da7ff83 to c6ac9e5, not judged).
+  Balancing the taps on the global route's parasitics failed: taps that
+  had not been changed moved by up to 69 ps after one incremental route.
+  The ECO stage now swaps the clock tree's buffers one flavour slower or
+  faster on the routed database (`flow/eco_clock.tcl`); on run 44's
+  routed database this took the port registers to -32.8 to +39.2 ps (SS)
+  and -35.7 to +24.9 ps (FF) from the mean of all registers, but left the
+  taps 31.5 ps apart at SS and 52.5 ps at FF, since the corners do not
+  move alike (`runs/place_top.rst`, section 52).
 - The unit is 229,113 synthesized cells against about 176,000.
 - The slice fills 50.7% of its core against 48%, from hold and slew
   buffers beyond the floorplan's allowance.
