@@ -100,6 +100,9 @@ No.    Level        Change                               Stage reached     WNS  
                     run 42's extracted parasitics        stopped at swaps
 44     top          tree buffers held, slew rounds and   GDS, slack and    -69 ps   -1.13 ns    -25     0         0       162,861     ``place_top.rst``
                     hold at global route                 electrical
+45     top          edge strips blocked, scan hold       GDS, slack and    -121 ps  -13.15 ns   -13     0         0       162,862     ``place_top.rst``
+                    margin, clock balanced by Vt swaps   four more groups
+                    on the routed database
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

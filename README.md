@@ -38,10 +38,14 @@ passed, LVS, DRC, routing and power among them. Slack (func setup
 -68.7 ps at the slow corner, hold -24.8 ps), electrical (174 slew pins)
 and clocks (port-register skew 66.6 ps against 44.4 ps) stay open; grid
 failed on the supply pins of the held tree buffers, which left IR
-uncomputed, and record on its unrecorded setup figure. Run 45 connects
-those supplies, blocks the edge strips for long wires and balances the
-clock by Vt swaps on the routed database; it has not been judged. The
-open items are listed below and in `signoff/pending`.
+uncomputed, and record on its unrecorded setup figure. Run 45 (commits
+da7ff83 to c6ac9e5) connects those supplies, blocks the edge strips for
+long wires and balances the clock by Vt swaps on the routed database.
+Its grid group passes and IR reads the same 3.72%; its slack group reads
+func setup -120.7 ps at the slow corner (worse than run 44) and hold
+-13.1 ps (better), and 206 slew pins, worst 443.1 ps (`signoff run
+--only` at commit 4b88f66, section 52). Its clocks group has not been
+run. The open items are listed below and in `signoff/pending`.
 
 The RTL is frozen from this point, and so is the outline: the slice at
 130.032 x 144.180 um and the die at 661.128 x 301.050 um (199,032.6 um2,
@@ -83,7 +87,7 @@ section 4.
 | Global-route overflow, top | none | 0 after the whole route and after every repair round (run 44), M6 and M7 at an adjustment of 0.10 | `runs/place_top.rst`, section 51 |
 | Setup and hold, top | no negative slack | run 44, `signoff run --only slack,electrical` at commit 52850b8: func setup -68.7 ps at SS, met at TT and FF and in shift; hold -19.0 ps at SS, -22.4 ps at TT and -24.8 ps at FF (miss; run 42: -108.2 and -37.0 ps) | `runs/place_top.rst`, sections 49 and 51 |
 | Port-register skew, top | at most 44.4 ps | clocks group on run 44 (whole run at commit 1780a8f): 66.6 ps at SS, 64.0 ps at TT, 63.4 ps at FF (miss; run 42: 117.2, 96.4 and 82.3 ps); the ECO stage's clock swaps read -32.8 to +39.2 ps at SS and -35.7 to +24.9 ps at FF on run 44's routed database (not judged) | `runs/place_top.rst`, sections 47, 51 and 52 |
-| Static IR drop, top | at most 2% | `ir` group 3.72% on VDD, 3.64% on VSS (run 42, open as a tool limitation); `make ir-spread` with the slices' current spread along their pins 1.38% and 1.34% (pass) | `runs/place_top.rst`, sections 44 and 45 |
+| Static IR drop, top | at most 2% | `ir` group 3.72% on VDD, 3.64% on VSS (run 42, and again on run 45 with signoff 1.6d at commit 4b88f66; open as a tool limitation); `make ir-spread` with the slices' current spread along their pins 1.38% and 1.34% (pass) | `runs/place_top.rst`, sections 44 and 45 |
 | SLVT share | at most 35% of cells | slice 23.3% synthesized, top 20.3% synthesized | `make cell-count` |
 | Slice utilization | 48% | 50.7% routed (over), core 129.2 x 143.6 um | slice sign-off, `runs/route.rst` section 5 |
 | Channels between slices | at most 12 um | 12 um by construction | `make floorplan-top` |
@@ -168,7 +172,9 @@ inputs, so use one `THREADS` throughout.
   (`scripts/ir_spread.tcl`) stands in for the group: it runs the same
   solver with each of those pins cut into 16 pieces and adds the slice's
   own drop, and gives 1.38% on VDD and 1.34% on VSS against 2% on run 42
-  (`runs/place_top.rst`, section 45). The row stays in `signoff/pending`
+  (`runs/place_top.rst`, section 45). Tried again with signoff 1.6d on
+  run 45's final database, the group reads the same 3.72% and 3.64%
+  (section 52). The row stays in `signoff/pending`
   with a reason that starts with `tool:`, so the top cannot reach `SIGNOFF
   PASS` while it stands.
 - Top timing. Run 42 spread the ring's stage regions at a target density
