@@ -138,13 +138,15 @@ random. The runs are given in the following table.
      - Checks
      - Covers
    * - ``+test=workload``
-     - Frontier 0 dense from all 16 sources (1,024 flits). Then a bundle of
-       16 uniformly spread probes a cycle, two children of eight probes
-       each, while frontier 1 is gathered dense at one flit a cycle, all
-       readies high. Both levels are then ended.
-     - Scoreboard; ``FIGURE probes_per_cycle`` over 1,000 cycles after the
-       first 50, at least 12; ``FIGURE dense_flits_per_cycle`` over the
-       first 700 cycles of that window, at least 0.95.
+     - Frontier 0 dense and empty from all 16 sources (1,024 flits). Then
+       the fifteen rate workloads of section 2.1.1, one level each, with
+       the fetcher at full rate and all readies high. A last level of
+       random children ends the run.
+     - Scoreboard; ``FIGURE rate_NAME`` of each workload, at least 12 on
+       the specified workloads; at least 0.95 dense flits a cycle in each
+       window; ``FIGURE probes_per_cycle``, the lowest rate but that of
+       ``rate_single_probe``; ``FIGURE dense_flits_per_cycle``, the lowest
+       flit rate.
      - Section 4.5; design review findings 2 and 15
    * - ``+test=latency``
      - One flit alone, sparse then dense. On a complete image, one bundle
@@ -289,6 +291,64 @@ that sends frontier n + 1 complete before the last probes of level n, and
 then ends levels n and n + 1 back to back, makes level n + 2 probes return
 hits from frontier n. That stimulus breaks rule 2, so the bench does not use
 it.
+
+2.1.1 Rate workloads
+~~~~~~~~~~~~~~~~~~~~
+
+The ``workload`` run measures the sustained rate of section 4.5 on the
+workloads given in the following table. Probe vertices are drawn uniformly
+over all 524,288 vertices. Each workload probes the frontier that was
+gathered during the level before it, and gathers the next one on ``rx_*``
+at one dense flit a cycle, sources in turn. Because the chip's own last flit
+of that frontier waits for the level to retire, flits arrive through the
+whole window. The rate is counted over 800 cycles, after 64 flits of the
+next frontier have been accepted and 50 more cycles have passed.
+
+The rate of section 4.5 is specified for children of four probes or more
+on average, that is for at most four children started in 16 lanes. A bundle
+takes a cycle for every four children that it starts, because the hub writes
+four child vertices a cycle into its slot table and the pair register reads
+four a cycle. The workloads are given in run order, and those outside the
+specified rate are marked in the last column.
+
+==========================  ==========================================================  ======  =======  =========
+Figure                      Bundles                                                     Image   Mean     Specified
+                                                                                                probes
+==========================  ==========================================================  ======  =======  =========
+``rate_four_children``      four children of 4 probes, child k on lanes 4k to 4k + 3    0%      4        yes
+``rate_three_children``     three children of 5, 5 and 6 probes                         0%      5.33     yes
+``rate_two_children``       two children of 8 probes                                    0%      8        yes
+``rate_mixed_1_8``          children of 1 to 8 probes, packed                           5%      4.5      yes
+``rate_mixed_1_16``         children of 1 to 16 probes, packed                          25%     8.5      yes
+``rate_mixed_1_16_half``    children of 1 to 16 probes, packed                          50%     8.5      yes
+``rate_dense_half``         children of 8 to 64 probes, packed                          50%     36       yes
+``rate_dense_30``           children of 8 to 64 probes, packed                          30%     36       yes
+``rate_dense_full``         children of 8 to 64 probes, packed                          100%    36       yes
+``rate_five_children``      five children of 3, 3, 3, 3 and 4 probes                    0%      3.2      no
+``rate_six_children``       six children of 2, 3, 3, 2, 3 and 3 probes                  0%      2.67     no
+``rate_eight_children``     eight children of 2 probes                                  0%      2        no
+``rate_mixed_1_3``          children of 1 to 3 probes, packed                           0%      2        no
+``rate_packed_2``           children of 2 probes, packed                                0%      2        no
+``rate_single_probe``       sixteen children of one probe                               0%      1        no
+==========================  ==========================================================  ======  =======  =========
+
+A bundle of whole children is offered only when the fetcher has a free slot
+for each of them, and it fills all 16 lanes. Packed children fill all 16
+lanes in list order, a child may continue into the next bundle, and the
+fetcher stops issuing a child once its ``kill_slots`` bit has been seen.
+Densities are set to the nearest 1/256. Each workload prints the density
+of its image, its probes, bundles and children started, the cycles with no
+bundle offered and its flit rate beside its figure, so that a rate set by
+the fetcher rather than by the unit can be told apart. At one bundle a
+cycle, single-probe children give 16 results a cycle, twice the eight lanes
+of ``parent_*``, so ``rate_single_probe`` is printed but left out of
+``probes_per_cycle``.
+
+The run fails when a specified workload is below 12 probes a cycle. A
+workload outside the specified rate prints a line that says so and fails
+nothing, and one line lists those of them that are below 12.
+``FIGURE probes_per_cycle``, the figure of the sign-off goal, is the lowest
+rate over all workloads but ``rate_single_probe``, specified or not.
 
 2.2 Other tests
 ---------------
@@ -467,7 +527,8 @@ passed from a bundle's acceptance to the ``kill_closed`` of its slots, and
 slots took 5 and 2 cycles each. The unit thus commits about two results a
 cycle, against the eight that a result beat holds. The specification sets
 no rate for children of one probe, so no run fails on it, and the root
-frontiers now check clear bits in children of 16 probes.
+frontiers now check clear bits in children of 16 probes. The ``workload``
+run prints their rate as ``rate_single_probe``.
 
 3. Mutant survivors
 ===================

@@ -42,7 +42,10 @@ module fxu_tb;
   localparam int  PARENT_LATENCY    = 3;
   localparam real MIN_PROBE_RATE    = 12.0;
   localparam real MIN_FLIT_RATE     = 0.95;
-  localparam int  FLIT_WINDOW       = 700;
+  localparam int  RATE_WINDOW       = 800;
+  localparam int  RATE_WARMUP       = 50;
+  localparam int  RATE_WARMUP_FLITS = 64;
+  localparam int  RATE_PROBES       = 24000;
   localparam real MIN_SPREAD_RATE   = 15.0;
   localparam int  SPREAD_BUNDLES    = 700;
   localparam int  SPREAD_WINDOW     = 500;
@@ -233,6 +236,16 @@ module fxu_tb;
       return value;
     endfunction
 
+    // Each step halves the density and adds one bit of the level, from the
+    // lowest, so that ones come at level / 256
+    function logic [FLIT_WIDTH-1:0] density_word(int percent);
+      int                    level = (percent * 256 + 50) / 100;
+      logic [FLIT_WIDTH-1:0] value = '0;
+      if (level >= 256) return '1;
+      for (int step = 0; step < 8; step++) value = level[step] ? value | bits() : value & bits();
+      return value;
+    endfunction
+
     function logic [FLIT_WIDTH-1:0] junk_messages();
       logic [FLIT_WIDTH-1:0] value = bits();
       for (int m = 0; m < MESSAGES; m++) value[32*m + 31] = 1'b0;
@@ -296,6 +309,7 @@ module fxu_tb;
 
   longint                  lanes_accepted;
   longint                  bundles_accepted;
+  longint                  children_started;
   longint                  bundles_refused;
   longint                  bundles_idle;
   int                      refused_run;
@@ -438,7 +452,8 @@ module fxu_tb;
     bundle.level = levels_ended;
     bundle_q.push_back(bundle);
     bundles_accepted++;
-    lanes_accepted += $countones(bundle.lane_valid);
+    lanes_accepted   += $countones(bundle.lane_valid);
+    children_started += $countones(bundle.lane_valid & bundle.first);
     if (bundle.level_end) begin
       levels_ended++;
       active_dense  = reg_dense;
@@ -567,6 +582,8 @@ module fxu_tb;
   int                      generator_last_level;
   int                      generator_active;
   bit                      generator_packed;
+  bit                      generator_whole;
+  bit                      generator_fill;
   bit                      slot_random;
   int                      lane_fill;
   int                      empty_rate;
@@ -874,6 +891,18 @@ module fxu_tb;
     return -1;
   endfunction
 
+  function automatic int pending_probes();
+    int number = 0;
+    foreach (issue_order[k]) number += fetch_count[issue_order[k]] - fetch_next[issue_order[k]];
+    return number;
+  endfunction
+
+  function automatic int free_slot_count();
+    int number = 0;
+    for (int s = 0; s < SLOTS; s++) if (!fetch_busy[s]) number++;
+    return number;
+  endfunction
+
   function automatic bit directed_ready(bundle_t bundle);
     if (bundle.level_end && !done_seen) return 0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -921,9 +950,18 @@ module fxu_tb;
     int pick;
     int index;
 
+    // no bundle in whole mode without a bundle's worth of free slots
+    if (generator_whole && free_slot_count() < generator_active) begin
+      bundle.lane_valid = '0;
+      bundle.level_end  = 0;
+      return 0;
+    end
+
     // start children
+    // A filling fetcher starts a child only when the bundle has lanes left
+    // for it, so that waiting children hold no slot.
     while (issue_order.size() < generator_active && children_q.size() > 0 &&
-           children_q[0].level == generator_level) begin
+           children_q[0].level == generator_level && !(generator_fill && pending_probes() >= LANES)) begin
       slot = free_slot();
       if (slot < 0) break;
       start_child(slot, children_q.pop_front());
@@ -1065,6 +1103,21 @@ module fxu_tb;
       end
     endfunction
 
+    // Every word of every source, ones at a density in percent
+    static function void plan_image(int frontier, int percent);
+      flit_t flit;
+      plan_start(frontier);
+      for (int source = 0; source < SOURCES; source++) begin
+        for (int index = 0; index < 64; index++) begin
+          flit       = blank_flit(frontier, source, 0);
+          flit.index = INDEX_WIDTH'(index);
+          flit.data  = dice.density_word(percent);
+          plan[source].push_back(flit);
+        end
+      end
+      plan_finish(frontier);
+    endfunction
+
     // Vertices binned by slice, two messages per slice and flit
     static function void plan_sparse(int frontier, int source, int vertices);
       logic [VERTEX_WIDTH-1:0] chosen [$];
@@ -1150,6 +1203,18 @@ module fxu_tb;
       end
     endfunction
 
+    static function void plan_push_in_turn(int frontier);
+      bit any;
+      do begin
+        any = 0;
+        for (int source = 0; source < SOURCES; source++) begin
+          if (plan[source].size() == 0) continue;
+          push_flit(frontier, plan[source].pop_front());
+          any = 1;
+        end
+      end while (any);
+    endfunction
+
     // Copy of a last flit, or a plain flit, sent after a source's last flit
     static function void insert_after_last(int frontier, int source, bit duplicate);
       int    position = -1;
@@ -1212,6 +1277,17 @@ module fxu_tb;
         child.level = level;
         for (int k = 0; k < child.count; k++) parent_pool.push_back(pick_parent(level, hit_rate, stale_rate));
         children_q.push_back(child);
+      end
+    endfunction
+
+    // Bundles of a set number of children that share the 16 lanes between them
+    static function void add_split_children(int level, int bundles, int number);
+      int size;
+      for (int n = 0; n < bundles; n++) begin
+        for (int k = 0; k < number; k++) begin
+          size = LANES * (k + 1) / number - LANES * k / number;
+          add_children(level, 1, size, size, 0, 0);
+        end
       end
     endfunction
 
@@ -1896,57 +1972,174 @@ module fxu_tb;
   // Run: workload
   // ==========================================================================
 
-  task automatic test_workload();
-    longint start_lanes;
+  real   rate_worst;
+  real   flit_worst;
+  string rate_worst_name;
+  string rate_below;
+  string rate_below_outside;
+
+  // One level probed at full rate while the next frontier streams in at one
+  // dense flit a cycle. The chip's own last flit of that frontier is sent
+  // only once the level has retired (specification, section 5.4, rule 2),
+  // so the flits keep coming through the window. Split gives whole bundles
+  // of that many children, else children of fewest to most probes are
+  // packed in list order. The rate of section 4.5 is specified only for
+  // children of four probes or more on average, and a workload outside
+  // that is measured but fails nothing.
+  task automatic rate_level(input string name, input int split, input int fewest, input int most, input bit counted,
+                            input bit specified, input int next_percent);
+    int     level = levels_ended;
+    int     waited;
+    longint ones  = 0;
+    string  offer;
+    string  entry;
+    flit_t  own_last;
     longint start_cycle;
+    longint start_lanes;
+    longint start_bundles;
+    longint start_children;
     longint start_flits;
+    longint start_idle;
+    longint lanes;
+    longint bundles;
+    longint children;
     real    rate;
     real    flit_rate;
-    set_rates(100, 100, 100, 100);
 
-    // frontier 0, dense from every source
-    stimulus::plan_start(0);
-    for (int source = 0; source < SOURCES; source++) stimulus::plan_dense(0, source, 64, 2);
-    stimulus::plan_finish(0);
-    stimulus::plan_push(0, 0);
+    // fetcher
+    generator_packed = 1;
+    generator_whole  = split > 0;
+    generator_fill   = 1;
+    generator_active = split > 0 ? split : LANES;
+    if (split > 0) begin
+      stimulus::add_split_children(level, RATE_PROBES / LANES, split);
+      if (LANES == split)         offer = $sformatf("%0d children of one probe a bundle", split);
+      else if (LANES % split == 0) offer = $sformatf("%0d children of %0d probes a bundle", split, LANES / split);
+      else offer = $sformatf("%0d children of %0d to %0d probes a bundle", split, LANES / split, LANES / split + 1);
+    end else begin
+      for (int probes = 0; probes < RATE_PROBES; probes += children_q[children_q.size() - 1].count)
+        stimulus::add_children(level, 1, fewest, most, 0, 0);
+      if (fewest == most) offer = $sformatf("children of %0d probes packed", fewest);
+      else                offer = $sformatf("children of %0d to %0d probes packed", fewest, most);
+    end
+    for (int w = 0; w < WORDS; w++) ones += $countones(image[level % 4][w]);
+
+    // next frontier, the own last flit held back
+    stimulus::plan_image(level + 1, next_percent);
+    own_last = plan[reg_chip].pop_back();
+    stimulus::plan_push_in_turn(level + 1);
+
+    // warm-up, past the clear of the image two levels back
+    start_flits = flits_accepted;
+    waited      = 0;
+    while (flits_accepted < start_flits + RATE_WARMUP_FLITS) begin
+      @(negedge clk);
+      if (++waited > 2000) timeout("the flits of the next frontier");
+    end
+    wait_cycles(RATE_WARMUP);
+
+    // window
+    start_cycle    = cycle;
+    start_lanes    = lanes_accepted;
+    start_bundles  = bundles_accepted;
+    start_children = children_started;
+    start_flits    = flits_accepted;
+    start_idle     = bundles_idle;
+    wait_cycles(RATE_WINDOW);
+    lanes     = lanes_accepted - start_lanes;
+    bundles   = bundles_accepted - start_bundles;
+    children  = children_started - start_children;
+    rate      = real'(lanes) / real'(cycle - start_cycle);
+    flit_rate = real'(flits_accepted - start_flits) / real'(cycle - start_cycle);
+
+    // report
+    $display("  %0s: %0s, image %0.1f%% ones, %0d probes in %0d bundles (%0.2f lanes each) over %0d cycles,",
+             name, offer, 100.0 * real'(ones) / real'(WORDS * FLIT_WIDTH), lanes, bundles,
+             bundles > 0 ? real'(lanes) / real'(bundles) : 0.0, cycle - start_cycle);
+    $display("  %0s: %0d children started (%0.2f a bundle), %0d cycles with no bundle offered, %0.3f dense flits a cycle",
+             name, children, bundles > 0 ? real'(children) / real'(bundles) : 0.0, bundles_idle - start_idle, flit_rate);
+    if (!counted) $display("  %0s: more results a cycle than the 8 lanes of parent_* carry, so left out of probes_per_cycle", name);
+    if (!specified) $display("  %0s: outside the specified rate, which holds for children of four probes or more on average", name);
+    $display("FIGURE rate_%0s %0.2f", name, rate);
+    if (children_q.size() == 0) fail({"bench: the fetcher ran out of children in the window of ", name});
+    if (flit_rate < MIN_FLIT_RATE)
+      fail($sformatf("%0s: dense flits gathered at %0.3f a cycle beside probes, below %0.2f", name, flit_rate, MIN_FLIT_RATE));
+
+    // worst figures and the workloads below the rate
+    if (flit_rate < flit_worst) flit_worst = flit_rate;
+    if (counted && rate < rate_worst) begin
+      rate_worst      = rate;
+      rate_worst_name = name;
+    end
+    entry = $sformatf("%0s (%0.2f)", name, rate);
+    if (rate < MIN_PROBE_RATE && specified)  rate_below = {rate_below, rate_below == "" ? "" : ", ", entry};
+    if (rate < MIN_PROBE_RATE && !specified)
+      rate_below_outside = {rate_below_outside, rate_below_outside == "" ? "" : ", ", entry};
+
+    // level end once the started children are issued
+    children_q.delete();
+    generator_last_level = level;
+    wait_levels(level + 1, 4000);
+    waited = 0;
+    while (bundle_q.size() > 0 || close_q.size() > 0) begin
+      @(negedge clk);
+      if (++waited > 4000) timeout("the retirement of the level");
+    end
+    stimulus::push_flit(level + 1, own_last);
+    wait_done(4000);
+  endtask
+
+  task automatic test_workload();
+    set_rates(100, 100, 100, 100);
+    slot_random        = 1;
+    rate_worst         = 1.0e9;
+    flit_worst         = 1.0e9;
+    rate_worst_name    = "";
+    rate_below         = "";
+    rate_below_outside = "";
+
+    // frontier 0 empty, dense from every source
+    stimulus::plan_image(0, 0);
+    stimulus::plan_push_in_turn(0);
     wait_done(6000);
 
-    // probes of level 0 while frontier 1 is gathered
-    generator_packed = 1;
-    generator_active = 2;
-    slot_random      = 1;
-    stimulus::add_children(0, 2400, 8, 8, 0, 0);
-    stimulus::plan_start(1);
-    for (int source = 0; source < SOURCES; source++) stimulus::plan_dense(1, source, 64, 2);
-    stimulus::plan_finish(1);
-    stimulus::plan_push(1, 1);
+    // workloads, each on the frontier that the one before it gathered
+    // The last argument is the density in percent of that next frontier.
+    //         name               split  probes  counted  specified  next
+    rate_level("four_children",   4,     0, 0,   1,       1,         0);
+    rate_level("three_children",  3,     0, 0,   1,       1,         0);
+    rate_level("two_children",    2,     0, 0,   1,       1,         5);
+    rate_level("mixed_1_8",       0,     1, 8,   1,       1,         25);
+    rate_level("mixed_1_16",      0,     1, 16,  1,       1,         50);
+    rate_level("mixed_1_16_half", 0,     1, 16,  1,       1,         50);
+    rate_level("dense_half",      0,     8, 64,  1,       1,         30);
+    rate_level("dense_30",        0,     8, 64,  1,       1,         100);
+    rate_level("dense_full",      0,     8, 64,  1,       1,         0);
+    rate_level("five_children",   5,     0, 0,   1,       0,         0);
+    rate_level("six_children",    6,     0, 0,   1,       0,         0);
+    rate_level("eight_children",  8,     0, 0,   1,       0,         0);
+    rate_level("mixed_1_3",       0,     1, 3,   1,       0,         0);
+    rate_level("packed_2",        0,     2, 2,   1,       0,         0);
+    rate_level("single_probe",    16,    0, 0,   0,       0,         25);
 
-    // measured window
-    wait_lanes(1, 2000);
-    wait_cycles(50);
-    start_lanes = lanes_accepted;
-    start_flits = flits_accepted;
-    start_cycle = cycle;
-    wait_cycles(FLIT_WINDOW);
-    flit_rate = real'(flits_accepted - start_flits) / real'(cycle - start_cycle);
-    $display("FIGURE dense_flits_per_cycle %0.3f", flit_rate);
-    if (flit_rate < MIN_FLIT_RATE)
-      fail($sformatf("dense flits gathered at %0.3f a cycle beside probes, below %0.2f", flit_rate, MIN_FLIT_RATE));
-    wait_cycles(1000 - FLIT_WINDOW);
-    rate = real'(lanes_accepted - start_lanes) / real'(cycle - start_cycle);
-    $display("FIGURE probes_per_cycle %0.2f", rate);
-    if (rate < MIN_PROBE_RATE) fail($sformatf("sustained rate %0.2f below %0.1f probes per cycle", rate, MIN_PROBE_RATE));
+    // figures and the pass rule
+    $display("FIGURE dense_flits_per_cycle %0.3f", flit_worst);
+    $display("  probes_per_cycle: lowest rate from %0s", rate_worst_name);
+    $display("FIGURE probes_per_cycle %0.2f", rate_worst);
+    $display("  below %0.1f probes per cycle outside the specified rate: %0s", MIN_PROBE_RATE,
+             rate_below_outside == "" ? "none" : rate_below_outside);
+    if (rate_below != "")
+      fail($sformatf("sustained rate below %0.1f probes per cycle on %0s", MIN_PROBE_RATE, rate_below));
 
-
-    // close both levels
-    generator_last_level = 0;
-    wait_levels(1, 6000);
+    // one more level of random children, then idle
     generator_packed = 0;
+    generator_whole  = 0;
+    generator_fill   = 0;
     generator_active = 16;
     lane_fill        = 70;
-    stimulus::add_children(1, 64, 1, 8, 50, 0);
-    generator_last_level = 1;
-    wait_levels(2, 6000);
+    stimulus::add_children(levels_ended, 64, 1, 8, 50, 0);
+    generator_last_level = levels_ended;
+    wait_levels(generator_last_level + 1, 6000);
     wait_idle(8000);
     bus::check_registers();
   endtask
@@ -3221,6 +3414,7 @@ module fxu_tb;
     core_epoch       = 0;
     lanes_accepted   = 0;
     bundles_accepted = 0;
+    children_started = 0;
     bundles_refused  = 0;
     bundles_idle     = 0;
     refused_run      = 0;
@@ -3236,6 +3430,8 @@ module fxu_tb;
     end
     generator_active   = 8;
     generator_packed   = 0;
+    generator_whole    = 0;
+    generator_fill     = 0;
     slot_random        = 1;
     lane_fill          = 70;
     empty_rate         = 0;
