@@ -74,10 +74,11 @@ Port                       Dir    Width  Description
 
 Fields of a lane whose ``probe_lane_valid`` bit is low are ignored. A bundle
 with no valid lane is legal, and is the usual way to end a level without a
-probe. ``probe_child`` is read only on lanes marked first. ``probe_ready`` is
-low while the window of W bundles is full or any slice's lane buffer is out of
-credit. ``probe_frontier_done`` is low in the cycle after a
-bundle marked ``probe_level_end`` is accepted.
+probe. ``probe_child`` is read only on lanes marked first. ``probe_ready``
+falls once the two-entry input skid is full. The skid fills while the window of
+W = 10 bundles is full or a slice's lane buffer is out of credit, so up to
+W + 2 bundles are in flight. ``probe_frontier_done`` is low in the cycle after
+a bundle marked ``probe_level_end`` is accepted.
 
 2.4 Kill
 --------
@@ -182,8 +183,9 @@ Offset   Name                  Access  Reset       Description
                                                    ``probe_frontier_done``
 0x014    ``FRONTIER_COUNT``    RO      0x0         bits 19:0, count of the last
                                                    decided frontier
-0x018    ``LEVEL_COUNT``       RO      0x0         bits 15:0, levels ended,
-                                                   wrapping
+0x018    ``LEVEL_COUNT``       RO      0x0         bits 15:0, bundles marked
+                                                   ``probe_level_end``
+                                                   accepted, wrapping
 0x01C    ``MISPLACED_COUNT``   RO/WC   0x0         bits 15:0, misplaced sparse
                                                    messages, saturating. A write
                                                    of any value clears it
@@ -205,15 +207,21 @@ The latencies at the ports are given in the following table. Each counts from
 the cycle in which the input transfer takes place, cycle 0, to the first cycle
 in which the output shows it, with no other traffic and every ready high.
 
-=================================  ======  =====================================
-From                               Cycles  To
-=================================  ======  =====================================
-``rx_*`` transfer                  3       ``tx_valid`` with the flit
-bundle transfer, hit decided       7       ``kill_slots`` and ``kill_closed``
-                                           bit of the slot
-bundle transfer, no parent         7       ``kill_closed`` bit of the slot
-kill of a result                   3       earliest ``parent_valid`` of it
-=================================  ======  =====================================
+============================  =================  ===============================
+From                          Cycles             To
+============================  =================  ===============================
+``rx_*`` transfer             3                  ``tx_valid`` with the flit
+bundle transfer, hit decided  7                  ``kill_slots`` and
+                                                 ``kill_closed`` bit of the slot
+bundle transfer, no parent    7                  ``kill_closed`` bit of the slot
+kill of a result              3, or 4 when its   earliest ``parent_valid`` of it
+                              beat holds more
+                              than four results
+``rx_*`` transfer of the      8 (dense flit),    ``probe_frontier_done`` high
+flit that completes a         11 (sparse flit)
+frontier of the current
+probe parity
+============================  =================  ===============================
 
 Probes of a bundle wait for the image of their parity, so the kill latency
 holds once the image is complete.
@@ -271,13 +279,18 @@ APB access when ``rst_n`` falls           Completes or ends with
                                           ``apb_slverr``. A write it made is
                                           cleared by the reset, and the core
                                           never executes it after the reset.
-APB access just after a reset ends        An access that starts within three
-                                          ``apb_clk`` cycles after ``rst_n``
-                                          or ``apb_reset_n`` rises may end
-                                          with ``apb_slverr``, because the APB
-                                          side has not yet seen the core out
-                                          of reset. A later one completes
-                                          normally.
+APB access just after a reset ends        An access whose setup phase is
+                                          sampled at one of the first three
+                                          ``apb_clk`` edges after
+                                          ``apb_reset_n`` rises, or one of the
+                                          first four after ``rst_n`` rises,
+                                          may end with ``apb_slverr``, because
+                                          the APB side has not yet seen the
+                                          core out of reset. After ``rst_n``
+                                          the fourth fails only when a
+                                          synchronizer stage resolves late
+                                          (specification, section 7.3). A
+                                          later access completes normally.
 Register write and a level boundary in    The thresholds in use are copied at
 one cycle                                 the boundary. A write that reaches the
                                           core in the cycle of the boundary
@@ -297,7 +310,8 @@ Fetcher              A child's probes come in list order, the first marked
                      first and the last marked last.
 Fetcher              A slot is reused only after its ``kill_closed`` bit has
                      pulsed, and all lanes of one slot in a bundle belong to
-                     one child.
+                     one child. A bundle offered in the cycle in which the
+                     slot's ``kill_closed`` bit is high may reuse the slot.
 Fetcher              The end of level L is marked only after
                      ``probe_frontier_done`` has been seen high in a cycle
                      after the acceptance of the bundle that ended level L - 1.

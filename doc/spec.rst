@@ -138,8 +138,12 @@ cycle in each bank queue, so a bundle with more than four probes for one bank
 takes extra cycles. A bank serves its queue in bundle order, one read a cycle.
 Each slice returns an entry for every bundle in bundle order, as one or more
 beats. A beat carries up to two hit lanes of the slice, each with its
-position in the slice (v[18:17], v[16:9] and v[5:0]), so a bundle with more
-than two hits in one slice takes more beats. The hub keeps each lane's slot
+position in the slice (v[18:17], v[16:9] and v[5:0]). The hub marks each
+lane whose slot equals that of the valid lane before it, so that a bundle's
+lanes fall into runs of one slot. A slice returns only the lowest hit of
+each run among its lanes, because a later hit of the run can decide nothing,
+and a bundle takes more beats in a slice only when more than two runs hit
+there. The hub keeps each lane's slot
 and flags, and rebuilds the parent vertex from the position and the number of
 the slice that returned it. It retires a bundle once all eight slices have
 returned their last beat of it.
@@ -163,15 +167,18 @@ protocol is as follows.
 #. Results of probes whose slot is not open are discarded. These are the
    probes that the fetcher issued before the kill reached it. Retirement is in
    order, so they retire before the next child's first probe.
-#. The fetcher reuses a slot only once its ``kill_closed`` bit has pulsed. All
-   lanes of one slot in one bundle belong to one child.
+#. The fetcher reuses a slot only once its ``kill_closed`` bit has pulsed. A
+   bundle offered in the cycle in which the slot's ``kill_closed`` bit is high
+   may reuse the slot. All lanes of one slot in one bundle belong to one
+   child.
 
 4.3 Results
 -----------
 
 Results leave on ``parent_*`` in retirement order, and the results of one
 bundle in the order of the lanes that decided them. Each beat holds up to
-eight results packed from lane 0. The bits of ``kill_slots`` and
+eight results packed from lane 0. A beat may hold results of more than one
+bundle. The bits of ``kill_slots`` and
 ``kill_closed`` for a result pulse in the cycle in which the hub commits the
 result to the pair queue. The hub commits a result only when the pair queue
 has room, so a full queue stalls retirement and then the probe stream.
@@ -206,11 +213,21 @@ paths, should placed timing need it.
 ------------------
 
 The unit sustains at least 12 probes per cycle on uniformly spread vertices
-while one dense flit per cycle is gathered, provided that the pair queue is
-drained and the fetcher has slots to use. Bank queues of
-``BANK_QUEUE_DEPTH`` entries and a window of W = ``BANK_QUEUE_DEPTH`` + 8
-bundles in flight carry the rate. A bundle that closes more than eight slots
-needs two result beats.
+while one dense flit per cycle is gathered, on a frontier of any density,
+provided that the pair queue is drained, the fetcher offers a full bundle in
+every cycle and has slots to use, and its children average four probes or
+more. Bank queues of ``BANK_QUEUE_DEPTH`` entries and a window of
+W = ``BANK_QUEUE_DEPTH`` + 2 bundles in flight carry the rate.
+
+The hub writes the child vertices of four first lanes a cycle into the slot
+table (``CHILD_PORTS``), and the pair register reads four a cycle. A bundle
+that starts more than four children therefore holds the input skid for a
+second cycle, and a beat of more than four results takes a second cycle at
+the pair register, so bundles of smaller children are taken at about 8
+probes per cycle or less. Carrying them at 12 would take eight write and
+eight read ports. A bundle that closes more than eight slots needs two
+result beats, and bundles of single-probe children, whose results exceed the
+eight lanes of ``parent_*``, cannot reach 12.
 
 5. Levels, completion and clear
 ===============================
@@ -328,7 +345,9 @@ sparse after a core reset.
 
 The active thresholds are copied from the registers when a bundle marked
 ``probe_level_end`` is accepted. A threshold written in mid-level therefore
-applies from the first decision after the next level boundary.
+applies from the first decision after the next level boundary. After a core
+reset the active thresholds hold the reset values of ``THRESHOLD_DENSE`` and
+``THRESHOLD_SPARSE``.
 
 7. Clocks, resets and modes
 ===========================
@@ -537,7 +556,7 @@ The probe path of section 4.4 shows the kill in cycle 7, against the limit of
 -----------
 
 The storage that sets the size of each level is derived in the following
-table, with ``BANK_QUEUE_DEPTH`` = 8 and W = 16.
+table, with ``BANK_QUEUE_DEPTH`` = 8 and W = 10.
 
 ==================================  ===========================  ============
 Storage                             Derivation                   Flip-flops
@@ -545,13 +564,14 @@ Storage                             Derivation                   Flip-flops
 Ring stages, with the west stripe   3 x 2 x 525                  3,150
 Ring select copies                  3 x 8                        24
 Mid-spine stripe register           256 + 13                     269
-Probe input skid                    2 x 755                      1,510
-Bundle FIFO                         16 x 16 x (6 + 3)            2,304
+Probe input skid                    2 x 770                      1,540
+Bundle FIFO                         10 x 16 x (6 + 3)            1,440
 Slot table                          64 x 19                      1,216
 Return beats at the hub             8 x 4 x 44                   1,408
 Pair queue                          6 x 8 x 40                   1,920
 Bank queues, per slice              4 x 8 x 19                   608
 Lane buffer, per slice              3 x (16 x 19 + 19)           969
+Return descriptors, per slice       8 x 22 + 2 x 18              212
 Flit FIFO, per slice                8 x 77                       616
 ==================================  ===========================  ============
 
@@ -566,14 +586,20 @@ cycle t + 1 and returns the credit in cycle t + 2, and the hub's registered
 count can use it in cycle t + 3. With two bundles the hub could send only two
 bundles in three cycles.
 
-The pair queue holds six beats because a credit is away from the hub for six
-cycles. A bundle that commits in cycle t takes a credit for its first beat,
-which enters the queue at the east edge at the end of cycle t + 3 and leaves
-it in cycle t + 4. The pop returns the credit through a register at the east
-edge and one at the middle of the spine, so that the hub's registered count
-can use it again in cycle t + 7. Every later beat of a bundle takes a credit
-of its own and waits while none is free, and a commit in the cycle in which a
-later beat takes its credit needs a second one.
+The pair queue holds six beats against a credit loop of seven cycles. A
+bundle that commits in cycle t takes a credit for its first beat, which
+enters the queue at the east edge at the end of cycle t + 3 and leaves it in
+cycle t + 4. The pop returns the credit through a register at the east edge
+and one at the middle of the spine, so that the hub's registered count can
+use it again in cycle t + 7. Six credits therefore let six bundles that each
+commit a beat retire in seven cycles, 13.7 probes per cycle with full
+bundles, which is above the rate of section 4.5. Every later beat of a
+bundle takes a credit of its own and waits while none is free, and a commit
+in the cycle in which a later beat takes its credit needs a second one.
+
+The window of W = 10 bundles covers the seven cycles from acceptance to the
+kill with three to spare, and each slice keeps the descriptors of W - 2
+bundles behind its two return collectors.
 
 10. RTL freeze
 ==============
@@ -606,6 +632,15 @@ at E0, ``skid_valid`` at   driving 525 multiplexers through a tree of six
 E1 and E2), each copy      buffers, and -198.6 ps after the clock stage
 selecting 66 of the 525    on ``held_valid`` into the middle stage
 bits
+Four child-write ports     Rate runs below 12 probes per cycle: 8.00 with    Rate record, section 1
+(``CHILD_PORTS``), child   four children a bundle, 7.30 with packed
+writes held only for the   children of 1 to 8 probes, 10.66 on a 50%
+slots still to be read,    frontier and 6.92 on a full image, from the
+runs of one slot marked    slot-table writes, the blanket write pause and
+on the lanes with one hit  the extra return beat of a slice with three or
+returned a run, window     more hits
+W = ``BANK_QUEUE_DEPTH``
++ 2
 =========================  ===============================================  ==========================
 
 The copies load the same next value as the register that they copy and are

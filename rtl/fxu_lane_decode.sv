@@ -18,6 +18,7 @@ module fxu_lane_decode
   input  logic [SLICE_WIDTH-1:0]                      lane_slice,
   input  logic                                        lane_valid,
   input  logic [LANES-1:0]                            lane_mask,
+  input  logic [LANES-1:1]                            lane_continue,
   input  logic [LANES*VERTEX_WIDTH-1:0]               lane_vertex,
   input  logic                                        lane_parity,
   input  logic                                        lane_level_end,
@@ -36,7 +37,8 @@ module fxu_lane_decode
   output logic                                        descriptor_push,
   output logic [BANKS-1:0]                            descriptor_used,
   output logic                                        descriptor_parity,
-  output logic                                        descriptor_level_end
+  output logic                                        descriptor_level_end,
+  output logic [LANES-1:1]                            descriptor_continue
 );
 
   // Vertex fields
@@ -87,6 +89,7 @@ module fxu_lane_decode
   logic                          capture_clock;
   logic [SLICE_WIDTH-1:0]        slice_index;
   logic [LANES-1:0]              capture_mask;
+  logic [LANES-1:1]              capture_continue;
   logic [LANES*VERTEX_WIDTH-1:0] capture_vertex;
   logic                          capture_parity;
   logic                          capture_level_end;
@@ -112,6 +115,7 @@ module fxu_lane_decode
 
   always_ff @(posedge capture_clock) begin
     capture_mask      <= lane_mask;
+    capture_continue  <= lane_continue;
     capture_vertex    <= lane_vertex;
     capture_parity    <= lane_parity;
     capture_level_end <= lane_level_end;
@@ -150,6 +154,7 @@ module fxu_lane_decode
   assign descriptor_push      = capture_arrived;
   assign descriptor_parity    = capture_parity;
   assign descriptor_level_end = capture_level_end;
+  assign descriptor_continue  = capture_continue;
 
   // ==========================================================================
   // Hold entries

@@ -33,6 +33,7 @@ package fxu_pkg;
   localparam int SLOTS        = 64;
   localparam int SLOT_WIDTH   = 6;
   localparam int RESULT_LANES = 8;
+  localparam int CHILD_PORTS  = 4;
 
   // Return beat: up to two hit lanes with their in-slice positions
   localparam int RETURN_HITS    = 2;
@@ -41,7 +42,7 @@ package fxu_pkg;
   // Smallest accepted depth: the design still comes out above 176,000 cells
   localparam int BANK_QUEUE_DEPTH = 8;
 
-  localparam int WINDOW            = BANK_QUEUE_DEPTH + 8;
+  localparam int WINDOW            = BANK_QUEUE_DEPTH + 2;
   localparam int LANE_BUFFER_DEPTH = 3;
   localparam int RETURN_DEPTH      = 4;
   localparam int PAIR_QUEUE_DEPTH  = 6;

@@ -5,9 +5,7 @@
 
 module fxu_psearch
   import fxu_pkg::*;
-#(
-  parameter int CHILD_PORTS = 2
-) (
+(
   input  logic                                         clk,
   input  logic                                         reset,
   input  logic                                         scan_en,
@@ -25,7 +23,7 @@ module fxu_psearch
   input  logic [CHILD_PORTS*SLOT_WIDTH-1:0]            child_write_slot,
   input  logic [CHILD_PORTS*VERTEX_WIDTH-1:0]          child_write_vertex,
   input  logic                                         child_pending,
-  output logic                                         child_write_hold,
+  output logic [CHILD_PORTS-1:0]                       child_write_block,
 
   // Probe returns from the slices
   input  logic [SLICES-1:0]                            ret_valid,
@@ -83,6 +81,8 @@ module fxu_psearch
   logic [RESULT_LANES-1:0]                      beat_found;
   logic [RESULT_LANES*VERTEX_WIDTH-1:0]         beat_parent;
   logic                                         pack_write_hold;
+  logic [LANES-1:0]                             held_decide;
+  logic [LANES*SLOT_WIDTH-1:0]                  held_slot;
   logic                                         wide_beat;
   logic                                         second_half;
   logic                                         pair_busy;
@@ -234,6 +234,8 @@ module fxu_psearch
     .stall            (pair_busy),
     .hold             (hold),
     .child_write_hold (pack_write_hold),
+    .held_decide      (held_decide),
+    .held_slot        (held_slot),
     .beat_credit      (pair_credit != '0),
     .credit_return    (credit_return),
     .credit_taken     (credit_taken),
@@ -250,14 +252,33 @@ module fxu_psearch
   // The children are read here, four a cycle, so a beat with more than four
   // results takes a second cycle and the packer waits. A slot closed by this
   // beat can be reused by a bundle accepted in the cycle after its kill, whose
-  // child write lands at the end of the first read cycle at the earliest; the
-  // writes pause while a second read or a held bundle is still to come.
+  // child write lands at the end of the first read cycle at the earliest.
+  // Writes into the slots of a second read or of a held bundle wait.
   assign wide_beat = beat_valid[READ_PORTS];
   assign pair_busy = wide_beat & ~second_half;
   assign read_slot = second_half ? beat_slot[READ_PORTS*SLOT_WIDTH +: READ_PORTS*SLOT_WIDTH]
                                  : beat_slot[0 +: READ_PORTS*SLOT_WIDTH];
 
-  assign child_write_hold = pack_write_hold | pair_busy;
+  // Only a child write into a slot whose result is still to be read waits:
+  // the second half of a wide beat, or a bundle that the packer holds.
+  always_comb begin
+    for (int p = 0; p < CHILD_PORTS; p++) begin
+      logic [SLOT_WIDTH-1:0] write_slot;
+      logic                  high_match;
+      logic                  held_match;
+
+      write_slot = child_write_slot[p*SLOT_WIDTH +: SLOT_WIDTH];
+      high_match = 1'b0;
+      for (int k = READ_PORTS; k < RESULT_LANES; k++) begin
+        high_match = high_match | (beat_valid[k] & (beat_slot[k*SLOT_WIDTH +: SLOT_WIDTH] == write_slot));
+      end
+      held_match = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        held_match = held_match | (held_decide[i] & (held_slot[i*SLOT_WIDTH +: SLOT_WIDTH] == write_slot));
+      end
+      child_write_block[p] = (pack_write_hold & held_match) | (pair_busy & high_match);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -19,6 +19,8 @@ module fxu_result_pack
   input  logic                                 stall,
   output logic                                 hold,
   output logic                                 child_write_hold,
+  output logic [LANES-1:0]                     held_decide,
+  output logic [LANES*SLOT_WIDTH-1:0]          held_slot,
 
   // Pair-queue credits
   input  logic                                 beat_credit,
@@ -81,8 +83,9 @@ module fxu_result_pack
   // children of a wide beat, and while its second beat waits for a credit;
   // the first-hit select and the lane parents wait for it. No bundle commits
   // in the cycle of a second beat either, so that the two never take the
-  // last credit together. The children are read late, so the slot table
-  // writes pause in the cycle after a hold.
+  // last credit together. The children of a held bundle are read late, so
+  // child writes into its slots wait in the cycle after a hold, which the
+  // parent search checks against the held lanes.
   assign credit_wait = pending & phase & ~beat_credit;
   assign stay        = pending & (stall | credit_wait | (~phase & two_beats));
   assign hold        = stay | (pending & phase);
@@ -118,6 +121,9 @@ module fxu_result_pack
   end
 
   assign two_beats = count_low + count_high > (RANK_WIDTH+1)'(RESULT_LANES);
+
+  assign held_decide = decide & {LANES{pending}};
+  assign held_slot   = slot;
 
   // Credits: a commit takes one, returned at once when it has no result, and
   // a second beat takes its own

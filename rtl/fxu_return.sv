@@ -19,6 +19,7 @@ module fxu_return
   input  logic [BANKS-1:0]                      descriptor_used,
   input  logic                                  descriptor_parity,
   input  logic                                  descriptor_level_end,
+  input  logic [LANES-1:1]                      descriptor_continue,
 
   // Oldest probes of the bank queues
   input  logic [TAKES-1:0]                      head_ready,
@@ -47,12 +48,8 @@ module fxu_return
   localparam int STORE_DEPTH         = WINDOW - COLLECTORS;
   localparam int STORE_POINTER_WIDTH = $clog2(STORE_DEPTH);
   localparam int STORE_COUNT_WIDTH   = $clog2(STORE_DEPTH + 1);
-  localparam int DESCRIPTOR_WIDTH    = BANKS + 2;
+  localparam int DESCRIPTOR_WIDTH    = BANKS + 1 + LANES;
   localparam int CREDIT_WIDTH        = $clog2(RETURN_DEPTH + 1);
-
-  if (RETURN_HITS != 2) begin : g_beat_check
-    $error("the beat select is built for two hits a beat");
-  end
 
   function automatic logic [STORE_POINTER_WIDTH-1:0] increment(
     input logic [STORE_POINTER_WIDTH-1:0] pointer
@@ -75,7 +72,7 @@ module fxu_return
   logic [DESCRIPTOR_WIDTH-1:0]    front;
   logic                           load;
 
-  assign push_descriptor = {descriptor_level_end, descriptor_parity, descriptor_used};
+  assign push_descriptor = {descriptor_continue, descriptor_level_end, descriptor_parity, descriptor_used};
   assign store_empty     = store_count == '0;
   assign front           = store_empty ? push_descriptor : store_entry[store_read];
   assign store_pop       = load & ~store_empty;
@@ -126,6 +123,7 @@ module fxu_return
   logic [COLLECTORS-1:0] collector_valid;
   logic [COLLECTORS-1:0] collector_parity;
   logic [COLLECTORS-1:0] collector_level_end;
+  logic [LANES-1:1]      collector_continue [COLLECTORS];
   logic                  head_valid;
   logic                  next_valid;
   logic                  load_collector;
@@ -151,9 +149,10 @@ module fxu_return
   end
 
   for (genvar collector = 0; collector < COLLECTORS; collector++) begin : g_descriptor
-    logic descriptor_clock;
-    logic stored_parity;
-    logic stored_level_end;
+    logic             descriptor_clock;
+    logic             stored_parity;
+    logic             stored_level_end;
+    logic [LANES-1:1] stored_continue;
 
     fxu_clock_gate u_descriptor_gate (
       .clk       (clk),
@@ -165,10 +164,12 @@ module fxu_return
     always_ff @(posedge descriptor_clock) begin
       stored_parity    <= front[BANKS];
       stored_level_end <= front[BANKS + 1];
+      stored_continue  <= front[BANKS + 2 +: LANES - 1];
     end
 
     assign collector_parity[collector]    = stored_parity;
     assign collector_level_end[collector] = stored_level_end;
+    assign collector_continue[collector]  = stored_continue;
   end
 
   // ==========================================================================
@@ -352,49 +353,71 @@ module fxu_return
   // Beat select
   // ==========================================================================
 
-  logic [LANES-1:0]          lane_hit;
-  logic [LANES-1:0]          first;
-  logic [LANES-1:0]          second;
-  logic [LANES-1:0]          rest;
-  logic                      more;
-  logic [LANE_WIDTH-1:0]     first_lane;
-  logic [LANE_WIDTH-1:0]     second_lane;
-  logic [POSITION_WIDTH-1:0] first_position;
-  logic [POSITION_WIDTH-1:0] second_position;
+  logic [LANES-1:0]                             lane_hit;
+  logic [LANES-1:0]                             lane_run;
+  logic [LANES-1:0]                             covered;
+  logic [LANES-1:0]                             kept;
+  logic [RETURN_HITS-1:0][LANES-1:0]            pick;
+  logic [LANES-1:0]                             picked;
+  logic                                         more;
+  logic [RETURN_HITS-1:0][LANE_WIDTH-1:0]       pick_lane;
+  logic [RETURN_HITS-1:0][POSITION_WIDTH-1:0]   pick_position;
+  logic [RETURN_HITS-1:0]                       pick_valid;
 
   assign lane_hit = collector_hit[head_collector];
+  assign lane_run = {collector_continue[head_collector], 1'b0};
 
+  // A hit is covered when an earlier lane of its run hit, anywhere in the
+  // run. The hub decides a slot on its first hit, so covered hits are
+  // dropped. The segmented prefix OR is built in four levels.
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      first[lane] = lane_hit[lane] & ~|(lane_hit & ((LANES'(1) << lane) - 1'b1));
+    logic [LANES-1:0] seen;
+    logic [LANES-1:0] joined;
+
+    seen   = {lane_hit[LANES-2:0], 1'b0} & lane_run;
+    joined = {lane_run[LANES-2:0], 1'b0} & lane_run;
+    for (int step = 1; step < LANES; step = step * 2) begin
+      seen   = seen | (joined & (seen << step));
+      joined = joined & (joined << step);
     end
-    rest = lane_hit & ~first;
-    for (int lane = 0; lane < LANES; lane++) begin
-      second[lane] = rest[lane] & ~|(rest & ((LANES'(1) << lane) - 1'b1));
+    covered = seen;
+  end
+
+  assign kept = lane_hit & ~covered;
+
+  // Lowest kept hits, one for each place in the beat
+  always_comb begin
+    logic [LANES-1:0] left;
+
+    left   = kept;
+    picked = '0;
+    for (int h = 0; h < RETURN_HITS; h++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        pick[h][lane] = left[lane] & ~|(left & ((LANES'(1) << lane) - 1'b1));
+      end
+      left          = left & ~pick[h];
+      picked        = picked | pick[h];
+      pick_valid[h] = |pick[h];
     end
-    more = |(rest & ~second);
+    more = |left;
   end
 
   always_comb begin
-    first_lane      = '0;
-    second_lane     = '0;
-    first_position  = '0;
-    second_position = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (first[lane]) begin
-        first_lane     = first_lane     | LANE_WIDTH'(lane);
-        first_position = first_position | collector_position[head_collector][lane];
-      end
-      if (second[lane]) begin
-        second_lane     = second_lane     | LANE_WIDTH'(lane);
-        second_position = second_position | collector_position[head_collector][lane];
+    for (int h = 0; h < RETURN_HITS; h++) begin
+      pick_lane[h]     = '0;
+      pick_position[h] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (pick[h][lane]) begin
+          pick_lane[h]     = pick_lane[h]     | LANE_WIDTH'(lane);
+          pick_position[h] = pick_position[h] | collector_position[head_collector][lane];
+        end
       end
     end
   end
 
   assign fire    = complete & credit_available;
   assign finish  = fire & ~more;
-  assign emitted = fire ? (first | second) : '0;
+  assign emitted = fire ? (picked | (lane_hit & covered)) : '0;
 
   // ==========================================================================
   // Return beat (E4)
@@ -411,7 +434,7 @@ module fxu_return
     end else begin
       ret_valid         <= fire;
       ret_last          <= finish;
-      ret_lane_valid    <= fire ? {|second, |first} : '0;
+      ret_lane_valid    <= fire ? pick_valid : '0;
       level_returned[0] <= finish & collector_level_end[head_collector] & ~collector_parity[head_collector];
       level_returned[1] <= finish & collector_level_end[head_collector] & collector_parity[head_collector];
     end
@@ -425,8 +448,8 @@ module fxu_return
   );
 
   always_ff @(posedge beat_clock) begin
-    ret_lane     <= {second_lane, first_lane};
-    ret_position <= {second_position, first_position};
+    ret_lane     <= pick_lane;
+    ret_position <= pick_position;
   end
 
   // ==========================================================================

@@ -13,6 +13,7 @@ module fxu_slice
   input  logic [SLICE_WIDTH-1:0]              lane_slice,
   input  logic                                lane_valid,
   input  logic [LANES-1:0]                    lane_mask,
+  input  logic [LANES-1:1]                    lane_continue,
   input  logic [LANES*VERTEX_WIDTH-1:0]       lane_vertex,
   input  logic                                lane_parity,
   input  logic                                lane_level_end,
@@ -85,6 +86,7 @@ module fxu_slice
   logic [BANKS-1:0]                            descriptor_used;
   logic                                        descriptor_parity;
   logic                                        descriptor_level_end;
+  logic [LANES-1:1]                            descriptor_continue;
 
   fxu_lane_decode #(
     .ENQUEUE_PORTS (ENQUEUE_PORTS)
@@ -95,6 +97,7 @@ module fxu_slice
     .lane_slice           (lane_slice),
     .lane_valid           (lane_valid),
     .lane_mask            (lane_mask),
+    .lane_continue        (lane_continue),
     .lane_vertex          (lane_vertex),
     .lane_parity          (lane_parity),
     .lane_level_end       (lane_level_end),
@@ -109,7 +112,8 @@ module fxu_slice
     .descriptor_push      (descriptor_push),
     .descriptor_used      (descriptor_used),
     .descriptor_parity    (descriptor_parity),
-    .descriptor_level_end (descriptor_level_end)
+    .descriptor_level_end (descriptor_level_end),
+    .descriptor_continue  (descriptor_continue)
   );
 
   // ==========================================================================
@@ -236,6 +240,7 @@ module fxu_slice
     .descriptor_used      (descriptor_used),
     .descriptor_parity    (descriptor_parity),
     .descriptor_level_end (descriptor_level_end),
+    .descriptor_continue  (descriptor_continue),
     .head_ready           (head_ready),
     .head_hit             (head_hit),
     .head_last            (head_last),

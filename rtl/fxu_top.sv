@@ -92,6 +92,7 @@ module fxu_top
   // ==========================================================================
   logic                                          lane_valid;
   logic [LANES-1:0]                              lane_mask;
+  logic [LANES-1:1]                              lane_continue;
   logic [LANES*VERTEX_WIDTH-1:0]                 lane_vertex;
   logic                                          lane_parity;
   logic                                          lane_level_end;
@@ -166,17 +167,17 @@ module fxu_top
   // ==========================================================================
   // Probe path
   // ==========================================================================
-  logic                             probe_parity;
-  logic                             level_end_accepted;
-  logic                             window_ready;
-  logic [LANES*SLOT_WIDTH-1:0]      bundle_slot;
-  logic [LANES-1:0]                 bundle_first;
-  logic [LANES-1:0]                 bundle_last;
-  logic [1:0]                       child_write_valid;
-  logic [2*SLOT_WIDTH-1:0]          child_write_slot;
-  logic [2*VERTEX_WIDTH-1:0]        child_write_vertex;
-  logic                             child_pending;
-  logic                             child_write_hold;
+  logic                                probe_parity;
+  logic                                level_end_accepted;
+  logic                                window_ready;
+  logic [LANES*SLOT_WIDTH-1:0]         bundle_slot;
+  logic [LANES-1:0]                    bundle_first;
+  logic [LANES-1:0]                    bundle_last;
+  logic [CHILD_PORTS-1:0]              child_write_valid;
+  logic [CHILD_PORTS*SLOT_WIDTH-1:0]   child_write_slot;
+  logic [CHILD_PORTS*VERTEX_WIDTH-1:0] child_write_vertex;
+  logic                                child_pending;
+  logic [CHILD_PORTS-1:0]              child_write_block;
 
   fxu_xbar u_xbar (
     .clk                (clk),
@@ -195,6 +196,7 @@ module fxu_top
     .level_end_accepted (level_end_accepted),
     .lane_valid         (lane_valid),
     .lane_mask          (lane_mask),
+    .lane_continue      (lane_continue),
     .lane_vertex        (lane_vertex),
     .lane_parity        (lane_parity),
     .lane_level_end     (lane_level_end),
@@ -203,7 +205,7 @@ module fxu_top
     .bundle_slot        (bundle_slot),
     .bundle_first       (bundle_first),
     .bundle_last        (bundle_last),
-    .child_write_hold   (child_write_hold),
+    .child_write_block  (child_write_block),
     .child_write_valid  (child_write_valid),
     .child_write_slot   (child_write_slot),
     .child_write_vertex (child_write_vertex),
@@ -224,7 +226,7 @@ module fxu_top
     .child_write_slot   (child_write_slot),
     .child_write_vertex (child_write_vertex),
     .child_pending      (child_pending),
-    .child_write_hold   (child_write_hold),
+    .child_write_block  (child_write_block),
     .ret_valid          (ret_valid),
     .ret_last           (ret_last),
     .ret_lane_valid     (ret_lane_valid),
@@ -315,6 +317,7 @@ module fxu_top
     .lane_slice     (SLICE_WIDTH'(0)),
     .lane_valid     (lane_valid),
     .lane_mask      (lane_mask),
+    .lane_continue  (lane_continue),
     .lane_vertex    (lane_vertex),
     .lane_parity    (lane_parity),
     .lane_level_end (lane_level_end),
@@ -346,6 +349,7 @@ module fxu_top
     .lane_slice     (SLICE_WIDTH'(1)),
     .lane_valid     (lane_valid),
     .lane_mask      (lane_mask),
+    .lane_continue  (lane_continue),
     .lane_vertex    (lane_vertex),
     .lane_parity    (lane_parity),
     .lane_level_end (lane_level_end),
@@ -377,6 +381,7 @@ module fxu_top
     .lane_slice     (SLICE_WIDTH'(2)),
     .lane_valid     (lane_valid),
     .lane_mask      (lane_mask),
+    .lane_continue  (lane_continue),
     .lane_vertex    (lane_vertex),
     .lane_parity    (lane_parity),
     .lane_level_end (lane_level_end),
@@ -408,6 +413,7 @@ module fxu_top
     .lane_slice     (SLICE_WIDTH'(3)),
     .lane_valid     (lane_valid),
     .lane_mask      (lane_mask),
+    .lane_continue  (lane_continue),
     .lane_vertex    (lane_vertex),
     .lane_parity    (lane_parity),
     .lane_level_end (lane_level_end),
@@ -439,6 +445,7 @@ module fxu_top
     .lane_slice     (SLICE_WIDTH'(4)),
     .lane_valid     (lane_valid),
     .lane_mask      (lane_mask),
+    .lane_continue  (lane_continue),
     .lane_vertex    (lane_vertex),
     .lane_parity    (lane_parity),
     .lane_level_end (lane_level_end),
@@ -470,6 +477,7 @@ module fxu_top
     .lane_slice     (SLICE_WIDTH'(5)),
     .lane_valid     (lane_valid),
     .lane_mask      (lane_mask),
+    .lane_continue  (lane_continue),
     .lane_vertex    (lane_vertex),
     .lane_parity    (lane_parity),
     .lane_level_end (lane_level_end),
@@ -501,6 +509,7 @@ module fxu_top
     .lane_slice     (SLICE_WIDTH'(6)),
     .lane_valid     (lane_valid),
     .lane_mask      (lane_mask),
+    .lane_continue  (lane_continue),
     .lane_vertex    (lane_vertex),
     .lane_parity    (lane_parity),
     .lane_level_end (lane_level_end),
@@ -532,6 +541,7 @@ module fxu_top
     .lane_slice     (SLICE_WIDTH'(7)),
     .lane_valid     (lane_valid),
     .lane_mask      (lane_mask),
+    .lane_continue  (lane_continue),
     .lane_vertex    (lane_vertex),
     .lane_parity    (lane_parity),
     .lane_level_end (lane_level_end),

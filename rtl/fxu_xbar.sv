@@ -5,9 +5,7 @@
 
 module fxu_xbar
   import fxu_pkg::*;
-#(
-  parameter int CHILD_PORTS = 2
-) (
+(
   input  logic                                clk,
   input  logic                                reset,
   input  logic                                scan_en,
@@ -30,6 +28,7 @@ module fxu_xbar
   // Lane broadcast to the slices
   output logic                                lane_valid,
   output logic [LANES-1:0]                    lane_mask,
+  output logic [LANES-1:1]                    lane_continue,
   output logic [LANES*VERTEX_WIDTH-1:0]       lane_vertex,
   output logic                                lane_parity,
   output logic                                lane_level_end,
@@ -42,15 +41,16 @@ module fxu_xbar
   output logic [LANES-1:0]                    bundle_last,
 
   // Slot table child writes
-  input  logic                                child_write_hold,
+  input  logic [CHILD_PORTS-1:0]              child_write_block,
   output logic [CHILD_PORTS-1:0]              child_write_valid,
   output logic [CHILD_PORTS*SLOT_WIDTH-1:0]   child_write_slot,
   output logic [CHILD_PORTS*VERTEX_WIDTH-1:0] child_write_vertex,
   output logic                                child_pending
 );
 
-  localparam int BUNDLE_WIDTH = 2 + 3 * LANES + LANES * (2 * VERTEX_WIDTH + SLOT_WIDTH);
-  localparam int CREDIT_WIDTH = $clog2(LANE_BUFFER_DEPTH + 1);
+  localparam int BUNDLE_WIDTH = 1 + 4 * LANES + LANES * (2 * VERTEX_WIDTH + SLOT_WIDTH);
+  localparam int CREDIT_WIDTH  = $clog2(LANE_BUFFER_DEPTH + 1);
+  localparam int PENDING_WIDTH = $clog2(CHILD_PORTS + 2);
 
   function automatic logic [LANES-1:0] lowest_one(input logic [LANES-1:0] bits);
     logic [LANES-1:0] below;
@@ -61,21 +61,23 @@ module fxu_xbar
     return bits & ~below;
   endfunction
 
-  // Saturating count of the ones in bits, 0 to 3
-  function automatic logic [1:0] count_to_three(input logic [LANES-1:0] bits);
-    logic [LANES-1:0][1:0] count;
+  // Count of the ones in bits, saturated one above the write ports
+  function automatic logic [PENDING_WIDTH-1:0] count_pending(input logic [LANES-1:0] bits);
+    logic [LANES-1:0][PENDING_WIDTH-1:0] count;
     for (int i = 0; i < LANES; i++) begin
-      count[i] = {1'b0, bits[i]};
+      count[i] = PENDING_WIDTH'(bits[i]);
     end
     for (int step = 1; step < LANES; step = step * 2) begin
       for (int i = 0; i + step < LANES; i = i + 2 * step) begin
-        count[i] = (3'(count[i]) + 3'(count[i+step]) > 3'd3) ? 2'd3 : count[i] + count[i+step];
+        count[i] = ((PENDING_WIDTH+1)'(count[i]) + (PENDING_WIDTH+1)'(count[i+step]) > (PENDING_WIDTH+1)'(CHILD_PORTS + 1))
+                 ? PENDING_WIDTH'(CHILD_PORTS + 1) : count[i] + count[i+step];
       end
     end
     return count[0];
   endfunction
 
   logic                          accept;
+  logic [LANES-1:1]              probe_continue;
   logic [BUNDLE_WIDTH-1:0]       skid_in;
   logic [BUNDLE_WIDTH-1:0]       skid_out;
   logic                          head_valid;
@@ -89,9 +91,11 @@ module fxu_xbar
   logic [SLICES-1:0]             credit_left;
   logic [LANES-1:0]              written;
   logic [LANES-1:0]              pending;
-  logic [1:0]                    pending_count;
+  logic [PENDING_WIDTH-1:0]      pending_count;
   logic [LANES-1:0]              pick [CHILD_PORTS];
   logic [LANES-1:0]              picked;
+  logic [LANES-1:0]              landed;
+  logic                          blocked;
 
   // ==========================================================================
   // Input skid (E0)
@@ -99,7 +103,14 @@ module fxu_xbar
   assign accept             = probe_valid & probe_ready;
   assign level_end_accepted = accept & probe_level_end;
 
-  assign skid_in = {probe_level_end, probe_parity, probe_lane_valid, probe_first, probe_last,
+  // A lane continues the run of the lane before it when both are valid and
+  // share a slot. A slice returns only the first hit of each run.
+  for (genvar lane = 1; lane < LANES; lane++) begin : g_continue
+    assign probe_continue[lane] = probe_lane_valid[lane] & probe_lane_valid[lane-1]
+                                & (probe_slot[lane*SLOT_WIDTH +: SLOT_WIDTH] == probe_slot[(lane-1)*SLOT_WIDTH +: SLOT_WIDTH]);
+  end
+
+  assign skid_in = {probe_level_end, probe_parity, probe_lane_valid, probe_continue, probe_first, probe_last,
                     probe_slot, probe_vertex, probe_child};
 
   fxu_probe_skid #(
@@ -116,7 +127,7 @@ module fxu_xbar
     .out_data  (skid_out)
   );
 
-  assign {lane_level_end, lane_parity, lane_mask, bundle_first, bundle_last,
+  assign {lane_level_end, lane_parity, lane_mask, lane_continue, bundle_first, bundle_last,
           bundle_slot, lane_vertex, head_child} = skid_out;
 
   // Probe parity
@@ -168,12 +179,13 @@ module fxu_xbar
   // ==========================================================================
   // Child writes
   // ==========================================================================
-  // The two lowest unwritten first lanes are written in each cycle, from the
-  // cycle the bundle reaches E0. A bundle with more children keeps the skid
-  // output after its broadcast until the last of them is written, and its
-  // retirement waits for it.
+  // The CHILD_PORTS lowest unwritten first lanes are written in each cycle,
+  // from the cycle the bundle reaches E0. A bundle with more children, or
+  // with a write that the parent search blocks, keeps the skid output after
+  // its broadcast until the last of them is written, and its retirement
+  // waits for it.
   assign pending       = {LANES{head_valid}} & bundle_first & lane_mask & ~written;
-  assign pending_count = count_to_three(pending);
+  assign pending_count = count_pending(pending);
 
   always_comb begin
     picked = '0;
@@ -187,7 +199,7 @@ module fxu_xbar
     child_write_slot   = '0;
     child_write_vertex = '0;
     for (int p = 0; p < CHILD_PORTS; p++) begin
-      child_write_valid[p] = |pick[p] & ~child_write_hold;
+      child_write_valid[p] = |pick[p] & ~child_write_block[p];
       for (int i = 0; i < LANES; i++) begin
         child_write_slot[p*SLOT_WIDTH +: SLOT_WIDTH] = child_write_slot[p*SLOT_WIDTH +: SLOT_WIDTH]
                                                      | ({SLOT_WIDTH{pick[p][i]}} & bundle_slot[i*SLOT_WIDTH +: SLOT_WIDTH]);
@@ -197,15 +209,24 @@ module fxu_xbar
     end
   end
 
+  // A blocked port keeps its lane for the next cycle
+  always_comb begin
+    landed  = '0;
+    blocked = 1'b0;
+    for (int p = 0; p < CHILD_PORTS; p++) begin
+      landed  = landed | (pick[p] & {LANES{~child_write_block[p]}});
+      blocked = blocked | (|pick[p] & child_write_block[p]);
+    end
+  end
+
   assign head_release = head_valid & (lane_valid | broadcast_done)
-                      & (pending_count <= 2'(CHILD_PORTS))
-                      & ~(child_write_hold & |pending);
+                      & (pending_count <= PENDING_WIDTH'(CHILD_PORTS)) & ~blocked;
 
   always_ff @(posedge clk) begin
     if (reset | head_release) begin
       written <= '0;
-    end else if (~child_write_hold) begin
-      written <= written | picked;
+    end else begin
+      written <= written | landed;
     end
   end
 

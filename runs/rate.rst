@@ -1,0 +1,113 @@
+==========================================
+Probe rate
+==========================================
+
+1. Workloads
+============
+
+The workload run of the bench (``+test=workload``) measured one workload
+until this change: two children of eight probes a bundle on a 25% frontier,
+which gave 12.85 probes per cycle. It now measures fifteen, each over 800
+cycles with a bundle offered in every cycle and one dense flit a cycle of the
+next frontier gathered (Hanau-FXU verification plan, section 2.1.1). The
+figures before and after the change are given in the following table. Before
+is the RTL of commit e10aaff with the new bench, after is the RTL of this
+change, both from ``make bench`` on this machine with the default seed. The
+split workloads and the small packed children were added to the bench after
+the first column was measured, so that column has no figure for them.
+
+=====================  ================================  ======  ======  =========
+Workload               Offer                             Before  After   Specified
+=====================  ================================  ======  ======  =========
+four_children          4 children of 4 probes, 0%        8.00    13.46   yes
+three_children         3 children of 5 to 6, 0%          8.00    13.54   yes
+two_children           2 children of 8, 0%               13.50   13.52   yes
+mixed_1_8              packed, 1 to 8 probes, 5%         7.30    12.40   yes
+mixed_1_16             packed, 1 to 16, 25%              12.56   13.34   yes
+mixed_1_16_half        packed, 1 to 16, 50%              10.28   13.10   yes
+dense_half             packed, 8 to 64, 50%              10.66   13.86   yes
+dense_30               packed, 8 to 64, 30%              12.64   13.88   yes
+dense_full             packed, 8 to 64, full image       6.92    13.80   yes
+five_children          5 children a bundle, 0%           none    8.00    no
+six_children           6 children a bundle, 0%           none    8.00    no
+eight_children         8 children a bundle, 0%           none    8.00    no
+mixed_1_3              packed, 1 to 3 probes, 0%         none    6.14    no
+packed_2               packed, 2 probes, 0%              none    8.00    no
+single_probe           16 children of 1 probe, 0%        1.46    4.00    not counted
+=====================  ================================  ======  ======  =========
+
+The run prints the worst counted figure as ``probes_per_cycle``, 6.14 after
+the change, and fails only on a specified workload below 12.
+
+2. Causes
+=========
+
+Stall counters in a scratch copy of the bench, read over each window, showed
+three causes.
+
+- The hub wrote two child vertices a cycle into the slot table, and a bundle
+  with more first lanes held the input skid for a cycle for every two. With
+  four children a bundle the skid was held in every other cycle.
+- Every child write paused while the packer held a bundle or the pair stage
+  read the second half of a wide beat, although only the slots still to be
+  read need protection. With four write ports and packed children of 1 to 8
+  probes this held the skid in 167 of 800 cycles.
+- A slice returns two hits a beat. A slice with three or more hits in a
+  bundle sends a beat that is not its last, and the hub takes that beat in a
+  cycle of its own in which no bundle retires. On a full image a slice had
+  more than two hits in most bundles, and the hub retired a bundle in 344 of
+  800 cycles.
+
+3. Changes
+==========
+
+- Four child-write ports (``CHILD_PORTS`` = 4).
+- A child write waits only when its slot is one of the second half of a wide
+  beat, or one of the decided lanes of a bundle that the packer holds.
+- The hub marks each lane whose slot equals that of the valid lane before it
+  (15 wires broadcast with the lanes, stored with each bundle's descriptor in
+  the slice), and a slice returns only the lowest of its hits in each run of
+  marked lanes, because a later hit of a run can decide nothing. Each bundle
+  of the dense workloads is one or two runs, so a slice rarely has a third
+  hit to send.
+- The window is cut from W = ``BANK_QUEUE_DEPTH`` + 8 to + 2 (16 to 10
+  bundles) to win back part of the cells. Scratch builds of this RTL with
+  only the package changed read the same figures, within 0.2 probes per
+  cycle, at W = 12 and 16, and 12.06 for packed children of 1 to 8
+  probes at W = 8.
+
+The other eleven bench runs pass unchanged, and the reference model checked
+every result and kill of the workload run.
+
+4. Queue depth
+==============
+
+The depth of 8 was chosen on the old workload, whose rate did not move with
+the depth (``queue_depth.rst``). Checked again on the new workloads with a
+scratch build of this RTL at ``BANK_QUEUE_DEPTH`` = 16 (W = 18), the
+specified workloads read 13.50, 13.54, 13.60, 11.51, 13.40, 12.96, 13.80,
+13.80 and 13.74, against 13.54, 13.46, 13.54, 12.52, 13.30, 13.04, 13.84,
+13.86 and 13.72 at a depth of 8 in the same build. A deeper queue buys no
+rate, so the depth stays at 8.
+
+5. Cost and what is open
+========================
+
+The top has 49,140 logic cells after synthesis, against 46,704 before and
+the 48,000 that the size check allows, and the slice 20,794 against 20,469,
+with 127 more flip-flops (``make synth-top``, ``make synth-slice``). The top
+is therefore over its size bar, which stands in ``signoff/pending``.
+
+Bundles that start more than four children are taken at 8 probes per cycle
+or less (6.14 for packed children of 1 to 3 probes), because the slot table
+takes four child writes a cycle and the pair register reads four children a
+cycle. The specification states the rate for children of four probes or more
+on average. Carrying smaller children at 12 would take eight write and eight
+read ports, about 5,000 more cells at the top, past its size bar. The miss
+stands in ``signoff/pending`` as the goal ``probes_per_cycle``.
+
+Not yet run on this RTL: the layout of either level, sign-off, gate-level
+simulation, coverage and mutants. The paths that the change adds (the
+continue marks at the probe inputs, the write-port picks into the write
+blocks and the input skid's release, and the run filter ahead of the slice's
+return beat) have not been timed.
