@@ -15,9 +15,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
-# Shift mode holds scan enable high
-set_case_analysis 1 [get_ports scan_en]
-
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
@@ -50,7 +47,9 @@ if {![info exists ::timing_view] || !$::timing_view} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# The top's 3 ns plus up to 0.5 ns across its own wiring
+# The top's 3 ns plus up to 0.5 ns across its own wiring. Scan enable is
+# left free and takes the same budget, so that it is timed to every SE pin
+# and clock gate test enable against the shift clock.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3500 $inputs
 set_input_delay {*}$outside -min 0    $inputs

@@ -114,8 +114,11 @@ set_output_delay {*}$core -min 0   $scan_outputs
 # Scan enable is free in the flow so that repair also sees the shift
 # paths, and its setup against the core clock then never applies: it is
 # held at 0 in functional mode, and in shift mode it changes between
-# bursts of the 10 ns test clock, against which the shift mode times it.
-# The sign-off modes set fxu_mode and keep every check.
+# bursts of the 10 ns test clock, against which the shift mode times it
+# for setup and hold. The functional mode sets fxu_mode and keeps every
+# check, and the shift mode has a file of its own. Hold from scan enable
+# into chain 88 and the APB request gate crosses to apb_clk here, so the
+# flow does not repair it.
 if {![info exists ::fxu_mode]} {
   set_false_path -setup -from [get_ports scan_en]
 }

@@ -16,19 +16,26 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-# Shift mode holds scan enable high
-set_case_analysis 1 [get_ports scan_en]
-
 # The clocks stay asynchronous in shift. APB requests and the APB reset enter
 # the core only through two-flop synchronizers, with the request data held
 # stable until the synchronized toggle is seen. Bounded to one core period,
-# and hold is not checked between the asynchronous clocks.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+# and hold is not checked on the crossings between the asynchronous clocks.
+set apb_crossings [get_cells {u_apb.request_toggle_reg u_apb.apb_reset_reg u_apb.request_word*
+  u_apb.request_write_reg u_apb.request_wdata*}]
+set_max_delay 888 -ignore_clock_latency -from $apb_crossings -to [get_clocks clk]
+set_false_path -hold -from $apb_crossings -to [get_clocks clk]
 
 # Responses, acknowledges and the core reset return the same way
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+set core_crossings [get_cells {u_apb.ack_toggle_reg u_reset_pipe.core_reset_reg u_apb.response_data*
+  u_apb.response_error_reg}]
+set_max_delay 888 -ignore_clock_latency -from $core_crossings -to [get_clocks apb_clk]
+set_false_path -hold -from $core_crossings -to [get_clocks apb_clk]
+
+# Unlike the functional mode, the bounds start at the crossing registers
+# and not at the clocks. Scan enable is free here and timed against clk, and
+# it also drives chain 88 and the APB request gate. A bound of one core
+# period would hold those paths to less than the 3 ns input budget, so they
+# are timed against apb_clk for setup and hold.
 
 # ----------------------------------------------------------------------------
 # On-chip variation
@@ -70,6 +77,7 @@ set_input_delay  {*}$apb -min 0    $apb_inputs
 set_output_delay {*}$apb -max 3000 $apb_outputs
 set_output_delay {*}$apb -min 0    $apb_outputs
 
+# Every other port against clk, scan enable included
 set core_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {$port ni $apb_inputs} {

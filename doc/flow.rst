@@ -9,10 +9,10 @@ The unit is implemented in two levels, the top ``fxu_top`` and the hardened
 partition ``fxu_slice``, of which the top holds eight copies. Each level is
 synthesized on its own with Yosys at the slow corner, and the top sees the
 slice as a black box. Each level is timed in two modes: ``func``, with
-``scan_en`` held at 0, and ``shift``, with ``scan_en`` held at 1. The
-place-and-route flow reads a third set of constraints in which ``scan_en``
-is left free, so that the shift paths get hold repair together with the
-functional ones.
+``scan_en`` held at 0, and ``shift``, in which ``scan_en`` is free and every
+clock has a period of 10 ns. The place-and-route flow reads a third set of
+constraints in which ``scan_en`` is also left free, so that the shift paths
+get hold repair together with the functional ones.
 
 The constraint files are listed in the following table.
 
@@ -32,13 +32,26 @@ reads the ``flow`` file of the same level, so the two cannot drift apart. Every
 file sets the command units to ps and fF, because the SRAM Liberty is in ns
 and pF and would otherwise set the units if it were read first.
 
-With ``scan_en`` free, the top's ``flow`` file would time the shift paths
-for setup against the 888 ps core clock. It therefore drops the setup check
-from ``scan_en`` and ``scan_in`` and to every scan data pin (``SI``) of a
-flip-flop, and keeps their hold checks. The drop is safe because
-``scan_en`` is held at 0 in mode ``func``, where no flip-flop selects its
-scan input, and mode ``shift`` times the same paths against its 10 ns clock.
-The sign-off modes read the file with the mode set and keep every check.
+In mode ``shift``, ``scan_en`` has the same input budget as the other inputs
+of its level (sections 3 and 4.3). Setup and hold from ``scan_en`` are
+therefore checked against the 10 ns clocks at the SE pin of every scan
+flip-flop and at the test enable (SE) of every clock gate. The functional
+paths are timed against the 10 ns clocks as well.
+
+At the top, ``scan_en`` is timed against ``clk``, and it also drives the
+flip-flops of chain 88 and the request clock gate of ``fxu_apb``, which run on
+``apb_clk``. A crossing bound of one core period would be shorter than the
+3 ns input budget on those paths. In mode ``shift`` the bounds of section 2.3
+therefore start at the crossing registers instead of at the clocks, and the
+paths from ``scan_en`` to ``apb_clk`` are timed for setup and hold.
+
+With ``scan_en`` free, the top's ``flow`` file would time it for setup
+against the 888 ps core clock. It therefore drops the setup check from
+``scan_en`` and keeps its hold checks. The drop is safe because ``scan_en``
+is held at 0 in mode ``func``, and mode ``shift`` times the same paths against
+its 10 ns clocks. The scan inputs keep their setup checks in the flow. Hold
+from ``scan_en`` to chain 88 and the APB request gate crosses to ``apb_clk``
+in the flow, which checks no hold between the clocks, so it is not repaired.
 
 2. Clocks and variation
 =======================
@@ -79,8 +92,12 @@ domain by ``u_apb.u_apb_reset_sync`` and ``u_apb.u_core_reset_sync``. The
 request and response registers are held stable while the toggle travels and
 are read only once the synchronized toggle has changed.
 
-Every path between the two clocks is bounded as given in the following table,
-in both modes.
+The paths between the two clocks are bounded as given in the following
+table. In mode ``func`` the bounds cover every path from one clock to the
+other. In mode ``shift`` they cover the paths from the registers of the
+handshake and the resets (``request_toggle``, ``ack_toggle``, the registered
+resets and the held request and response registers), and the paths from
+``scan_en`` are timed instead (section 1).
 
 =====================  =====================  ============================
 From                   To                     Constraint
@@ -90,8 +107,8 @@ From                   To                     Constraint
 =====================  =====================  ============================
 
 The bound ignores clock latency and equals one core period, which is the
-specification's limit for the longest maximum delay. Hold is not checked
-between the clocks because they are asynchronous.
+specification's limit for the longest maximum delay. Hold is not checked on
+the bounded paths because the clocks are asynchronous.
 
 3. Top port budgets
 ===================

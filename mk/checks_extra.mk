@@ -3,7 +3,7 @@
 # Reset X check, flat timing, SLVT share and spread drop
 # ============================================================================
 
-.PHONY: xcheck xcheck-rtl flat-timing slvt-share ir-spread
+.PHONY: xcheck xcheck-rtl flat-timing slvt-share slvt-share-unit ir-spread
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
@@ -57,13 +57,24 @@ flat-timing:
 	  --threads $(FLAT_THREADS) --work $(FLAT_DIR)
 
 # ----------------------------------------------------------------------------
-# SLVT share of a database
+# SLVT share of a database and of the unit
 # ----------------------------------------------------------------------------
 
 SLVT_DB ?= build/fxu_slice/4_place.odb
 
 slvt-share:
 	$(OPENROAD) -python -exit scripts/slvt_share.py --odb $(SLVT_DB) --max-slvt $(SLVT_LIMIT_PCT)
+
+# The slice, the top and the unit of eight slices and the top, each held to
+# the limit. The top's own cells come from its database, where the slices
+# are macros.
+SLVT_SLICE_DB     ?= build/fxu_slice/6_final.odb
+SLVT_TOP_DB       ?= build/fxu_top/6_final.odb
+SLVT_SLICE_COPIES := 8
+
+slvt-share-unit:
+	$(OPENROAD) -python -exit scripts/slvt_share.py --level $(SLVT_SLICE_DB) $(SLVT_SLICE_COPIES) \
+	  --level $(SLVT_TOP_DB) 1 --max-slvt $(SLVT_LIMIT_PCT)
 
 # ----------------------------------------------------------------------------
 # Static drop with the slices' current spread along their pins

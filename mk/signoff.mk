@@ -16,7 +16,7 @@ SIGNOFF_STEPS := \
   "check-floorplan-slice check-scan-slice scan-shift-slice" \
   "check-floorplan-top scan-top check-scan-top scan-shift-top" \
   "xcheck" \
-  "slvt-share SLVT_DB=build/fxu_slice/6_final.odb" \
+  "slvt-share-unit" \
   "ir-spread" \
   "flat-timing TOP_NETLIST=build/fxu_top/6_final.v TOP_SPEF=build/fxu_top/6_final.spef \
     SLICE_NETLIST=build/fxu_slice/6_final.v SLICE_SPEF=build/fxu_slice/6_final.spef"

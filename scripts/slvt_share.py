@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # slvt_share.py
-# Cells by threshold flavour in a database
+# Cells by threshold flavour in a database or a unit
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -28,32 +28,40 @@ class CheckError(Exception):
     pass
 
 
-def load(options):
+def read_database(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"missing database {path}")
+    print(f"read database {path}")
     tech = Tech()
     design = Design(tech)
-    if options.odb:
-        path = Path(options.odb)
-        if not path.is_file():
-            raise CheckError(f"missing database {path}")
-        print(f"read database {path}")
-        design.readDb(str(path))
-    else:
-        for lef in options.lef:
-            if not Path(lef).is_file():
-                raise CheckError(f"missing LEF {lef}")
-            print(f"read LEF {lef}")
-            tech.readLef(lef)
-        for netlist in options.netlist:
-            if not Path(netlist).is_file():
-                raise CheckError(f"missing netlist {netlist}")
-            print(f"read netlist {netlist}")
-            design.readVerilog(netlist)
-        print(f"link {options.top}")
-        design.link(options.top)
+    design.readDb(str(path))
+    return tech, design
+
+
+def read_netlists(options):
+    tech = Tech()
+    design = Design(tech)
+    for lef in options.lef:
+        if not Path(lef).is_file():
+            raise CheckError(f"missing LEF {lef}")
+        print(f"read LEF {lef}")
+        tech.readLef(lef)
+    for netlist in options.netlist:
+        if not Path(netlist).is_file():
+            raise CheckError(f"missing netlist {netlist}")
+        print(f"read netlist {netlist}")
+        design.readVerilog(netlist)
+    print(f"link {options.top}")
+    design.link(options.top)
+    return tech, design
+
+
+def block_of(design):
     block = design.getBlock()
     if block is None:
         raise CheckError("no design could be read")
-    return tech, design, block
+    return block
 
 
 def classify(block):
@@ -81,49 +89,104 @@ def classify(block):
     return flavours, excluded, macros, unknown
 
 
+def counted_flavours(block):
+    flavours, excluded, macros, unknown = classify(block)
+    if unknown:
+        listing = ", ".join(f"{name} ({count})" for name, count in sorted(unknown.items()))
+        raise CheckError(f"masters of no known flavour: {listing}")
+    if sum(flavours.values()) == 0:
+        raise CheckError(f"no standard cells counted in {block.getName()}")
+    return flavours, excluded, macros
+
+
+def print_table(title, flavours):
+    counted = sum(flavours.values())
+    print()
+    print(title)
+    print(f"{'Flavour':<8} {'Cells':>8} {'Share':>8}")
+    for name in ("LVT", "RVT", "SLVT"):
+        print(f"{name:<8} {flavours[name]:>8} {100.0 * flavours[name] / counted:>7.1f}%")
+    print(f"{'counted':<8} {counted:>8}")
+
+
+def print_excluded(excluded, macros):
+    print()
+    print(f"Not counted: {excluded['tap']} tap cells, {excluded['fill']} fill and decap cells, "
+          f"{excluded['macro']} macros"
+          + (" (" + ", ".join(f"{name} {count}" for name, count in sorted(macros.items())) + ")" if macros else ""))
+
+
+def share_of(flavours):
+    return 100.0 * flavours["SLVT"] / sum(flavours.values())
+
+
+def verdict(share, limit, name=None):
+    label = f"{name} {share:.1f}%" if name else f"{share:.1f}%"
+    passed = share <= limit
+    print(f"SLVT SHARE {'PASS' if passed else 'FAIL'}: {label} of cells, limit {limit:.0f}%")
+    return passed
+
+
+def check_block(options):
+    # The database lives only as long as its Tech and Design objects
+    tech, design = read_database(options.odb) if options.odb else read_netlists(options)
+    block = block_of(design)
+    flavours, excluded, macros = counted_flavours(block)
+    print_table(f"Block {block.getName()}", flavours)
+    print_excluded(excluded, macros)
+    return 0 if verdict(share_of(flavours), options.max_slvt) else 1
+
+
+# The unit adds up each level's cells times its copies. A hardened level is
+# a macro in the level that places it and is not counted there, so its
+# cells come in only through its own copies.
+def check_unit(options):
+    levels = []
+    for path, copies_text in options.level:
+        if levels:
+            print()
+        try:
+            copies = int(copies_text)
+        except ValueError:
+            copies = 0
+        if copies < 1:
+            raise CheckError(f"copies of {path} must be a whole number of at least 1, not {copies_text}")
+        tech, design = read_database(path)
+        block = block_of(design)
+        name = block.getName()
+        flavours, excluded, macros = counted_flavours(block)
+        print_table(f"Block {name}, {copies} {'copy' if copies == 1 else 'copies'}", flavours)
+        print_excluded(excluded, macros)
+        levels.append((name, copies, flavours))
+
+    unit = {name: sum(copies * flavours[name] for _, copies, flavours in levels) for name in FLAVOURS.values()}
+    print_table("Unit, " + ", ".join(f"{copies} x {name}" for name, copies, _ in levels), unit)
+    print()
+
+    passed = [verdict(share_of(flavours), options.max_slvt, name) for name, _, flavours in levels]
+    passed.append(verdict(share_of(unit), options.max_slvt, "unit"))
+    return 0 if all(passed) else 1
+
+
 def main():
-    parser = argparse.ArgumentParser(description="SLVT share of the cells in a database or netlist")
+    parser = argparse.ArgumentParser(description="SLVT share of the cells in a database or netlist, or of a unit")
     parser.add_argument("--odb")
     parser.add_argument("--netlist", action="append", default=[])
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--top")
+    parser.add_argument("--level", nargs=2, action="append", default=[], metavar=("ODB", "COPIES"),
+                        help="a level's database and its copies in the unit, once for each level")
     parser.add_argument("--max-slvt", type=float, default=35.0, help="limit in percent of counted cells")
     options = parser.parse_args()
 
     try:
-        if bool(options.odb) == bool(options.netlist):
-            raise CheckError("give either --odb or --netlist")
+        if sum(map(bool, (options.odb, options.netlist, options.level))) != 1:
+            raise CheckError("give exactly one of --odb, --netlist or --level")
         if options.netlist and not (options.lef and options.top):
             raise CheckError("a netlist needs the technology and cell LEFs (--lef) and --top")
-
-        # The database lives only as long as its Tech and Design objects
-        tech, design, block = load(options)
-        flavours, excluded, macros, unknown = classify(block)
-        if unknown:
-            listing = ", ".join(f"{name} ({count})" for name, count in sorted(unknown.items()))
-            raise CheckError(f"masters of no known flavour: {listing}")
-
-        counted = sum(flavours.values())
-        if counted == 0:
-            raise CheckError(f"no standard cells counted in {block.getName()}")
-
-        print()
-        print(f"Block {block.getName()}")
-        print(f"{'Flavour':<8} {'Cells':>8} {'Share':>8}")
-        for name in ("LVT", "RVT", "SLVT"):
-            print(f"{name:<8} {flavours[name]:>8} {100.0 * flavours[name] / counted:>7.1f}%")
-        print(f"{'counted':<8} {counted:>8}")
-        print()
-        print(f"Not counted: {excluded['tap']} tap cells, {excluded['fill']} fill and decap cells, "
-              f"{excluded['macro']} macros"
-              + (" (" + ", ".join(f"{name} {count}" for name, count in sorted(macros.items())) + ")" if macros else ""))
-
-        share = 100.0 * flavours["SLVT"] / counted
-        if share > options.max_slvt:
-            print(f"SLVT SHARE FAIL: {share:.1f}% of cells, limit {options.max_slvt:.0f}%")
-            return 1
-        print(f"SLVT SHARE PASS: {share:.1f}% of cells, limit {options.max_slvt:.0f}%")
-        return 0
+        if options.level:
+            return check_unit(options)
+        return check_block(options)
     except CheckError as error:
         print(f"SLVT SHARE FAIL: {error}")
         return 1

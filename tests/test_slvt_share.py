@@ -1,6 +1,6 @@
 # ============================================================================
 # test_slvt_share.py
-# SLVT share check on sample netlists
+# SLVT share check on sample netlists and databases
 # ============================================================================
 
 import os
@@ -10,6 +10,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "scripts" / "slvt_share.py"
+CASES = ROOT / "tests" / "cases"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef"]
@@ -86,3 +87,54 @@ def test_missing_database_fails(tmp_path):
                             capture_output=True, text=True, timeout=60)
     assert result.returncode == 1
     assert "SLVT SHARE FAIL: missing database" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Unit of eight slices and the top
+# ----------------------------------------------------------------------------
+
+def database(folder, netlist, top):
+    openroad = shutil.which("openroad")
+    assert openroad, "openroad is not on PATH, so the SLVT share check cannot run"
+    path = folder / f"{netlist.stem}.odb"
+    script = folder / f"{netlist.stem}.tcl"
+    lines = [f"read_lef {PLATFORM / name}" for name in LEFS]
+    lines += [f"read_verilog {netlist}", f"link_design {top}", f"write_db {path}"]
+    script.write_text("\n".join(lines) + "\n")
+    result = subprocess.run([openroad, "-no_init", "-exit", str(script)], capture_output=True, text=True, timeout=120)
+    assert result.returncode == 0 and path.is_file(), result.stdout + result.stderr
+    return path
+
+
+def run_unit(folder, slice_netlist, slice_copies):
+    slice_db = database(folder, CASES / slice_netlist, "slvt_slice")
+    top_db = database(folder, CASES / "slvt_top.v", "slvt_top")
+    command = [shutil.which("openroad"), "-python", "-exit", str(SCRIPT),
+               "--level", str(slice_db), str(slice_copies), "--level", str(top_db), "1"]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+# The slice's share counts eight times: one SLVT cell in two is 10 of 26
+# cells in the unit, against 3 of 12 if the slice counted once.
+def test_unit_share_above_limit_fails(tmp_path):
+    code, output = run_unit(tmp_path, "slvt_slice_high.v", 8)
+    assert code == 1, output
+    assert "SLVT SHARE FAIL: slvt_slice 50.0% of cells, limit 35%" in output
+    assert "SLVT SHARE PASS: slvt_top 20.0% of cells, limit 35%" in output
+    assert "SLVT SHARE FAIL: unit 38.5% of cells, limit 35%" in output
+    assert "Not counted: 1 tap cells, 0 fill and decap cells, 1 macros (fakeram_256x64 1)" in output
+
+
+def test_unit_share_passes(tmp_path):
+    code, output = run_unit(tmp_path, "slvt_slice.v", 8)
+    assert code == 0, output
+    assert "SLVT SHARE PASS: slvt_slice 33.3% of cells, limit 35%" in output
+    assert "SLVT SHARE PASS: unit 29.4% of cells, limit 35%" in output
+    assert "8 x slvt_slice" in output
+
+
+def test_unit_copies_must_be_positive(tmp_path):
+    code, output = run_unit(tmp_path, "slvt_slice.v", 0)
+    assert code == 1, output
+    assert "SLVT SHARE FAIL: copies of" in output

@@ -1,0 +1,13 @@
+// ----------------------------------------------------------------------------
+// slvt_slice.v
+// Slice sample, one SLVT cell in three
+// ----------------------------------------------------------------------------
+
+module slvt_slice (a);
+  input a;
+
+  TAPCELL_ASAP7_75t_R tap_0 ();
+  BUFx2_ASAP7_75t_SL  cell_0 (.A(a));
+  BUFx2_ASAP7_75t_R   cell_1 (.A(a));
+  BUFx2_ASAP7_75t_L   cell_2 (.A(a));
+endmodule
