@@ -69,3 +69,10 @@ size check allows (1.5 times the planned 32,000). Both stand in
 (14,024 cells, of which 4,223 flip-flops), the slot table with its four child
 reads, the first-hit decode and the per-lane parent registers of the hit
 merge. The workload figure of 12.85 is close to its limit of 12.
+
+5. Checked on the rate workloads
+================================
+
+The workload run now measures fifteen workloads. On those, a depth of 16
+buys no rate over a depth of 8 (``rate.rst``, section 4), so the depth
+stays at 8.

@@ -18,34 +18,18 @@ region, in the north half of the central channel and at the north end of
 the 25 um east strip, and the pair queue (magenta) at the east end of the
 spine. The routed slice of run 24 is in `runs/fxu_slice_route.png`.
 
-**Status: the slice is signed off, the top is not.** The slice's whole
-`signoff run` ends in `SIGNOFF PASS` (run 24, 28 groups passed; run again
-at commit 1c8c365 with the same figures). The top's run 42 (commit
-39c16b1) went from placement to GDS in the make chain, with no overflow
-and the router at 0. Its second whole `signoff run` (commit 65f1e56,
-`runs/place_top.rst`, section 49) ends in `SIGNOFF FAIL` with 25 groups
-passed, LVS (traced), DRC and routing among them. Slack (func setup
--108.2 ps at the slow corner, hold -37.0 ps), electrical (428 slew pins)
-and clocks (port-register skew 117.2 ps against 44.4 ps) stay open. The IR
-group's 3.72% is held open as a limitation of the command, against which
-the project's own check reads 1.38% (section 45). The record group failed
-only on a stale pending row, which is removed. Run 44 (commits 971aca4
-to 14c5e0d), with the tree's buffers held from repair and slew and hold
-repaired at global route, went to GDS with the router at 0. Its whole
-`signoff run` (`make signoff-top` at commit 1780a8f, signoff 1.6d,
-`runs/place_top.rst`, section 52) ends in `SIGNOFF FAIL` with 24 groups
-passed, LVS, DRC, routing and power among them. Slack (func setup
--68.7 ps at the slow corner, hold -24.8 ps), electrical (174 slew pins)
-and clocks (port-register skew 66.6 ps against 44.4 ps) stay open; grid
-failed on the supply pins of the held tree buffers, which left IR
-uncomputed, and record on its unrecorded setup figure. Run 45 (commits
-da7ff83 to c6ac9e5) connects those supplies, blocks the edge strips for
-long wires and balances the clock by Vt swaps on the routed database.
-Its grid group passes and IR reads the same 3.72%; its slack group reads
-func setup -120.7 ps at the slow corner (worse than run 44) and hold
--13.1 ps (better), and 206 slew pins, worst 443.1 ps (`signoff run
---only` at commit 4b88f66, section 52). Its clocks group has not been
-run. The open items are listed below and in `signoff/pending`.
+**Status: neither level is signed off at the current RTL.** The probe-rate
+change of commit 40d7c52 (`runs/rate.rst`) altered the RTL of both levels
+after the freeze, with its reason in `doc/spec.rst`, section 10.1, so both
+are laid out again. At the RTL before it, the slice's whole `signoff run`
+ended in `SIGNOFF PASS` (run 24), and the top's best routed database, run
+44, ended in `SIGNOFF FAIL` with 24 groups passed and slack, electrical,
+clocks, record and IR open (`runs/place_top.rst`, section 52). The rate
+runs of the bench now cover the requirement's workloads: where the
+children average four probes or more, the unit takes 12.40 to 13.88
+probes per cycle on frontiers from empty to full, and bundles of smaller
+children are taken at 8.00 or less. The open items are listed below and in
+`signoff/pending`.
 
 The RTL is frozen from this point, and so is the outline: the slice at
 130.032 x 144.180 um and the die at 661.128 x 301.050 um (199,032.6 um2,
@@ -59,18 +43,19 @@ results in the following table. Each result names the run that gave it.
 "Slice sign-off" is the whole `signoff run signoff/fxu_slice.toml` of run 24
 at commit "Slice signed off: SIGNOFF PASS with the pins clear of the straps
 (run 24)", whose figures are in `runs/signoff.csv` and `runs/route.rst`,
-section 4.
+section 4. Its figures, and those of the top's runs 44 and 45, are of the
+RTL before the rate change of commit 40d7c52.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained probe rate | at least 12 probes per cycle | 12.85 | slice sign-off, `+test=workload` |
-| Ring forward latency | at most 4 cycles | 3 | same run, `+test=latency` |
-| Probe to kill | at most 8 cycles | 7 | same run, `+test=latency` |
+| Sustained probe rate | at least 12 probes per cycle | 12.40 to 13.88 on the nine workloads with children of four probes or more on average; 8.00 or less with more than four children a bundle, 6.14 worst (miss) | `make bench` at commit 40d7c52, `+test=workload`, `runs/rate.rst` |
+| Ring forward latency | at most 4 cycles | 3 | `make bench` at commit 40d7c52, `+test=latency` |
+| Probe to kill | at most 8 cycles | 7 | same run |
 | Mutants | 26 of 30 and 14 of 20 in control | no survivor at either level | slice sign-off; top in CI, `doc/verification.rst` |
 | Coverage, lines and branches | at least 90% | 100% at both levels | slice sign-off; top in CI |
-| Top logic cells | at most 48,000 (1.5 x 32,000) | 46,704, with the ring's select copies | `make synth-top` at commit f830313, `build/fxu_top/cell_count.txt` |
-| Slice logic cells | at most 60,000 (1.5 x 40,000) | 20,469 | slice sign-off, `size` |
-| Cells, eight slices and top | about 176,000 | 229,113 synthesized (over) | `make cell-count` |
+| Top logic cells | at most 48,000 (1.5 x 32,000) | 48,473 (over; 46,704 before the rate change) | `make synth-top` at commit 40d7c52, `build/fxu_top/cell_count.txt` |
+| Slice logic cells | at most 60,000 (1.5 x 40,000) | 20,794 | `make synth-slice` at commit 40d7c52 |
+| Cells, eight slices and top | about 176,000 | 233,213 synthesized (over) | `make cell-count` at commit 40d7c52 |
 | Setup, slice, slow / typical / fast | no negative slack | +11.0 / +152.2 / +225.4 ps | slice sign-off |
 | Hold, slice, slow / typical / fast | no negative slack | +15.0 / +16.1 / +4.1 ps | slice sign-off |
 | Clock slew, slice | at most 60 ps (typical) | 48.8 ps | slice sign-off, `clocks` |
@@ -88,7 +73,7 @@ section 4.
 | Setup and hold, top | no negative slack | run 44, `signoff run --only slack,electrical` at commit 52850b8: func setup -68.7 ps at SS, met at TT and FF and in shift; hold -19.0 ps at SS, -22.4 ps at TT and -24.8 ps at FF (miss; run 42: -108.2 and -37.0 ps) | `runs/place_top.rst`, sections 49 and 51 |
 | Port-register skew, top | at most 44.4 ps | clocks group on run 44 (whole run at commit 1780a8f): 66.6 ps at SS, 64.0 ps at TT, 63.4 ps at FF (miss; run 42: 117.2, 96.4 and 82.3 ps); the ECO stage's clock swaps read -32.8 to +39.2 ps at SS and -35.7 to +24.9 ps at FF on run 44's routed database (not judged) | `runs/place_top.rst`, sections 47, 51 and 52 |
 | Static IR drop, top | at most 2% | `ir` group 3.72% on VDD, 3.64% on VSS (run 42, and again on run 45 with signoff 1.6d at commit 4b88f66; open as a tool limitation); `make ir-spread` with the slices' current spread along their pins 1.38% and 1.34% (pass) | `runs/place_top.rst`, sections 44 and 45 |
-| SLVT share | at most 35% of cells | slice 23.3% synthesized, top 20.3% synthesized | `make cell-count` |
+| SLVT share | at most 35% of cells | slice 23.3% synthesized, top 20.3% synthesized; no final figure measured yet | `make cell-count`; the final figures of the slice, the top and the unit (eight slices and the top) come from `make signoff` (`slvt-share-unit`) |
 | Slice utilization | 48% | 50.7% routed (over), core 129.2 x 143.6 um | slice sign-off, `runs/route.rst` section 5 |
 | Channels between slices | at most 12 um | 12 um by construction | `make floorplan-top` |
 
@@ -155,6 +140,21 @@ inputs, so use one `THREADS` throughout.
 
 ## Open items
 
+- Probe rate with small children. Bundles that start more than four
+  children are taken at 8.00 probes per cycle (five, six and eight
+  children a bundle, packed children of 2 probes) and 6.14 with packed
+  children of 1 to 3 probes, because the slot table takes four child
+  writes a cycle and the pair register reads four children a cycle
+  (`runs/rate.rst`, section 5). Eight ports each would cost about 5,000
+  cells at the top, which is already over its size bar. Single-probe
+  children (4.00) give more results a cycle than the eight lanes of
+  `parent_*` carry. The sign-off goal `probes_per_cycle`, the worst of the
+  counted workloads, stands in `signoff/pending`.
+- Top size. The top synthesizes to 48,473 logic cells against the 48,000
+  of the size check, after the rate change's four child-write ports, write
+  blocks and run marks (46,704 before).
+- Both levels are laid out again at the current RTL; no layout, sign-off,
+  gate-level simulation, coverage or mutant run has been made on it yet.
 - Top sign-off. Run 44 (commits 971aca4 to 14c5e0d) is the top's last
   routed database: no overflow, the router at 0, and a GDS. Its whole
   `signoff run` (commit 1780a8f, signoff 1.6d) ends in `SIGNOFF FAIL`
@@ -226,7 +226,7 @@ inputs, so use one `THREADS` throughout.
   and -35.7 to +24.9 ps (FF) from the mean of all registers, but left the
   taps 31.5 ps apart at SS and 52.5 ps at FF, since the corners do not
   move alike (`runs/place_top.rst`, section 52).
-- The unit is 229,113 synthesized cells against about 176,000.
+- The unit is 233,213 synthesized cells against about 176,000.
 - The slice fills 50.7% of its core against 48%, from hold and slew
   buffers beyond the floorplan's allowance.
 - Flat timing of the routed top of run 44 with the routed slice of run 24
