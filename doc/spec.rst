@@ -143,7 +143,10 @@ lane whose slot equals that of the valid lane before it, so that a bundle's
 lanes fall into runs of one slot. A slice returns only the lowest hit of
 each run among its lanes, because a later hit of the run can decide nothing,
 and a bundle takes more beats in a slice only when more than two runs hit
-there. The hub keeps each lane's slot
+there. A slice sends a beat only with a credit for one of the hub's four
+return entries for it, and the hub takes a beat that is not the slice's last
+of a bundle at once, so a bundle of more beats than entries passes through.
+The hub keeps each lane's slot
 and flags, and rebuilds the parent vertex from the position and the number of
 the slice that returned it. It retires a bundle once all eight slices have
 returned their last beat of it.
@@ -179,7 +182,7 @@ Results leave on ``parent_*`` in retirement order, and the results of one
 bundle in the order of the lanes that decided them. Each beat holds up to
 eight results packed from lane 0. A beat may hold results of more than one
 bundle. The bits of ``kill_slots`` and
-``kill_closed`` for a result pulse in the cycle in which the hub commits the
+``kill_closed`` for a result pulse in the cycle after the hub commits the
 result to the pair queue. The hub commits a result only when the pair queue
 has room, so a full queue stalls retirement and then the probe stream.
 
@@ -215,16 +218,20 @@ paths, should placed timing need it.
 The unit sustains at least 12 probes per cycle on uniformly spread vertices
 while one dense flit per cycle is gathered, on a frontier of any density,
 provided that the pair queue is drained, the fetcher offers a full bundle in
-every cycle and has slots to use, and its children average four probes or
-more. Bank queues of ``BANK_QUEUE_DEPTH`` entries and a window of
+every cycle and has slots to use, it packs the lanes of each child together
+in list order, and its children average four probes or more with sizes
+spread as in the specified rate workloads of the verification plan (section
+2.1.1). Bank queues of ``BANK_QUEUE_DEPTH`` entries and a window of
 W = ``BANK_QUEUE_DEPTH`` + 2 bundles in flight carry the rate.
 
 The hub writes the child vertices of four first lanes a cycle into the slot
 table (``CHILD_PORTS``), and the pair register reads four a cycle. A bundle
-that starts more than four children therefore holds the input skid for a
-second cycle, and a beat of more than four results takes a second cycle at
-the pair register, so bundles of smaller children are taken at about 8
-probes per cycle or less. Carrying them at 12 would take eight write and
+that starts n children therefore holds the input skid for ceil(n/4) cycles,
+and a beat of more than four results takes a second cycle at the pair
+register, so bundles of smaller children are taken at about 8 probes per
+cycle or less. Children whose lanes alternate within a bundle make every
+lane a run of its own, so that on a dense frontier a slice can again have
+more than two hits to return, and the rate falls below 12. Carrying them at 12 would take eight write and
 eight read ports. A bundle that closes more than eight slots needs two
 result beats, and bundles of single-probe children, whose results exceed the
 eight lanes of ``parent_*``, cannot reach 12.
@@ -594,8 +601,8 @@ and one at the middle of the spine, so that the hub's registered count can
 use it again in cycle t + 7. Six credits therefore let six bundles that each
 commit a beat retire in seven cycles, 13.7 probes per cycle with full
 bundles, which is above the rate of section 4.5. Every later beat of a
-bundle takes a credit of its own and waits while none is free, and a commit
-in the cycle in which a later beat takes its credit needs a second one.
+bundle takes a credit of its own and waits while none is free, and no bundle
+commits in the cycle in which a later beat takes its credit.
 
 The window of W = 10 bundles covers the seven cycles from acceptance to the
 kill with three to spare, and each slice keeps the descriptors of W - 2

@@ -103,6 +103,9 @@ No.    Level        Change                               Stage reached     WNS  
 45     top          edge strips blocked, scan hold       GDS, slack and    -121 ps  -13.15 ns   -13     0         0       162,862     ``place_top.rst``
                     margin, clock balanced by Vt swaps   four more groups
                     on the routed database
+46     both         probe rate: four child ports,        synthesis         n/a      n/a         n/a     n/a       n/a     8,185 top   ``rate.rst``
+                    write blocks by slot, one hit
+                    a run, window of 10
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings
