@@ -204,12 +204,28 @@ random. The runs are given in the following table.
        hits are offered. The bank and return order
        bundles are repeated on the image of parity 1 in level 1. Probes of
        these bundles are single-probe children, so every lane gives a
-       result.
+       result. Then 75 rounds in which a bundle is held in the result
+       packer when it commits: right behind a bundle that closes five to
+       eight slots, whose wide beat the pair stage is still reading, with
+       9 to 16 results in two beats, or with its second beat waiting for a
+       pair-queue credit while ``parent_ready`` is low. A bundle that gives
+       up to four of its slots new children is offered in the cycle of
+       their ``kill_closed`` pulse or one or two cycles later, over every
+       lane of the held bundle and every child-write port. In eight rounds
+       the slot reused is that of lane 0 of the held bundle, which either
+       decided nothing (a probe issued before the kill of its child) or has
+       already been read, and a single hit follows the reusing bundle.
      - Results in order, kills and closes per cycle. During the long stall
        ``probe_ready`` low for at least 450 cycles in a row and at most 64
-       bundles taken, then every result once and in order.
-     - Sections 4.2 and 4.3; interface, section 5; findings 2, 3, 13,
-       16 and 21
+       bundles taken, then every result once and in order. In the reuse
+       rounds the held bundle's results carry its own children and the
+       reused slots' results the new ones. Outside the credit rounds the
+       held bundle, the bundle ahead of it and, where lane 0 is reused, the
+       reusing bundle and the hit behind it show the kill in cycle 7. Their
+       probes meet no other probe in a bank, and a child write waits only
+       for a slot that is still to be read (section 10.1).
+     - Sections 4.2 to 4.4 and 10.1; interface, sections 4 to 6; findings
+       2, 3, 13, 16 and 21
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Twelve levels of random frontiers (dense, sparse, mixed sources,
        misplaced messages, duplicate and extra flits after a last flit)

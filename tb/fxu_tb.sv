@@ -573,6 +573,7 @@ module fxu_tb;
 
   bit                      fetch_busy [SLOTS];
   bit                      fetch_killed [SLOTS];
+  bit                      fetch_reused [SLOTS];
   logic [VERTEX_WIDTH-1:0] fetch_child [SLOTS];
   int                      fetch_start [SLOTS];
   int                      fetch_count [SLOTS];
@@ -588,6 +589,10 @@ module fxu_tb;
   int                      lane_fill;
   int                      empty_rate;
   int                      directed_slot;
+  int                      reuse_trigger;
+  int                      reuse_offset;
+  int                      reuse_skip;
+  longint                  reuse_mark;
 
   int                      rx_rate;
   int                      probe_rate;
@@ -654,7 +659,9 @@ module fxu_tb;
     for (int s = 0; s < SLOTS; s++) begin
       fetch_busy[s]   = 0;
       fetch_killed[s] = 0;
+      fetch_reused[s] = 0;
     end
+    reuse_trigger        = -1;
     generator_level      = 0;
     generator_last_level = -1;
     done_seen            = 0;
@@ -765,15 +772,19 @@ module fxu_tb;
     if (kill_closed != '0 || kill_slots != '0) begin
       check_kills(kill_slots, kill_closed);
       for (int s = 0; s < SLOTS; s++) begin
+        if (kill_slots[s]) stamp_kill_slots[s] = cycle;
+        if (kill_closed[s]) stamp_kill_closed[s] = cycle;
+
+        // a slot taken in the cycle of its kill_closed pulse already holds its next child
+        if (fetch_reused[s] && kill_closed[s]) begin
+          fetch_reused[s] = 0;
+          continue;
+        end
         if (kill_slots[s]) begin
-          fetch_killed[s]     = 1;
-          stamp_kill_slots[s] = cycle;
+          fetch_killed[s] = 1;
           remove_issue(s);
         end
-        if (kill_closed[s]) begin
-          fetch_busy[s]        = 0;
-          stamp_kill_closed[s] = cycle;
-        end
+        if (kill_closed[s]) fetch_busy[s] = 0;
       end
     end
     closes_two_back = closes_one_back;
@@ -903,10 +914,23 @@ module fxu_tb;
     return number;
   endfunction
 
+  // The trigger slot's kill_closed pulse is high in this cycle, or was
+  // reuse_offset cycles ago. A pulse is stamped at the edge that ends it.
+  function automatic bit reuse_due();
+    longint closed = stamp_kill_closed[reuse_trigger];
+    if (kill_closed[reuse_trigger]) return reuse_offset == 0;
+    return closed > reuse_mark && cycle >= closed + reuse_offset - 1;
+  endfunction
+
+  // A timed bundle may take a slot in the cycle of its kill_closed pulse
   function automatic bit directed_ready(bundle_t bundle);
+    bit timed = reuse_trigger >= 0 && reuse_skip == 0;
+    int slot;
     if (bundle.level_end && !done_seen) return 0;
+    if (timed && !reuse_due()) return 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (bundle.lane_valid[lane] && bundle.first[lane] && fetch_busy[bundle.slot[lane]]) return 0;
+      slot = bundle.slot[lane];
+      if (bundle.lane_valid[lane] && bundle.first[lane] && fetch_busy[slot] && !(timed && kill_closed[slot])) return 0;
     end
     return 1;
   endfunction
@@ -919,6 +943,7 @@ module fxu_tb;
       if (!bundle.lane_valid[lane]) continue;
       slot = bundle.slot[lane];
       if (bundle.first[lane]) begin
+        fetch_reused[slot] = fetch_busy[slot] && kill_closed[slot];
         fetch_busy[slot]   = 1;
         fetch_killed[slot] = 0;
       end else if (fetch_killed[slot]) begin
@@ -926,6 +951,10 @@ module fxu_tb;
       end
     end
     if (bundle.level_end) generator_level++;
+    if (reuse_trigger >= 0) begin
+      if (reuse_skip > 0) reuse_skip--;
+      else                reuse_trigger = -1;
+    end
     return bundle;
   endfunction
 
@@ -1347,6 +1376,17 @@ module fxu_tb;
       end
       fail("bench: no vertex of the requested state");
       return vertex;
+    endfunction
+
+    // Lane l probes slice l % 8 in bank l / 8 + shift, so that no two lanes of a bundle share a bank
+    static function logic [VERTEX_WIDTH-1:0] lane_vertex(int frontier, bit set, int lane, int shift);
+      return pick_vertex(frontier, set, lane % SLICES, (lane / SLICES + shift) % BANKS);
+    endfunction
+
+    static function logic [VERTEX_WIDTH-1:0] other_child(logic [VERTEX_WIDTH-1:0] child);
+      logic [VERTEX_WIDTH-1:0] other;
+      do other = VERTEX_WIDTH'(rnd64()); while (other == child);
+      return other;
     endfunction
 
     static function void set_lane(inout bundle_t bundle, input int lane, input int slot,
@@ -2538,6 +2578,304 @@ module fxu_tb;
     wait_idle(8000);
   endtask
 
+  // ==========================================================================
+  // Slot reuse while the packer holds a bundle
+  // ==========================================================================
+
+  // In each round a bundle is held in the result packer when it commits, and
+  // a later bundle gives some of its slots new children. That bundle is
+  // offered in the cycle of the held bundle's kill_closed pulse or one or two
+  // cycles later, so that its child writes reach the slot table before the
+  // held bundle's children are read.
+
+  int     slot_pool [$];
+  int     trigger_slot;
+  longint round_seen;
+  longint accept_stamps [$];
+  longint round_close [SLOTS];
+
+  function automatic void fill_slot_pool();
+    int other;
+    int swap;
+    slot_pool.delete();
+    for (int s = 0; s < SLOTS; s++) slot_pool.push_back(s);
+    for (int k = SLOTS - 1; k > 0; k--) begin
+      other            = urand(k + 1);
+      swap             = slot_pool[k];
+      slot_pool[k]     = slot_pool[other];
+      slot_pool[other] = swap;
+    end
+  endfunction
+
+  // The directed bundle after the next skip ones waits for the trigger
+  function automatic void time_reuse(int trigger, int offset, int skip);
+    reuse_trigger = trigger;
+    reuse_offset  = offset;
+    reuse_skip    = skip;
+    reuse_mark    = cycle;
+    trigger_slot  = trigger;
+    round_seen    = bundles_accepted;
+    accept_stamps.delete();
+    for (int s = 0; s < SLOTS; s++) round_close[s] = 0;
+  endfunction
+
+  // Acceptance of each bundle of the round and the first close of each slot
+  function automatic void poll_round();
+    if (bundles_accepted > round_seen) begin
+      round_seen++;
+      accept_stamps.push_back(stamp_probe);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      if (round_close[s] == 0 && stamp_kill_closed[s] > reuse_mark) round_close[s] = stamp_kill_closed[s];
+    end
+  endfunction
+
+  task automatic wait_accepted(int number);
+    int waited = 0;
+    while (accept_stamps.size() < number) begin
+      @(negedge clk);
+      poll_round();
+      if (++waited > 400) timeout("the bundles of a reuse round");
+    end
+  endtask
+
+  task automatic wait_round();
+    int waited = 0;
+    while (directed_q.size() > 0 || probe_valid || close_q.size() > 0 || result_q.size() > 0 || parent_valid != '0) begin
+      @(negedge clk);
+      poll_round();
+      if (++waited > 600) timeout("the results of a reuse round");
+    end
+    wait_cycles(8);
+  endtask
+
+  function automatic void check_kill(string what, longint accepted, longint closed);
+    if (closed - accepted != KILL_LATENCY)
+      fail($sformatf("kill latency %0d cycles for the %s, specified %0d", closed - accepted, what, KILL_LATENCY));
+  endfunction
+
+  function automatic void check_offset(int bundle, int offset);
+    longint taken = accept_stamps[bundle] - round_close[trigger_slot];
+    if (taken != offset)
+      fail($sformatf("bench: reusing bundle taken %0d cycles after the kill_closed pulse, planned %0d", taken, offset));
+  endfunction
+
+  // The closing bundle ends size children opened by an earlier one, so that
+  // its beat is wide, and the bundle right behind it is held while the pair
+  // stage reads the second half. The held bundle has four children on lanes
+  // group, group + 4, group + 8 and group + 12, and the reusing bundle takes
+  // their slots on ports rotated by turn.
+  //
+  // With stale set, the closing bundle decides its last child by a hit, and
+  // that child's last probe, already issued, stands in lane 0 of the held
+  // bundle. The reusing bundle takes that slot on port turn beside fresh
+  // slots, and a single hit follows it. No lane of the held bundle reads the
+  // slot, so neither bundle waits and both keep the kill latency.
+  task automatic wide_round(int frontier, int size, int group, int turn, int offset, bit stale);
+    bundle_t                 opener = '0;
+    bundle_t                 closer = '0;
+    bundle_t                 held   = '0;
+    bundle_t                 reuser = '0;
+    bundle_t                 behind = '0;
+    int                      closing [RESULT_LANES];
+    int                      slots [4];
+    logic [VERTEX_WIDTH-1:0] children [4];
+    logic [VERTEX_WIDTH-1:0] child;
+    bit                      decided;
+    int                      lane;
+    int                      fresh;
+    fill_slot_pool();
+
+    // opening and closing bundles
+    for (int k = 0; k < size; k++) begin
+      closing[k] = slot_pool.pop_front();
+      child      = VERTEX_WIDTH'(rnd64());
+      decided    = stale && k == size - 1;
+      stimulus::set_lane(opener, k, closing[k], stimulus::lane_vertex(frontier, 0, k, 0), child, 1, 0);
+      stimulus::set_lane(closer, k, closing[k], stimulus::lane_vertex(frontier, decided || chance(50), k, 1), child, 0,
+                         !decided);
+    end
+    directed_q.push_back(opener);
+    wait_cycles(14);
+
+    // held bundle
+    for (int k = 0; k < 4; k++) begin
+      lane        = stale ? k + 1 : group + 4 * k;
+      slots[k]    = slot_pool.pop_front();
+      children[k] = VERTEX_WIDTH'(rnd64());
+      stimulus::set_lane(held, lane, slots[k], stimulus::lane_vertex(frontier, k % 2, lane, 2), children[k], 1, 1);
+    end
+    if (stale) stimulus::set_lane(held, 0, closing[size - 1], stimulus::lane_vertex(frontier, 1, 0, 2), '0, 0, 1);
+
+    // reusing bundle
+    if (stale) begin
+      for (int port = 0; port <= turn; port++) begin
+        fresh = port == turn ? closing[size - 1] : slot_pool.pop_front();
+        stimulus::set_lane(reuser, port, fresh, stimulus::lane_vertex(frontier, chance(50), port, 3), VERTEX_WIDTH'(rnd64()),
+                           1, 1);
+      end
+      fresh = slot_pool.pop_front();
+      stimulus::set_lane(behind, 8, fresh, stimulus::lane_vertex(frontier, 1, 8, 3), VERTEX_WIDTH'(rnd64()), 1, 1);
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        lane = (port + turn) % 4;
+        stimulus::set_lane(reuser, port, slots[lane], stimulus::lane_vertex(frontier, chance(50), port, 3),
+                           stimulus::other_child(children[lane]), 1, 1);
+      end
+    end
+
+    time_reuse(slots[0], offset, 2);
+    directed_q.push_back(closer);
+    directed_q.push_back(held);
+    directed_q.push_back(reuser);
+    if (stale) directed_q.push_back(behind);
+    wait_round();
+
+    check_kill("bundle with a wide beat", accept_stamps[0], round_close[closing[0]]);
+    check_kill("bundle held behind it", accept_stamps[1], round_close[slots[0]]);
+    check_offset(2, offset);
+    if (stale) begin
+      check_kill("bundle reusing a slot beside a held bundle", accept_stamps[2], stamp_kill_closed[closing[size - 1]]);
+      check_kill("single hit behind it", accept_stamps[3], stamp_kill_closed[fresh]);
+    end
+  endtask
+
+  // The held bundle closes size slots in two beats, lane 0 among them.
+  // Without a port, the reusing bundle takes up to four slots of the second
+  // beat on ports rotated by turn. With one, it is offered two cycles after
+  // the kill, once the held bundle has left the packer, and takes the slot of
+  // lane 0, which the first beat has already read, on that port beside fresh
+  // slots, with a single hit behind it.
+  task automatic two_beat_round(int frontier, int size, int turn, int offset, int port);
+    bundle_t                 held   = '0;
+    bundle_t                 reuser = '0;
+    bundle_t                 behind = '0;
+    int                      lanes [$];
+    int                      second [$];
+    int                      slots [LANES];
+    logic [VERTEX_WIDTH-1:0] children [LANES];
+    int                      other;
+    int                      swap;
+    int                      fresh;
+    fill_slot_pool();
+
+    // held bundle
+    for (int lane = 1; lane < LANES; lane++) lanes.push_back(lane);
+    for (int k = lanes.size() - 1; k > 0; k--) begin
+      other        = urand(k + 1);
+      swap         = lanes[k];
+      lanes[k]     = lanes[other];
+      lanes[other] = swap;
+    end
+    lanes = lanes[0:size-2];
+    lanes.push_front(0);
+    lanes.sort();
+    foreach (lanes[k]) begin
+      slots[lanes[k]]    = slot_pool.pop_front();
+      children[lanes[k]] = VERTEX_WIDTH'(rnd64());
+      stimulus::set_lane(held, lanes[k], slots[lanes[k]], stimulus::lane_vertex(frontier, chance(50), lanes[k], turn),
+                         children[lanes[k]], 1, 1);
+      if (k >= RESULT_LANES) second.push_back(lanes[k]);
+    end
+
+    // reusing bundle
+    if (port < 0) begin
+      for (int k = 0; k < 4 && k < second.size(); k++) begin
+        other = second[(k + turn) % second.size()];
+        stimulus::set_lane(reuser, k, slots[other], stimulus::lane_vertex(frontier, chance(50), k, turn + 1),
+                           stimulus::other_child(children[other]), 1, 1);
+      end
+    end else begin
+      for (int k = 0; k <= port; k++) begin
+        fresh = k == port ? slots[0] : slot_pool.pop_front();
+        stimulus::set_lane(reuser, k, fresh, stimulus::lane_vertex(frontier, chance(50), k, turn + 1), VERTEX_WIDTH'(rnd64()),
+                           1, 1);
+      end
+      fresh = slot_pool.pop_front();
+      stimulus::set_lane(behind, 12, fresh, stimulus::lane_vertex(frontier, 1, 12, turn + 2), VERTEX_WIDTH'(rnd64()), 1, 1);
+    end
+
+    time_reuse(slots[0], offset, 1);
+    directed_q.push_back(held);
+    directed_q.push_back(reuser);
+    if (port >= 0) directed_q.push_back(behind);
+    wait_round();
+
+    check_kill("bundle of two beats", accept_stamps[0], round_close[slots[0]]);
+    check_offset(1, offset);
+    if (port >= 0) begin
+      check_kill("bundle reusing a slot after a held bundle", accept_stamps[1], stamp_kill_closed[slots[0]]);
+      check_kill("single hit behind it", accept_stamps[2], stamp_kill_closed[fresh]);
+    end
+  endtask
+
+  // Five single results and the first beat of the held bundle fill the pair
+  // queue while parent_ready is low, so that its second beat waits for a
+  // credit. The reusing bundle takes four slots of that beat.
+  task automatic credit_round(int frontier, int turn, int offset);
+    bundle_t                 single;
+    bundle_t                 held   = '0;
+    bundle_t                 reuser = '0;
+    int                      slots [LANES];
+    logic [VERTEX_WIDTH-1:0] children [LANES];
+    int                      lane;
+    fill_slot_pool();
+    parent_ready_rate = 0;
+
+    // single results and the held bundle
+    for (int k = 0; k < PAIR_QUEUE_DEPTH - 1; k++) begin
+      single = '0;
+      lane   = urand(LANES);
+      stimulus::set_lane(single, lane, slot_pool.pop_front(), stimulus::lane_vertex(frontier, chance(50), lane, k),
+                         VERTEX_WIDTH'(rnd64()), 1, 1);
+      directed_q.push_back(single);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      slots[k]    = slot_pool.pop_front();
+      children[k] = VERTEX_WIDTH'(rnd64());
+      stimulus::set_lane(held, k, slots[k], stimulus::lane_vertex(frontier, chance(50), k, turn), children[k], 1, 1);
+    end
+
+    // reusing bundle
+    for (int port = 0; port < 4; port++) begin
+      lane = RESULT_LANES + (2 * port + turn) % RESULT_LANES;
+      stimulus::set_lane(reuser, port, slots[lane], stimulus::lane_vertex(frontier, chance(50), port, turn + 1),
+                         stimulus::other_child(children[lane]), 1, 1);
+    end
+
+    time_reuse(slots[0], offset, PAIR_QUEUE_DEPTH);
+    directed_q.push_back(held);
+    directed_q.push_back(reuser);
+    wait_accepted(PAIR_QUEUE_DEPTH + 1);
+    wait_cycles(10);
+    parent_ready_rate = 100;
+    wait_round();
+    check_offset(PAIR_QUEUE_DEPTH, offset);
+  endtask
+
+  task automatic held_reuse_phase(int frontier);
+    // behind a wide beat
+    for (int offset = 0; offset < 3; offset++) begin
+      for (int group = 0; group < 4; group++) begin
+        for (int turn = 0; turn < 4; turn++) wide_round(frontier, 5 + (group + turn) % 4, group, turn, offset, 0);
+      end
+    end
+
+    // lane 0 that decides nothing
+    for (int port = 0; port < 4; port++) wide_round(frontier, 5 + port, 0, port, 0, 1);
+
+    // two beats
+    for (int size = RESULT_LANES + 1; size <= LANES; size++) begin
+      for (int offset = 0; offset < 2; offset++) two_beat_round(frontier, size, size % 4, offset, -1);
+    end
+
+    // lane 0 once the held bundle has left the packer
+    for (int port = 0; port < 4; port++) two_beat_round(frontier, RESULT_LANES + 1 + 2 * port, port, 2, port);
+
+    // second beat waiting for a credit
+    for (int offset = 0; offset < 3; offset++) credit_round(frontier, offset, offset);
+  endtask
+
   task automatic test_slots();
     bundle_t                 bundle;
     bundle_t                 second;
@@ -2681,6 +3019,10 @@ module fxu_tb;
     wait_done(3000);
     stimulus::push_bank_pressure(1);
     stimulus::push_return_order(1);
+    wait_idle(12000);
+
+    // slot reuse while the packer holds a bundle
+    held_reuse_phase(1);
     generator_last_level = 1;
     wait_levels(2, 12000);
     wait_idle(3000);
