@@ -139,7 +139,7 @@ random. The runs are given in the following table.
      - Covers
    * - ``+test=workload``
      - Frontier 0 dense and empty from all 16 sources (1,024 flits). Then
-       the fifteen rate workloads of section 2.1.1, one level each, with
+       the eighteen rate workloads of section 2.1.1, one level each, with
        the fetcher at full rate and all readies high. A last level of
        random children ends the run.
      - Scoreboard; ``FIGURE rate_NAME`` of each workload, at least 12 on
@@ -199,7 +199,11 @@ random. The runs are given in the following table.
        that bank followed by one whose probes go to the other three banks;
        the pair queue held full for 300 cycles; in every bank of every
        slice, hits read while their bundle waits for a return collector
-       and then taken two a cycle (section 3); ``parent_ready`` held low
+       and then taken two a cycle (section 3); in every slice, bundles of
+       two children on alternating lanes whose 16 probes all hit there, so
+       that the slice returns eight beats for one bundle against four
+       return entries at the hub, with ``parent_ready`` high and then
+       held low for 300 cycles; ``parent_ready`` held low
        for 600 cycles while packed children of 16 to 40 probes with 85%
        hits are offered. The bank and return order
        bundles are repeated on the image of parity 1 in level 1. Probes of
@@ -224,7 +228,7 @@ random. The runs are given in the following table.
        reusing bundle and the hit behind it show the kill in cycle 7. Their
        probes meet no other probe in a bank, and a child write waits only
        for a slot that is still to be read (section 10.1).
-     - Sections 4.2 to 4.4 and 10.1; interface, sections 4 to 6; findings
+     - Sections 4.1 to 4.4 and 10.1; interface, sections 4 to 6; findings
        2, 3, 13, 16 and 21
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Twelve levels of random frontiers (dense, sparse, mixed sources,
@@ -345,8 +349,21 @@ Figure                      Bundles                                             
 ``rate_eight_children``     eight children of 2 probes                                  0%      2        no
 ``rate_mixed_1_3``          children of 1 to 3 probes, packed                           0%      2        no
 ``rate_packed_2``           children of 2 probes, packed                                0%      2        no
+``rate_geometric_4``        children of geometric size, at least 1 and mean 4 probes,   25%     4        no
+                            packed
+``rate_alternating_full``   two children of 8 probes, child 0 on the even lanes and     100%    8        no
+                            child 1 on the odd lanes
+``rate_uneven_sizes``       children of 1, 1, 1, 1, 1, 1, 1, 1, 8 and 32 probes in      5%      4.8      no
+                            turn, packed
 ``rate_single_probe``       sixteen children of one probe                               0%      1        no
 ==========================  ==========================================================  ======  =======  =========
+
+The specified rate also needs the lanes of each child kept together and
+sizes spread as in the specified workloads. In ``rate_alternating_full``
+every lane is a run of its own, so a slice returns every hit of a full
+image. ``rate_uneven_sizes`` and ``rate_geometric_4`` average 4.8 and 4
+probes, but one bundle in three of ``rate_uneven_sizes`` starts nine
+children, and geometric sizes put many small children in one bundle.
 
 A bundle of whole children is offered only when the fetcher has a free slot
 for each of them, and it fills all 16 lanes. Packed children fill all 16
