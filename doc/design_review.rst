@@ -16,6 +16,12 @@ Findings 17 to 22 come from a second review of the plan. Each was turned into
 a test and run on the design as it stood, and the outcome is given with the
 test that covers it.
 
+Findings 23 to 27 come from a review of the plan after the probe-rate change
+(four child-write ports, write blocks by slot, runs of one slot, window of
+10). The reviewer worked from the plan alone, so two of them (23 and 24) are
+of statements that the plan lacked or had wrong, where the design already
+holds.
+
 2. Findings
 ===========
 
@@ -141,3 +147,28 @@ the following table. Bench runs are named by their plusargs.
      - Medium
      - The lane buffer holds three bundles (specification, section 9.2), which allows one bundle a cycle.
      - ``+test=spread`` (outside the sign-off runs), bundles without bank conflicts. Fails: 13.86 probes a cycle against at least 15, so the rate of 16 that three credits allow is not reached and its limit is not yet traced. The case itself (10.7 from two credits) does not hold.
+   * - 23
+     - The plan gave the hub four return entries a slice and no flow control on the return path. A slice ahead of the others, or a bundle that needs more beats than four in one slice (16 lanes in one slice, two children alternating, every probe a hit), would overflow them or deadlock.
+     - High
+     - None in the design: each slice sends a beat only with one of the hub's return credits, and the hub takes a slice's earlier beats at once. The plan now says so (specification, section 4.1).
+     - ``+test=slots``, bundles of 16 lanes to one slice with 16 runs, all hits, ``parent_ready`` high and then low for 300 cycles: eight beats a bundle from a slice, no result lost, no hang. Passes.
+   * - 24
+     - The plan let a bundle commit in the cycle in which a later beat of the bundle before it takes its credit, which would put more than eight results behind the pair register, and a slot reused at once would get its new child before the old result read it.
+     - High
+     - None in the design, where no bundle commits in the cycle of a later beat. The plan's sentence is corrected (section 9.2).
+     - ``+test=slots``, the held-bundle rounds: a bundle held for its second beat or for a credit, its slots reused in the cycle of their ``kill_closed`` and one or two cycles later. Passes, and each of the two surviving mutants of the write blocks fails it.
+   * - 25
+     - The rate statement "children of four probes or more on average" does not give 12: sizes 1 x 8, 8, 32 repeating (mean 4.8) start nine children in one bundle, geometric sizes of mean 4 start more than four in a third of the bundles, and two children on alternating lanes make every lane a run of its own.
+     - Medium
+     - The statement is narrowed to packed children whose sizes spread as in the specified workloads (section 4.5). The three cases are listed as misses.
+     - ``+test=workload``: ``rate_uneven_sizes`` 8.02, ``rate_geometric_4`` 11.26, ``rate_alternating_full`` 6.84, outside the specified rate and counted in ``probes_per_cycle``.
+   * - 26
+     - Section 4.3 put the kill in the commit cycle, which with section 9.2 gives four cycles from kill to ``parent_valid``, against the interface's three.
+     - Low
+     - The kill pulses in the cycle after the commit (section 4.3).
+     - ``+test=latency``: kill in cycle 7, first ``parent_valid`` 3 cycles after it. Passes.
+   * - 27
+     - Interface section 2.3 named only the window and the lane-buffer credit as causes of a full input skid, and section 4.5 a second cycle, where a bundle of n children holds the skid for ceil(n/4) cycles and a held child write holds it too.
+     - Low
+     - Both causes and ceil(n/4) are stated (interface, section 2.3; specification, section 4.5).
+     - ``+test=workload``, ``rate_five_children`` to ``rate_eight_children`` at 8.00.

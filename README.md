@@ -148,7 +148,10 @@ inputs, so use one `THREADS` throughout.
   (`runs/rate.rst`, section 5). Eight ports each would cost about 5,000
   cells at the top, which is already over its size bar. Single-probe
   children (4.00) give more results a cycle than the eight lanes of
-  `parent_*` carry. The sign-off goal `probes_per_cycle`, the worst of the
+  `parent_*` carry. Outside the specified rate too: two children on
+  alternating lanes on a full image (6.84, every lane a run of its own, so
+  the busiest slice's beats set the pace), sizes 1 x 8, 8, 32 repeating
+  (8.02) and geometric sizes of mean 4 (11.26). The sign-off goal `probes_per_cycle`, the worst of the
   counted workloads, stands in `signoff/pending`.
 - Top size. The top synthesizes to 48,473 logic cells against the 48,000
   of the size check, after the rate change's four child-write ports, write
