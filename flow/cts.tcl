@@ -220,8 +220,10 @@ utl::info FLW 14 "[llength $all_gates] clock gates placed on the leaves of their
 
 # A leaf is the output net of a tree buffer that drives flip-flop clock
 # pins and that traces back to the clock port through tree and delay
-# buffers alone, not through a clock gate. Each SRAM takes the leaf whose driver is nearest
-# to its clock pin.
+# buffers alone, not through a clock gate. Each SRAM takes the leaf whose
+# driver is nearest to its clock pin among the leaves that no other SRAM
+# took. Two SRAMs on one BUFx8 leaf, 39 and 29 um away, gave its flip-flops
+# 69.7 ps of clock slew at the typical corner, against 60 ps.
 proc on_free_tree {inst} {
   while {1} {
     set input ""
@@ -276,12 +278,19 @@ set leaves [leaf_nets]
 if {[llength $sram_pins] > 0 && [llength $leaves] == 0} {
   utl::error FLW 11 "No leaf of the clock tree found for the SRAM clock pins."
 }
+if {[llength $sram_pins] > [llength $leaves]} {
+  utl::error FLW 15 "[llength $sram_pins] SRAM clock pins for [llength $leaves] leaves of the clock tree."
+}
+set taken {}
 foreach pin $sram_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best_net ""
   set best_distance 0
   foreach leaf $leaves {
     lassign $leaf net location
+    if {[$net getName] in $taken} {
+      continue
+    }
     lassign $location x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_net eq "" || $distance < $best_distance} {
@@ -289,6 +298,7 @@ foreach pin $sram_pins {
       set best_distance $distance
     }
   }
+  lappend taken [$best_net getName]
   $pin connect $best_net
   utl::info FLW 12 "[[$pin getInst] getName]/clk on [$best_net getName],\
     [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver."

@@ -103,8 +103,8 @@ No.    Level        Change                               Stage reached     WNS  
 45     top          edge strips blocked, scan hold       GDS, slack and    -121 ps  -13.15 ns   -13     0         0       162,862     ``place_top.rst``
                     margin, clock balanced by Vt swaps   four more groups
                     on the routed database
-46     both         probe rate: four child ports,        synthesis         n/a      n/a         n/a     n/a       n/a     8,185 top   ``rate.rst``
-                    write blocks by slot, one hit
+46     top          probe rate: four child ports,        placement,        -327 ps  -344.5 ns   n/a     7,904     n/a     160,903     ``place_top.rst``
+                    write blocks by slot, one hit        stopped                                                                      ``rate.rst``
                     a run, window of 10
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
