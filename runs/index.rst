@@ -106,6 +106,9 @@ No.    Level        Change                               Stage reached     WNS  
 46     top          probe rate: four child ports,        placement,        -327 ps  -344.5 ns   n/a     7,904     n/a     160,903     ``place_top.rst``
                     write blocks by slot, one hit        stopped                                                                      ``rate.rst``
                     a run, window of 10
+47     slice        rate RTL, from synthesis             sign-off          +23 ps   0           +7 ps   0         0       9,510       ``route.rst``
+                                                         (clock slew)
+48     slice        one SRAM clock pin a leaf            sign-off, pass    +21 ps   0           +7 ps   0         0       9,520       ``route.rst``
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

@@ -227,7 +227,64 @@ Static IR drop                         0.22% (1.57 mV)
 Utilization                            50.7% of the core
 =====================================  ==============================================
 
-5. Open
+5. The rate RTL (runs 47 and 48)
+================================
+
+``make gds-slice abstract-slice THREADS=8`` built the slice of the rate
+change (``rate.rst``) from synthesis at commit 40d7c52 (run 47). Its whole
+``signoff run`` (signoff 1.6d, at commit db74132) ended in ``SIGNOFF FAIL``
+with 26 groups passed, slack in both modes among them, and only the clock
+slew failed:
+
+::
+
+    fail slew/func/TT: 69.65 ps (at most 60), u_bank_read.read_bit[1]_reg/CLK; 2 of 3303 pins over
+
+Both pins hang on ``clknet_leaf_275_clk``, a BUFx8 leaf that the clock
+stage had also given the clock pins of two SRAMs, 39.4 and 28.8 um from
+the driver. The clock stage now gives each SRAM the nearest leaf that no
+other SRAM took, and run 48 rebuilt the slice from the clock stage with
+it, the second SRAM moving to ``clknet_leaf_274_clk`` (31.9 um). The
+figures of both runs are given in the following table, on the flow's
+readings.
+
+=====================================  ==================  ==================
+Figure                                 Run 47              Run 48
+=====================================  ==================  ==================
+Setup after the tree                   +12.4 ps            +11.5 ps
+Global route, before and after repair  -96.8, +11.9 ps     -214.6, +1.0 ps
+Overflow                               0                   0
+Detailed route                         27 min, 0           27 min, 0
+Final setup, hold                      +22.8, +6.6 ps      +20.5, +7.3 ps
+Design area                            9,510 um2, 51%      9,520 um2, 51%
+=====================================  ==================  ==================
+
+Run 48's whole ``signoff run signoff/fxu_slice.toml --record`` (signoff
+1.6d, at commit 55ebe97, 10 minutes at 10 jobs) ends in ``SIGNOFF PASS``
+with 27 groups passed. Its main figures are given in the following table,
+beside run 24's at the RTL before the rate change.
+
+=====================================  ==================  ==================
+Figure                                 Run 24              Run 48
+=====================================  ==================  ==================
+Setup, func, SS / TT / FF              +11.0 / +152.2 /    +20.5 / +198.0 /
+                                       +225.4 ps           +269.4 ps
+Hold, both modes, SS / TT / FF         +15.0 / +16.1 /     +31.6 / +20.8 /
+                                       +4.1 ps             +7.3 ps
+Clock slew at TT                       48.8 ps             57.9 ps
+Port-register skew, func, SS           36.8 ps             44.1 ps
+Static IR drop                         0.22%               0.16%
+Power at TT                            44.6 mW             47.0 mW
+Utilization                            50.7%               51.3%
+Synthesized cells                      22,035              22,433
+=====================================  ==================  ==================
+
+The shift mode now times ``scan_en`` to every SE pin and clock-gate test
+enable (18,896 timed endpoints against 14,674), and passes at SS with
++5,882 ps. The port-register skew is 0.3 ps inside its limit. The bench's
+``probes_per_cycle`` of 6.14 is recorded but has no bar at this level.
+
+6. Open
 =======
 
 The utilization of 51% is over the 48% for which the outline was sized,

@@ -16,15 +16,19 @@ The routed top of run 42 (slices dark grey), with the parent search
 controller (green), the ring's three stages (orange) north of the search
 region, in the north half of the central channel and at the north end of
 the 25 um east strip, and the pair queue (magenta) at the east end of the
-spine. The routed slice of run 24 is in `runs/fxu_slice_route.png`.
+spine. The routed slice of run 48 is in `runs/fxu_slice_route.png`.
 
-**Status: neither level is signed off at the current RTL.** The probe-rate
-change of commit 40d7c52 (`runs/rate.rst`) altered the RTL of both levels
-after the freeze, with its reason in `doc/spec.rst`, section 10.1, so both
-are laid out again. At the RTL before it, the slice's whole `signoff run`
-ended in `SIGNOFF PASS` (run 24), and the top's best routed database, run
-44, ended in `SIGNOFF FAIL` with 24 groups passed and slack, electrical,
-clocks, record and IR open (`runs/place_top.rst`, section 52). The rate
+**Status: the slice is signed off, the top is not.** The probe-rate change
+of commit 40d7c52 (`runs/rate.rst`) altered the RTL of both levels after
+the freeze, with its reason in `doc/spec.rst`, section 10.1. The slice was
+laid out again at it, and its whole `signoff run` ends in `SIGNOFF PASS`
+(run 48, `runs/route.rst`, section 5). The top was placed at it (run 46)
+and read -326.6 ps of setup after placement, against -31.7 ps for run 42,
+so it was stopped before the clock stage (`runs/place_top.rst`, section
+53). The top's last routed databases, runs 44 and 45, are of the RTL before
+the change; run 44's whole `signoff run` ended in `SIGNOFF FAIL` with 24
+groups passed and slack, electrical, clocks, record and IR open (section
+52). The rate
 runs of the bench now cover the requirement's workloads: where the
 children average four probes or more, the unit takes 12.40 to 13.88
 probes per cycle on frontiers from empty to full, and bundles of smaller
@@ -40,41 +44,40 @@ failing test (`doc/spec.rst`, section 10).
 
 The targets of the specification are given against the latest measured
 results in the following table. Each result names the run that gave it.
-"Slice sign-off" is the whole `signoff run signoff/fxu_slice.toml` of run 24
-at commit "Slice signed off: SIGNOFF PASS with the pins clear of the straps
-(run 24)", whose figures are in `runs/signoff.csv` and `runs/route.rst`,
-section 4. Its figures, and those of the top's runs 44 and 45, are of the
-RTL before the rate change of commit 40d7c52.
+"Slice sign-off" is the whole `signoff run signoff/fxu_slice.toml --record`
+of run 48 at commit "Slice signed off at the rate RTL (run 48)", whose
+figures are in `runs/signoff.csv` and `runs/route.rst`, section 5. The
+figures of the top's runs 44 and 45 are of the RTL before the rate change.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Sustained probe rate | at least 12 probes per cycle | 12.40 to 13.88 on the nine workloads with children of four probes or more on average; 8.00 or less with more than four children a bundle, 6.14 worst (miss) | `make bench` at commit 40d7c52, `+test=workload`, `runs/rate.rst` |
 | Ring forward latency | at most 4 cycles | 3 | `make bench` at commit 40d7c52, `+test=latency` |
 | Probe to kill | at most 8 cycles | 7 | same run |
-| Mutants | 26 of 30 and 14 of 20 in control | no survivor at either level | slice sign-off; top in CI, `doc/verification.rst` |
+| Mutants | 26 of 30 and 14 of 20 in control | no survivor at either level | slice sign-off; top `signoff run --only mutants` at commit bb0c32d, and in CI |
 | Coverage, lines and branches | at least 90% | 100% at both levels | slice sign-off; top in CI |
 | Top logic cells | at most 48,000 (1.5 x 32,000) | 48,473 (over; 46,704 before the rate change) | `make synth-top` at commit 40d7c52, `build/fxu_top/cell_count.txt` |
 | Slice logic cells | at most 60,000 (1.5 x 40,000) | 20,794 | `make synth-slice` at commit 40d7c52 |
 | Cells, eight slices and top | about 176,000 | 233,213 synthesized (over) | `make cell-count` at commit 40d7c52 |
-| Setup, slice, slow / typical / fast | no negative slack | +11.0 / +152.2 / +225.4 ps | slice sign-off |
-| Hold, slice, slow / typical / fast | no negative slack | +15.0 / +16.1 / +4.1 ps | slice sign-off |
-| Clock slew, slice | at most 60 ps (typical) | 48.8 ps | slice sign-off, `clocks` |
-| Port-register skew, slice | at most 44.4 ps | 36.8 ps | slice sign-off, `clocks` |
-| Clock insertion delay and skew | recorded per level | slice 160.9 to 240.6 ps, skew 79.6 ps (slow); top 372.0 to 605.2 ps, mean 572.4 ps, skew 233.2 ps (slow, placement estimate), of which the slice clock pins are early by design (`runs/cts.rst`, section 11) | `make clock-report-slice` on run 24, `make clock-report-top` on the clock stage of run 41 (commit 46910a7) |
+| Setup, slice, slow / typical / fast | no negative slack | +20.5 / +198.0 / +269.4 ps (shift +5,882 / +6,003 / +6,068 ps) | slice sign-off |
+| Hold, slice, slow / typical / fast | no negative slack | +31.6 / +20.8 / +7.3 ps in both modes | slice sign-off |
+| Clock slew, slice | at most 60 ps (typical) | 57.9 ps | slice sign-off, `clocks` |
+| Port-register skew, slice | at most 44.4 ps | 44.1 ps | slice sign-off, `clocks` |
+| Clock insertion delay and skew | recorded per level | slice 157.8 to 243.9 ps, skew 86.1 ps (slow, run 48); top 372.0 to 605.2 ps, mean 572.4 ps, skew 233.2 ps (slow, placement estimate), of which the slice clock pins are early by design (`runs/cts.rst`, section 11) | `make clock-report-slice` on run 48, `make clock-report-top` on the clock stage of run 41 (commit 46910a7) |
 | Routing and DRC, slice | none | router 0, deck 0 | slice sign-off, `routing`, `drc` |
 | Routing, top | none | router 0 (run 44, `make gds-top` from commit 14c5e0d) | `runs/place_top.rst`, section 51 |
 | LVS, slice | clean | 0 shorts, 0 opens (traced, the kit has no deck) | slice sign-off, `lvs` |
 | LVS and DRC, top | clean | LVS traced clean, DRC passes on 416 windows, routing check clean (run 44, whole run at commit 1780a8f; run 42 alike) | `runs/place_top.rst`, sections 49 and 52 |
-| Static IR drop, slice | at most 1.0% | 0.22% | slice sign-off, `ir` |
-| Power, slice | reported | 44.6 mW at the typical corner (SRAMs 37.4 mW) | slice sign-off, `power` |
+| Static IR drop, slice | at most 1.0% | 0.16% | slice sign-off, `ir` |
+| Power, slice | reported | 47.0 mW at the typical corner (SRAMs 37.4 mW) | slice sign-off, `power` |
 | Gate-level simulation, slice | every bench run | 12 runs pass on the synthesized and final netlists | slice sign-off, `gatesim` |
 | Placed setup, top | no worse than -44 ps | -31.7 ps, TNS -0.30 ns (run 42, placed at commit 39c16b1) | `runs/place_top.rst`, section 41 |
 | Global-route overflow, top | none | 0 after the whole route and after every repair round (run 44), M6 and M7 at an adjustment of 0.10 | `runs/place_top.rst`, section 51 |
 | Setup and hold, top | no negative slack | run 44, `signoff run --only slack,electrical` at commit 52850b8: func setup -68.7 ps at SS, met at TT and FF and in shift; hold -19.0 ps at SS, -22.4 ps at TT and -24.8 ps at FF (miss; run 42: -108.2 and -37.0 ps) | `runs/place_top.rst`, sections 49 and 51 |
 | Port-register skew, top | at most 44.4 ps | clocks group on run 44 (whole run at commit 1780a8f): 66.6 ps at SS, 64.0 ps at TT, 63.4 ps at FF (miss; run 42: 117.2, 96.4 and 82.3 ps); the ECO stage's clock swaps read -32.8 to +39.2 ps at SS and -35.7 to +24.9 ps at FF on run 44's routed database (not judged) | `runs/place_top.rst`, sections 47, 51 and 52 |
 | Static IR drop, top | at most 2% | `ir` group 3.72% on VDD, 3.64% on VSS (run 42, and again on run 45 with signoff 1.6d at commit 4b88f66; open as a tool limitation); `make ir-spread` with the slices' current spread along their pins 1.38% and 1.34% (pass) | `runs/place_top.rst`, sections 44 and 45 |
-| SLVT share | at most 35% of cells | slice 23.3% synthesized, top 20.3% synthesized; no final figure measured yet | `make cell-count`; the final figures of the slice, the top and the unit (eight slices and the top) come from `make signoff` (`slvt-share-unit`) |
-| Slice utilization | 48% | 50.7% routed (over), core 129.2 x 143.6 um | slice sign-off, `runs/route.rst` section 5 |
+| SLVT share | at most 35% of cells | slice 17.4% final (run 48); top 12.6% placed (run 46), no final top or unit figure yet | `make slvt-share` on each database; the final figures of the slice, the top and the unit come from `make signoff` (`slvt-share-unit`) |
+| Slice utilization | 48% | 51.3% routed (over), core 129.2 x 143.6 um | slice sign-off, `runs/route.rst` section 5 |
 | Channels between slices | at most 12 um | 12 um by construction | `make floorplan-top` |
 
 ## Tools
@@ -156,8 +159,13 @@ inputs, so use one `THREADS` throughout.
 - Top size. The top synthesizes to 48,473 logic cells against the 48,000
   of the size check, after the rate change's four child-write ports, write
   blocks and run marks (46,704 before).
-- Both levels are laid out again at the current RTL; no layout, sign-off,
-  gate-level simulation, coverage or mutant run has been made on it yet.
+- Top timing at the current RTL. Placed, run 46 reads -326.6 ps (TNS
+  -344.5 ns, 2,184 endpoints), against -31.7 ps for run 42; its worst path
+  is the ring's round trip between the middle and west stages behind
+  repair buffers that detour by the die's north edge (`runs/place_top.rst`,
+  section 53). The change's own new paths (the four child-write picks and
+  write blocks into the input skid's release) have not yet been read among
+  the failing endpoints, and no later stage has been run.
 - Top sign-off. Run 44 (commits 971aca4 to 14c5e0d) is the top's last
   routed database: no overflow, the router at 0, and a GDS. Its whole
   `signoff run` (commit 1780a8f, signoff 1.6d) ends in `SIGNOFF FAIL`
@@ -230,7 +238,7 @@ inputs, so use one `THREADS` throughout.
   taps 31.5 ps apart at SS and 52.5 ps at FF, since the corners do not
   move alike (`runs/place_top.rst`, section 52).
 - The unit is 233,213 synthesized cells against about 176,000.
-- The slice fills 50.7% of its core against 48%, from hold and slew
+- The slice fills 51.3% of its core against 48% (run 48), from hold and slew
   buffers beyond the floorplan's allowance.
 - Flat timing of the routed top of run 44 with the routed slice of run 24
   (`make flat-timing` on both final netlists and SPEF files, ideal
