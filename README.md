@@ -163,9 +163,10 @@ inputs, so use one `THREADS` throughout.
   -344.5 ns, 2,184 endpoints), against -31.7 ps for run 42; its worst path
   is the ring's round trip between the middle and west stages behind
   repair buffers that detour by the die's north edge (`runs/place_top.rst`,
-  section 53). The change's own new paths (the four child-write picks and
-  write blocks into the input skid's release) have not yet been read among
-  the failing endpoints, and no later stage has been run.
+  section 53). 1,280 of the 2,155 failing endpoints, and 255 of the
+  344 ns of TNS, are the slot table's entries behind the four child-write
+  ports, whose path from the input skid no longer fits in a cycle. No
+  later stage has been run.
 - Top sign-off. Run 44 (commits 971aca4 to 14c5e0d) is the top's last
   routed database: no overflow, the router at 0, and a GDS. Its whole
   `signoff run` (commit 1780a8f, signoff 1.6d) ends in `SIGNOFF FAIL`
