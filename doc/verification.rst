@@ -415,7 +415,7 @@ run from ``make check`` through the Python tests.
      - ``FIGURE spread_probes_per_cycle`` over 500 cycles after the first
        50, at least 15. Three lane buffer credits allow 16, and two would
        allow 10.7.
-     - The design as it stands (13.86).
+     - The design as it stands (13.73).
    * - Register crossing (``make crossing-test``)
      - ``fxu_top`` with its core inputs idle and a model of ``fxu_sync``
        in place of the RTL one. Each change of a synchronizer input
@@ -495,7 +495,7 @@ outcome on the design as it stands.
    * - 22
      - Lane buffer credits limiting the rate
      - ``+test=spread``
-     - Fail, 13.86 probes a cycle
+     - Fail, 13.73 probes a cycle
 
 The protocol models gave the results in the following table with
 ``make model`` limited to four threads. Times are about three times those of

@@ -79,11 +79,11 @@ def test_lost_sweep_gives_false_parents(bench_sweep_lost):
 # Probe rate without bank conflicts
 # ----------------------------------------------------------------------------
 
-# A listed miss: bundles without bank conflicts are taken at 13.86 probes a
-# cycle (67 of 500 cycles refused), not the one bundle a cycle that three
+# A listed miss: bundles without bank conflicts are taken at 13.73 probes a
+# cycle (71 of 500 cycles refused), not the one bundle a cycle that three
 # lane-buffer credits allow. The cause has not been traced.
 @ON_BENCH
-@pytest.mark.xfail(strict=True, reason="bundles without bank conflicts are taken at 13.86 probes a cycle, below 15")
+@pytest.mark.xfail(strict=True, reason="bundles without bank conflicts are taken at 13.73 probes a cycle, below 15")
 def test_spread_rate(bench):
     last, output = run(bench, "+test=spread")
     figures = [line for line in output.splitlines() if line.startswith("FIGURE spread_probes_per_cycle")]

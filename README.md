@@ -258,7 +258,7 @@ inputs, so use one `THREADS` throughout.
 - The slice's port budgets were derived with the planned 30 um hub; the
   80 um hub lengthens the longest hub-to-slice path by about 50 um, and
   the lanes to the east column are the worst paths of the flat timing.
-- Bundles without bank conflicts are taken at 13.86 probes per cycle, not
+- Bundles without bank conflicts are taken at 13.73 probes per cycle, not
   the one bundle a cycle that three lane-buffer credits allow (expected
   failure in `tests/test_bench_runs.py`, cause not traced).
 - The slice RTL's invariant checks are guarded only by the block's
