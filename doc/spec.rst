@@ -224,8 +224,11 @@ spread as in the specified rate workloads of the verification plan (section
 2.1.1). Bank queues of ``BANK_QUEUE_DEPTH`` entries and a window of
 W = ``BANK_QUEUE_DEPTH`` + 2 bundles in flight carry the rate.
 
-The hub writes the child vertices of four first lanes a cycle into the slot
-table (``CHILD_PORTS``), and the pair register reads four a cycle. A bundle
+The hub picks the child vertices of four first lanes a cycle from the input
+skid into a child-write register (``CHILD_PORTS``), which writes them into
+the slot table in the next cycle, and the pair register reads four a cycle.
+A write into a slot whose result is still to be read waits in the register,
+which then takes no new picks and lets no bundle leave the skid. A bundle
 that starts n children therefore holds the input skid for ceil(n/4) cycles,
 and a beat of more than four results takes a second cycle at the pair
 register, so bundles of smaller children are taken at about 8 probes per
@@ -574,6 +577,7 @@ Mid-spine stripe register           256 + 13                     269
 Probe input skid                    2 x 770                      1,540
 Bundle FIFO                         10 x 16 x (6 + 3)            1,440
 Slot table                          64 x 19                      1,216
+Child-write register                4 x (1 + 6 + 19)             104
 Return beats at the hub             8 x 4 x 44                   1,408
 Pair queue                          6 x 8 x 40                   1,920
 Bank queues, per slice              4 x 8 x 19                   608
@@ -648,6 +652,11 @@ on the lanes with one hit  the extra return beat of a slice with three or
 returned a run, window     more hits
 W = ``BANK_QUEUE_DEPTH``
 + 2
+Child-write register       Placed setup of -326.6 ps and TNS of -344.5 ns   Top placement record,
+between the input skid's   (run 46): 1,280 of the 2,155 failing endpoints   section 53
+picks and the slot table,  were slot-table entries behind the four
+with the write blocks      chained picks, the 16-to-1 select and the
+applied to the register    entry's 4-to-1 select
 =========================  ===============================================  ==========================
 
 The copies load the same next value as the register that they copy and are

@@ -21,7 +21,7 @@ module fxu_bundle_fifo
   // Head copy
   input  logic                        pop,
   output logic                        head_valid,
-  output logic                        head_newest,
+  output logic                        head_recent,
   output logic [LANES-1:0]            head_lane_valid,
   output logic [LANES*SLOT_WIDTH-1:0] head_slot,
   output logic [LANES-1:0]            head_first,
@@ -72,7 +72,7 @@ module fxu_bundle_fifo
       head_entry   <= WINDOW'(1);
       waiting      <= '0;
       head_valid   <= 1'b0;
-      head_newest  <= 1'b0;
+      head_recent  <= 1'b0;
       window_ready <= 1'b0;
     end else begin
       if (push) begin
@@ -81,7 +81,7 @@ module fxu_bundle_fifo
       head_entry   <= head_next;
       waiting      <= waiting_next;
       head_valid   <= waiting_next != '0;
-      head_newest  <= waiting_next == COUNT_WIDTH'(1);
+      head_recent  <= (waiting_next == COUNT_WIDTH'(1)) | (waiting_next == COUNT_WIDTH'(2));
       window_ready <= waiting_next != COUNT_WIDTH'(WINDOW);
     end
   end

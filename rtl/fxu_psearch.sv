@@ -50,7 +50,7 @@ module fxu_psearch
   localparam int HALF_CHILD   = READ_PORTS * VERTEX_WIDTH;
 
   logic                                         head_valid;
-  logic                                         head_newest;
+  logic                                         head_recent;
   logic [LANES-1:0]                             head_lane_valid;
   logic [LANES*SLOT_WIDTH-1:0]                  head_slot;
   logic [LANES-1:0]                             head_first;
@@ -111,7 +111,7 @@ module fxu_psearch
     .window_ready    (window_ready),
     .pop             (commit),
     .head_valid      (head_valid),
-    .head_newest     (head_newest),
+    .head_recent     (head_recent),
     .head_lane_valid (head_lane_valid),
     .head_slot       (head_slot),
     .head_first      (head_first),
@@ -182,10 +182,11 @@ module fxu_psearch
   // Retirement
   // ==========================================================================
   // Every commit takes one pair-queue credit for its first beat. A bundle
-  // whose children are still being written into the slot table waits, so
-  // that its results read them.
+  // whose children may still be on their way into the slot table waits, so
+  // that its results read them: the child writes still pending belong to one
+  // of the two newest bundles in the window, or to one not yet in it.
   assign commit = head_valid & all_last & pair_credit_ready & ~hold
-                & ~(child_pending & head_newest);
+                & ~(child_pending & head_recent);
 
   assign pair_credit_next = pair_credit - CREDIT_WIDTH'(commit) - CREDIT_WIDTH'(credit_taken)
                           + CREDIT_WIDTH'(credit_return) + CREDIT_WIDTH'(spine_credit);
@@ -252,8 +253,9 @@ module fxu_psearch
   // The children are read here, four a cycle, so a beat with more than four
   // results takes a second cycle and the packer waits. A slot closed by this
   // beat can be reused by a bundle accepted in the cycle after its kill, whose
-  // child write lands at the end of the first read cycle at the earliest.
-  // Writes into the slots of a second read or of a held bundle wait.
+  // child write passes the write register and lands no sooner than the end of
+  // the first read cycle. Writes into the slots of a second read or of a held
+  // bundle wait.
   assign wide_beat = beat_valid[READ_PORTS];
   assign pair_busy = wide_beat & ~second_half;
   assign read_slot = second_half ? beat_slot[READ_PORTS*SLOT_WIDTH +: READ_PORTS*SLOT_WIDTH]

@@ -95,7 +95,12 @@ module fxu_xbar
   logic [LANES-1:0]              pick [CHILD_PORTS];
   logic [LANES-1:0]              picked;
   logic [LANES-1:0]              landed;
-  logic                          blocked;
+  logic [CHILD_PORTS-1:0]        pick_valid;
+  logic [CHILD_PORTS*SLOT_WIDTH-1:0]   pick_slot;
+  logic [CHILD_PORTS*VERTEX_WIDTH-1:0] pick_vertex;
+  logic [CHILD_PORTS-1:0]        write_valid;
+  logic                          write_take;
+  logic                          write_clk;
 
   // ==========================================================================
   // Input skid (E0)
@@ -179,11 +184,15 @@ module fxu_xbar
   // ==========================================================================
   // Child writes
   // ==========================================================================
-  // The CHILD_PORTS lowest unwritten first lanes are written in each cycle,
-  // from the cycle the bundle reaches E0. A bundle with more children, or
-  // with a write that the parent search blocks, keeps the skid output after
-  // its broadcast until the last of them is written, and its retirement
-  // waits for it.
+  // The CHILD_PORTS lowest unwritten first lanes of the bundle at E0 are
+  // picked in each cycle, from the cycle the bundle reaches E0, into the
+  // write register, which writes them into the slot table in the next
+  // cycle. A port whose write the parent search blocks keeps its entry, and
+  // the register then takes no new picks and the skid releases no bundle,
+  // so that the register only ever holds lanes of one bundle, and that
+  // bundle is one of the two newest in the window or not yet in it. A
+  // bundle with more children keeps the skid output after its broadcast
+  // until the last of them is picked.
   assign pending       = {LANES{head_valid}} & bundle_first & lane_mask & ~written;
   assign pending_count = count_pending(pending);
 
@@ -196,31 +205,48 @@ module fxu_xbar
   end
 
   always_comb begin
-    child_write_slot   = '0;
-    child_write_vertex = '0;
+    pick_slot   = '0;
+    pick_vertex = '0;
     for (int p = 0; p < CHILD_PORTS; p++) begin
-      child_write_valid[p] = |pick[p] & ~child_write_block[p];
+      pick_valid[p] = |pick[p];
       for (int i = 0; i < LANES; i++) begin
-        child_write_slot[p*SLOT_WIDTH +: SLOT_WIDTH] = child_write_slot[p*SLOT_WIDTH +: SLOT_WIDTH]
-                                                     | ({SLOT_WIDTH{pick[p][i]}} & bundle_slot[i*SLOT_WIDTH +: SLOT_WIDTH]);
-        child_write_vertex[p*VERTEX_WIDTH +: VERTEX_WIDTH] = child_write_vertex[p*VERTEX_WIDTH +: VERTEX_WIDTH]
-                                                           | ({VERTEX_WIDTH{pick[p][i]}} & head_child[i*VERTEX_WIDTH +: VERTEX_WIDTH]);
+        pick_slot[p*SLOT_WIDTH +: SLOT_WIDTH] = pick_slot[p*SLOT_WIDTH +: SLOT_WIDTH]
+                                              | ({SLOT_WIDTH{pick[p][i]}} & bundle_slot[i*SLOT_WIDTH +: SLOT_WIDTH]);
+        pick_vertex[p*VERTEX_WIDTH +: VERTEX_WIDTH] = pick_vertex[p*VERTEX_WIDTH +: VERTEX_WIDTH]
+                                                    | ({VERTEX_WIDTH{pick[p][i]}} & head_child[i*VERTEX_WIDTH +: VERTEX_WIDTH]);
       end
     end
   end
 
-  // A blocked port keeps its lane for the next cycle
-  always_comb begin
-    landed  = '0;
-    blocked = 1'b0;
-    for (int p = 0; p < CHILD_PORTS; p++) begin
-      landed  = landed | (pick[p] & {LANES{~child_write_block[p]}});
-      blocked = blocked | (|pick[p] & child_write_block[p]);
+  // The register takes new picks once no entry of it is blocked
+  assign write_take        = ~|(write_valid & child_write_block);
+  assign child_write_valid = write_valid & ~child_write_block;
+  assign landed            = picked & {LANES{write_take}};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= '0;
+    end else if (write_take) begin
+      write_valid <= pick_valid;
+    end else begin
+      write_valid <= write_valid & child_write_block;
     end
   end
 
+  fxu_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_take & pick_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    child_write_slot   <= pick_slot;
+    child_write_vertex <= pick_vertex;
+  end
+
   assign head_release = head_valid & (lane_valid | broadcast_done)
-                      & (pending_count <= PENDING_WIDTH'(CHILD_PORTS)) & ~blocked;
+                      & (pending_count <= PENDING_WIDTH'(CHILD_PORTS)) & write_take;
 
   always_ff @(posedge clk) begin
     if (reset | head_release) begin
@@ -230,6 +256,8 @@ module fxu_xbar
     end
   end
 
-  assign child_pending = broadcast_done;
+  // A broadcast bundle with children still to be picked, or children in the
+  // write register
+  assign child_pending = broadcast_done | (|write_valid);
 
 endmodule
