@@ -653,10 +653,12 @@ returned a run, window     more hits
 W = ``BANK_QUEUE_DEPTH``
 + 2
 Child-write register       Placed setup of -326.6 ps and TNS of -344.5 ns   Top placement record,
-between the input skid's   (run 46): 1,280 of the 2,155 failing endpoints   section 53
+between the input skid's   (run 46): 1,280 of the 2,155 failing endpoints   sections 53 and 54
 picks and the slot table,  were slot-table entries behind the four
-with the write blocks      chained picks, the 16-to-1 select and the
-applied to the register    entry's 4-to-1 select
+the write blocks applied   chained picks, the 16-to-1 select and the
+to it, and the entries'    entry's 4-to-1 select; then -53.2 ps (run 49),
+data selected by its       223 of 277 failing endpoints the entries' data
+loaded ports               behind the write block
 =========================  ===============================================  ==========================
 
 The copies load the same next value as the register that they copy and are

@@ -219,6 +219,16 @@ random. The runs are given in the following table.
        the slot reused is that of lane 0 of the held bundle, which either
        decided nothing (a probe issued before the kill of its child) or has
        already been read, and a single hit follows the reusing bundle.
+       Then the child-write rounds: 24 rounds of 288 sparse bundles in two
+       chains on disjoint banks, each bundle starting four to eight
+       children on the slots that its chain's last bundle closed, offered
+       in the cycle of their ``kill_closed`` pulse or the cycle after, so
+       that commits meet child writes still pending with one or two
+       bundles in the window; and 60 rounds behind a held bundle of 16
+       results, whose second beat waits for a credit or the pair stage,
+       in which the next bundle starts 4 to 16 children, up to four of
+       them on the held slots in each pick group in turn, and one to three
+       bundles with children follow it.
      - Results in order, kills and closes per cycle. During the long stall
        ``probe_ready`` low for at least 450 cycles in a row and at most 64
        bundles taken, then every result once and in order. In the reuse
@@ -623,6 +633,19 @@ the rule for RAM pins and scan mode, and redrawn.
      - As above. The position of a hit taken on the second port is not
        stored, so the parent comes from an older probe of the lane.
      - Caught: wrong parent vertex
+
+Four mutants of the child-write register were run by hand on the ``slots``
+run and on the whole bench. A commit that ignores pending child writes
+fails the child-write rounds behind a held bundle (wrong child vertex), and
+a register that drops its blocked entries fails the first reuse case. Two
+mutants survive every run: the commit wait limited to a head that is the
+newest bundle, and pending child writes counted only while the skid holds
+a broadcast bundle. Both let a bundle commit earlier than the design does.
+Worked through cycle by cycle, the earlier commit still comes late enough
+for its results to read its own children, because the pair register reads
+them two cycles after the commit, so no result check can tell either mutant
+from the design. This is reasoning, not a proof, and the bench does not
+show that the wider wait is needed.
 
 4. Coverage
 ===========

@@ -20,6 +20,7 @@ module fxu_psearch
 
   // Slot table child writes
   input  logic [CHILD_PORTS-1:0]                       child_write_valid,
+  input  logic [CHILD_PORTS-1:0]                       child_write_loaded,
   input  logic [CHILD_PORTS*SLOT_WIDTH-1:0]            child_write_slot,
   input  logic [CHILD_PORTS*VERTEX_WIDTH-1:0]          child_write_vertex,
   input  logic                                         child_pending,
@@ -122,13 +123,14 @@ module fxu_psearch
     .WRITE_PORTS (CHILD_PORTS),
     .READ_PORTS  (READ_PORTS)
   ) u_slot_table (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .write_valid (child_write_valid),
-    .write_slot  (child_write_slot),
-    .write_child (child_write_vertex),
-    .read_slot   (read_slot),
-    .read_child  (read_child)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_valid  (child_write_valid),
+    .write_loaded (child_write_loaded),
+    .write_slot   (child_write_slot),
+    .write_child  (child_write_vertex),
+    .read_slot    (read_slot),
+    .read_child   (read_child)
   );
 
   // ==========================================================================

@@ -14,6 +14,7 @@ module fxu_slot_table
 
   // Child writes
   input  logic [WRITE_PORTS-1:0]               write_valid,
+  input  logic [WRITE_PORTS-1:0]               write_loaded,
   input  logic [WRITE_PORTS*SLOT_WIDTH-1:0]    write_slot,
   input  logic [WRITE_PORTS*VERTEX_WIDTH-1:0]  write_child,
 
@@ -28,10 +29,13 @@ module fxu_slot_table
   // ==========================================================================
   // Entries
   // ==========================================================================
-  // The ports never write one slot in the same cycle, because a bundle holds
-  // at most one first lane of a slot
+  // The loaded ports never hold one slot together, because they hold lanes
+  // of one bundle and a bundle has at most one first lane of a slot. The
+  // data is therefore selected by the loaded ports, and the write block
+  // reaches only the clock gate.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic                    entry_clk;
+    logic [WRITE_PORTS-1:0]  write_match;
     logic [WRITE_PORTS-1:0]  write_here;
     logic [VERTEX_WIDTH-1:0] write_data;
     logic [VERTEX_WIDTH-1:0] entry;
@@ -39,8 +43,10 @@ module fxu_slot_table
     always_comb begin
       write_data = '0;
       for (int p = 0; p < WRITE_PORTS; p++) begin
-        write_here[p] = write_valid[p] & (write_slot[p*SLOT_WIDTH +: SLOT_WIDTH] == SLOT_WIDTH'(s));
-        write_data    = write_data | ({VERTEX_WIDTH{write_here[p]}} & write_child[p*VERTEX_WIDTH +: VERTEX_WIDTH]);
+        write_match[p] = write_slot[p*SLOT_WIDTH +: SLOT_WIDTH] == SLOT_WIDTH'(s);
+        write_here[p]  = write_valid[p] & write_match[p];
+        write_data     = write_data | ({VERTEX_WIDTH{write_loaded[p] & write_match[p]}}
+                                       & write_child[p*VERTEX_WIDTH +: VERTEX_WIDTH]);
       end
     end
 

@@ -174,6 +174,7 @@ module fxu_top
   logic [LANES-1:0]                    bundle_first;
   logic [LANES-1:0]                    bundle_last;
   logic [CHILD_PORTS-1:0]              child_write_valid;
+  logic [CHILD_PORTS-1:0]              child_write_loaded;
   logic [CHILD_PORTS*SLOT_WIDTH-1:0]   child_write_slot;
   logic [CHILD_PORTS*VERTEX_WIDTH-1:0] child_write_vertex;
   logic                                child_pending;
@@ -207,6 +208,7 @@ module fxu_top
     .bundle_last        (bundle_last),
     .child_write_block  (child_write_block),
     .child_write_valid  (child_write_valid),
+    .child_write_loaded (child_write_loaded),
     .child_write_slot   (child_write_slot),
     .child_write_vertex (child_write_vertex),
     .child_pending      (child_pending)
@@ -223,6 +225,7 @@ module fxu_top
     .bundle_last        (bundle_last),
     .window_ready       (window_ready),
     .child_write_valid  (child_write_valid),
+    .child_write_loaded (child_write_loaded),
     .child_write_slot   (child_write_slot),
     .child_write_vertex (child_write_vertex),
     .child_pending      (child_pending),

@@ -43,6 +43,7 @@ module fxu_xbar
   // Slot table child writes
   input  logic [CHILD_PORTS-1:0]              child_write_block,
   output logic [CHILD_PORTS-1:0]              child_write_valid,
+  output logic [CHILD_PORTS-1:0]              child_write_loaded,
   output logic [CHILD_PORTS*SLOT_WIDTH-1:0]   child_write_slot,
   output logic [CHILD_PORTS*VERTEX_WIDTH-1:0] child_write_vertex,
   output logic                                child_pending
@@ -220,7 +221,8 @@ module fxu_xbar
 
   // The register takes new picks once no entry of it is blocked
   assign write_take        = ~|(write_valid & child_write_block);
-  assign child_write_valid = write_valid & ~child_write_block;
+  assign child_write_valid  = write_valid & ~child_write_block;
+  assign child_write_loaded = write_valid;
   assign landed            = picked & {LANES{write_take}};
 
   always_ff @(posedge clk) begin

@@ -109,6 +109,8 @@ No.    Level        Change                               Stage reached     WNS  
 47     slice        rate RTL, from synthesis             sign-off          +23 ps   0           +7 ps   0         0       9,510       ``route.rst``
                                                          (clock slew)
 48     slice        one SRAM clock pin a leaf            sign-off, pass    +21 ps   0           +7 ps   0         0       9,520       ``route.rst``
+49     top          child-write register                 placement,        -53 ps   -4.26 ns    n/a     277       n/a     n/a         ``place_top.rst``
+                                                         stopped
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

@@ -106,8 +106,27 @@ on average. Carrying smaller children at 12 would take eight write and eight
 read ports, about 5,000 more cells at the top, past its size bar. The miss
 stands in ``signoff/pending`` as the goal ``probes_per_cycle``.
 
-Not yet run on this RTL: the layout of either level, sign-off, gate-level
-simulation, coverage and mutants. The paths that the change adds (the
-continue marks at the probe inputs, the write-port picks into the write
-blocks and the input skid's release, and the run filter ahead of the slice's
-return beat) have not been timed.
+The slice was laid out and signed off at this RTL (runs 47 and 48, route
+record, section 5). At the top, the write-port picks into the slot table did
+not fit in a cycle once placed (run 46, top placement record, section 53),
+which the next section's register mends.
+
+6. Child-write register
+=======================
+
+A register now stands between the picks and the slot table (specification,
+section 10.1). It writes the table a cycle after the pick, and while any of
+its entries is blocked it takes no new picks, where before only the blocked
+port waited. Two figures of the workload run moved, as given in the
+following table (``make bench`` with the register and its data select, at
+the commit that adds this section). Every other figure is unchanged.
+
+=====================  ===================  ================
+Workload               Write ports direct   Write register
+=====================  ===================  ================
+mixed_1_3              6.14                 6.02
+geometric_4            11.26                11.32
+=====================  ===================  ================
+
+``probes_per_cycle`` is therefore 6.02. The top synthesizes to 49,491 logic
+cells with the register (``make synth-top``).

@@ -2949,6 +2949,235 @@ module fxu_tb;
     for (int offset = 0; offset < 3; offset++) credit_round(frontier, offset, offset);
   endtask
 
+  // ==========================================================================
+  // Child writes behind recent and held bundles
+  // ==========================================================================
+
+  // A commit waits while child writes are pending and its bundle is one of
+  // the two newest in the window. The sparse streams reach that wait, and the
+  // held rounds keep writes waiting for the slots of a held bundle while more
+  // bundles with children queue behind them.
+
+  int     write_rounds [3];
+  longint write_bundles;
+  longint write_late;
+  longint write_results;
+  int     close_slots [$];
+  longint close_accepted [$];
+
+  function automatic void pick_lanes(input int number, output int lanes [$]);
+    int other;
+    int swap;
+    lanes.delete();
+    for (int lane = 0; lane < LANES; lane++) lanes.push_back(lane);
+    for (int k = LANES - 1; k > 0; k--) begin
+      other        = urand(k + 1);
+      swap         = lanes[k];
+      lanes[k]     = lanes[other];
+      lanes[other] = swap;
+    end
+    lanes = lanes[0:number-1];
+    lanes.sort();
+  endfunction
+
+  // Close latency of each stream bundle in flight, from its first slot
+  function automatic void poll_closes();
+    for (int k = close_slots.size() - 1; k >= 0; k--) begin
+      if (stamp_kill_closed[close_slots[k]] > close_accepted[k]) begin
+        if (stamp_kill_closed[close_slots[k]] - close_accepted[k] > KILL_LATENCY) write_late++;
+        close_slots.delete(k);
+        close_accepted.delete(k);
+      end
+    end
+  endfunction
+
+  // Two chains of bundles of single-probe children. Each bundle takes the
+  // slots that the previous bundle of its chain has just closed, so the
+  // window holds one or two bundles. The chains probe different banks, and
+  // the second starts gap cycles after the first. A bundle is timed on the
+  // close of its chain's previous bundle only while that close is still to
+  // come, because a timed bundle waits for the pulse.
+  task automatic sparse_reuse_round(int frontier, int gap, int offset, bit wide, int bundles);
+    bundle_t bundle;
+    int      chain_slots [2][$];
+    longint  chain_open [2];
+    int      lanes [$];
+    int      slots [$];
+    int      number;
+    int      chain;
+    int      trigger;
+    longint  accepted;
+    int      waited;
+    fill_slot_pool();
+
+    for (int k = 0; k < bundles; k++) begin
+      chain  = k % 2;
+      number = wide ? CHILD_PORTS + 1 + urand(CHILD_PORTS) : CHILD_PORTS;
+      pick_lanes(number, lanes);
+      slots.delete();
+      foreach (lanes[r]) slots.push_back(r < chain_slots[chain].size() ? chain_slots[chain][r] : slot_pool.pop_front());
+      for (int r = number; r < chain_slots[chain].size(); r++) slot_pool.push_back(chain_slots[chain][r]);
+      bundle = '0;
+      foreach (lanes[r])
+        stimulus::set_lane(bundle, lanes[r], slots[r], stimulus::lane_vertex(frontier, chance(50), lanes[r], 2 * chain),
+                           stimulus::other_child(slot_child[slots[r]]), 1, 1);
+
+      trigger = chain_slots[chain].size() > 0 ? chain_slots[chain][0] : -1;
+      if (trigger >= 0 && (kill_closed[trigger] || stamp_kill_closed[trigger] <= chain_open[chain]))
+        time_reuse(trigger, offset, 0);
+      if (k == 1) wait_cycles(gap - 1);
+      accepted = bundles_accepted;
+      directed_q.push_back(bundle);
+      waited = 0;
+      while (bundles_accepted == accepted) begin
+        @(negedge clk);
+        poll_closes();
+        if (++waited > 400) timeout("a bundle of a sparse reuse stream");
+      end
+
+      chain_slots[chain] = slots;
+      chain_open[chain]  = stamp_probe;
+      close_slots.push_back(slots[0]);
+      close_accepted.push_back(stamp_probe);
+      write_bundles++;
+      write_results += number;
+    end
+
+    waited = 0;
+    while (close_slots.size() > 0) begin
+      @(negedge clk);
+      poll_closes();
+      if (++waited > 400) timeout("the closes of a sparse reuse stream");
+    end
+    wait_round();
+    write_rounds[0]++;
+  endtask
+
+  // The held bundle closes sixteen slots in two beats. With credit set, five
+  // single results and its first beat fill the pair queue while parent_ready
+  // is low, and its second beat waits for a credit until stall cycles after
+  // the reusing bundle is taken. The reusing bundle starts size children,
+  // and those of pick group group take slots of the second beat on ports
+  // rotated by turn. The followers take the held bundle's other slots beside
+  // fresh ones.
+  task automatic held_write_round(int frontier, int size, int group, int turn, int offset, int followers, bit credit,
+                                  int stall);
+    bundle_t                 single;
+    bundle_t                 held   = '0;
+    bundle_t                 reuser = '0;
+    bundle_t                 follower;
+    int                      slots [LANES];
+    logic [VERTEX_WIDTH-1:0] children [LANES];
+    bit                      taken [LANES];
+    int                      spare [$];
+    int                      lanes [$];
+    int                      singles;
+    int                      lane;
+    int                      slot;
+    int                      number;
+    fill_slot_pool();
+    singles = credit ? PAIR_QUEUE_DEPTH - 1 : 0;
+    if (credit) parent_ready_rate = 0;
+
+    // single results and the held bundle
+    for (int k = 0; k < singles; k++) begin
+      single = '0;
+      lane   = urand(LANES);
+      slot   = slot_pool.pop_front();
+      stimulus::set_lane(single, lane, slot, stimulus::lane_vertex(frontier, chance(50), lane, k),
+                         stimulus::other_child(slot_child[slot]), 1, 1);
+      directed_q.push_back(single);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      slots[k]    = slot_pool.pop_front();
+      children[k] = stimulus::other_child(slot_child[slots[k]]);
+      taken[k]    = 0;
+      stimulus::set_lane(held, k, slots[k], stimulus::lane_vertex(frontier, chance(50), k, turn), children[k], 1, 1);
+    end
+
+    // reusing bundle
+    pick_lanes(size, lanes);
+    foreach (lanes[r]) begin
+      if (r / CHILD_PORTS == group) begin
+        lane        = RESULT_LANES + (2 * (r % CHILD_PORTS) + turn) % RESULT_LANES;
+        taken[lane] = 1;
+        stimulus::set_lane(reuser, lanes[r], slots[lane], stimulus::lane_vertex(frontier, chance(50), lanes[r], turn + 1),
+                           stimulus::other_child(children[lane]), 1, 1);
+      end else begin
+        slot = slot_pool.pop_front();
+        stimulus::set_lane(reuser, lanes[r], slot, stimulus::lane_vertex(frontier, chance(50), lanes[r], turn + 1),
+                           stimulus::other_child(slot_child[slot]), 1, 1);
+      end
+    end
+    write_results += singles + LANES + size;
+
+    // followers, two held slots each beside fresh ones
+    for (int k = 0; k < LANES; k++) if (!taken[(k + 5 * turn) % LANES]) spare.push_back((k + 5 * turn) % LANES);
+    time_reuse(slots[0], offset, singles + 1);
+    directed_q.push_back(held);
+    directed_q.push_back(reuser);
+    for (int f = 0; f < followers; f++) begin
+      follower = '0;
+      number   = CHILD_PORTS + urand(3);
+      pick_lanes(number, lanes);
+      foreach (lanes[r]) begin
+        if (r < 2 && spare.size() > 0) begin
+          lane = spare.pop_front();
+          stimulus::set_lane(follower, lanes[r], slots[lane], stimulus::lane_vertex(frontier, chance(50), lanes[r], turn + 2 + f),
+                             stimulus::other_child(children[lane]), 1, 1);
+        end else begin
+          slot = slot_pool.pop_front();
+          stimulus::set_lane(follower, lanes[r], slot, stimulus::lane_vertex(frontier, chance(50), lanes[r], turn + 2 + f),
+                             stimulus::other_child(slot_child[slot]), 1, 1);
+        end
+      end
+      directed_q.push_back(follower);
+      write_results += number;
+    end
+
+    if (credit) begin
+      wait_accepted(singles + 2);
+      wait_cycles(stall);
+      parent_ready_rate = 100;
+    end
+    wait_round();
+    write_rounds[size > CHILD_PORTS ? 2 : 1]++;
+  endtask
+
+  task automatic write_register_phase(int frontier);
+    longint checked = results_checked;
+    write_rounds  = '{0, 0, 0};
+    write_bundles = 0;
+    write_late    = 0;
+    write_results = 0;
+
+    // sparse streams, reuse in the kill_closed cycle and one cycle later
+    for (int offset = 0; offset < 2; offset++) begin
+      for (int gap = 1; gap <= 6; gap++) begin
+        for (int wide = 0; wide < 2; wide++) sparse_reuse_round(frontier, gap, offset, wide, 12);
+      end
+    end
+
+    // four children waiting behind a second beat without a credit
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int offset = 0; offset < 3; offset++) held_write_round(frontier, CHILD_PORTS, 0, turn, offset, 1 + (turn + offset) % 3, 1, 12);
+    end
+
+    // more than four children, the held slots in each pick group
+    for (int size = CHILD_PORTS + 1; size <= LANES; size++) begin
+      for (int group = 0; group * CHILD_PORTS < size; group++)
+        held_write_round(frontier, size, group, (size + group) % 4, (size + group) % 3, 1, 1, size % 2 == 0 ? 12 : 4);
+      held_write_round(frontier, size, 0, size % 4, 0, 1, 0, 0);
+    end
+
+    if (results_checked - checked != write_results)
+      fail($sformatf("child write rounds: %0d results checked, %0d due", results_checked - checked, write_results));
+    $display("  child writes: %0d sparse rounds of %0d bundles, %0d of them closed after cycle %0d", write_rounds[0], write_bundles,
+             write_late, KILL_LATENCY);
+    $display("  child writes: %0d rounds of four and %0d rounds of more children behind a held bundle, %0d results checked",
+             write_rounds[1], write_rounds[2], results_checked - checked);
+  endtask
+
   task automatic test_slots();
     bundle_t                 bundle;
     bundle_t                 second;
@@ -3111,6 +3340,9 @@ module fxu_tb;
 
     // slot reuse while the packer holds a bundle
     held_reuse_phase(1);
+
+    // child writes behind recent and held bundles
+    write_register_phase(1);
     generator_last_level = 1;
     wait_levels(2, 12000);
     wait_idle(3000);
