@@ -51,14 +51,14 @@ figures of the top's runs 44 and 45 are of the RTL before the rate change.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained probe rate | at least 12 probes per cycle | 12.40 to 13.88 on the nine workloads with children of four probes or more on average; 8.00 or less with more than four children a bundle, 6.14 worst (miss) | `make bench` at commit 40d7c52, `+test=workload`, `runs/rate.rst` |
-| Ring forward latency | at most 4 cycles | 3 | `make bench` at commit 40d7c52, `+test=latency` |
+| Sustained probe rate | at least 12 probes per cycle | 12.40 to 13.88 on the nine workloads with children of four probes or more on average; 8.00 or less with more than four children a bundle, 6.02 worst (miss) | `make bench` at commit 34e4400, `+test=workload`, `runs/rate.rst` |
+| Ring forward latency | at most 4 cycles | 3 | `make bench` at commit 34e4400, `+test=latency` |
 | Probe to kill | at most 8 cycles | 7 | same run |
 | Mutants | 26 of 30 and 14 of 20 in control | no survivor at either level | slice sign-off; top `signoff run --only mutants` at commit bb0c32d, and in CI |
 | Coverage, lines and branches | at least 90% | 100% at both levels | slice sign-off; top in CI |
-| Top logic cells | at most 48,000 (1.5 x 32,000) | 48,473 (over; 46,704 before the rate change) | `make synth-top` at commit 40d7c52, `build/fxu_top/cell_count.txt` |
+| Top logic cells | at most 48,000 (1.5 x 32,000) | 49,491 (over; 46,704 before the rate change) | `make synth-top` at commit 34e4400, `build/fxu_top/cell_count.txt` |
 | Slice logic cells | at most 60,000 (1.5 x 40,000) | 20,794 | `make synth-slice` at commit 40d7c52 |
-| Cells, eight slices and top | about 176,000 | 233,213 synthesized (over) | `make cell-count` at commit 40d7c52 |
+| Cells, eight slices and top | about 176,000 | 234,204 synthesized (over) | `make cell-count` at commit 34e4400 |
 | Setup, slice, slow / typical / fast | no negative slack | +20.5 / +198.0 / +269.4 ps (shift +5,882 / +6,003 / +6,068 ps) | slice sign-off |
 | Hold, slice, slow / typical / fast | no negative slack | +31.6 / +20.8 / +7.3 ps in both modes | slice sign-off |
 | Clock slew, slice | at most 60 ps (typical) | 57.9 ps | slice sign-off, `clocks` |
@@ -145,7 +145,7 @@ inputs, so use one `THREADS` throughout.
 
 - Probe rate with small children. Bundles that start more than four
   children are taken at 8.00 probes per cycle (five, six and eight
-  children a bundle, packed children of 2 probes) and 6.14 with packed
+  children a bundle, packed children of 2 probes) and 6.02 with packed
   children of 1 to 3 probes, because the slot table takes four child
   writes a cycle and the pair register reads four children a cycle
   (`runs/rate.rst`, section 5). Eight ports each would cost about 5,000
@@ -154,11 +154,11 @@ inputs, so use one `THREADS` throughout.
   `parent_*` carry. Outside the specified rate too: two children on
   alternating lanes on a full image (6.84, every lane a run of its own, so
   the busiest slice's beats set the pace), sizes 1 x 8, 8, 32 repeating
-  (8.02) and geometric sizes of mean 4 (11.26). The sign-off goal `probes_per_cycle`, the worst of the
+  (8.02) and geometric sizes of mean 4 (11.32). The sign-off goal `probes_per_cycle`, the worst of the
   counted workloads, stands in `signoff/pending`.
-- Top size. The top synthesizes to 48,473 logic cells against the 48,000
+- Top size. The top synthesizes to 49,491 logic cells against the 48,000
   of the size check, after the rate change's four child-write ports, write
-  blocks and run marks (46,704 before).
+  blocks, run marks and child-write register (46,704 before).
 - Top timing at the current RTL. Placed, run 46 reads -326.6 ps (TNS
   -344.5 ns, 2,184 endpoints), against -31.7 ps for run 42; its worst path
   is the ring's round trip between the middle and west stages behind
