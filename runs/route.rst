@@ -282,7 +282,14 @@ Synthesized cells                      22,035              22,433
 The shift mode now times ``scan_en`` to every SE pin and clock-gate test
 enable (18,896 timed endpoints against 14,674), and passes at SS with
 +5,882 ps. The port-register skew is 0.3 ps inside its limit. The bench's
-``probes_per_cycle`` of 6.14 is recorded but has no bar at this level.
+``probes_per_cycle`` is recorded but has no bar at this level.
+
+The whole run was repeated on run 48's database with ``--record`` at commit
+34e4400 (signoff 1.6d, 25 minutes at 6 jobs beside the top's placement),
+once the top's child-write register had changed the bench that the slice's
+sign-off runs. It ends in ``SIGNOFF PASS`` with 27 groups passed and the
+figures above. Of the recorded figures only the bench's moved: ``mixed_1_3``
+and ``probes_per_cycle`` 6.02 (6.14) and ``geometric_4`` 11.32 (11.26).
 
 6. Open
 =======
