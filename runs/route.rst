@@ -288,9 +288,9 @@ The whole run was repeated on run 48's database with ``--record`` at commit
 34e4400 (signoff 1.6d, 25 minutes at 6 jobs beside the top's placement),
 once the top's child-write register had changed the bench that the slice's
 sign-off runs. It ends in ``SIGNOFF PASS`` with 27 groups passed and the
-figures above. Of the recorded figures, power moved by 0.003 mW and the bench's
-by more: ``mixed_1_3``
-and ``probes_per_cycle`` 6.02 (6.14) and ``geometric_4`` 11.32 (11.26).
+figures above. Of the recorded figures, power moved by 0.003 mW and the
+bench's by more: ``mixed_1_3`` and ``probes_per_cycle`` 6.02 (6.14) and
+``geometric_4`` 11.32 (11.26).
 
 6. Open
 =======
