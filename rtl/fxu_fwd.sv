@@ -204,6 +204,20 @@ module fxu_fwd
 
   assign west_valid = held_valid | stripe_pending;
 
+  // The middle stage takes a copy of west_valid of its own. With the west
+  // stage's registers, synthesis built one push term for both stages at
+  // the west edge, and the middle stage's select then made a round trip
+  // of about 580 um in one cycle.
+  logic west_valid_copy;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      west_valid_copy <= 1'b0;
+    end else begin
+      west_valid_copy <= held_valid_next | stripe_pending_next;
+    end
+  end
+
   always_comb begin
     for (int bit_index = 0; bit_index < STAGE_WIDTH; bit_index++) begin
       west_flit[bit_index] = held_select[bit_index / SELECT_GROUP] ? held_flit[bit_index]
@@ -226,7 +240,7 @@ module fxu_fwd
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
-    .in_valid  (west_valid),
+    .in_valid  (west_valid_copy),
     .in_ready  (west_ready),
     .in_data   (west_flit),
     .out_valid (middle_valid),
@@ -437,6 +451,7 @@ module fxu_fwd
       end
       assert (!(held_valid && stripe_pending && accept));
       assert (held_select == {SELECT_COPIES{held_valid}});
+      assert (west_valid_copy == west_valid);
     end
   end
 
