@@ -24,6 +24,8 @@ module fxu_skid_buffer
 
   localparam int SELECT_GROUP = (WIDTH + SELECT_COPIES - 1) / SELECT_COPIES;
 
+  logic                     out_valid_local;
+  logic                     in_ready_local;
   logic                     skid_valid;
   logic [SELECT_COPIES-1:0] skid_select;
   logic [WIDTH-1:0]         skid_data_n;
@@ -38,13 +40,13 @@ module fxu_skid_buffer
   // ==========================================================================
   // Entry control
   // ==========================================================================
-  assign push            = in_valid & in_ready;
-  assign main_load       = (~out_valid | out_ready) & (skid_valid | push);
-  assign skid_load       = push & out_valid & ~out_ready;
-  assign main_valid_next = skid_valid | push | (out_valid & ~out_ready);
+  assign push            = in_valid & in_ready_local;
+  assign main_load       = (~out_valid_local | out_ready) & (skid_valid | push);
+  assign skid_load       = push & out_valid_local & ~out_ready;
+  assign main_valid_next = skid_valid | push | (out_valid_local & ~out_ready);
   assign skid_valid_next = skid_valid ? ~out_ready : skid_load;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (reset) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
@@ -53,6 +55,22 @@ module fxu_skid_buffer
       out_valid  <= main_valid_next;
       skid_valid <= skid_valid_next;
       in_ready   <= ~skid_valid_next;
+    end
+  end
+
+  // out_valid and in_ready go only to the neighbouring stages, and the
+  // stage's own control reads copies of them. Where one register served
+  // both sides, synthesis shared the push term or an inverter between two
+  // stages some 290 um apart, and placement put it at one end, so that the
+  // other stage's path crossed the hub twice in one cycle. The keep
+  // attributes stop synthesis from merging the copies.
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid_local <= 1'b0;
+      in_ready_local  <= 1'b0;
+    end else begin
+      out_valid_local <= main_valid_next;
+      in_ready_local  <= ~skid_valid_next;
     end
   end
 
@@ -121,6 +139,8 @@ module fxu_skid_buffer
       assert (!skid_valid || out_valid);
       assert (!push || !skid_valid);
       assert (skid_select == {SELECT_COPIES{skid_valid}});
+      assert (out_valid_local == out_valid);
+      assert (in_ready_local == in_ready);
     end
   end
 
