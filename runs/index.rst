@@ -111,6 +111,8 @@ No.    Level        Change                               Stage reached     WNS  
 48     slice        one SRAM clock pin a leaf            sign-off, pass    +21 ps   0           +7 ps   0         0       9,520       ``route.rst``
 49     top          child-write register                 placement,        -53 ps   -4.26 ns    n/a     277       n/a     n/a         ``place_top.rst``
                                                          stopped
+50     top          slot-table data by loaded ports      clock tree,       -121 ps  -46.2 ns    +3      180       n/a     n/a         ``place_top.rst``
+                                                         stopped
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings
