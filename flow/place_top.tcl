@@ -67,8 +67,11 @@ proc unit_of {name} {
       return 1
     }
   }
+  # The middle stage's copy of west_valid is loaded from the west stage's
+  # next state, which the rx_* inputs reach late. Left free, run 52 placed
+  # it beside the middle stage and missed by 316 ps.
   foreach pattern {u_fwd.stripe_* u_fwd.held_* u_fwd.u_stripe_gate.* u_fwd.u_held_gate.* \
-    u_fwd.group_* u_fwd.quarter_* u_fwd.count_* u_fwd.misplaced_* u_fwd.credit*} {
+    u_fwd.group_* u_fwd.quarter_* u_fwd.count_* u_fwd.misplaced_* u_fwd.credit* u_fwd.west_valid_copy*} {
     if {[string match $pattern $name]} {
       return 2
     }
