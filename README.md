@@ -22,15 +22,17 @@ spine. The routed slice of run 48 is in `runs/fxu_slice_route.png`.
 of commit 40d7c52 (`runs/rate.rst`) altered the RTL of both levels after
 the freeze, with its reason in `doc/spec.rst`, section 10.1. The slice was
 laid out again at it, and its whole `signoff run` ends in `SIGNOFF PASS`
-(run 48, `runs/route.rst`, section 5). The top was placed at it (run 46)
-and read -326.6 ps of setup after placement, against -31.7 ps for run 42,
-so it was stopped before the clock stage (`runs/place_top.rst`, section
-53). The top's last routed databases, runs 44 and 45, are of the RTL before
+(run 48, recorded again at commit 34e4400, `runs/route.rst`, section 5).
+At the top, the change's slot-table writes did not fit in a cycle (run 46,
+-326.6 ps placed), so the child writes now pass a register, and three
+paths that synthesis and placement had made cross the hub twice in one
+cycle were cut at the ring's stage boundaries (runs 49 to 53,
+`runs/place_top.rst`, sections 54 to 58). The top at the current RTL has
+been placed, but not routed or signed off. The top's last routed databases, runs 44 and 45, are of the RTL before
 the change; run 44's whole `signoff run` ended in `SIGNOFF FAIL` with 24
 groups passed and slack, electrical, clocks, record and IR open (section
-52). The rate
-runs of the bench now cover the requirement's workloads: where the
-children average four probes or more, the unit takes 12.40 to 13.88
+52). The rate runs of the bench cover the requirement's workloads: where
+the children average four probes or more, the unit takes 12.40 to 13.88
 probes per cycle on frontiers from empty to full, and bundles of smaller
 children are taken at 8.00 or less. The open items are listed below and in
 `signoff/pending`.
@@ -159,14 +161,21 @@ inputs, so use one `THREADS` throughout.
 - Top size. The top synthesizes to 49,491 logic cells against the 48,000
   of the size check, after the rate change's four child-write ports, write
   blocks, run marks and child-write register (46,704 before).
-- Top timing at the current RTL. Placed, run 46 reads -326.6 ps (TNS
-  -344.5 ns, 2,184 endpoints), against -31.7 ps for run 42; its worst path
-  is the ring's round trip between the middle and west stages behind
-  repair buffers that detour by the die's north edge (`runs/place_top.rst`,
-  section 53). 1,280 of the 2,155 failing endpoints, and 255 of the
-  344 ns of TNS, are the slot table's entries behind the four child-write
-  ports, whose path from the input skid no longer fits in a cycle. No
-  later stage has been run.
+- Top timing at the current RTL. Placed with the child-write register,
+  the top reads -53.2 ps (run 49, TNS -4.26 ns) to -131.6 ps (run 53,
+  TNS -6.80 ns) after placement, against -326.6 ps for run 46. The worst
+  placed paths of runs 49 to 52 were in turn the slot table's data select
+  behind the write block and three paths through logic that one ring
+  stage shared with the next, each mended in the RTL or the placement
+  regions. Run 53's worst paths run from the `rx_source` pins, which the
+  interface gives 355 ps of input delay, through the west stage's next
+  state. Run 51 (one of those three mends short of the current RTL) went
+  through the global-route stage with no overflow to -216.8 ps (TNS
+  -93.0 ns): its worst paths are the input skid's lanes to slices 3 and 7,
+  530 to 590 um from the skid's registers at the hub's west edge, and its
+  east-stage registers are clocked up to 76 ps before the port registers'
+  mean (`runs/place_top.rst`, sections 54 to 58). No top database at this
+  RTL has been routed.
 - Top sign-off. Run 44 (commits 971aca4 to 14c5e0d) is the top's last
   routed database: no overflow, the router at 0, and a GDS. Its whole
   `signoff run` (commit 1780a8f, signoff 1.6d) ends in `SIGNOFF FAIL`
