@@ -16,7 +16,9 @@ The routed top of run 42 (slices dark grey), with the parent search
 controller (green), the ring's three stages (orange) north of the search
 region, in the north half of the central channel and at the north end of
 the 25 um east strip, and the pair queue (magenta) at the east end of the
-spine. The routed slice of run 48 is in `runs/fxu_slice_route.png`.
+spine. The routed slice of run 48 is in `runs/fxu_slice_route.png`, and
+the top placed at the current RTL (run 53, not routed) in
+`runs/fxu_top_place_run53.png`.
 
 **Status: the slice is signed off, the top is not.** The probe-rate change
 of commit 40d7c52 (`runs/rate.rst`) altered the RTL of both levels after
