@@ -30,7 +30,8 @@ At the top, the change's slot-table writes did not fit in a cycle (run 46,
 paths that synthesis and placement had made cross the hub twice in one
 cycle were cut at the ring's stage boundaries (runs 49 to 53,
 `runs/place_top.rst`, sections 54 to 58). The top at the current RTL has
-been placed, but not routed or signed off. The top's last routed databases, runs 44 and 45, are of the RTL before
+been placed and taken through the clock stage, but not routed or signed
+off. The top's last routed databases, runs 44 and 45, are of the RTL before
 the change; run 44's whole `signoff run` ended in `SIGNOFF FAIL` with 24
 groups passed and slack, electrical, clocks, record and IR open (section
 52). The rate runs of the bench cover the requirement's workloads: where
@@ -171,7 +172,9 @@ inputs, so use one `THREADS` throughout.
   stage shared with the next, each mended in the RTL or the placement
   regions. Run 53's worst paths run from the `rx_source` pins, which the
   interface gives 355 ps of input delay, through the west stage's next
-  state. Run 51 (one of those three mends short of the current RTL) went
+  state. After its clock stage run 53 reads -121.8 ps (TNS -4.78 ns) and
+  hold +3.1 ps, with the `probe_*` and `rx_source` inputs worst. Run 51
+  (one of those three mends short of the current RTL) went
   through the global-route stage with no overflow to -216.8 ps (TNS
   -93.0 ns): its worst paths are the input skid's lanes to slices 3 and 7,
   530 to 590 um from the skid's registers at the hub's west edge, and its
