@@ -116,7 +116,7 @@ No.    Level        Change                               Stage reached     WNS  
 51     top          middle stage's copy of west_valid    global route      -217 ps  -93.0 ns    +1      0         n/a     n/a         ``place_top.rst``
 52     top          local copies in every ring stage     placement,        -316 ps  -17.2 ns    n/a     n/a       n/a     n/a         ``place_top.rst``
                                                          stopped
-53     top          west-valid copy in the west region   clock tree        -122 ps  -4.78 ns    +3      170       n/a     n/a         ``place_top.rst``
+53     top          west-valid copy in the west region   global route      -246 ps  -32.2 ns    +5      0         n/a     n/a         ``place_top.rst``
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

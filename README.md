@@ -30,8 +30,8 @@ At the top, the change's slot-table writes did not fit in a cycle (run 46,
 paths that synthesis and placement had made cross the hub twice in one
 cycle were cut at the ring's stage boundaries (runs 49 to 53,
 `runs/place_top.rst`, sections 54 to 58). The top at the current RTL has
-been placed and taken through the clock stage, but not routed or signed
-off. The top's last routed databases, runs 44 and 45, are of the RTL before
+been placed and taken through the global-route stage, but not routed in
+detail or signed off. The top's last routed databases, runs 44 and 45, are of the RTL before
 the change; run 44's whole `signoff run` ended in `SIGNOFF FAIL` with 24
 groups passed and slack, electrical, clocks, record and IR open (section
 52). The rate runs of the bench cover the requirement's workloads: where
@@ -173,14 +173,14 @@ inputs, so use one `THREADS` throughout.
   regions. Run 53's worst paths run from the `rx_source` pins, which the
   interface gives 355 ps of input delay, through the west stage's next
   state. After its clock stage run 53 reads -121.8 ps (TNS -4.78 ns) and
-  hold +3.1 ps, with the `probe_*` and `rx_source` inputs worst. Run 51
-  (one of those three mends short of the current RTL) went
-  through the global-route stage with no overflow to -216.8 ps (TNS
-  -93.0 ns): its worst paths are the input skid's lanes to slices 3 and 7,
-  530 to 590 um from the skid's registers at the hub's west edge, and its
-  east-stage registers are clocked up to 76 ps before the port registers'
-  mean (`runs/place_top.rst`, sections 54 to 58). No top database at this
-  RTL has been routed.
+  hold +3.1 ps, with the `probe_*` and `rx_source` inputs worst, and after
+  its global-route stage -246.0 ps (TNS -32.2 ns), hold +5.0 ps and no
+  overflow. The worst paths there are the input skid's lanes to slices 3
+  and 7, 530 to 590 um from the skid's registers at the hub's west edge,
+  as in run 51 (one of those three mends short of the current RTL), whose
+  east-stage registers are also clocked up to 76 ps before the port
+  registers' mean (`runs/place_top.rst`, sections 54 to 58). No top
+  database at this RTL has been routed.
 - Top sign-off. Run 44 (commits 971aca4 to 14c5e0d) is the top's last
   routed database: no overflow, the router at 0, and a GDS. Its whole
   `signoff run` (commit 1780a8f, signoff 1.6d) ends in `SIGNOFF FAIL`
