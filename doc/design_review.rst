@@ -146,7 +146,7 @@ the following table. Bench runs are named by their plusargs.
      - With lane buffer credits for two bundles, a credit loop of three cycles would limit the hub to 10.7 probes a cycle.
      - Medium
      - The lane buffer holds three bundles (specification, section 9.2), which allows one bundle a cycle.
-     - ``+test=spread`` (outside the sign-off runs), bundles without bank conflicts. Fails: 13.73 probes a cycle against at least 15, so the rate of 16 that three credits allow is not reached and its limit is not yet traced. The case itself (10.7 from two credits) does not hold.
+     - ``+test=spread`` (outside the sign-off runs), bundles without bank conflicts. Fails: 13.73 probes a cycle against at least 15, so the rate of 16 that three credits allow is not reached, because the pair queue's six credits serve a credit loop of seven cycles and each bundle commits a beat (specification, section 9.2). The case itself (10.7 from two credits) does not hold.
    * - 23
      - The plan gave the hub four return entries a slice and no flow control on the return path. A slice ahead of the others, or a bundle that needs more beats than four in one slice (16 lanes in one slice, two children alternating, every probe a hit), would overflow them or deadlock.
      - High

@@ -560,8 +560,11 @@ later, and 5 times after it.
 
 In the spread run the fetcher offers a bundle in every cycle of the window,
 and the unit refuses 67 of them in 500 cycles, about one in seven. The lane
-buffer credits alone would refuse none, so another limit acts. It has not
-been traced, because the bench sees only the ports.
+buffer credits alone would refuse none. Each bundle of the run is one child
+of 16 probes without a parent, so each commits a result beat, and the pair
+queue's six credits serve a credit loop of seven cycles. Six bundles are
+therefore taken in seven cycles, 16 x 6/7 = 13.7 probes a cycle
+(specification, section 9.2).
 
 Bundles of 16 single-probe children are also slow. In the root frontiers of
 ``+test=reset_core`` such bundles were taken once in 11 cycles, 22 cycles

@@ -81,7 +81,8 @@ def test_lost_sweep_gives_false_parents(bench_sweep_lost):
 
 # A listed miss: bundles without bank conflicts are taken at 13.73 probes a
 # cycle (71 of 500 cycles refused), not the one bundle a cycle that three
-# lane-buffer credits allow. The cause has not been traced.
+# lane-buffer credits allow. Each bundle commits a beat, and the pair
+# queue's six credits serve a credit loop of seven cycles.
 @ON_BENCH
 @pytest.mark.xfail(strict=True, reason="bundles without bank conflicts are taken at 13.73 probes a cycle, below 15")
 def test_spread_rate(bench):

@@ -274,7 +274,9 @@ inputs, so use one `THREADS` throughout.
   the lanes to the east column are the worst paths of the flat timing.
 - Bundles without bank conflicts are taken at 13.73 probes per cycle, not
   the one bundle a cycle that three lane-buffer credits allow (expected
-  failure in `tests/test_bench_runs.py`, cause not traced).
+  failure in `tests/test_bench_runs.py`). Each of them commits a beat, and
+  the pair queue's six credits serve a credit loop of seven cycles, so six
+  bundles retire in seven cycles (specification, section 9.2).
 - The slice RTL's invariant checks are guarded only by the block's
   registered reset, so the bench switches the design's assertions off until
   its own reset checks begin (doc/verification.rst, section 1.3). A guard in
