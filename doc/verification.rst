@@ -139,14 +139,14 @@ random. The runs are given in the following table.
      - Covers
    * - ``+test=workload``
      - Frontier 0 dense and empty from all 16 sources (1,024 flits). Then
-       the eighteen rate workloads of section 2.1.1, one level each, with
-       the fetcher at full rate and all readies high. A last level of
+       the twenty-one rate workloads of section 2.1.1, one level each,
+       with the fetcher at full rate and all readies high. A last level of
        random children ends the run.
      - Scoreboard; ``FIGURE rate_NAME`` of each workload, at least 12 on
-       the specified workloads; at least 0.95 dense flits a cycle in each
-       window; ``FIGURE probes_per_cycle``, the lowest rate but that of
-       ``rate_single_probe``; ``FIGURE dense_flits_per_cycle``, the lowest
-       flit rate.
+       every workload but ``rate_single_probe``; at least 0.95 dense flits
+       a cycle in each window; ``FIGURE probes_per_cycle``, the lowest rate
+       but that of ``rate_single_probe``; ``FIGURE dense_flits_per_cycle``,
+       the lowest flit rate.
      - Section 4.5; design review findings 2 and 15
    * - ``+test=latency``
      - One flit alone, sparse then dense. On a complete image, one bundle
@@ -220,12 +220,13 @@ random. The runs are given in the following table.
        decided nothing (a probe issued before the kill of its child) or has
        already been read, and a single hit follows the reusing bundle.
        Then the child-write rounds: 24 rounds of 288 sparse bundles in two
-       chains on disjoint banks, each bundle starting four to eight
-       children on the slots that its chain's last bundle closed, offered
-       in the cycle of their ``kill_closed`` pulse or the cycle after, so
-       that commits meet child writes still pending with one or two
-       bundles in the window; and 60 rounds behind a held bundle of 16
-       results, whose second beat waits for a credit or the pair stage,
+       chains on disjoint banks, each bundle starting 4 children, or 5 to
+       16, on the slots that its chain's last bundle closed, offered in the
+       cycle of their ``kill_closed`` pulse or the cycle after, so that
+       commits meet child writes still pending with one or two bundles in
+       the window, and a bundle of more than eight children is still held
+       by the packer for its second beat; and 60 rounds behind a held
+       bundle of 16 results, whose second beat waits for a credit or the pair stage,
        in which the next bundle starts 4 to 16 children, up to four of
        them on the held slots in each pick group in turn, and one to three
        bundles with children follow it.
@@ -334,64 +335,79 @@ of that frontier waits for the level to retire, flits arrive through the
 whole window. The rate is counted over 800 cycles, after 64 flits of the
 next frontier have been accepted and 50 more cycles have passed.
 
-The rate of section 4.5 is specified for children of four probes or more
-on average, that is for at most four children started in 16 lanes. A bundle
-takes a cycle for every four children that it starts, because the hub writes
-four child vertices a cycle into its slot table and the pair register reads
-four a cycle. The workloads are given in run order, and those outside the
-specified rate are marked in the last column.
+The rate of section 4.5 holds at any frontier density and however the
+lanes of a bundle are split among children, as long as the results fit the
+eight lanes of ``parent_*``. At 12 probes a cycle that is a mean of 1.5
+probes a child or more, so every workload but ``rate_single_probe`` is
+specified. The workloads are given in run order in the following table. The
+last column gives the rate that the run measured with this bench on the RTL
+of commit 69a6882.
 
-==========================  ==========================================================  ======  =======  =========
-Figure                      Bundles                                                     Image   Mean     Specified
-                                                                                                probes
-==========================  ==========================================================  ======  =======  =========
-``rate_four_children``      four children of 4 probes, child k on lanes 4k to 4k + 3    0%      4        yes
-``rate_three_children``     three children of 5, 5 and 6 probes                         0%      5.33     yes
-``rate_two_children``       two children of 8 probes                                    0%      8        yes
-``rate_mixed_1_8``          children of 1 to 8 probes, packed                           5%      4.5      yes
-``rate_mixed_1_16``         children of 1 to 16 probes, packed                          25%     8.5      yes
-``rate_mixed_1_16_half``    children of 1 to 16 probes, packed                          50%     8.5      yes
-``rate_dense_half``         children of 8 to 64 probes, packed                          50%     36       yes
-``rate_dense_30``           children of 8 to 64 probes, packed                          30%     36       yes
-``rate_dense_full``         children of 8 to 64 probes, packed                          100%    36       yes
-``rate_five_children``      five children of 3, 3, 3, 3 and 4 probes                    0%      3.2      no
-``rate_six_children``       six children of 2, 3, 3, 2, 3 and 3 probes                  0%      2.67     no
-``rate_eight_children``     eight children of 2 probes                                  0%      2        no
-``rate_mixed_1_3``          children of 1 to 3 probes, packed                           0%      2        no
-``rate_packed_2``           children of 2 probes, packed                                0%      2        no
-``rate_geometric_4``        children of geometric size, at least 1 and mean 4 probes,   25%     4        no
-                            packed
-``rate_alternating_full``   two children of 8 probes, child 0 on the even lanes and     100%    8        no
-                            child 1 on the odd lanes
-``rate_uneven_sizes``       children of 1, 1, 1, 1, 1, 1, 1, 1, 8 and 32 probes in      5%      4.8      no
-                            turn, packed
-``rate_single_probe``       sixteen children of one probe                               0%      1        no
-==========================  ==========================================================  ======  =======  =========
+============================  ==========================================================  ======  =======  =======
+Figure                        Bundles                                                     Image   Mean     Rate
+                                                                                                  probes
+============================  ==========================================================  ======  =======  =======
+``rate_four_children``        four children of 4 probes, child k on lanes 4k to 4k + 3    0%      4        13.46
+``rate_three_children``       three children of 5, 5 and 6 probes                         0%      5.33     13.54
+``rate_two_children``         two children of 8 probes                                    0%      8        13.52
+``rate_mixed_1_8``            children of 1 to 8 probes, packed                           5%      4.5      12.40
+``rate_mixed_1_16``           children of 1 to 16 probes, packed                          25%     8.5      13.34
+``rate_mixed_1_16_half``      children of 1 to 16 probes, packed                          50%     8.5      13.10
+``rate_four_children_half``   four children of 4 probes, child k on lanes 4k to 4k + 3    50%     4        11.68
+``rate_dense_half``           children of 8 to 64 probes, packed                          50%     36       13.82
+``rate_dense_30``             children of 8 to 64 probes, packed                          30%     36       13.92
+``rate_dense_full``           children of 8 to 64 probes, packed                          100%    36       13.76
+``rate_four_children_full``   four children of 4 probes, child k on lanes 4k to 4k + 3    100%    4        8.48
+``rate_five_children``        five children of 3, 3, 3, 3 and 4 probes                    0%      3.2      8.00
+``rate_six_children``         six children of 2, 3, 3, 2, 3 and 3 probes                  0%      2.67     8.00
+``rate_eight_children``       eight children of 2 probes                                  0%      2        8.00
+``rate_mixed_1_3``            children of 1 to 3 probes, packed                           0%      2        6.20
+``rate_packed_3``             children of 3 probes, packed                                0%      3        8.00
+``rate_packed_2``             children of 2 probes, packed                                0%      2        8.00
+``rate_geometric_4``          children of geometric size, at least 1 and mean 4 probes,   25%     4        11.22
+                              packed
+``rate_alternating_full``     two children of 8 probes, child 0 on the even lanes and     100%    8        6.78
+                              child 1 on the odd lanes
+``rate_uneven_sizes``         children of 1, 1, 1, 1, 1, 1, 1, 1, 8 and 32 probes in      5%      4.8      8.00
+                              turn, packed
+``rate_single_probe``         sixteen children of one probe                               0%      1        4.00
+============================  ==========================================================  ======  =======  =======
 
-The specified rate also needs the lanes of each child kept together and
-sizes spread as in the specified workloads. In ``rate_alternating_full``
-every lane is a run of its own, so a slice returns every hit of a full
-image. ``rate_uneven_sizes`` and ``rate_geometric_4`` average 4.8 and 4
-probes, but one bundle in three of ``rate_uneven_sizes`` starts nine
-children, and geometric sizes put many small children in one bundle.
+The workloads of five, six and eight children and the packed children of
+2 and 3 probes start five to eight children in every bundle, and
+``rate_mixed_1_3`` starts up to 16. One bundle in three of
+``rate_uneven_sizes`` starts nine children, and geometric sizes put many
+small children in one bundle. In ``rate_alternating_full`` every lane is a
+run of its own, so a slice returns every hit of a full image. The four-children bundles are repeated
+on images of 50% and 100% density, where most of their children are
+decided by a hit.
 
 A bundle of whole children is offered only when the fetcher has a free slot
 for each of them, and it fills all 16 lanes. Packed children fill all 16
 lanes in list order, a child may continue into the next bundle, and the
 fetcher stops issuing a child once its ``kill_slots`` bit has been seen.
-Densities are set to the nearest 1/256. Each workload prints the density
-of its image, its probes, bundles and children started, the cycles with no
-bundle offered and its flit rate beside its figure, so that a rate set by
-the fetcher rather than by the unit can be told apart. At one bundle a
-cycle, single-probe children give 16 results a cycle, twice the eight lanes
-of ``parent_*``, so ``rate_single_probe`` is printed but left out of
-``probes_per_cycle``.
+Densities are set to the nearest 1/256, so 50% sets each bit with a
+probability of exactly one half and 100% sets every bit. Each workload
+prints the density of its image, its probes, bundles and children started,
+the cycles with no bundle offered, the cycles in which the fetcher was short
+of free slots and its flit rate beside its figure, so that a rate set by the
+fetcher rather than by the unit can be told apart. At one bundle a cycle,
+single-probe children give 16 results a cycle, twice the eight lanes of
+``parent_*``, so ``rate_single_probe`` is printed but neither specified nor
+counted in ``probes_per_cycle``.
 
-The run fails when a specified workload is below 12 probes a cycle. A
-workload outside the specified rate prints a line that says so and fails
-nothing, and one line lists those of them that are below 12.
+The run fails when any workload but ``rate_single_probe`` is below 12
+probes a cycle, and the failure lists every such workload.
 ``FIGURE probes_per_cycle``, the figure of the sign-off goal, is the lowest
-rate over all workloads but ``rate_single_probe``, specified or not.
+rate over the same workloads.
+
+With this bench the RTL of commit 69a6882 fails the run on the eleven
+workloads below 12 in the table. Every window gathered 1.000 dense flits a
+cycle. In ``rate_mixed_1_3`` the fetcher was short of free slots in 430 of
+the 800 cycles, because a slot stays busy until its ``kill_closed`` pulse,
+so its bundles held 10.72 lanes on average. In ``rate_single_probe`` it
+offered no bundle in 600 cycles for the same reason. No other workload was
+short of slots.
 
 2.2 Other tests
 ---------------

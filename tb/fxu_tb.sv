@@ -322,6 +322,7 @@ module fxu_tb;
   longint                  children_started;
   longint                  bundles_refused;
   longint                  bundles_idle;
+  longint                  slots_exhausted;
   int                      refused_run;
   int                      refused_longest;
   longint                  flits_accepted;
@@ -994,6 +995,7 @@ module fxu_tb;
     if (generator_whole && free_slot_count() < generator_active) begin
       bundle.lane_valid = '0;
       bundle.level_end  = 0;
+      slots_exhausted++;
       return 0;
     end
 
@@ -1003,7 +1005,10 @@ module fxu_tb;
     while (issue_order.size() < generator_active && children_q.size() > 0 &&
            children_q[0].level == generator_level && !(generator_fill && pending_probes() >= LANES)) begin
       slot = free_slot();
-      if (slot < 0) break;
+      if (slot < 0) begin
+        slots_exhausted++;
+        break;
+      end
       start_child(slot, children_q.pop_front());
     end
 
@@ -1615,8 +1620,9 @@ module fxu_tb;
     endfunction
 
     // Two children on alternating lanes that all hit in one slice. Every
-    // lane is a run of its own, so the slice returns sixteen hits in eight
-    // beats, twice the hub's return entries.
+    // lane is a run of its own, so the slice returns sixteen hits in
+    // LANES / RETURN_HITS beats, eight against the hub's four return entries
+    // when a beat carries two hits.
     static function void push_alternate_hits(int frontier, int slice);
       bundle_t                 bundle = '0;
       logic [VERTEX_WIDTH-1:0] child [2];
@@ -2053,7 +2059,6 @@ module fxu_tb;
   real   flit_worst;
   string rate_worst_name;
   string rate_below;
-  string rate_below_outside;
 
   // One level probed at full rate while the next frontier streams in at one
   // dense flit a cycle. The chip's own last flit of that frontier is sent
@@ -2062,12 +2067,11 @@ module fxu_tb;
   // bundles of split children, whose lanes alternate in OFFER_ALTERNATE.
   // The packed forms fill lanes in list order with children of fewest to
   // most probes, of UNEVEN_SIZES in turn, or of geometric sizes of at least
-  // fewest probes and a mean of most. The rate of section 4.5 is specified
-  // only for children of four probes or more on average, each on adjacent
-  // lanes, with sizes spread as in the specified workloads. A workload
-  // outside that is measured but fails nothing.
+  // fewest probes and a mean of most. The rate of section 4.5 holds for any
+  // split whose results fit the 8 lanes of parent_*. Only single-probe
+  // children break that, so their workload is measured but not specified.
   task automatic rate_level(input string name, input offer_t form, input int split, input int fewest, input int most,
-                            input bit counted, input bit specified, input int next_percent);
+                            input bit specified, input int next_percent);
     int     level = levels_ended;
     int     waited;
     int     size;
@@ -2081,6 +2085,7 @@ module fxu_tb;
     longint start_children;
     longint start_flits;
     longint start_idle;
+    longint start_exhausted;
     longint lanes;
     longint bundles;
     longint children;
@@ -2148,12 +2153,13 @@ module fxu_tb;
     wait_cycles(RATE_WARMUP);
 
     // window
-    start_cycle    = cycle;
-    start_lanes    = lanes_accepted;
-    start_bundles  = bundles_accepted;
-    start_children = children_started;
-    start_flits    = flits_accepted;
-    start_idle     = bundles_idle;
+    start_cycle     = cycle;
+    start_lanes     = lanes_accepted;
+    start_bundles   = bundles_accepted;
+    start_children  = children_started;
+    start_flits     = flits_accepted;
+    start_idle      = bundles_idle;
+    start_exhausted = slots_exhausted;
     wait_cycles(RATE_WINDOW);
     lanes     = lanes_accepted - start_lanes;
     bundles   = bundles_accepted - start_bundles;
@@ -2165,10 +2171,10 @@ module fxu_tb;
     $display("  %0s: %0s, image %0.1f%% ones, %0d probes in %0d bundles (%0.2f lanes each) over %0d cycles,",
              name, offer, 100.0 * real'(ones) / real'(WORDS * FLIT_WIDTH), lanes, bundles,
              bundles > 0 ? real'(lanes) / real'(bundles) : 0.0, cycle - start_cycle);
-    $display("  %0s: %0d children started (%0.2f a bundle), %0d cycles with no bundle offered, %0.3f dense flits a cycle",
-             name, children, bundles > 0 ? real'(children) / real'(bundles) : 0.0, bundles_idle - start_idle, flit_rate);
-    if (!counted) $display("  %0s: more results a cycle than the 8 lanes of parent_* carry, so left out of probes_per_cycle", name);
-    if (!specified) $display("  %0s: outside the conditions of the specified rate (section 4.5), so it fails nothing", name);
+    $display("  %0s: %0d children started (%0.2f a bundle), %0d cycles with no bundle offered, %0d short of free slots, %0.3f dense flits a cycle",
+             name, children, bundles > 0 ? real'(children) / real'(bundles) : 0.0, bundles_idle - start_idle,
+             slots_exhausted - start_exhausted, flit_rate);
+    if (!specified) $display("  %0s: more results a cycle than the 8 lanes of parent_* carry, so left out of probes_per_cycle", name);
     $display("FIGURE rate_%0s %0.2f", name, rate);
     if (children_q.size() == 0) fail({"bench: the fetcher ran out of children in the window of ", name});
     if (flit_rate < MIN_FLIT_RATE)
@@ -2176,14 +2182,12 @@ module fxu_tb;
 
     // worst figures and the workloads below the rate
     if (flit_rate < flit_worst) flit_worst = flit_rate;
-    if (counted && rate < rate_worst) begin
+    if (specified && rate < rate_worst) begin
       rate_worst      = rate;
       rate_worst_name = name;
     end
     entry = $sformatf("%0s (%0.2f)", name, rate);
-    if (rate < MIN_PROBE_RATE && specified)  rate_below = {rate_below, rate_below == "" ? "" : ", ", entry};
-    if (rate < MIN_PROBE_RATE && !specified)
-      rate_below_outside = {rate_below_outside, rate_below_outside == "" ? "" : ", ", entry};
+    if (specified && rate < MIN_PROBE_RATE) rate_below = {rate_below, rate_below == "" ? "" : ", ", entry};
 
     // level end once the started children are issued
     children_q.delete();
@@ -2205,7 +2209,6 @@ module fxu_tb;
     flit_worst         = 1.0e9;
     rate_worst_name    = "";
     rate_below         = "";
-    rate_below_outside = "";
 
     // frontier 0 empty, dense from every source
     stimulus::plan_image(0, 0);
@@ -2214,32 +2217,33 @@ module fxu_tb;
 
     // workloads, each on the frontier that the one before it gathered
     // The last argument is the density in percent of that next frontier.
-    //         name                form             split  probes  counted  specified  next
-    rate_level("four_children",    OFFER_WHOLE,     4,     0, 0,   1,       1,         0);
-    rate_level("three_children",   OFFER_WHOLE,     3,     0, 0,   1,       1,         0);
-    rate_level("two_children",     OFFER_WHOLE,     2,     0, 0,   1,       1,         5);
-    rate_level("mixed_1_8",        OFFER_RANGE,     0,     1, 8,   1,       1,         25);
-    rate_level("mixed_1_16",       OFFER_RANGE,     0,     1, 16,  1,       1,         50);
-    rate_level("mixed_1_16_half",  OFFER_RANGE,     0,     1, 16,  1,       1,         50);
-    rate_level("dense_half",       OFFER_RANGE,     0,     8, 64,  1,       1,         30);
-    rate_level("dense_30",         OFFER_RANGE,     0,     8, 64,  1,       1,         100);
-    rate_level("dense_full",       OFFER_RANGE,     0,     8, 64,  1,       1,         0);
-    rate_level("five_children",    OFFER_WHOLE,     5,     0, 0,   1,       0,         0);
-    rate_level("six_children",     OFFER_WHOLE,     6,     0, 0,   1,       0,         0);
-    rate_level("eight_children",   OFFER_WHOLE,     8,     0, 0,   1,       0,         0);
-    rate_level("mixed_1_3",        OFFER_RANGE,     0,     1, 3,   1,       0,         0);
-    rate_level("packed_2",         OFFER_RANGE,     0,     2, 2,   1,       0,         25);
-    rate_level("geometric_4",      OFFER_GEOMETRIC, 0,     1, 4,   1,       0,         100);
-    rate_level("alternating_full", OFFER_ALTERNATE, 2,     0, 0,   1,       0,         5);
-    rate_level("uneven_sizes",     OFFER_UNEVEN,    0,     0, 0,   1,       0,         0);
-    rate_level("single_probe",     OFFER_WHOLE,     16,    0, 0,   0,       0,         25);
+    //         name                  form             split  probes  specified  next
+    rate_level("four_children",      OFFER_WHOLE,     4,     0, 0,   1,         0);
+    rate_level("three_children",     OFFER_WHOLE,     3,     0, 0,   1,         0);
+    rate_level("two_children",       OFFER_WHOLE,     2,     0, 0,   1,         5);
+    rate_level("mixed_1_8",          OFFER_RANGE,     0,     1, 8,   1,         25);
+    rate_level("mixed_1_16",         OFFER_RANGE,     0,     1, 16,  1,         50);
+    rate_level("mixed_1_16_half",    OFFER_RANGE,     0,     1, 16,  1,         50);
+    rate_level("four_children_half", OFFER_WHOLE,     4,     0, 0,   1,         50);
+    rate_level("dense_half",         OFFER_RANGE,     0,     8, 64,  1,         30);
+    rate_level("dense_30",           OFFER_RANGE,     0,     8, 64,  1,         100);
+    rate_level("dense_full",         OFFER_RANGE,     0,     8, 64,  1,         100);
+    rate_level("four_children_full", OFFER_WHOLE,     4,     0, 0,   1,         0);
+    rate_level("five_children",      OFFER_WHOLE,     5,     0, 0,   1,         0);
+    rate_level("six_children",       OFFER_WHOLE,     6,     0, 0,   1,         0);
+    rate_level("eight_children",     OFFER_WHOLE,     8,     0, 0,   1,         0);
+    rate_level("mixed_1_3",          OFFER_RANGE,     0,     1, 3,   1,         0);
+    rate_level("packed_3",           OFFER_RANGE,     0,     3, 3,   1,         0);
+    rate_level("packed_2",           OFFER_RANGE,     0,     2, 2,   1,         25);
+    rate_level("geometric_4",        OFFER_GEOMETRIC, 0,     1, 4,   1,         100);
+    rate_level("alternating_full",   OFFER_ALTERNATE, 2,     0, 0,   1,         5);
+    rate_level("uneven_sizes",       OFFER_UNEVEN,    0,     0, 0,   1,         0);
+    rate_level("single_probe",       OFFER_WHOLE,     16,    0, 0,   0,         25);
 
     // figures and the pass rule
     $display("FIGURE dense_flits_per_cycle %0.3f", flit_worst);
     $display("  probes_per_cycle: lowest rate from %0s", rate_worst_name);
     $display("FIGURE probes_per_cycle %0.2f", rate_worst);
-    $display("  below %0.1f probes per cycle outside the specified rate: %0s", MIN_PROBE_RATE,
-             rate_below_outside == "" ? "none" : rate_below_outside);
     if (rate_below != "")
       fail($sformatf("sustained rate below %0.1f probes per cycle on %0s", MIN_PROBE_RATE, rate_below));
 
@@ -2814,11 +2818,11 @@ module fxu_tb;
   endtask
 
   // The held bundle closes size slots in two beats, lane 0 among them.
-  // Without a port, the reusing bundle takes up to four slots of the second
-  // beat on ports rotated by turn. With one, it is offered two cycles after
-  // the kill, once the held bundle has left the packer, and takes the slot of
-  // lane 0, which the first beat has already read, on that port beside fresh
-  // slots, with a single hit behind it.
+  // Without a port, the reusing bundle takes up to CHILD_PORTS slots of the
+  // second beat on ports rotated by turn. With one, it is offered two cycles
+  // after the kill, once the held bundle has left the packer, and takes the
+  // slot of lane 0, which the first beat has already read, on that port
+  // beside fresh slots, with a single hit behind it.
   task automatic two_beat_round(int frontier, int size, int turn, int offset, int port);
     bundle_t                 held   = '0;
     bundle_t                 reuser = '0;
@@ -2853,7 +2857,7 @@ module fxu_tb;
 
     // reusing bundle
     if (port < 0) begin
-      for (int k = 0; k < 4 && k < second.size(); k++) begin
+      for (int k = 0; k < CHILD_PORTS && k < second.size(); k++) begin
         other = second[(k + turn) % second.size()];
         stimulus::set_lane(reuser, k, slots[other], stimulus::lane_vertex(frontier, chance(50), k, turn + 1),
                            stimulus::other_child(children[other]), 1, 1);
@@ -2884,7 +2888,7 @@ module fxu_tb;
 
   // Five single results and the first beat of the held bundle fill the pair
   // queue while parent_ready is low, so that its second beat waits for a
-  // credit. The reusing bundle takes four slots of that beat.
+  // credit. The reusing bundle takes a slot of that beat on each write port.
   task automatic credit_round(int frontier, int turn, int offset);
     bundle_t                 single;
     bundle_t                 held   = '0;
@@ -2892,6 +2896,7 @@ module fxu_tb;
     int                      slots [LANES];
     logic [VERTEX_WIDTH-1:0] children [LANES];
     int                      lane;
+    int                      step = RESULT_LANES > CHILD_PORTS ? RESULT_LANES / CHILD_PORTS : 1;
     fill_slot_pool();
     parent_ready_rate = 0;
 
@@ -2910,8 +2915,8 @@ module fxu_tb;
     end
 
     // reusing bundle
-    for (int port = 0; port < 4; port++) begin
-      lane = RESULT_LANES + (2 * port + turn) % RESULT_LANES;
+    for (int port = 0; port < CHILD_PORTS && port < RESULT_LANES; port++) begin
+      lane = RESULT_LANES + (step * port + turn) % RESULT_LANES;
       stimulus::set_lane(reuser, port, slots[lane], stimulus::lane_vertex(frontier, chance(50), port, turn + 1),
                          stimulus::other_child(children[lane]), 1, 1);
     end
@@ -2997,6 +3002,11 @@ module fxu_tb;
   // the second starts gap cycles after the first. A bundle is timed on the
   // close of its chain's previous bundle only while that close is still to
   // come, because a timed bundle waits for the pulse.
+  //
+  // A wide bundle starts more children than there are write ports, up to a
+  // full bundle. One of more than RESULT_LANES children leaves in two beats,
+  // so the packer still holds it when the next bundle of its chain writes
+  // into its slots.
   task automatic sparse_reuse_round(int frontier, int gap, int offset, bit wide, int bundles);
     bundle_t bundle;
     int      chain_slots [2][$];
@@ -3012,7 +3022,7 @@ module fxu_tb;
 
     for (int k = 0; k < bundles; k++) begin
       chain  = k % 2;
-      number = wide ? CHILD_PORTS + 1 + urand(CHILD_PORTS) : CHILD_PORTS;
+      number = wide ? CHILD_PORTS + 1 + urand(LANES - CHILD_PORTS) : CHILD_PORTS;
       pick_lanes(number, lanes);
       slots.delete();
       foreach (lanes[r]) slots.push_back(r < chain_slots[chain].size() ? chain_slots[chain][r] : slot_pool.pop_front());
@@ -3053,13 +3063,13 @@ module fxu_tb;
     write_rounds[0]++;
   endtask
 
-  // The held bundle closes sixteen slots in two beats. With credit set, five
-  // single results and its first beat fill the pair queue while parent_ready
-  // is low, and its second beat waits for a credit until stall cycles after
-  // the reusing bundle is taken. The reusing bundle starts size children,
-  // and those of pick group group take slots of the second beat on ports
-  // rotated by turn. The followers take the held bundle's other slots beside
-  // fresh ones.
+  // The held bundle closes sixteen slots in two beats, so the packer holds
+  // it for its second beat. With credit set, five single results and its
+  // first beat fill the pair queue while parent_ready is low, and its second
+  // beat waits for a credit until stall cycles after the reusing bundle is
+  // taken. The reusing bundle starts size children, and those of pick group
+  // group take slots of the second beat on ports rotated by turn. The
+  // followers take the held bundle's other slots beside fresh ones.
   task automatic held_write_round(int frontier, int size, int group, int turn, int offset, int followers, bit credit,
                                   int stall);
     bundle_t                 single;
@@ -3075,6 +3085,7 @@ module fxu_tb;
     int                      lane;
     int                      slot;
     int                      number;
+    int                      step = RESULT_LANES > CHILD_PORTS ? RESULT_LANES / CHILD_PORTS : 1;
     fill_slot_pool();
     singles = credit ? PAIR_QUEUE_DEPTH - 1 : 0;
     if (credit) parent_ready_rate = 0;
@@ -3099,7 +3110,7 @@ module fxu_tb;
     pick_lanes(size, lanes);
     foreach (lanes[r]) begin
       if (r / CHILD_PORTS == group) begin
-        lane        = RESULT_LANES + (2 * (r % CHILD_PORTS) + turn) % RESULT_LANES;
+        lane        = RESULT_LANES + (step * (r % CHILD_PORTS) + turn) % RESULT_LANES;
         taken[lane] = 1;
         stimulus::set_lane(reuser, lanes[r], slots[lane], stimulus::lane_vertex(frontier, chance(50), lanes[r], turn + 1),
                            stimulus::other_child(children[lane]), 1, 1);
@@ -3158,12 +3169,12 @@ module fxu_tb;
       end
     end
 
-    // four children waiting behind a second beat without a credit
+    // one pick group waiting behind a second beat without a credit
     for (int turn = 0; turn < 4; turn++) begin
       for (int offset = 0; offset < 3; offset++) held_write_round(frontier, CHILD_PORTS, 0, turn, offset, 1 + (turn + offset) % 3, 1, 12);
     end
 
-    // more than four children, the held slots in each pick group
+    // more children than write ports, the held slots in each pick group
     for (int size = CHILD_PORTS + 1; size <= LANES; size++) begin
       for (int group = 0; group * CHILD_PORTS < size; group++)
         held_write_round(frontier, size, group, (size + group) % 4, (size + group) % 3, 1, 1, size % 2 == 0 ? 12 : 4);
@@ -3174,8 +3185,8 @@ module fxu_tb;
       fail($sformatf("child write rounds: %0d results checked, %0d due", results_checked - checked, write_results));
     $display("  child writes: %0d sparse rounds of %0d bundles, %0d of them closed after cycle %0d", write_rounds[0], write_bundles,
              write_late, KILL_LATENCY);
-    $display("  child writes: %0d rounds of four and %0d rounds of more children behind a held bundle, %0d results checked",
-             write_rounds[1], write_rounds[2], results_checked - checked);
+    $display("  child writes: %0d rounds of %0d and %0d rounds of more children behind a held bundle, %0d results checked",
+             write_rounds[1], CHILD_PORTS, write_rounds[2], results_checked - checked);
   endtask
 
   task automatic test_slots();
@@ -4079,6 +4090,7 @@ module fxu_tb;
     children_started = 0;
     bundles_refused  = 0;
     bundles_idle     = 0;
+    slots_exhausted  = 0;
     refused_run      = 0;
     refused_longest  = 0;
     flits_accepted   = 0;
