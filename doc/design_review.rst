@@ -100,7 +100,7 @@ the following table. Bench runs are named by their plusargs.
    * - 13
      - With every lane's vertex kept at the hub for the whole window, the first synthesis put the top at 80,079 cells against a planned 32,000.
      - High
-     - The bundle FIFO keeps only slots and flags, and each slice returns the in-slice positions of up to two hit lanes a beat, with more beats for more hits.
+     - The bundle FIFO keeps only slots and flags, and each slice returns the in-slice positions of up to four hit lanes a beat, with more beats for more hits.
      - ``+test=slots`` (three or more hits in one slice), cell count of the top
    * - 14
      - A sparse message whose vertex is not owned by the flit's source would be merged into a bank whose sources are already complete.
@@ -146,12 +146,12 @@ the following table. Bench runs are named by their plusargs.
      - With lane buffer credits for two bundles, a credit loop of three cycles would limit the hub to 10.7 probes a cycle.
      - Medium
      - The lane buffer holds three bundles (specification, section 9.2), which allows one bundle a cycle.
-     - ``+test=spread`` (outside the sign-off runs), bundles without bank conflicts. Fails: 13.73 probes a cycle against at least 15, so the rate of 16 that three credits allow is not reached, because the pair queue's six credits serve a credit loop of seven cycles and each bundle commits a beat (specification, section 9.2). The case itself (10.7 from two credits) does not hold.
+     - ``+test=spread`` (outside the sign-off runs), bundles without bank conflicts. Passes: 16.00 probes a cycle, every bundle taken. The case itself (10.7 from two credits) does not hold.
    * - 23
      - The plan gave the hub four return entries a slice and no flow control on the return path. A slice ahead of the others, or a bundle that needs more beats than four in one slice (16 lanes in one slice, two children alternating, every probe a hit), would overflow them or deadlock.
      - High
      - None in the design: each slice sends a beat only with one of the hub's return credits, and the hub takes a slice's earlier beats at once. The plan now says so (specification, section 4.1).
-     - ``+test=slots``, bundles of 16 lanes to one slice with 16 runs, all hits, ``parent_ready`` high and then low for 300 cycles: eight beats a bundle from a slice, no result lost, no hang. Passes.
+     - ``+test=slots``, bundles of 16 lanes to one slice with 16 runs, all hits, ``parent_ready`` high and then low for 300 cycles: four beats a bundle from a slice, no result lost, no hang. Passes.
    * - 24
      - The plan let a bundle commit in the cycle in which a later beat of the bundle before it takes its credit, which would put more than eight results behind the pair register, and a slot reused at once would get its new child before the old result read it.
      - High
@@ -160,8 +160,8 @@ the following table. Bench runs are named by their plusargs.
    * - 25
      - The rate statement "children of four probes or more on average" does not give 12: sizes 1 x 8, 8, 32 repeating (mean 4.8) start nine children in one bundle, geometric sizes of mean 4 start more than four in a third of the bundles, and two children on alternating lanes make every lane a run of its own.
      - Medium
-     - The statement is narrowed to packed children whose sizes spread as in the specified workloads (section 4.5). The three cases are listed as misses.
-     - ``+test=workload``: ``rate_uneven_sizes`` 8.02, ``rate_geometric_4`` 11.26, ``rate_alternating_full`` 6.84, outside the specified rate and counted in ``probes_per_cycle``.
+     - Eight child-write ports picked across bundles, four hits a return beat and five return entries, so that the rate holds for any split whose results fit ``parent_*`` (section 4.5).
+     - ``+test=workload``: ``rate_uneven_sizes`` 15.24, ``rate_geometric_4`` 15.25, ``rate_alternating_full`` 12.08, each held to 12. Passes.
    * - 26
      - Section 4.3 put the kill in the commit cycle, which with section 9.2 gives four cycles from kill to ``parent_valid``, against the interface's three.
      - Low

@@ -77,9 +77,9 @@ with no valid lane is legal, and is the usual way to end a level without a
 probe. ``probe_child`` is read only on lanes marked first. ``probe_ready``
 falls once the two-entry input skid is full. The skid fills while the window of
 W = 10 bundles is full, while a slice's lane buffer is out of credit, and
-while the head bundle's child vertices are written, four a cycle, with a write
-into a slot whose result is still to be read held back, so up to W + 2
-bundles are in flight. ``probe_frontier_done`` is low in the cycle after
+while the child vertices of the head bundle and of the one before it are
+written, eight a cycle, with a write into a slot whose result is still to be
+read held back, so up to W + 2 bundles are in flight. ``probe_frontier_done`` is low in the cycle after
 a bundle marked ``probe_level_end`` is accepted.
 
 2.4 Kill

@@ -136,20 +136,22 @@ parity. The hub broadcasts each bundle to all eight slices, and slice s keeps
 the lanes whose vertex has v[8:6] = s. A slice enqueues up to four probes a
 cycle in each bank queue, so a bundle with more than four probes for one bank
 takes extra cycles. A bank serves its queue in bundle order, one read a cycle.
-Each slice returns an entry for every bundle in bundle order, as one or more
-beats. A beat carries up to two hit lanes of the slice, each with its
+Each slice returns an entry, in bundle order, for every bundle that holds a
+lane for it or is marked ``probe_level_end``, as one or more beats. The hub
+keeps with each bundle the set of slices that return it, found from the same
+vertex bits. A beat carries up to four hit lanes of the slice, each with its
 position in the slice (v[18:17], v[16:9] and v[5:0]). The hub marks each
 lane whose slot equals that of the valid lane before it, so that a bundle's
 lanes fall into runs of one slot. A slice returns only the lowest hit of
 each run among its lanes, because a later hit of the run can decide nothing,
-and a bundle takes more beats in a slice only when more than two runs hit
-there. A slice sends a beat only with a credit for one of the hub's four
-return entries for it, and the hub takes a beat that is not the slice's last
-of a bundle at once, so a bundle of more beats than entries passes through.
-The hub keeps each lane's slot
-and flags, and rebuilds the parent vertex from the position and the number of
-the slice that returned it. It retires a bundle once all eight slices have
-returned their last beat of it.
+and a bundle takes more beats in a slice only when more than four runs hit
+there. A slice sends a beat only with a credit for one of the hub's five
+return entries for it. The hub takes a beat that is not the slice's last of
+the bundle it retires next as soon as that beat is at the head of its
+entries. The hub keeps each lane's slot and flags, and rebuilds the parent
+vertex from the position and the number of the slice that returned it. It
+retires a bundle once every slice that returns it has returned its last beat
+of it.
 
 4.2 Slots
 ---------
@@ -180,11 +182,14 @@ protocol is as follows.
 
 Results leave on ``parent_*`` in retirement order, and the results of one
 bundle in the order of the lanes that decided them. Each beat holds up to
-eight results packed from lane 0. A beat may hold results of more than one
-bundle. The bits of ``kill_slots`` and
-``kill_closed`` for a result pulse in the cycle after the hub commits the
-result to the pair queue. The hub commits a result only when the pair queue
-has room, so a full queue stalls retirement and then the probe stream.
+eight results packed from lane 0. A beat may hold results of two bundles,
+because the packer carries up to eight results of a bundle into the next
+beat. The bits of ``kill_slots`` and ``kill_closed`` for a result pulse in
+the cycle after the hub commits its bundle. The packer sends a beat only
+with a pair-queue credit and holds a committed bundle while none is free or
+while more than eight of its results would be left, and no bundle commits
+while one is held, so a full queue stalls retirement and then the probe
+stream.
 
 4.4 Probe path timing
 ---------------------
@@ -216,28 +221,31 @@ paths, should placed timing need it.
 ------------------
 
 The unit sustains at least 12 probes per cycle on uniformly spread vertices
-while one dense flit per cycle is gathered, on a frontier of any density,
-provided that the pair queue is drained, the fetcher offers a full bundle in
-every cycle and has slots to use, it packs the lanes of each child together
-in list order, and its children average four probes or more with sizes
-spread as in the specified rate workloads of the verification plan (section
-2.1.1). Bank queues of ``BANK_QUEUE_DEPTH`` entries and a window of
-W = ``BANK_QUEUE_DEPTH`` + 2 bundles in flight carry the rate.
+while one dense flit per cycle is gathered, on a frontier of any density and
+however the lanes of a bundle are split among children, provided that the
+pair queue is drained, the fetcher offers a full bundle in every cycle and
+has a free slot for each child that it starts, and the results fit the eight
+lanes a cycle of ``parent_*``. At 12 probes per cycle the last condition
+needs children of 1.5 probes or more on average, so bundles of single-probe
+children are outside it.
 
-The hub picks the child vertices of four first lanes a cycle from the input
-skid into a child-write register (``CHILD_PORTS``), which writes them into
-the slot table in the next cycle, and the pair register reads four a cycle.
-A write into a slot whose result is still to be read waits in the register,
-which then takes no new picks and lets no bundle leave the skid. A bundle
-that starts n children therefore holds the input skid for ceil(n/4) cycles,
-and a beat of more than four results takes a second cycle at the pair
-register, so bundles of smaller children are taken at about 8 probes per
-cycle or less. Children whose lanes alternate within a bundle make every
-lane a run of its own, so that on a dense frontier a slice can again have
-more than two hits to return, and the rate falls below 12. Carrying them at 12 would take eight write and
-eight read ports. A bundle that closes more than eight slots needs two
-result beats, and bundles of single-probe children, whose results exceed the
-eight lanes of ``parent_*``, cannot reach 12.
+The sizes that carry the rate are as follows. The hub picks eight first
+lanes a cycle (``CHILD_PORTS``) into a child-write register, which writes
+them into the slot table in the next cycle. The picks run across bundles: a
+bundle leaves the input skid once it is broadcast and the first lanes of the
+bundle before it are picked, and its own first lanes not yet picked wait in
+a rest register. The pair register reads the children of a whole beat in one
+cycle. A slice returns four hits a beat, one for each run of one slot, and
+the hub holds five return entries for each slice. Bank queues of
+``BANK_QUEUE_DEPTH`` entries and a window of W = ``BANK_QUEUE_DEPTH`` + 2
+bundles in flight absorb the bank conflicts of uniformly spread vertices.
+
+A child holds its slot from the acceptance of its first probe to its
+``kill_closed`` pulse, at least 7 cycles and about 10 at full rate, so the 64
+slots carry about 6.4 children a cycle. Children of two probes or fewer on
+average therefore reach 12 only while the fetcher fills every bundle. A
+child write into a slot whose result is still in the packer waits in the
+register, which then takes no new picks and releases no bundle.
 
 5. Levels, completion and clear
 ===============================
@@ -575,10 +583,12 @@ Ring stages, with the west stripe   3 x 2 x 525                  3,150
 Ring select copies                  3 x 8                        24
 Mid-spine stripe register           256 + 13                     269
 Probe input skid                    2 x 770                      1,540
-Bundle FIFO                         10 x 16 x (6 + 3)            1,440
+Bundle FIFO                         10 x (16 x (6 + 3) + 8)      1,520
 Slot table                          64 x 19                      1,216
-Child-write register                4 x (1 + 6 + 19)             104
-Return beats at the hub             8 x 4 x 44                   1,408
+Child-write register                8 x (1 + 6 + 19)             208
+Rest register                       16 x (1 + 6 + 19)            416
+Return beats at the hub             8 x 5 x (1 + 4 x 21)         3,400
+Carried results                     8 x (6 + 1 + 19)             208
 Pair queue                          6 x 8 x 40                   1,920
 Bank queues, per slice              4 x 8 x 19                   608
 Lane buffer, per slice              3 x (16 x 19 + 19)           969
@@ -597,16 +607,19 @@ cycle t + 1 and returns the credit in cycle t + 2, and the hub's registered
 count can use it in cycle t + 3. With two bundles the hub could send only two
 bundles in three cycles.
 
-The pair queue holds six beats against a credit loop of seven cycles. A
-bundle that commits in cycle t takes a credit for its first beat, which
-enters the queue at the east edge at the end of cycle t + 3 and leaves it in
-cycle t + 4. The pop returns the credit through a register at the east edge
+The pair queue holds six beats against a credit loop of six cycles. The
+packer takes a credit for a beat in the cycle t in which it packs it, and the
+beat enters the queue at the east edge at the end of t + 2 and leaves it in
+cycle t + 3. The pop returns the credit through a register at the east edge
 and one at the middle of the spine, so that the hub's registered count can
-use it again in cycle t + 7. Six credits therefore let six bundles that each
-commit a beat retire in seven cycles, 13.7 probes per cycle with full
-bundles, which is above the rate of section 4.5. Every later beat of a
-bundle takes a credit of its own and waits while none is free, and no bundle
-commits in the cycle in which a later beat takes its credit.
+use it again in cycle t + 6. Six credits therefore carry a beat in every
+cycle, and bundles that each send a beat can retire one a cycle.
+
+The hub's return entries serve a credit loop of four cycles. A slice sends
+a beat in cycle t, the hub holds it from t + 2 and pops it in that cycle at
+the earliest, and the credit returns through a register at each end, so
+that the slice can use it again in t + 4. The fifth entry lets a slice run
+a bundle ahead of a hub that waits for another slice.
 
 The window of W = 10 bundles covers the seven cycles from acceptance to the
 kill with three to spare, and each slice keeps the descriptors of W - 2
@@ -659,6 +672,16 @@ the write blocks applied   chained picks, the 16-to-1 select and the
 to it, and the entries'    entry's 4-to-1 select; then -53.2 ps (run 49),
 data selected by its       223 of 277 failing endpoints the entries' data
 loaded ports               behind the write block
+Eight child-write ports    Rate runs below 12 probes per cycle: 8.00 with    Rate record, section 7
+picked across bundles      five to eight children a bundle and with packed
+through a rest register,   children of two or three probes, 6.20 with
+whole-beat reads at the    packed children of 1 to 3 probes, 8.48 with
+pair register, results     four children of four probes on a full image
+carried into the next      and 6.78 on alternating lanes of one, from the
+beat, four hits a return   picks held at E0, the second read cycle, the
+beat, five return entries  beat of each bundle, the extra return beats and
+and returns only from the  the return credits
+slices with a lane
 =========================  ===============================================  ==========================
 
 The copies load the same next value as the register that they copy and are

@@ -340,37 +340,37 @@ lanes of a bundle are split among children, as long as the results fit the
 eight lanes of ``parent_*``. At 12 probes a cycle that is a mean of 1.5
 probes a child or more, so every workload but ``rate_single_probe`` is
 specified. The workloads are given in run order in the following table. The
-last column gives the rate that the run measured with this bench on the RTL
-of commit 69a6882.
+last column gives the rate that the run measures on the current RTL with the
+default seed (probe rate record, section 7).
 
 ============================  ==========================================================  ======  =======  =======
 Figure                        Bundles                                                     Image   Mean     Rate
                                                                                                   probes
 ============================  ==========================================================  ======  =======  =======
-``rate_four_children``        four children of 4 probes, child k on lanes 4k to 4k + 3    0%      4        13.46
-``rate_three_children``       three children of 5, 5 and 6 probes                         0%      5.33     13.54
-``rate_two_children``         two children of 8 probes                                    0%      8        13.52
-``rate_mixed_1_8``            children of 1 to 8 probes, packed                           5%      4.5      12.40
-``rate_mixed_1_16``           children of 1 to 16 probes, packed                          25%     8.5      13.34
-``rate_mixed_1_16_half``      children of 1 to 16 probes, packed                          50%     8.5      13.10
-``rate_four_children_half``   four children of 4 probes, child k on lanes 4k to 4k + 3    50%     4        11.68
-``rate_dense_half``           children of 8 to 64 probes, packed                          50%     36       13.82
-``rate_dense_30``             children of 8 to 64 probes, packed                          30%     36       13.92
-``rate_dense_full``           children of 8 to 64 probes, packed                          100%    36       13.76
-``rate_four_children_full``   four children of 4 probes, child k on lanes 4k to 4k + 3    100%    4        8.48
-``rate_five_children``        five children of 3, 3, 3, 3 and 4 probes                    0%      3.2      8.00
-``rate_six_children``         six children of 2, 3, 3, 2, 3 and 3 probes                  0%      2.67     8.00
-``rate_eight_children``       eight children of 2 probes                                  0%      2        8.00
-``rate_mixed_1_3``            children of 1 to 3 probes, packed                           0%      2        6.20
-``rate_packed_3``             children of 3 probes, packed                                0%      3        8.00
-``rate_packed_2``             children of 2 probes, packed                                0%      2        8.00
-``rate_geometric_4``          children of geometric size, at least 1 and mean 4 probes,   25%     4        11.22
+``rate_four_children``        four children of 4 probes, child k on lanes 4k to 4k + 3    0%      4        15.18
+``rate_three_children``       three children of 5, 5 and 6 probes                         0%      5.33     15.24
+``rate_two_children``         two children of 8 probes                                    0%      8        15.32
+``rate_mixed_1_8``            children of 1 to 8 probes, packed                           5%      4.5      15.32
+``rate_mixed_1_16``           children of 1 to 16 probes, packed                          25%     8.5      15.36
+``rate_mixed_1_16_half``      children of 1 to 16 probes, packed                          50%     8.5      15.22
+``rate_four_children_half``   four children of 4 probes, child k on lanes 4k to 4k + 3    50%     4        15.18
+``rate_dense_half``           children of 8 to 64 probes, packed                          50%     36       15.34
+``rate_dense_30``             children of 8 to 64 probes, packed                          30%     36       15.34
+``rate_dense_full``           children of 8 to 64 probes, packed                          100%    36       15.16
+``rate_four_children_full``   four children of 4 probes, child k on lanes 4k to 4k + 3    100%    4        15.18
+``rate_five_children``        five children of 3, 3, 3, 3 and 4 probes                    0%      3.2      15.20
+``rate_six_children``         six children of 2, 3, 3, 2, 3 and 3 probes                  0%      2.67     14.38
+``rate_eight_children``       eight children of 2 probes                                  0%      2        12.32
+``rate_mixed_1_3``            children of 1 to 3 probes, packed                           0%      2        11.60
+``rate_packed_3``             children of 3 probes, packed                                0%      3        15.12
+``rate_packed_2``             children of 2 probes, packed                                0%      2        12.44
+``rate_geometric_4``          children of geometric size, at least 1 and mean 4 probes,   25%     4        15.25
                               packed
-``rate_alternating_full``     two children of 8 probes, child 0 on the even lanes and     100%    8        6.78
+``rate_alternating_full``     two children of 8 probes, child 0 on the even lanes and     100%    8        12.08
                               child 1 on the odd lanes
-``rate_uneven_sizes``         children of 1, 1, 1, 1, 1, 1, 1, 1, 8 and 32 probes in      5%      4.8      8.00
+``rate_uneven_sizes``         children of 1, 1, 1, 1, 1, 1, 1, 1, 8 and 32 probes in      5%      4.8      15.24
                               turn, packed
-``rate_single_probe``         sixteen children of one probe                               0%      1        4.00
+``rate_single_probe``         sixteen children of one probe                               0%      1        5.32
 ============================  ==========================================================  ======  =======  =======
 
 The workloads of five, six and eight children and the packed children of
@@ -378,9 +378,16 @@ The workloads of five, six and eight children and the packed children of
 ``rate_mixed_1_3`` starts up to 16. One bundle in three of
 ``rate_uneven_sizes`` starts nine children, and geometric sizes put many
 small children in one bundle. In ``rate_alternating_full`` every lane is a
-run of its own, so a slice returns every hit of a full image. The four-children bundles are repeated
-on images of 50% and 100% density, where most of their children are
-decided by a hit.
+run of its own, so a slice returns every hit of a full image. The
+four-children bundles are repeated on images of 50% and 100% density, where
+most of their children are decided by a hit.
+
+Children of two probes or fewer on average are held by the 64 slots. Each
+child keeps its slot for about 10 cycles at full rate, so eight children a
+bundle are taken at about 12.4 probes a cycle, with the fetcher short of
+free slots in 178 to 184 of 800 cycles. Packed children of 1 to 3 probes
+fall below 12, because the fetcher then leaves lanes empty, about 12 of 16
+a bundle, and the unit takes at most one bundle a cycle.
 
 A bundle of whole children is offered only when the fetcher has a free slot
 for each of them, and it fills all 16 lanes. Packed children fill all 16
@@ -401,13 +408,10 @@ probes a cycle, and the failure lists every such workload.
 ``FIGURE probes_per_cycle``, the figure of the sign-off goal, is the lowest
 rate over the same workloads.
 
-With this bench the RTL of commit 69a6882 fails the run on the eleven
-workloads below 12 in the table. Every window gathered 1.000 dense flits a
-cycle. In ``rate_mixed_1_3`` the fetcher was short of free slots in 430 of
-the 800 cycles, because a slot stays busy until its ``kill_closed`` pulse,
-so its bundles held 10.72 lanes on average. In ``rate_single_probe`` it
-offered no bundle in 600 cycles for the same reason. No other workload was
-short of slots.
+The current RTL fails the run on ``rate_mixed_1_3`` alone, which is a
+listed miss. Every window gathers 1.000 dense flits a cycle, and in
+``rate_single_probe`` the fetcher offers no bundle in about 530 of 800
+cycles, for want of free slots.
 
 2.2 Other tests
 ---------------
@@ -441,7 +445,7 @@ run from ``make check`` through the Python tests.
      - ``FIGURE spread_probes_per_cycle`` over 500 cycles after the first
        50, at least 15. Three lane buffer credits allow 16, and two would
        allow 10.7.
-     - The design as it stands (13.73).
+     - The design as it stands (16.00).
    * - Register crossing (``make crossing-test``)
      - ``fxu_top`` with its core inputs idle and a model of ``fxu_sync``
        in place of the RTL one. Each change of a synchronizer input
@@ -521,7 +525,7 @@ outcome on the design as it stands.
    * - 22
      - Lane buffer credits limiting the rate
      - ``+test=spread``
-     - Fail, 13.73 probes a cycle
+     - Pass, 16.00 probes a cycle
 
 The protocol models gave the results in the following table with
 ``make model`` limited to four threads. Times are about three times those of
@@ -575,12 +579,9 @@ in its setup cycle, 11, 11, 11 and 9 times in access cycles 1 to 4 and
 later, and 5 times after it.
 
 In the spread run the fetcher offers a bundle in every cycle of the window,
-and the unit refuses 67 of them in 500 cycles, about one in seven. The lane
-buffer credits alone would refuse none. Each bundle of the run is one child
-of 16 probes without a parent, so each commits a result beat, and the pair
-queue's six credits serve a credit loop of seven cycles. Six bundles are
-therefore taken in seven cycles, 16 x 6/7 = 13.7 probes a cycle
-(specification, section 9.2).
+and the unit takes every one of them. Each bundle is one child of 16 probes
+without a parent and sends a result beat, and the pair queue's six credits
+cover its credit loop of six cycles (specification, section 9.2).
 
 Bundles of 16 single-probe children are also slow. In the root frontiers of
 ``+test=reset_core`` such bundles were taken once in 11 cycles, 22 cycles

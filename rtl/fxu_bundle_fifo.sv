@@ -16,6 +16,7 @@ module fxu_bundle_fifo
   input  logic [LANES*SLOT_WIDTH-1:0] push_slot,
   input  logic [LANES-1:0]            push_first,
   input  logic [LANES-1:0]            push_last,
+  input  logic [SLICES-1:0]           push_slices,
   output logic                        window_ready,
 
   // Head copy
@@ -25,10 +26,11 @@ module fxu_bundle_fifo
   output logic [LANES-1:0]            head_lane_valid,
   output logic [LANES*SLOT_WIDTH-1:0] head_slot,
   output logic [LANES-1:0]            head_first,
-  output logic [LANES-1:0]            head_last
+  output logic [LANES-1:0]            head_last,
+  output logic [SLICES-1:0]           head_slices
 );
 
-  localparam int INFO_WIDTH  = LANES * (SLOT_WIDTH + 3);
+  localparam int INFO_WIDTH  = LANES * (SLOT_WIDTH + 3) + SLICES;
   localparam int COUNT_WIDTH = $clog2(WINDOW + 1);
 
   logic [WINDOW-1:0][INFO_WIDTH-1:0] info_select;
@@ -54,7 +56,7 @@ module fxu_bundle_fifo
     );
 
     always_ff @(posedge entry_clk) begin
-      info <= {push_lane_valid, push_first, push_last, push_slot};
+      info <= {push_slices, push_lane_valid, push_first, push_last, push_slot};
     end
 
     assign info_select[e] = {INFO_WIDTH{head_next[e]}} & info;
@@ -81,7 +83,7 @@ module fxu_bundle_fifo
       head_entry   <= head_next;
       waiting      <= waiting_next;
       head_valid   <= waiting_next != '0;
-      head_recent  <= (waiting_next == COUNT_WIDTH'(1)) | (waiting_next == COUNT_WIDTH'(2));
+      head_recent  <= (waiting_next != '0) & (waiting_next <= COUNT_WIDTH'(3));
       window_ready <= waiting_next != COUNT_WIDTH'(WINDOW);
     end
   end
@@ -100,7 +102,7 @@ module fxu_bundle_fifo
   end
 
   always_ff @(posedge clk) begin
-    {head_lane_valid, head_first, head_last, head_slot} <= head_read;
+    {head_slices, head_lane_valid, head_first, head_last, head_slot} <= head_read;
   end
 
 endmodule

@@ -10,6 +10,9 @@ module fxu_hit_merge
   input  logic                                         reset,
   input  logic                                         scan_en,
 
+  // Slices that return the head bundle
+  input  logic [SLICES-1:0]                            head_used,
+
   // Return heads
   input  logic [SLICES-1:0]                            head_valid,
   input  logic [SLICES-1:0]                            head_last,
@@ -55,7 +58,7 @@ module fxu_hit_merge
 
       always_comb begin
         for (int i = 0; i < LANES; i++) begin
-          listed[SOURCE][i] = head_valid[s] & head_lane_valid[SOURCE] & (lane == LANE_WIDTH'(i));
+          listed[SOURCE][i] = head_used[s] & head_valid[s] & head_lane_valid[SOURCE] & (lane == LANE_WIDTH'(i));
         end
       end
 
@@ -67,10 +70,12 @@ module fxu_hit_merge
   // Hit mask
   // ==========================================================================
   // A beat that does not end its slice's entry is taken at once; the bundle
-  // retires when every head is a last beat.
-  assign all_last = &(head_valid & head_last);
-  assign absorb   = head_valid & ~head_last & {SLICES{~hold}};
-  assign head_pop = absorb | {SLICES{commit}};
+  // retires when the head of every slice that returns it is a last beat. A
+  // slice without a lane of the bundle returns nothing for it, and its head
+  // belongs to a later bundle.
+  assign all_last = &(~head_used | (head_valid & head_last));
+  assign absorb   = head_used & head_valid & ~head_last & {SLICES{~hold}};
+  assign head_pop = absorb | (head_used & {SLICES{commit}});
 
   always_comb begin
     head_hit     = '0;

@@ -151,7 +151,9 @@ module fxu_lane_decode
     end
   end
 
-  assign descriptor_push      = capture_arrived;
+  // A bundle without a lane in the slice is returned only when it ends a
+  // level, and the hub expects no beat of it otherwise
+  assign descriptor_push      = capture_arrived & ((|capture_kept) | capture_level_end);
   assign descriptor_parity    = capture_parity;
   assign descriptor_level_end = capture_level_end;
   assign descriptor_continue  = capture_continue;

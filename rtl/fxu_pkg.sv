@@ -33,10 +33,10 @@ package fxu_pkg;
   localparam int SLOTS        = 64;
   localparam int SLOT_WIDTH   = 6;
   localparam int RESULT_LANES = 8;
-  localparam int CHILD_PORTS  = 4;
+  localparam int CHILD_PORTS  = 8;
 
-  // Return beat: up to two hit lanes with their in-slice positions
-  localparam int RETURN_HITS    = 2;
+  // Return beat: up to four hit lanes with their in-slice positions
+  localparam int RETURN_HITS    = 4;
   localparam int POSITION_WIDTH = 16;
 
   // Smallest accepted depth: the design still comes out above 176,000 cells
@@ -44,7 +44,7 @@ package fxu_pkg;
 
   localparam int WINDOW            = BANK_QUEUE_DEPTH + 2;
   localparam int LANE_BUFFER_DEPTH = 3;
-  localparam int RETURN_DEPTH      = 4;
+  localparam int RETURN_DEPTH      = 5;
   localparam int PAIR_QUEUE_DEPTH  = 6;
 
   // ==========================================================================

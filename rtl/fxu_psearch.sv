@@ -16,6 +16,7 @@ module fxu_psearch
   input  logic [LANES*SLOT_WIDTH-1:0]                  bundle_slot,
   input  logic [LANES-1:0]                             bundle_first,
   input  logic [LANES-1:0]                             bundle_last,
+  input  logic [SLICES-1:0]                            bundle_slices,
   output logic                                         window_ready,
 
   // Slot table child writes
@@ -47,8 +48,6 @@ module fxu_psearch
 );
 
   localparam int CREDIT_WIDTH = $clog2(PAIR_QUEUE_DEPTH + 1);
-  localparam int READ_PORTS   = RESULT_LANES / 2;
-  localparam int HALF_CHILD   = READ_PORTS * VERTEX_WIDTH;
 
   logic                                         head_valid;
   logic                                         head_recent;
@@ -56,6 +55,7 @@ module fxu_psearch
   logic [LANES*SLOT_WIDTH-1:0]                  head_slot;
   logic [LANES-1:0]                             head_first;
   logic [LANES-1:0]                             head_last;
+  logic [SLICES-1:0]                            head_slices;
   logic [SLICES-1:0]                            return_valid;
   logic [SLICES-1:0]                            return_last;
   logic [SLICES*RETURN_HITS-1:0]                  return_lane_valid;
@@ -70,30 +70,22 @@ module fxu_psearch
   logic [LANES-1:0]                             decide;
   logic [LANES-1:0]                             found;
   logic                                         hold;
-  logic                                         credit_return;
-  logic                                         credit_taken;
+  logic                                         beat_taken;
   logic [CREDIT_WIDTH-1:0]                      pair_credit;
-  logic [CREDIT_WIDTH-1:0]                      pair_credit_next;
-  logic                                         pair_credit_ready;
   logic                                         queue_credit;
   logic                                         spine_credit;
   logic [RESULT_LANES-1:0]                      beat_valid;
   logic [RESULT_LANES*SLOT_WIDTH-1:0]           beat_slot;
   logic [RESULT_LANES-1:0]                      beat_found;
   logic [RESULT_LANES*VERTEX_WIDTH-1:0]         beat_parent;
-  logic                                         pack_write_hold;
   logic [LANES-1:0]                             held_decide;
   logic [LANES*SLOT_WIDTH-1:0]                  held_slot;
-  logic                                         wide_beat;
-  logic                                         second_half;
-  logic                                         pair_busy;
-  logic [READ_PORTS*SLOT_WIDTH-1:0]             read_slot;
-  logic [HALF_CHILD-1:0]                        read_child;
-  logic                                         low_clk;
-  logic                                         high_clk;
+  logic [RESULT_LANES-1:0]                      carry_valid;
+  logic [RESULT_LANES*SLOT_WIDTH-1:0]           carry_slot;
+  logic [RESULT_LANES*VERTEX_WIDTH-1:0]         read_child;
+  logic                                         pair_clk;
   logic [RESULT_LANES-1:0]                      pair_valid;
-  logic [HALF_CHILD-1:0]                        pair_child_low;
-  logic [HALF_CHILD-1:0]                        pair_child_high;
+  logic [RESULT_LANES*VERTEX_WIDTH-1:0]         pair_child;
   logic [RESULT_LANES*VERTEX_WIDTH-1:0]         pair_vertex;
   logic [RESULT_LANES-1:0]                      pair_found;
 
@@ -109,6 +101,7 @@ module fxu_psearch
     .push_slot       (bundle_slot),
     .push_first      (bundle_first),
     .push_last       (bundle_last),
+    .push_slices     (bundle_slices),
     .window_ready    (window_ready),
     .pop             (commit),
     .head_valid      (head_valid),
@@ -116,12 +109,13 @@ module fxu_psearch
     .head_lane_valid (head_lane_valid),
     .head_slot       (head_slot),
     .head_first      (head_first),
-    .head_last       (head_last)
+    .head_last       (head_last),
+    .head_slices     (head_slices)
   );
 
   fxu_slot_table #(
     .WRITE_PORTS (CHILD_PORTS),
-    .READ_PORTS  (READ_PORTS)
+    .READ_PORTS  (RESULT_LANES)
   ) u_slot_table (
     .clk          (clk),
     .scan_en      (scan_en),
@@ -129,7 +123,7 @@ module fxu_psearch
     .write_loaded (child_write_loaded),
     .write_slot   (child_write_slot),
     .write_child  (child_write_vertex),
-    .read_slot    (read_slot),
+    .read_slot    (beat_slot),
     .read_child   (read_child)
   );
 
@@ -159,6 +153,7 @@ module fxu_psearch
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
+    .head_used       (head_slices),
     .head_valid      (return_valid),
     .head_last       (return_last),
     .head_lane_valid (return_lane_valid),
@@ -183,23 +178,18 @@ module fxu_psearch
   // ==========================================================================
   // Retirement
   // ==========================================================================
-  // Every commit takes one pair-queue credit for its first beat. A bundle
-  // whose children may still be on their way into the slot table waits, so
-  // that its results read them: the child writes still pending belong to one
-  // of the two newest bundles in the window, or to one not yet in it.
-  assign commit = head_valid & all_last & pair_credit_ready & ~hold
-                & ~(child_pending & head_recent);
+  // A bundle whose children may still be on their way into the slot table
+  // waits, so that its results read them: the child writes still pending
+  // belong to the three newest bundles in the window, or to ones not yet in
+  // it.
+  assign commit = head_valid & all_last & ~hold & ~(child_pending & head_recent);
 
-  assign pair_credit_next = pair_credit - CREDIT_WIDTH'(commit) - CREDIT_WIDTH'(credit_taken)
-                          + CREDIT_WIDTH'(credit_return) + CREDIT_WIDTH'(spine_credit);
-
+  // Every beat takes one pair-queue credit
   always_ff @(posedge clk) begin
     if (reset) begin
-      pair_credit       <= CREDIT_WIDTH'(PAIR_QUEUE_DEPTH);
-      pair_credit_ready <= 1'b0;
+      pair_credit <= CREDIT_WIDTH'(PAIR_QUEUE_DEPTH);
     end else begin
-      pair_credit       <= pair_credit_next;
-      pair_credit_ready <= pair_credit_next != '0;
+      pair_credit <= pair_credit - CREDIT_WIDTH'(beat_taken) + CREDIT_WIDTH'(spine_credit);
     end
   end
 
@@ -234,14 +224,13 @@ module fxu_psearch
     .commit_decide    (decide),
     .commit_found     (found),
     .commit_slot      (head_slot),
-    .stall            (pair_busy),
     .hold             (hold),
-    .child_write_hold (pack_write_hold),
     .held_decide      (held_decide),
     .held_slot        (held_slot),
+    .carry_valid      (carry_valid),
+    .carry_slot       (carry_slot),
     .beat_credit      (pair_credit != '0),
-    .credit_return    (credit_return),
-    .credit_taken     (credit_taken),
+    .beat_taken       (beat_taken),
     .lane_parent      (lane_parent),
     .beat_valid       (beat_valid),
     .beat_slot        (beat_slot),
@@ -252,72 +241,49 @@ module fxu_psearch
   // ==========================================================================
   // Mid-spine pair register
   // ==========================================================================
-  // The children are read here, four a cycle, so a beat with more than four
-  // results takes a second cycle and the packer waits. A slot closed by this
-  // beat can be reused by a bundle accepted in the cycle after its kill, whose
-  // child write passes the write register and lands no sooner than the end of
-  // the first read cycle. Writes into the slots of a second read or of a held
-  // bundle wait.
-  assign wide_beat = beat_valid[READ_PORTS];
-  assign pair_busy = wide_beat & ~second_half;
-  assign read_slot = second_half ? beat_slot[READ_PORTS*SLOT_WIDTH +: READ_PORTS*SLOT_WIDTH]
-                                 : beat_slot[0 +: READ_PORTS*SLOT_WIDTH];
-
-  // Only a child write into a slot whose result is still to be read waits:
-  // the second half of a wide beat, or a bundle that the packer holds.
+  // The children of a beat are read here in the cycle after it is packed. A
+  // slot closed by a beat can be reused by a bundle accepted in the cycle
+  // after its kill, whose child write passes the write register and lands
+  // no sooner than the end of that read cycle. Writes into the slots of
+  // results still in the packer wait.
   always_comb begin
     for (int p = 0; p < CHILD_PORTS; p++) begin
       logic [SLOT_WIDTH-1:0] write_slot;
-      logic                  high_match;
       logic                  held_match;
 
       write_slot = child_write_slot[p*SLOT_WIDTH +: SLOT_WIDTH];
-      high_match = 1'b0;
-      for (int k = READ_PORTS; k < RESULT_LANES; k++) begin
-        high_match = high_match | (beat_valid[k] & (beat_slot[k*SLOT_WIDTH +: SLOT_WIDTH] == write_slot));
-      end
       held_match = 1'b0;
       for (int i = 0; i < LANES; i++) begin
         held_match = held_match | (held_decide[i] & (held_slot[i*SLOT_WIDTH +: SLOT_WIDTH] == write_slot));
       end
-      child_write_block[p] = (pack_write_hold & held_match) | (pair_busy & high_match);
+      for (int k = 0; k < RESULT_LANES; k++) begin
+        held_match = held_match | (carry_valid[k] & (carry_slot[k*SLOT_WIDTH +: SLOT_WIDTH] == write_slot));
+      end
+      child_write_block[p] = held_match;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      second_half  <= 1'b0;
       pair_valid   <= '0;
       spine_credit <= 1'b0;
     end else begin
-      second_half  <= pair_busy;
-      pair_valid   <= pair_busy ? '0 : beat_valid;
+      pair_valid   <= beat_valid;
       spine_credit <= queue_credit;
     end
   end
 
-  fxu_clock_gate u_low_gate (
+  fxu_clock_gate u_pair_gate (
     .clk       (clk),
-    .enable    (beat_valid[0] & ~second_half),
+    .enable    (beat_valid[0]),
     .scan_en   (scan_en),
-    .gated_clk (low_clk)
+    .gated_clk (pair_clk)
   );
 
-  fxu_clock_gate u_high_gate (
-    .clk       (clk),
-    .enable    (second_half),
-    .scan_en   (scan_en),
-    .gated_clk (high_clk)
-  );
-
-  always_ff @(posedge low_clk) begin
-    pair_child_low <= read_child;
-    pair_vertex    <= beat_parent;
-    pair_found     <= beat_found;
-  end
-
-  always_ff @(posedge high_clk) begin
-    pair_child_high <= read_child;
+  always_ff @(posedge pair_clk) begin
+    pair_child  <= read_child;
+    pair_vertex <= beat_parent;
+    pair_found  <= beat_found;
   end
 
   // ==========================================================================
@@ -328,7 +294,7 @@ module fxu_psearch
     .reset         (reset),
     .scan_en       (scan_en),
     .push_valid    (pair_valid),
-    .push_child    ({pair_child_high, pair_child_low}),
+    .push_child    (pair_child),
     .push_vertex   (pair_vertex),
     .push_found    (pair_found),
     .parent_valid  (parent_valid),

@@ -50,6 +50,7 @@ module fxu_return
   localparam int STORE_COUNT_WIDTH   = $clog2(STORE_DEPTH + 1);
   localparam int DESCRIPTOR_WIDTH    = BANKS + 1 + LANES;
   localparam int CREDIT_WIDTH        = $clog2(RETURN_DEPTH + 1);
+  localparam int HIT_RANK_WIDTH      = $clog2(RETURN_HITS + 1);
 
   function automatic logic [STORE_POINTER_WIDTH-1:0] increment(
     input logic [STORE_POINTER_WIDTH-1:0] pointer
@@ -182,7 +183,7 @@ module fxu_return
   logic                    fire;
 
   // A credit is usable in the cycle after its pulse is captured, which keeps
-  // the loop within the four entries of the hub's return FIFO.
+  // the loop within the RETURN_DEPTH entries of the hub's return FIFO.
   assign credit_available = (credits != '0) | credit_returned;
 
   always_ff @(posedge clk) begin
@@ -385,21 +386,40 @@ module fxu_return
 
   assign kept = lane_hit & ~covered;
 
-  // Lowest kept hits, one for each place in the beat
+  // Kept hits by rank in lane order, one for each place in the beat. The
+  // rank is a prefix count in four levels, saturated at RETURN_HITS, which
+  // marks a hit left for a later beat.
   always_comb begin
-    logic [LANES-1:0] left;
+    logic [LANES-1:0][HIT_RANK_WIDTH-1:0] count;
+    logic [LANES-1:0][HIT_RANK_WIDTH-1:0] rank;
+    logic [HIT_RANK_WIDTH:0]              sum;
 
-    left   = kept;
+    for (int lane = 0; lane < LANES; lane++) begin
+      count[lane] = HIT_RANK_WIDTH'(kept[lane]);
+    end
+    for (int step = 1; step < LANES; step = step * 2) begin
+      for (int lane = LANES - 1; lane >= step; lane--) begin
+        sum         = (HIT_RANK_WIDTH+1)'(count[lane]) + (HIT_RANK_WIDTH+1)'(count[lane-step]);
+        count[lane] = (sum > (HIT_RANK_WIDTH+1)'(RETURN_HITS)) ? HIT_RANK_WIDTH'(RETURN_HITS) : HIT_RANK_WIDTH'(sum);
+      end
+    end
+    rank[0] = '0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      rank[lane] = count[lane-1];
+    end
+
     picked = '0;
+    more   = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      more = more | (kept[lane] & (rank[lane] == HIT_RANK_WIDTH'(RETURN_HITS)));
+    end
     for (int h = 0; h < RETURN_HITS; h++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        pick[h][lane] = left[lane] & ~|(left & ((LANES'(1) << lane) - 1'b1));
+        pick[h][lane] = kept[lane] & (rank[lane] == HIT_RANK_WIDTH'(h));
       end
-      left          = left & ~pick[h];
       picked        = picked | pick[h];
       pick_valid[h] = |pick[h];
     end
-    more = |left;
   end
 
   always_comb begin

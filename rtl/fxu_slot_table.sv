@@ -6,8 +6,8 @@
 module fxu_slot_table
   import fxu_pkg::*;
 #(
-  parameter int WRITE_PORTS = 2,
-  parameter int READ_PORTS  = 4
+  parameter int WRITE_PORTS = CHILD_PORTS,
+  parameter int READ_PORTS  = RESULT_LANES
 ) (
   input  logic                                 clk,
   input  logic                                 scan_en,
@@ -18,7 +18,7 @@ module fxu_slot_table
   input  logic [WRITE_PORTS*SLOT_WIDTH-1:0]    write_slot,
   input  logic [WRITE_PORTS*VERTEX_WIDTH-1:0]  write_child,
 
-  // Reads, half a beat a cycle
+  // Reads, a beat a cycle
   input  logic [READ_PORTS*SLOT_WIDTH-1:0]     read_slot,
   output logic [READ_PORTS*VERTEX_WIDTH-1:0]   read_child
 );

@@ -173,6 +173,7 @@ module fxu_top
   logic [LANES*SLOT_WIDTH-1:0]         bundle_slot;
   logic [LANES-1:0]                    bundle_first;
   logic [LANES-1:0]                    bundle_last;
+  logic [SLICES-1:0]                   bundle_slices;
   logic [CHILD_PORTS-1:0]              child_write_valid;
   logic [CHILD_PORTS-1:0]              child_write_loaded;
   logic [CHILD_PORTS*SLOT_WIDTH-1:0]   child_write_slot;
@@ -206,6 +207,7 @@ module fxu_top
     .bundle_slot        (bundle_slot),
     .bundle_first       (bundle_first),
     .bundle_last        (bundle_last),
+    .bundle_slices      (bundle_slices),
     .child_write_block  (child_write_block),
     .child_write_valid  (child_write_valid),
     .child_write_loaded (child_write_loaded),
@@ -223,6 +225,7 @@ module fxu_top
     .bundle_slot        (bundle_slot),
     .bundle_first       (bundle_first),
     .bundle_last        (bundle_last),
+    .bundle_slices      (bundle_slices),
     .window_ready       (window_ready),
     .child_write_valid  (child_write_valid),
     .child_write_loaded (child_write_loaded),

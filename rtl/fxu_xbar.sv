@@ -39,6 +39,7 @@ module fxu_xbar
   output logic [LANES*SLOT_WIDTH-1:0]         bundle_slot,
   output logic [LANES-1:0]                    bundle_first,
   output logic [LANES-1:0]                    bundle_last,
+  output logic [SLICES-1:0]                   bundle_slices,
 
   // Slot table child writes
   input  logic [CHILD_PORTS-1:0]              child_write_block,
@@ -50,31 +51,33 @@ module fxu_xbar
 );
 
   localparam int BUNDLE_WIDTH = 1 + 4 * LANES + LANES * (2 * VERTEX_WIDTH + SLOT_WIDTH);
-  localparam int CREDIT_WIDTH  = $clog2(LANE_BUFFER_DEPTH + 1);
-  localparam int PENDING_WIDTH = $clog2(CHILD_PORTS + 2);
+  localparam int CREDIT_WIDTH = $clog2(LANE_BUFFER_DEPTH + 1);
+  localparam int CANDIDATES   = 2 * LANES;
+  localparam int RANK_WIDTH   = $clog2(CHILD_PORTS + 1);
+  localparam int CHILD_WIDTH  = SLOT_WIDTH + VERTEX_WIDTH;
+  localparam int SLICE_LSB    = 6;
 
-  function automatic logic [LANES-1:0] lowest_one(input logic [LANES-1:0] bits);
-    logic [LANES-1:0] below;
-    below = bits << 1;
-    for (int step = 1; step < LANES; step = step * 2) begin
-      below = below | (below << step);
-    end
-    return bits & ~below;
-  endfunction
+  // Rank of each candidate among the candidates below it, saturated at the
+  // write ports, as a prefix count in five levels
+  function automatic logic [CANDIDATES-1:0][RANK_WIDTH-1:0] candidate_rank(input logic [CANDIDATES-1:0] bits);
+    logic [CANDIDATES-1:0][RANK_WIDTH-1:0] count;
+    logic [CANDIDATES-1:0][RANK_WIDTH-1:0] rank;
+    logic [RANK_WIDTH:0]                   sum;
 
-  // Count of the ones in bits, saturated one above the write ports
-  function automatic logic [PENDING_WIDTH-1:0] count_pending(input logic [LANES-1:0] bits);
-    logic [LANES-1:0][PENDING_WIDTH-1:0] count;
-    for (int i = 0; i < LANES; i++) begin
-      count[i] = PENDING_WIDTH'(bits[i]);
+    for (int i = 0; i < CANDIDATES; i++) begin
+      count[i] = RANK_WIDTH'(bits[i]);
     end
-    for (int step = 1; step < LANES; step = step * 2) begin
-      for (int i = 0; i + step < LANES; i = i + 2 * step) begin
-        count[i] = ((PENDING_WIDTH+1)'(count[i]) + (PENDING_WIDTH+1)'(count[i+step]) > (PENDING_WIDTH+1)'(CHILD_PORTS + 1))
-                 ? PENDING_WIDTH'(CHILD_PORTS + 1) : count[i] + count[i+step];
+    for (int step = 1; step < CANDIDATES; step = step * 2) begin
+      for (int i = CANDIDATES - 1; i >= step; i--) begin
+        sum      = (RANK_WIDTH+1)'(count[i]) + (RANK_WIDTH+1)'(count[i-step]);
+        count[i] = (sum > (RANK_WIDTH+1)'(CHILD_PORTS)) ? RANK_WIDTH'(CHILD_PORTS) : RANK_WIDTH'(sum);
       end
     end
-    return count[0];
+    rank[0] = '0;
+    for (int i = 1; i < CANDIDATES; i++) begin
+      rank[i] = count[i-1];
+    end
+    return rank;
   endfunction
 
   logic                          accept;
@@ -92,10 +95,16 @@ module fxu_xbar
   logic [SLICES-1:0]             credit_left;
   logic [LANES-1:0]              written;
   logic [LANES-1:0]              pending;
-  logic [PENDING_WIDTH-1:0]      pending_count;
-  logic [LANES-1:0]              pick [CHILD_PORTS];
-  logic [LANES-1:0]              picked;
-  logic [LANES-1:0]              landed;
+  logic [LANES-1:0]              rest_pending;
+  logic [LANES*SLOT_WIDTH-1:0]   rest_slot;
+  logic [LANES*VERTEX_WIDTH-1:0] rest_child;
+  logic                          rest_clk;
+  logic [CANDIDATES-1:0]         candidate;
+  logic [CANDIDATES*CHILD_WIDTH-1:0] candidate_data;
+  logic [CANDIDATES-1:0][RANK_WIDTH-1:0] rank;
+  logic [CANDIDATES-1:0]         chosen;
+  logic [LANES-1:0]              rest_left;
+  logic [LANES-1:0]              head_left;
   logic [CHILD_PORTS-1:0]        pick_valid;
   logic [CHILD_PORTS*SLOT_WIDTH-1:0]   pick_slot;
   logic [CHILD_PORTS*VERTEX_WIDTH-1:0] pick_vertex;
@@ -145,6 +154,18 @@ module fxu_xbar
     end
   end
 
+  // Slices that return the bundle: those with a lane of it, and all of them
+  // for a level end
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      bundle_slices[s] = lane_level_end;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bundle_slices[s] = bundle_slices[s]
+                         | (lane_mask[lane] & (lane_vertex[lane*VERTEX_WIDTH + SLICE_LSB +: SLICE_WIDTH] == SLICE_WIDTH'(s)));
+      end
+    end
+  end
+
   // ==========================================================================
   // Broadcast
   // ==========================================================================
@@ -185,45 +206,56 @@ module fxu_xbar
   // ==========================================================================
   // Child writes
   // ==========================================================================
-  // The CHILD_PORTS lowest unwritten first lanes of the bundle at E0 are
-  // picked in each cycle, from the cycle the bundle reaches E0, into the
-  // write register, which writes them into the slot table in the next
-  // cycle. A port whose write the parent search blocks keeps its entry, and
-  // the register then takes no new picks and the skid releases no bundle,
-  // so that the register only ever holds lanes of one bundle, and that
-  // bundle is one of the two newest in the window or not yet in it. A
-  // bundle with more children keeps the skid output after its broadcast
-  // until the last of them is picked.
-  assign pending       = {LANES{head_valid}} & bundle_first & lane_mask & ~written;
-  assign pending_count = count_pending(pending);
+  // The candidates are the first lanes still to be written of the rest
+  // register, which holds those of the bundle released before, and then of
+  // the bundle at E0. The CHILD_PORTS lowest are picked in each cycle into
+  // the write register, which writes them into the slot table in the next
+  // cycle, so that eight children a cycle are written across bundles. The
+  // bundle at E0 is released once it is broadcast and the rest register is
+  // emptied, and its first lanes not yet picked move into the rest
+  // register. A port whose write the parent search blocks keeps its entry,
+  // and the register then takes no new picks and no bundle is released.
+  // The lanes in the write register, in the rest register and at E0 thus
+  // belong to at most three bundles, which are the newest in the window or
+  // not yet in it.
+  assign pending   = {LANES{head_valid}} & bundle_first & lane_mask & ~written;
+  assign candidate = {pending, rest_pending};
 
-  always_comb begin
-    picked = '0;
-    for (int p = 0; p < CHILD_PORTS; p++) begin
-      pick[p] = lowest_one(pending & ~picked);
-      picked  = picked | pick[p];
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_candidate
+    assign candidate_data[lane*CHILD_WIDTH +: CHILD_WIDTH] =
+      {rest_slot[lane*SLOT_WIDTH +: SLOT_WIDTH], rest_child[lane*VERTEX_WIDTH +: VERTEX_WIDTH]};
+    assign candidate_data[(LANES+lane)*CHILD_WIDTH +: CHILD_WIDTH] =
+      {bundle_slot[lane*SLOT_WIDTH +: SLOT_WIDTH], head_child[lane*VERTEX_WIDTH +: VERTEX_WIDTH]};
   end
 
+  assign rank      = candidate_rank(candidate);
+  assign rest_left = rest_pending & ~chosen[LANES-1:0];
+  assign head_left = pending & ~chosen[CANDIDATES-1:LANES];
+
   always_comb begin
+    chosen      = '0;
     pick_slot   = '0;
     pick_vertex = '0;
     for (int p = 0; p < CHILD_PORTS; p++) begin
-      pick_valid[p] = |pick[p];
-      for (int i = 0; i < LANES; i++) begin
-        pick_slot[p*SLOT_WIDTH +: SLOT_WIDTH] = pick_slot[p*SLOT_WIDTH +: SLOT_WIDTH]
-                                              | ({SLOT_WIDTH{pick[p][i]}} & bundle_slot[i*SLOT_WIDTH +: SLOT_WIDTH]);
-        pick_vertex[p*VERTEX_WIDTH +: VERTEX_WIDTH] = pick_vertex[p*VERTEX_WIDTH +: VERTEX_WIDTH]
-                                                    | ({VERTEX_WIDTH{pick[p][i]}} & head_child[i*VERTEX_WIDTH +: VERTEX_WIDTH]);
+      logic [CHILD_WIDTH-1:0] data;
+
+      pick_valid[p] = 1'b0;
+      data          = '0;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (candidate[i] && rank[i] == RANK_WIDTH'(p)) begin
+          pick_valid[p] = 1'b1;
+          chosen[i]     = 1'b1;
+          data          = data | candidate_data[i*CHILD_WIDTH +: CHILD_WIDTH];
+        end
       end
+      {pick_slot[p*SLOT_WIDTH +: SLOT_WIDTH], pick_vertex[p*VERTEX_WIDTH +: VERTEX_WIDTH]} = data;
     end
   end
 
   // The register takes new picks once no entry of it is blocked
-  assign write_take        = ~|(write_valid & child_write_block);
+  assign write_take         = ~|(write_valid & child_write_block);
   assign child_write_valid  = write_valid & ~child_write_block;
   assign child_write_loaded = write_valid;
-  assign landed            = picked & {LANES{write_take}};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -247,19 +279,41 @@ module fxu_xbar
     child_write_vertex <= pick_vertex;
   end
 
-  assign head_release = head_valid & (lane_valid | broadcast_done)
-                      & (pending_count <= PENDING_WIDTH'(CHILD_PORTS)) & write_take;
+  // Release and rest register
+  assign head_release = head_valid & (lane_valid | broadcast_done) & write_take & ~|rest_left;
 
   always_ff @(posedge clk) begin
     if (reset | head_release) begin
       written <= '0;
-    end else begin
-      written <= written | landed;
+    end else if (write_take) begin
+      written <= written | chosen[CANDIDATES-1:LANES];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rest_pending <= '0;
+    end else if (head_release) begin
+      rest_pending <= head_left;
+    end else if (write_take) begin
+      rest_pending <= rest_left;
+    end
+  end
+
+  fxu_clock_gate u_rest_gate (
+    .clk       (clk),
+    .enable    (head_release & (|head_left)),
+    .scan_en   (scan_en),
+    .gated_clk (rest_clk)
+  );
+
+  always_ff @(posedge rest_clk) begin
+    rest_slot  <= bundle_slot;
+    rest_child <= head_child;
   end
 
   // A broadcast bundle with children still to be picked, or children in the
   // write register
-  assign child_pending = broadcast_done | (|write_valid);
+  assign child_pending = broadcast_done | (|rest_pending) | (|write_valid);
 
 endmodule

@@ -130,3 +130,88 @@ geometric_4            11.26                11.32
 
 ``probes_per_cycle`` is therefore 6.02. The top synthesizes to 49,491 logic
 cells with the register (``make synth-top``).
+
+7. Any split of a bundle
+========================
+
+The workload run now holds every workload but single-probe children to 12
+probes a cycle, and adds four children of four probes on 50% and full
+images and packed children of three probes (verification plan, section
+2.1.1). On the RTL of commit 69a6882 it failed on eleven workloads. Stall
+counters read in a scratch copy of the bench, with a monitor bound into the
+top, showed five causes.
+
+- The hub picked four first lanes a cycle and kept a bundle at E0 until all
+  of its first lanes were picked, so a bundle that starts five to eight
+  children held the skid for two cycles.
+- The pair register read four children a cycle, and each bundle's results
+  left in a beat of their own, so a bundle of more than eight results took
+  a second commit cycle and a second credit.
+- A slice returned two hits a beat. With four children a bundle on a full
+  image most bundles needed a second beat in some slice, and the hub takes
+  that beat in a cycle of its own.
+- The hub's four return entries matched the return credit loop of four
+  cycles, so a slice could never run ahead of a hub that waited for another
+  slice, and the eight slices ran in step.
+- Every slice returned every bundle, also the 12% of full bundles without a
+  lane for it. At close to one bundle a cycle the return paths ran near
+  their limit of one beat a cycle, and bundles waited about 11 cycles from
+  broadcast to their last return, against 4 without load.
+
+The changes are listed in section 10.1 of the specification. The hub picks
+eight first lanes a cycle across two bundles through a rest register, the
+pair register reads a whole beat, the packer carries up to eight results
+into the next beat and takes a credit a beat, a slice returns four hits a
+beat, the hub holds five return entries a slice, and a slice returns only
+the bundles with a lane for it and the level ends. The credit loop of the
+pair queue is now six cycles, so the spread run takes a bundle in every
+cycle (16.00, was 13.73).
+
+The figures of the workload run before and after are given in the following
+table, from ``make bench`` with the default seed. After is the RTL of the
+commit that adds this section.
+
+=======================  ======  ======
+Workload                 Before  After
+=======================  ======  ======
+four_children            13.46   15.18
+three_children           13.54   15.24
+two_children             13.52   15.32
+mixed_1_8                12.40   15.32
+mixed_1_16               13.34   15.36
+mixed_1_16_half          13.10   15.22
+four_children_half       11.68   15.18
+dense_half               13.82   15.34
+dense_30                 13.92   15.34
+dense_full               13.76   15.16
+four_children_full       8.48    15.18
+five_children            8.00    15.20
+six_children             8.00    14.38
+eight_children           8.00    12.32
+mixed_1_3                6.20    11.60
+packed_3                 8.00    15.12
+packed_2                 8.00    12.44
+geometric_4              11.22   15.25
+alternating_full         6.78    12.08
+uneven_sizes             8.00    15.24
+single_probe             4.00    5.32
+=======================  ======  ======
+
+Seeds 2 to 4 give 11.41 to 11.64 for ``mixed_1_3``, 12.30 to 12.54 for
+``eight_children``, 12.40 to 12.50 for ``packed_2`` and 12.00 to 12.26 for
+``alternating_full``, and 14.44 or more on every other counted workload.
+The run fails on ``mixed_1_3`` alone, which stays a listed miss.
+
+Children of two probes or fewer are held by the 64 slots. A child keeps its
+slot from the acceptance of its first probe to its ``kill_closed`` pulse,
+9 to 11 cycles at full rate against 7 without load, so eight children a
+bundle leave the fetcher short of free slots in 178 to 184 of 800 cycles.
+With packed children of 1 to 3 probes the fetcher was short in 687 cycles,
+filled 11.9 lanes a bundle and offered a bundle in 783 cycles, so the one
+bundle a cycle that the unit takes sets the rate. ``alternating_full`` is
+held by the second beats: each slice holds two of the 16 hit lanes on
+average, one in 25 has five or more, and the hub takes each such beat in a
+cycle of its own. Figures from the scratch monitor are not kept in the tree.
+
+The other ten bench runs pass, and the kill still shows in cycle 7 and the
+flit on ``tx_*`` in cycle 3 (``+test=latency``).

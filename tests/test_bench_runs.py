@@ -79,12 +79,9 @@ def test_lost_sweep_gives_false_parents(bench_sweep_lost):
 # Probe rate without bank conflicts
 # ----------------------------------------------------------------------------
 
-# A listed miss: bundles without bank conflicts are taken at 13.73 probes a
-# cycle (71 of 500 cycles refused), not the one bundle a cycle that three
-# lane-buffer credits allow. Each bundle commits a beat, and the pair
-# queue's six credits serve a credit loop of seven cycles.
+# Bundles without bank conflicts are taken one a cycle, as the three
+# lane-buffer credits allow
 @ON_BENCH
-@pytest.mark.xfail(strict=True, reason="bundles without bank conflicts are taken at 13.73 probes a cycle, below 15")
 def test_spread_rate(bench):
     last, output = run(bench, "+test=spread")
     figures = [line for line in output.splitlines() if line.startswith("FIGURE spread_probes_per_cycle")]

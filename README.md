@@ -56,7 +56,7 @@ figures of the top's runs 44 and 45 are of the RTL before the rate change.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained probe rate | at least 12 probes per cycle | 12.40 to 13.88 on the nine workloads with children of four probes or more on average; 8.00 or less with more than four children a bundle, 6.02 worst (miss) | `make bench` at commit 34e4400, `+test=workload`, `runs/rate.rst` |
+| Sustained probe rate | at least 12 probes per cycle | 12.08 to 15.36 on 19 of the 20 workloads whose results fit `parent_*`; 11.60 with packed children of 1 to 3 probes (miss, the fetcher short of free slots) | `make bench` at the RTL of this revision, `+test=workload`, `runs/rate.rst`, section 7 |
 | Ring forward latency | at most 4 cycles | 3 | `make bench` at commit 34e4400, `+test=latency` |
 | Probe to kill | at most 8 cycles | 7 | same run |
 | Mutants | 26 of 30 and 14 of 20 in control | no survivor at either level | slice sign-off; top `signoff run --only mutants` at commit bb0c32d, and in CI |
@@ -148,19 +148,18 @@ inputs, so use one `THREADS` throughout.
 
 ## Open items
 
-- Probe rate with small children. Bundles that start more than four
-  children are taken at 8.00 probes per cycle (five, six and eight
-  children a bundle, packed children of 2 probes) and 6.02 with packed
-  children of 1 to 3 probes, because the slot table takes four child
-  writes a cycle and the pair register reads four children a cycle
-  (`runs/rate.rst`, section 5). Eight ports each would cost about 5,000
-  cells at the top, which is already over its size bar. Single-probe
-  children (4.00) give more results a cycle than the eight lanes of
-  `parent_*` carry. Outside the specified rate too: two children on
-  alternating lanes on a full image (6.84, every lane a run of its own, so
-  the busiest slice's beats set the pace), sizes 1 x 8, 8, 32 repeating
-  (8.02) and geometric sizes of mean 4 (11.32). The sign-off goal `probes_per_cycle`, the worst of the
-  counted workloads, stands in `signoff/pending`.
+- Probe rate with the smallest children. Packed children of 1 to 3
+  probes are taken at 11.41 to 11.64 probes per cycle over four seeds, a
+  listed miss. Each child keeps its slot for about 10 cycles at full rate,
+  so the 64 slots run out, the fetcher leaves about a quarter of the lanes
+  empty, and the unit takes at most one bundle a cycle. Eight children of
+  two probes a bundle and packed children of two probes read 12.30 to
+  12.54 for the same reason, and two children on alternating lanes of a
+  full image 12.00 to 12.26, where a slice with five or more hits sends a
+  second beat. Single-probe children (5.32) give more results a cycle than
+  the eight lanes of `parent_*` carry and are not counted. The sign-off
+  goal `probes_per_cycle` stands in `signoff/pending` (`runs/rate.rst`,
+  section 7).
 - Top size. The top synthesizes to 49,491 logic cells against the 48,000
   of the size check, after the rate change's four child-write ports, write
   blocks, run marks and child-write register (46,704 before).
@@ -272,11 +271,6 @@ inputs, so use one `THREADS` throughout.
 - The slice's port budgets were derived with the planned 30 um hub; the
   80 um hub lengthens the longest hub-to-slice path by about 50 um, and
   the lanes to the east column are the worst paths of the flat timing.
-- Bundles without bank conflicts are taken at 13.73 probes per cycle, not
-  the one bundle a cycle that three lane-buffer credits allow (expected
-  failure in `tests/test_bench_runs.py`). Each of them commits a beat, and
-  the pair queue's six credits serve a credit loop of seven cycles, so six
-  bundles retire in seven cycles (specification, section 9.2).
 - The slice RTL's invariant checks are guarded only by the block's
   registered reset, so the bench switches the design's assertions off until
   its own reset checks begin (doc/verification.rst, section 1.3). A guard in
