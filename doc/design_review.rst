@@ -22,6 +22,12 @@ Findings 23 to 27 come from a review of the plan after the probe-rate change
 of statements that the plan lacked or had wrong, where the design already
 holds.
 
+Findings 28 to 32 come from a review of the plan after the second rate change
+(eight child-write ports across bundles, results carried into the next beat,
+four hits a return beat, returns only from slices with a lane). The reviewer
+worked from the plan alone, so 28 and 29 are of rules that the plan lacked,
+where the design already holds.
+
 2. Findings
 ===========
 
@@ -170,5 +176,30 @@ the following table. Bench runs are named by their plusargs.
    * - 27
      - Interface section 2.3 named only the window and the lane-buffer credit as causes of a full input skid, and section 4.5 a second cycle, where a bundle of n children holds the skid for ceil(n/4) cycles and a held child write holds it too.
      - Low
-     - Both causes and ceil(n/4) are stated (interface, section 2.3; specification, section 4.5).
-     - ``+test=workload``, ``rate_five_children`` to ``rate_eight_children`` at 8.00.
+     - Both causes are stated (interface, section 2.3; specification, section 4.5). The picks now run across bundles, so a bundle holds the skid only while the rest register is not emptied.
+     - ``+test=workload``, ``rate_five_children`` to ``rate_eight_children`` at 12.32 to 15.20.
+   * - 28
+     - The plan held a child write into a slot of a carried result but did not stop the bundle that owns the write from committing. With ``parent_ready`` low and one credit free, a bundle of 12 single-probe children carries four results, a bundle reusing one of their slots is offered in the cycle of its ``kill_closed`` pulse and commits while its write waits, and one beat then reads the old child for both results of the slot.
+     - High
+     - None in the design, where a bundle does not commit while a child write is pending and it is one of the three newest in the window. The plan now says so and gives the bound of three bundles (section 4.5).
+     - ``+test=slots``, the credit rounds: slots of a bundle held for a credit with ``parent_ready`` low, reused on every write port. Passes.
+   * - 29
+     - The plan carried results into the next beat but gave no rule for sending them when no bundle commits. After the last bundle of a level, carried results would then wait for a bundle that the fetcher may never send.
+     - Medium
+     - None in the design, which sends carried results alone in any cycle with a credit. The plan now says so (section 4.3).
+     - Every bench run, which ends with the fetcher idle and fails while a result is still due. Passes.
+   * - 30
+     - Interface section 4 still gave 4 cycles from the kill to the results of a beat with more than four, from the second read cycle that the whole-beat read removed, and 3 for every result, where results carried into the next beat come a cycle later.
+     - Medium
+     - The row gives 3 cycles for the first eight results of a bundle and 4 for the carried ones (interface, section 4).
+     - ``+test=latency`` and the bench's check of the earliest ``parent_valid`` after each ``kill_closed`` pulse. Passes.
+   * - 31
+     - With about 10 cycles of slot occupancy at full rate, the 64 slots carry 6.4 children a cycle, so 12 probes a cycle need children of about 1.9 probes on average, not the 1.5 that the eight lanes of ``parent_*`` allow.
+     - Low
+     - The limit of about 1.9 probes a child is stated (section 4.5). Packed children of 1 to 3 probes stay a listed miss.
+     - ``+test=workload``: ``rate_eight_children`` 12.32, ``rate_packed_2`` 12.44, ``rate_mixed_1_3`` 11.60 (fails).
+   * - 32
+     - The storage table left out the hits and parents that the hub keeps for a bundle while it takes its earlier beats, and the packer's copy of a held bundle.
+     - Low
+     - Both rows are added (section 9.2).
+     - None, a table of the plan.

@@ -78,8 +78,8 @@ probe. ``probe_child`` is read only on lanes marked first. ``probe_ready``
 falls once the two-entry input skid is full. The skid fills while the window of
 W = 10 bundles is full, while a slice's lane buffer is out of credit, and
 while the child vertices of the head bundle and of the one before it are
-written, eight a cycle, with a write into a slot whose result is still to be
-read held back, so up to W + 2 bundles are in flight. ``probe_frontier_done`` is low in the cycle after
+written, eight a cycle, with a write into a slot whose result is still in
+the packer held back, so up to W + 2 bundles are in flight. ``probe_frontier_done`` is low in the cycle after
 a bundle marked ``probe_level_end`` is accepted.
 
 2.4 Kill
@@ -216,9 +216,12 @@ From                          Cycles             To
 bundle transfer, hit decided  7                  ``kill_slots`` and
                                                  ``kill_closed`` bit of the slot
 bundle transfer, no parent    7                  ``kill_closed`` bit of the slot
-kill of a result              3, or 4 when its   earliest ``parent_valid`` of it
-                              beat holds more
-                              than four results
+kill of a result              3 for the first    earliest ``parent_valid`` of it
+                              eight results of
+                              a bundle, 4 for
+                              the results
+                              carried into the
+                              next beat
 ``rx_*`` transfer of the      8 (dense flit),    ``probe_frontier_done`` high
 flit that completes a         11 (sparse flit)
 frontier of the current

@@ -185,11 +185,12 @@ bundle in the order of the lanes that decided them. Each beat holds up to
 eight results packed from lane 0. A beat may hold results of two bundles,
 because the packer carries up to eight results of a bundle into the next
 beat. The bits of ``kill_slots`` and ``kill_closed`` for a result pulse in
-the cycle after the hub commits its bundle. The packer sends a beat only
-with a pair-queue credit and holds a committed bundle while none is free or
-while more than eight of its results would be left, and no bundle commits
-while one is held, so a full queue stalls retirement and then the probe
-stream.
+the cycle after the hub commits its bundle. The packer sends a beat in every
+cycle in which it has a result and a pair-queue credit, carried results
+alone too when no bundle joins them. It holds a committed bundle while no
+credit is free or while more than eight of its results would be left, and
+no bundle commits while one is held, so a full queue stalls retirement and
+then the probe stream.
 
 4.4 Probe path timing
 ---------------------
@@ -242,10 +243,18 @@ bundles in flight absorb the bank conflicts of uniformly spread vertices.
 
 A child holds its slot from the acceptance of its first probe to its
 ``kill_closed`` pulse, at least 7 cycles and about 10 at full rate, so the 64
-slots carry about 6.4 children a cycle. Children of two probes or fewer on
-average therefore reach 12 only while the fetcher fills every bundle. A
-child write into a slot whose result is still in the packer waits in the
-register, which then takes no new picks and releases no bundle.
+slots carry about 6.4 children a cycle, and 12 probes a cycle need children
+of about 1.9 probes or more on average. Children near that size reach 12
+only while the fetcher fills every bundle.
+
+A child write into a slot whose result is still in the packer, in its held
+bundle or among its carried results, waits in the register, which then
+takes no new picks and releases no bundle. A bundle does not commit while a
+child write is pending and the bundle is one of the three newest in the
+window. The pending writes belong to at most three bundles, the one whose
+picks fill the register, the one in the rest register and the one at E0,
+because the register takes no picks while a write waits, so that no further
+bundle leaves E0 and at most one more is broadcast.
 
 5. Levels, completion and clear
 ===============================
@@ -589,6 +598,8 @@ Child-write register                8 x (1 + 6 + 19)             208
 Rest register                       16 x (1 + 6 + 19)            416
 Return beats at the hub             8 x 5 x (1 + 4 x 21)         3,400
 Carried results                     8 x (6 + 1 + 19)             208
+Packer's bundle                     16 x (1 + 1 + 6)             128
+Lane hits and parents at the hub    16 x (1 + 19)                320
 Pair queue                          6 x 8 x 40                   1,920
 Bank queues, per slice              4 x 8 x 19                   608
 Lane buffer, per slice              3 x (16 x 19 + 19)           969

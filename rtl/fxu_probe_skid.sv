@@ -6,31 +6,34 @@
 module fxu_probe_skid
   import fxu_pkg::*;
 #(
-  parameter int WIDTH = 8
+  parameter int WIDTH      = 8,
+  parameter int COPY_WIDTH = 1
 ) (
-  input  logic             clk,
-  input  logic             reset,
-  input  logic             scan_en,
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
 
-  input  logic             in_valid,
-  output logic             in_ready,
-  input  logic [WIDTH-1:0] in_data,
+  input  logic                  in_valid,
+  output logic                  in_ready,
+  input  logic [WIDTH-1:0]      in_data,
 
-  output logic             out_valid,
-  input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic                  out_valid,
+  input  logic                  out_ready,
+  output logic [WIDTH-1:0]      out_data,
+  output logic [COPY_WIDTH-1:0] out_copy
 );
 
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-  logic             accept;
-  logic             drain;
-  logic             out_load;
-  logic             spare_load;
-  logic             out_valid_next;
-  logic             spare_valid_next;
-  logic             out_clk;
-  logic             spare_clk;
+  logic                  spare_valid;
+  logic [WIDTH-1:0]      spare_data;
+  logic                  accept;
+  logic                  drain;
+  logic                  out_load;
+  logic                  spare_load;
+  logic                  out_valid_next;
+  logic                  spare_valid_next;
+  logic                  out_clk;
+  logic                  spare_clk;
+  logic [COPY_WIDTH-1:0] copy_data_n;
 
   // ==========================================================================
   // Control
@@ -77,6 +80,37 @@ module fxu_probe_skid
 
   always_ff @(posedge spare_clk) begin
     spare_data <= in_data;
+  end
+
+  // The low COPY_WIDTH bits are loaded a second time into a copy whose only
+  // loads are the long wires to the slices, so that the local logic on
+  // out_data stays off them. The copy is kept inverted, because the kit's
+  // flip-flops have a QN output only, and the keep attribute stops
+  // synthesis from merging it with out_data.
+  (* keep *) always_ff @(posedge out_clk) begin
+    copy_data_n <= ~(spare_valid ? spare_data[COPY_WIDTH-1:0] : in_data[COPY_WIDTH-1:0]);
+  end
+
+  assign out_copy = ~copy_data_n;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // The registers power up in any state, so the check starts once a reset
+  // has reached this block. The flag drives nothing but the check.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && out_valid) begin
+      assert (out_copy == out_data[COPY_WIDTH-1:0])
+        else $error("broadcast copy differs from the skid output");
+    end
   end
 
 endmodule

@@ -174,6 +174,7 @@ module fxu_top
   logic [LANES-1:0]                    bundle_first;
   logic [LANES-1:0]                    bundle_last;
   logic [SLICES-1:0]                   bundle_slices;
+  logic [LANES-1:0]                    bundle_mask;
   logic [CHILD_PORTS-1:0]              child_write_valid;
   logic [CHILD_PORTS-1:0]              child_write_loaded;
   logic [CHILD_PORTS*SLOT_WIDTH-1:0]   child_write_slot;
@@ -207,6 +208,7 @@ module fxu_top
     .bundle_slot        (bundle_slot),
     .bundle_first       (bundle_first),
     .bundle_last        (bundle_last),
+    .bundle_mask        (bundle_mask),
     .bundle_slices      (bundle_slices),
     .child_write_block  (child_write_block),
     .child_write_valid  (child_write_valid),
@@ -221,7 +223,7 @@ module fxu_top
     .reset              (core_reset),
     .scan_en            (scan_en),
     .bundle_push        (lane_valid),
-    .bundle_lane_valid  (lane_mask),
+    .bundle_lane_valid  (bundle_mask),
     .bundle_slot        (bundle_slot),
     .bundle_first       (bundle_first),
     .bundle_last        (bundle_last),

@@ -39,6 +39,7 @@ module fxu_xbar
   output logic [LANES*SLOT_WIDTH-1:0]         bundle_slot,
   output logic [LANES-1:0]                    bundle_first,
   output logic [LANES-1:0]                    bundle_last,
+  output logic [LANES-1:0]                    bundle_mask,
   output logic [SLICES-1:0]                   bundle_slices,
 
   // Slot table child writes
@@ -50,12 +51,13 @@ module fxu_xbar
   output logic                                child_pending
 );
 
-  localparam int BUNDLE_WIDTH = 1 + 4 * LANES + LANES * (2 * VERTEX_WIDTH + SLOT_WIDTH);
-  localparam int CREDIT_WIDTH = $clog2(LANE_BUFFER_DEPTH + 1);
-  localparam int CANDIDATES   = 2 * LANES;
-  localparam int RANK_WIDTH   = $clog2(CHILD_PORTS + 1);
-  localparam int CHILD_WIDTH  = SLOT_WIDTH + VERTEX_WIDTH;
-  localparam int SLICE_LSB    = 6;
+  localparam int BUNDLE_WIDTH    = 1 + 4 * LANES + LANES * (2 * VERTEX_WIDTH + SLOT_WIDTH);
+  localparam int BROADCAST_WIDTH = 2 + LANES + (LANES - 1) + LANES * VERTEX_WIDTH;
+  localparam int CREDIT_WIDTH    = $clog2(LANE_BUFFER_DEPTH + 1);
+  localparam int CANDIDATES      = 2 * LANES;
+  localparam int RANK_WIDTH      = $clog2(CHILD_PORTS + 1);
+  localparam int CHILD_WIDTH     = SLOT_WIDTH + VERTEX_WIDTH;
+  localparam int SLICE_LSB       = 6;
 
   // Rank of each candidate among the candidates below it, saturated at the
   // write ports, as a prefix count in five levels
@@ -84,6 +86,12 @@ module fxu_xbar
   logic [LANES-1:1]              probe_continue;
   logic [BUNDLE_WIDTH-1:0]       skid_in;
   logic [BUNDLE_WIDTH-1:0]       skid_out;
+  logic [BROADCAST_WIDTH-1:0]    lane_copy;
+  logic [LANES-1:0]              head_mask;
+  logic                          head_level_end;
+  logic [LANES*VERTEX_WIDTH-1:0] head_vertex;
+  logic [LANES-1:1]              head_continue;
+  logic                          head_parity;
   logic                          head_valid;
   logic                          head_release;
   logic [LANES*VERTEX_WIDTH-1:0] head_child;
@@ -125,11 +133,13 @@ module fxu_xbar
                                 & (probe_slot[lane*SLOT_WIDTH +: SLOT_WIDTH] == probe_slot[(lane-1)*SLOT_WIDTH +: SLOT_WIDTH]);
   end
 
-  assign skid_in = {probe_level_end, probe_parity, probe_lane_valid, probe_continue, probe_first, probe_last,
-                    probe_slot, probe_vertex, probe_child};
+  // The lane fields sit in the low bits, which the broadcast copy holds
+  assign skid_in = {probe_first, probe_last, probe_slot, probe_child,
+                    probe_level_end, probe_parity, probe_lane_valid, probe_continue, probe_vertex};
 
   fxu_probe_skid #(
-    .WIDTH (BUNDLE_WIDTH)
+    .WIDTH      (BUNDLE_WIDTH),
+    .COPY_WIDTH (BROADCAST_WIDTH)
   ) u_skid (
     .clk       (clk),
     .reset     (reset),
@@ -139,11 +149,14 @@ module fxu_xbar
     .in_data   (skid_in),
     .out_valid (head_valid),
     .out_ready (head_release),
-    .out_data  (skid_out)
+    .out_data  (skid_out),
+    .out_copy  (lane_copy)
   );
 
-  assign {lane_level_end, lane_parity, lane_mask, lane_continue, bundle_first, bundle_last,
-          bundle_slot, lane_vertex, head_child} = skid_out;
+  assign {bundle_first, bundle_last, bundle_slot, head_child,
+          head_level_end, head_parity, head_mask, head_continue, head_vertex} = skid_out;
+  assign {lane_level_end, lane_parity, lane_mask, lane_continue, lane_vertex} = lane_copy;
+  assign bundle_mask = head_mask;
 
   // Probe parity
   always_ff @(posedge clk) begin
@@ -158,10 +171,10 @@ module fxu_xbar
   // for a level end
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      bundle_slices[s] = lane_level_end;
+      bundle_slices[s] = head_level_end;
       for (int lane = 0; lane < LANES; lane++) begin
         bundle_slices[s] = bundle_slices[s]
-                         | (lane_mask[lane] & (lane_vertex[lane*VERTEX_WIDTH + SLICE_LSB +: SLICE_WIDTH] == SLICE_WIDTH'(s)));
+                         | (head_mask[lane] & (head_vertex[lane*VERTEX_WIDTH + SLICE_LSB +: SLICE_WIDTH] == SLICE_WIDTH'(s)));
       end
     end
   end
@@ -218,7 +231,7 @@ module fxu_xbar
   // The lanes in the write register, in the rest register and at E0 thus
   // belong to at most three bundles, which are the newest in the window or
   // not yet in it.
-  assign pending   = {LANES{head_valid}} & bundle_first & lane_mask & ~written;
+  assign pending   = {LANES{head_valid}} & bundle_first & head_mask & ~written;
   assign candidate = {pending, rest_pending};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_candidate
