@@ -591,7 +591,7 @@ Storage                             Derivation                   Flip-flops
 Ring stages, with the west stripe   3 x 2 x 525                  3,150
 Ring select copies                  3 x 8                        24
 Mid-spine stripe register           256 + 13                     269
-Probe input skid                    2 x 770                      1,540
+Probe input skid                    770 + 834                    1,604
 Bundle FIFO                         10 x (16 x (6 + 3) + 8)      1,520
 Slot table                          64 x 19                      1,216
 Child-write register                8 x (1 + 6 + 19)             208

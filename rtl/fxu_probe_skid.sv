@@ -17,10 +17,10 @@ module fxu_probe_skid
   output logic                  in_ready,
   input  logic [WIDTH-1:0]      in_data,
 
-  output logic                  out_valid,
-  input  logic                  out_ready,
-  output logic [WIDTH-1:0]      out_data,
-  output logic [COPY_WIDTH-1:0] out_copy
+  output logic                        out_valid,
+  input  logic                        out_ready,
+  output logic [WIDTH-COPY_WIDTH-1:0] out_data,
+  output logic [COPY_WIDTH-1:0]       out_copy
 );
 
   logic                  spare_valid;
@@ -75,42 +75,22 @@ module fxu_probe_skid
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= spare_valid ? spare_data : in_data;
+    out_data <= spare_valid ? spare_data[WIDTH-1:COPY_WIDTH] : in_data[WIDTH-1:COPY_WIDTH];
   end
 
   always_ff @(posedge spare_clk) begin
     spare_data <= in_data;
   end
 
-  // The low COPY_WIDTH bits are loaded a second time into a copy whose only
-  // loads are the long wires to the slices, so that the local logic on
-  // out_data stays off them. The copy is kept inverted, because the kit's
-  // flip-flops have a QN output only, and the keep attribute stops
-  // synthesis from merging it with out_data.
+  // The low COPY_WIDTH bits go to the slices alone, from a register of their
+  // own that the local logic does not load. The fields that the local logic
+  // needs of them come a second time in the high bits, and the keep
+  // attribute stops synthesis from merging the two registers. The copy is
+  // kept inverted, because the kit's flip-flops have a QN output only.
   (* keep *) always_ff @(posedge out_clk) begin
     copy_data_n <= ~(spare_valid ? spare_data[COPY_WIDTH-1:0] : in_data[COPY_WIDTH-1:0]);
   end
 
   assign out_copy = ~copy_data_n;
-
-  // ==========================================================================
-  // Checks
-  // ==========================================================================
-  // The registers power up in any state, so the check starts once a reset
-  // has reached this block. The flag drives nothing but the check.
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (reset) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_seen && !reset && out_valid) begin
-      assert (out_copy == out_data[COPY_WIDTH-1:0])
-        else $error("broadcast copy differs from the skid output");
-    end
-  end
 
 endmodule

@@ -51,8 +51,9 @@ module fxu_xbar
   output logic                                child_pending
 );
 
-  localparam int BUNDLE_WIDTH    = 1 + 4 * LANES + LANES * (2 * VERTEX_WIDTH + SLOT_WIDTH);
   localparam int BROADCAST_WIDTH = 2 + LANES + (LANES - 1) + LANES * VERTEX_WIDTH;
+  localparam int LOCAL_WIDTH     = LANES * (3 + SLOT_WIDTH + VERTEX_WIDTH + SLICE_WIDTH) + 1;
+  localparam int BUNDLE_WIDTH    = LOCAL_WIDTH + BROADCAST_WIDTH;
   localparam int CREDIT_WIDTH    = $clog2(LANE_BUFFER_DEPTH + 1);
   localparam int CANDIDATES      = 2 * LANES;
   localparam int RANK_WIDTH      = $clog2(CHILD_PORTS + 1);
@@ -85,13 +86,12 @@ module fxu_xbar
   logic                          accept;
   logic [LANES-1:1]              probe_continue;
   logic [BUNDLE_WIDTH-1:0]       skid_in;
-  logic [BUNDLE_WIDTH-1:0]       skid_out;
+  logic [LANES*SLICE_WIDTH-1:0] probe_slice;
+  logic [LOCAL_WIDTH-1:0]        skid_out;
   logic [BROADCAST_WIDTH-1:0]    lane_copy;
   logic [LANES-1:0]              head_mask;
   logic                          head_level_end;
-  logic [LANES*VERTEX_WIDTH-1:0] head_vertex;
-  logic [LANES-1:1]              head_continue;
-  logic                          head_parity;
+  logic [LANES*SLICE_WIDTH-1:0]  head_slice;
   logic                          head_valid;
   logic                          head_release;
   logic [LANES*VERTEX_WIDTH-1:0] head_child;
@@ -133,8 +133,14 @@ module fxu_xbar
                                 & (probe_slot[lane*SLOT_WIDTH +: SLOT_WIDTH] == probe_slot[(lane-1)*SLOT_WIDTH +: SLOT_WIDTH]);
   end
 
-  // The lane fields sit in the low bits, which the broadcast copy holds
-  assign skid_in = {probe_first, probe_last, probe_slot, probe_child,
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_slice
+    assign probe_slice[lane*SLICE_WIDTH +: SLICE_WIDTH] = probe_vertex[lane*VERTEX_WIDTH + SLICE_LSB +: SLICE_WIDTH];
+  end
+
+  // The lane fields sit in the low bits, which go to the slices alone. The
+  // hub's own logic reads the mask, the level end and each lane's slice
+  // from a second copy in the high bits.
+  assign skid_in = {probe_first, probe_last, probe_slot, probe_child, probe_lane_valid, probe_level_end, probe_slice,
                     probe_level_end, probe_parity, probe_lane_valid, probe_continue, probe_vertex};
 
   fxu_probe_skid #(
@@ -153,8 +159,7 @@ module fxu_xbar
     .out_copy  (lane_copy)
   );
 
-  assign {bundle_first, bundle_last, bundle_slot, head_child,
-          head_level_end, head_parity, head_mask, head_continue, head_vertex} = skid_out;
+  assign {bundle_first, bundle_last, bundle_slot, head_child, head_mask, head_level_end, head_slice} = skid_out;
   assign {lane_level_end, lane_parity, lane_mask, lane_continue, lane_vertex} = lane_copy;
   assign bundle_mask = head_mask;
 
@@ -174,7 +179,7 @@ module fxu_xbar
       bundle_slices[s] = head_level_end;
       for (int lane = 0; lane < LANES; lane++) begin
         bundle_slices[s] = bundle_slices[s]
-                         | (head_mask[lane] & (head_vertex[lane*VERTEX_WIDTH + SLICE_LSB +: SLICE_WIDTH] == SLICE_WIDTH'(s)));
+                         | (head_mask[lane] & (head_slice[lane*SLICE_WIDTH +: SLICE_WIDTH] == SLICE_WIDTH'(s)));
       end
     end
   end
@@ -328,5 +333,19 @@ module fxu_xbar
   // A broadcast bundle with children still to be picked, or children in the
   // write register
   assign child_pending = broadcast_done | (|rest_pending) | (|write_valid);
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!reset && head_valid) begin
+      assert ({head_mask, head_level_end} == {lane_mask, lane_level_end})
+        else $error("the hub's copy of the lane mask or level end differs from the broadcast");
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (head_slice[lane*SLICE_WIDTH +: SLICE_WIDTH] == lane_vertex[lane*VERTEX_WIDTH + SLICE_LSB +: SLICE_WIDTH])
+          else $error("the hub's copy of a lane's slice differs from the broadcast");
+      end
+    end
+  end
 
 endmodule
