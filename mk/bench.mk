@@ -20,7 +20,7 @@ BENCH_FILES  := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 # Runs and their plusargs
 # ----------------------------------------------------------------------------
 
-BENCH_RUNS   := workload latency sparse levels slots random1 random2 apb reset_core reset_apb reset_both
+BENCH_RUNS   := workload latency sparse levels slots random1 random2 apb reset_core reset_apb reset_both protocol
 
 BENCH_ARGS_random1 := +test=random +seed=1
 BENCH_ARGS_random2 := +test=random +seed=2

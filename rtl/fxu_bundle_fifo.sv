@@ -38,6 +38,8 @@ module fxu_bundle_fifo
   logic [WINDOW-1:0]                 head_entry;
   logic [WINDOW-1:0]                 head_next;
   logic [INFO_WIDTH-1:0]             head_read;
+  logic [INFO_WIDTH-1:0]             push_info;
+  logic                              head_push;
   logic [COUNT_WIDTH-1:0]            waiting;
   logic [COUNT_WIDTH-1:0]            waiting_next;
 
@@ -56,7 +58,7 @@ module fxu_bundle_fifo
     );
 
     always_ff @(posedge entry_clk) begin
-      info <= {push_slices, push_lane_valid, push_first, push_last, push_slot};
+      info <= push_info;
     end
 
     assign info_select[e] = {INFO_WIDTH{head_next[e]}} & info;
@@ -91,9 +93,12 @@ module fxu_bundle_fifo
   // ==========================================================================
   // Head copy
   // ==========================================================================
-  // Reloaded every cycle. A bundle pushed into an empty window leaves a stale
-  // copy for one cycle, which is harmless because no bundle retires sooner
-  // than four cycles after its push.
+  // Reloaded every cycle, and from the push itself when the entry being
+  // written becomes the head, because a bundle that no slice returns can
+  // retire in the next cycle.
+  assign push_info = {push_slices, push_lane_valid, push_first, push_last, push_slot};
+  assign head_push = push & (write_entry == head_next);
+
   always_comb begin
     head_read = '0;
     for (int e = 0; e < WINDOW; e++) begin
@@ -102,7 +107,7 @@ module fxu_bundle_fifo
   end
 
   always_ff @(posedge clk) begin
-    {head_slices, head_lane_valid, head_first, head_last, head_slot} <= head_read;
+    {head_slices, head_lane_valid, head_first, head_last, head_slot} <= head_push ? push_info : head_read;
   end
 
 endmodule

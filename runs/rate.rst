@@ -213,5 +213,12 @@ held by the second beats: each slice holds two of the 16 hit lanes on
 average, one in 25 has five or more, and the hub takes each such beat in a
 cycle of its own. Figures from the scratch monitor are not kept in the tree.
 
-The other ten bench runs pass, and the kill still shows in cycle 7 and the
-flit on ``tx_*`` in cycle 3 (``+test=latency``).
+The other eleven sign-off runs of the bench pass, and the kill still shows
+in cycle 7 and the flit on ``tx_*`` in cycle 3 (``+test=latency``). The
+``protocol`` run, which ``make bench`` had left out until this change,
+first failed on this RTL: a bundle pushed into an empty window retired in
+the next cycle on the stale head copy of the bundle window, because a
+bundle that no slice returns no longer waits for a return, and closed
+slots that it did not hold. The head copy now loads the pushed bundle
+itself when it becomes the head, and ``make bench`` runs all twelve
+sign-off runs.
