@@ -298,19 +298,31 @@ proc snap_row {y} {
 }
 
 # Parent search and crossbar: the width of the hub less 2 um, centred on
-# the spine.
+# the spine. The west stage stands just north of it at the hub's full
+# width. Where the search logic needs more than the hub holds below the
+# west stage at its density, as with eight child-write and read ports
+# (about 10,600 um2, 275 um at a density of 0.5), the search region takes
+# the hub from the core's south edge up to the west stage, which then
+# stands against the core's north edge, and its density rises to fit.
 set region_density $::env(SEARCH_REGION_DENSITY)
 set stage_density $::env(STAGE_REGION_DENSITY)
 set hub_east [expr {$::env(TOP_HUB_WIDTH) - 2.0}]
-set height [region_height [dict get $unit_area 1] $region_density [expr {$hub_east - $core_west}]]
+set hub_width [expr {$hub_east - $core_west}]
+set height [region_height [dict get $unit_area 1] $region_density $hub_width]
+set west_height [region_height [dict get $unit_area 2] $stage_density $hub_width]
 set search_south [snap_row [expr {$centre - $height / 2.0}]]
 set search_north [expr {$search_south + $height}]
+set west_north [snap_row [expr {$core_north - $row_height}]]
+if {$search_north + 2 * $row_height + $west_height > $west_north} {
+  set search_south [snap_row [expr {$core_south + $row_height}]]
+  set search_north [expr {$west_north - $west_height - 2 * $row_height}]
+  utl::info FLW 208 [format "Search region fills the hub below the west stage at a density of %.3f." \
+    [expr {[dict get $unit_area 1] / (($search_north - $search_south) * $hub_width)}]]
+}
 dict set boxes 1 [list $core_west $search_south $hub_east $search_north]
 
-# West stage: the hub's full width, just north of the parent search.
-set height [region_height [dict get $unit_area 2] $stage_density [expr {$hub_east - $core_west}]]
 set west_south [expr {$search_north + 2 * $row_height}]
-dict set boxes 2 [list $core_west $west_south $hub_east [expr {$west_south + $height}]]
+dict set boxes 2 [list $core_west $west_south $hub_east [expr {$west_south + $west_height}]]
 
 # The ring's stages stand north of the spine, so that the 525-bit ring
 # bus runs on M6 over the north half of the north slices. Centred on the
@@ -383,8 +395,12 @@ proc apply_top_pin_constraints {} {
   lassign [dict get $boxes 1] - search_south - search_north
   lassign [dict get $boxes 4] - east_south
   clear_io_pin_constraints
-  set_io_pin_constraint -region left:$search_north-$core_north -pin_names {rx_*}
-  set_io_pin_constraint -region left:$search_south-$search_north -pin_names {probe_* kill_*}
+  # The receive pins take the edge beside the west stage and at least
+  # RX_PIN_SPAN um of it, 0.15 um a pin, which run 53 routed; the probes
+  # and kills take the rest of the edge down to the core's south edge.
+  set rx_south [expr {min($search_north, $core_north - $::env(RX_PIN_SPAN))}]
+  set_io_pin_constraint -region left:$rx_south-$core_north -pin_names {rx_*}
+  set_io_pin_constraint -region left:$core_south-$rx_south -pin_names {probe_* kill_*}
   # The transmit pins face the east stage's region, whose registers drive
   # them. Spread over the strip's north half, their wires left the region
   # southwards through the 14.5 um strip, where nearly all of the top's

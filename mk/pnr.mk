@@ -60,6 +60,8 @@ TOP_ROUTABILITY_DENSITY := 0.70
 # not converge (runs/place_top.rst, section 28).
 SEARCH_REGION_DENSITY  := 0.50
 STAGE_REGION_DENSITY   := 0.35
+# West-edge span of the receive pins, 0.15 um a pin for its 525 pins
+RX_PIN_SPAN            := 78
 # The stage regions' own target density at placement, below PLACE_DENSITY,
 # so that their cells fill the regions evenly and leave room in every bin
 # for the clock stage's tree and hold buffers (flow/place_top.tcl).
@@ -269,7 +271,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place_top.tcl flow/top_route.tcl $(PNR_SCRIPTS) FORCE
 	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(TOP_REGION_OVERFLOW) $(TOP_ROUTABILITY_DENSITY) \
 	  $(SEARCH_REGION_DENSITY) $(STAGE_REGION_DENSITY) STAGE_SPREAD_DENSITY=$(STAGE_SPREAD_DENSITY) \
-	  $(TOP_ROUTING_LAYERS) $(TOP_ROUTE_ITERATIONS) $(THREADS))
+	  RX_PIN_SPAN=$(RX_PIN_SPAN) $(TOP_ROUTING_LAYERS) $(TOP_ROUTE_ITERATIONS) $(THREADS))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	$(call pnr_run,flow/place_top.tcl,$(TOP_DIR)/logs/4_place.log,\
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/3_pdn.odb OUTPUT=$@ SDC=$(TOP_SDC) \
@@ -278,7 +280,7 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	  ROUTABILITY_DENSITY=$(TOP_ROUTABILITY_DENSITY) \
 	  SEARCH_REGION_DENSITY=$(SEARCH_REGION_DENSITY) \
 	  STAGE_REGION_DENSITY=$(STAGE_REGION_DENSITY) STAGE_SPREAD_DENSITY=$(STAGE_SPREAD_DENSITY) \
-	  TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_VIEWS))
+	  RX_PIN_SPAN=$(RX_PIN_SPAN) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_VIEWS))
 
 # Clock tree to GDS. The top reads the slice's views at every corner, and
 # runs the shared stage scripts through flow/top_stage.tcl, which widens the
