@@ -150,6 +150,95 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "Hold ECO swaps: $hold_swapped"
 
+# An input port's path to a scan pin can be a single port buffer, already
+# of the slowest flavour, so the flip-flops at the ends of the paths that
+# still miss hold move one flavour slower, whose hold time is shorter,
+# while their own setup checks and the paths that they launch keep the
+# setup margin (run 54: scan_in[0] to an SI pin, -0.9 ps at the fast
+# corner, -0.03 ps with the flip-flop one flavour slower).
+set flop_swapped 0
+set paths [find_timing_paths -path_delay min -corner fast -group_path_count 400 \
+  -endpoint_path_count 1 -slack_max 0]
+foreach path_end $paths {
+  set cell [[get_property $path_end endpoint] instance]
+  set master_name [get_property $cell ref_name]
+  set slower [slower_master $master_name]
+  if {$slower eq "" || ![string match "*DF*" $master_name]} {
+    continue
+  }
+  set pins [get_pins -of_objects $cell -filter "direction == output"]
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![get_property $pin is_clock]} {
+      lappend pins $pin
+    }
+  }
+  replace_cell $cell $slower
+  set setup_after [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
+  if {$setup_after < $setup_margin} {
+    replace_cell $cell $master_name
+    continue
+  }
+  incr flop_swapped
+}
+puts "Hold ECO flip-flop swaps: $flop_swapped"
+
+# Drivers of pins over the slew limit at the slow corner move one flavour
+# faster while hold keeps its margin, because the stronger flavour drives
+# the same wire (run 54: one OA211x2 over 45 um, 326.3 ps against 320).
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+
+set slew_swapped 0
+for {set round 0} {$round < 4} {incr round} {
+  set violators [slew_violators]
+  if {[llength $violators] == 0} {
+    break
+  }
+  set drivers [dict create]
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [$driver instance]] [$driver instance]
+    }
+  }
+  set round_swaps 0
+  foreach cell [dict values $drivers] {
+    set master_name [get_property $cell ref_name]
+    set faster [faster_master $master_name]
+    if {$faster eq "" || [string match "*DF*" $master_name] || [string match "*ICG*" $master_name]} {
+      continue
+    }
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set hold_before [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_min}]]
+    replace_cell $cell $faster
+    set hold_after [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_min}]]
+    if {$hold_after < $hold_margin && $hold_after < $hold_before} {
+      replace_cell $cell $master_name
+      continue
+    }
+    incr round_swaps
+  }
+  puts "Slew ECO round $round: [llength $violators] pins over, $round_swaps swaps"
+  incr slew_swapped $round_swaps
+  if {$round_swaps == 0} {
+    break
+  }
+}
+puts "Slew ECO swaps: $slew_swapped"
+
 # report_worst_slack keeps a stale figure after replace_cell, so the
 # figures after the swaps come from path searches.
 proc worst_slack {delay} {

@@ -292,7 +292,57 @@ figures above. Of the recorded figures, power moved by 0.003 mW and the
 bench's by more: ``mixed_1_3`` and ``probes_per_cycle`` 6.02 (6.14) and
 ``geometric_4`` 11.32 (11.26).
 
-6. Open
+6. The second rate RTL (run 54)
+===============================
+
+``make gds-slice abstract-slice THREADS=8`` built the slice of the second
+rate change (``rate.rst``, section 7) from synthesis at commit f8c92e8
+(run 54). A return beat carries four hits, and a slice returns only the
+bundles with a lane for it and the level ends. The flow's figures are given
+in the following table beside run 48's.
+
+=====================================  ==================  ==================
+Figure                                 Run 48              Run 54
+=====================================  ==================  ==================
+Synthesized cells                      22,433              22,863
+Setup after the tree                   +11.5 ps            +10.2 ps
+Global route, before and after repair  -214.6, +1.0 ps     -94.3, +23.3 ps
+Overflow                               0                   0
+Detailed route                         27 min, 0           35 min, 0
+ECO stage, setup and hold              +20.5, +7.3 ps      +10.6, -3.2 ps
+Design area                            9,520 um2, 51%      9,523 um2, 51%
+=====================================  ==================  ==================
+
+Its whole ``signoff run signoff/fxu_slice.toml --record`` (signoff 1.6d,
+-j 6, 28 minutes beside the top's placement) ends in ``SIGNOFF FAIL`` with
+19 groups passed. Two misses are the layout's own, and each is one pin:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst _31707_/C 0.3263 ns (at most 0.32)
+    fail hold/func/FF: -0.000925 ns (at least 0), scan_in[0] to u_merge.g_entry[2].stored[23]_reg/SI; 1 of 7661 endpoints miss
+
+The slow pin is the end of a 45 um wire from an OA211x2 of the slowest
+flavour, and the hold path is the port's buffer alone, already of the
+slowest flavour, so the ECO stage's swaps had nothing left to move. The
+stage now moves the drivers of pins over the slew limit one flavour faster,
+and the flip-flops at the ends of the paths that still miss hold one
+flavour slower, whose hold time is 3.3 ps shorter, each while the other
+check keeps its margin. Run on run 54's routed database in a scratch
+folder, it makes one swap of each kind, leaves no pin over the limit, and
+reads hold at -0.8 ps on the stage's own extraction, against -3.2 ps before
+(sign-off read -0.9 ps where the stage read -3.2 ps). The slice has not yet
+been rebuilt from the ECO stage with it, because the top's run 55 was
+placing on run 54's views.
+
+The workload run of the bench fails on its listed miss (``rate.rst``,
+section 7), and every group that needs all runs to pass reports it: the
+bench itself and the mutants (both pending), and coverage, gate-level
+simulation, power and IR, which therefore were not judged at this RTL.
+Equivalence, LVS, DRC, routing, the grid, clocks, crossings and the
+constraint groups pass.
+
+7. Open
 =======
 
 The utilization of 51% is over the 48% for which the outline was sized,
