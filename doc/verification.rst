@@ -201,18 +201,24 @@ random. The runs are given in the following table.
        slice, hits read while their bundle waits for a return collector
        and then taken two a cycle (section 3); in every slice, bundles of
        two children on alternating lanes whose 16 probes all hit there, so
-       that the slice returns eight beats for one bundle against four
-       return entries at the hub, with ``parent_ready`` high and then
+       that the slice returns four beats for one bundle, with
+       ``parent_ready`` high and then
        held low for 300 cycles; ``parent_ready`` held low
        for 600 cycles while packed children of 16 to 40 probes with 85%
        hits are offered. The bank and return order
        bundles are repeated on the image of parity 1 in level 1. Probes of
        these bundles are single-probe children, so every lane gives a
-       result. Then 75 rounds in which a bundle is held in the result
-       packer when it commits: right behind a bundle that closes five to
-       eight slots, whose wide beat the pair stage is still reading, with
-       9 to 16 results in two beats, or with its second beat waiting for a
-       pair-queue credit while ``parent_ready`` is low. A bundle that gives
+       result. In every slice, bundles in which each kept hit of the slice
+       decides a child of its own: 16 kept hits, 5, 9 or 13 with the highest
+       on each lane in turn, 6, 8 and 5 to 16 on random lanes beside
+       children of other slices, and eight in each of two slices. Four hits
+       of each slice in four banks follow, one bundle at a time, with the
+       highest on each lane from 3 to 15 in turn. Then 75 rounds in which a
+       bundle is held in the result packer when it commits: right behind a
+       bundle that closes five to eight slots, with 9 to 16 results of which
+       the packer carries the last into the next beat, or with its beat
+       waiting for a pair-queue credit while ``parent_ready`` is low. A
+       bundle that gives
        up to four of its slots new children is offered in the cycle of
        their ``kill_closed`` pulse or one or two cycles later, over every
        lane of the held bundle and every child-write port. In eight rounds
@@ -224,21 +230,22 @@ random. The runs are given in the following table.
        16, on the slots that its chain's last bundle closed, offered in the
        cycle of their ``kill_closed`` pulse or the cycle after, so that
        commits meet child writes still pending with one or two bundles in
-       the window, and a bundle of more than eight children is still held
-       by the packer for its second beat; and 60 rounds behind a held
-       bundle of 16 results, whose second beat waits for a credit or the pair stage,
-       in which the next bundle starts 4 to 16 children, up to four of
-       them on the held slots in each pick group in turn, and one to three
-       bundles with children follow it.
+       the window, and the results of a bundle of more than eight children
+       are still in the packer; and 60 rounds behind a held bundle of 16
+       results, whose carried results wait for a credit, in which the next
+       bundle starts 4 to 16 children, some of them on the held slots in
+       each pick group in turn, and one to three bundles with children
+       follow it.
      - Results in order, kills and closes per cycle. During the long stall
        ``probe_ready`` low for at least 450 cycles in a row and at most 64
        bundles taken, then every result once and in order. In the reuse
        rounds the held bundle's results carry its own children and the
        reused slots' results the new ones. Outside the credit rounds the
        held bundle, the bundle ahead of it and, where lane 0 is reused, the
-       reusing bundle and the hit behind it show the kill in cycle 7. Their
+       reusing bundle and the hit behind it show the kill in cycle 7, as
+       does each bundle of four hits in one slice. Their
        probes meet no other probe in a bank, and a child write waits only
-       for a slot that is still to be read (section 10.1).
+       for a slot whose result is still in the packer (section 4.5).
      - Sections 4.1 to 4.4 and 10.1; interface, sections 4 to 6; findings
        2, 3, 13, 16 and 21
    * - ``+test=random +seed=1``, ``+test=random +seed=2``

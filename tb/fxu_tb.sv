@@ -1639,6 +1639,96 @@ module fxu_tb;
       directed_q.push_back(bundle);
     endfunction
 
+    // Lanes in ascending order, the highest on top_lane and the rest at random below it
+    static function void top_lanes(input int number, input int top_lane, output int lanes [$]);
+      int order [$];
+      int other;
+      int swap;
+      for (int lane = 0; lane < top_lane; lane++) order.push_back(lane);
+      for (int k = order.size() - 1; k > 0; k--) begin
+        other        = urand(k + 1);
+        swap         = order[k];
+        order[k]     = order[other];
+        order[other] = swap;
+      end
+      lanes.delete();
+      for (int k = 0; k < number - 1; k++) lanes.push_back(order[k]);
+      lanes.push_back(top_lane);
+      lanes.sort();
+    endfunction
+
+    // Lane between deciding children: empty, a miss in the slice or a
+    // single-probe child of another slice
+    static function void outside_lane(inout bundle_t bundle, input int frontier, input int lane, input int slice);
+      case (urand(4))
+        0:       ;
+        1:       single_probe(bundle, frontier, lane, slice, -1, 0);
+        default: single_probe(bundle, frontier, lane, (slice + 1 + urand(SLICES - 1)) % SLICES, -1, 50);
+      endcase
+    endfunction
+
+    // One bundle whose kept hits in one slice each decide a child of their
+    // own, the highest of them on top_lane (any lane when negative). A
+    // deciding child may miss before its hit and may hit anywhere after it,
+    // and its later hits in the slice are covered.
+    static function int push_kept_hits(int frontier, int slice, int kept, int top_lane);
+      bundle_t                 bundle = '0;
+      int                      hit_lanes [$];
+      int                      lane = 0;
+      int                      start;
+      int                      finish;
+      int                      limit;
+      logic [VERTEX_WIDTH-1:0] child;
+      logic [VERTEX_WIDTH-1:0] vertex;
+
+      if (top_lane < 0) top_lane = kept - 1 + urand(LANES - kept + 1);
+      top_lanes(kept, top_lane, hit_lanes);
+
+      // deciding children around their hits
+      foreach (hit_lanes[k]) begin
+        limit  = k + 1 < hit_lanes.size() ? hit_lanes[k + 1] : LANES;
+        start  = lane + urand(hit_lanes[k] - lane + 1);
+        finish = hit_lanes[k] + urand(limit - hit_lanes[k]);
+        for (; lane < start; lane++) outside_lane(bundle, frontier, lane, slice);
+        child = VERTEX_WIDTH'(rnd64());
+        for (; lane <= finish; lane++) begin
+          if (lane < hit_lanes[k])       vertex = pick_vertex(frontier, 0, -1, -1);
+          else if (lane == hit_lanes[k]) vertex = pick_vertex(frontier, 1, slice, -1);
+          else                           vertex = pick_vertex(frontier, chance(50), chance(50) ? slice : -1, -1);
+          set_lane(bundle, lane, directed_slot, vertex, child, lane == start, lane == finish);
+        end
+        directed_slot = (directed_slot + 1) % SLOTS;
+      end
+      for (; lane < LANES; lane++) outside_lane(bundle, frontier, lane, slice);
+      directed_q.push_back(bundle);
+      return kept - RETURN_HITS;
+    endfunction
+
+    // Kept hits past the first beat of a slice, in every slice. The last of
+    // 5, 9 or 13 kept hits is the only one left to ask for a further beat, so
+    // it is placed on every lane in turn. Returns the children decided past
+    // a slice's first beat.
+    static function int push_late_hits(int frontier);
+      bundle_t bundle;
+      int      late = 0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        late += push_kept_hits(frontier, slice, LANES, LANES - 1);
+        for (int kept = RETURN_HITS + 1; kept < LANES; kept += RETURN_HITS)
+          for (int top = kept - 1; top < LANES; top++) late += push_kept_hits(frontier, slice, kept, top);
+        late += push_kept_hits(frontier, slice, 6, -1);
+        late += push_kept_hits(frontier, slice, 8, -1);
+        late += push_kept_hits(frontier, slice, RETURN_HITS + 1 + urand(LANES - RETURN_HITS), -1);
+
+        // eight kept hits in each of two slices
+        bundle = '0;
+        for (int lane = 0; lane < LANES; lane++)
+          single_probe(bundle, frontier, lane, lane % 2 ? slice : (slice + 1) % SLICES, -1, 100);
+        directed_q.push_back(bundle);
+        late += 2 * (LANES / 2 - RETURN_HITS);
+      end
+      return late;
+    endfunction
+
     // Bundles that close 8 to 13 slots, on random lanes
     static function void push_result_counts();
       bundle_t bundle;
@@ -2655,6 +2745,36 @@ module fxu_tb;
     wait_idle(8000);
   endtask
 
+  // Four hits of one slice in one bundle, one in each bank and the highest
+  // on each lane in turn. They fill exactly one return beat, so the kill
+  // must show in cycle 7 as for a single hit.
+  task automatic single_beat_phase(int frontier);
+    bundle_t bundle;
+    int      lanes [$];
+    int      offset;
+    int      slot;
+    int      waited;
+    longint  mark;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int top = RETURN_HITS - 1; top < LANES; top++) begin
+        stimulus::top_lanes(RETURN_HITS, top, lanes);
+        bundle = '0;
+        slot   = directed_slot;
+        offset = urand(BANKS);
+        foreach (lanes[k]) stimulus::single_probe(bundle, frontier, lanes[k], slice, (k + offset) % BANKS, 100);
+        mark = cycle;
+        directed_q.push_back(bundle);
+        waited = 0;
+        while (!(stamp_probe > mark && stamp_kill_slots[slot] > stamp_probe)) begin
+          @(negedge clk);
+          if (++waited > 200) timeout("the kill of a full return beat");
+        end
+        check_kill("bundle of one full return beat", stamp_probe, stamp_kill_slots[slot]);
+        wait_cycles(4);
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Slot reuse while the packer holds a bundle
   // ==========================================================================
@@ -3195,6 +3315,7 @@ module fxu_tb;
     logic [VERTEX_WIDTH-1:0] child;
     int                      hit_lane;
     int                      lanes [$];
+    int                      late_hits;
     longint                  bundles_before;
     set_rates(100, 100, 100, 100);
     stimulus::plan_start(0);
@@ -3320,6 +3441,15 @@ module fxu_tb;
     $display("  alternating hits: %0d of %0d bundles taken during a parent stall of 300 cycles",
              bundles_accepted - bundles_before, 3 * SLICES);
     wait_idle(4000);
+
+    // children decided by kept hits past a slice's first beat
+    late_hits = stimulus::push_late_hits(0);
+    wait_idle(8000);
+    $display("  late kept hits: %0d children decided past the first return beat of their slice", late_hits);
+
+    // four hits of one slice in a single beat, one bundle at a time
+    single_beat_phase(0);
+    wait_idle(3000);
 
     // pair queue held full, then drained slowly
     generator_active = 24;
