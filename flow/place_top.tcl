@@ -464,11 +464,20 @@ proc hold_credit_registers {block status} {
     [ord::dbu_to_microns $queue_x] [ord::dbu_to_microns $spine_x]]
 }
 
+# The scan enable's port buffer drives the test enable of every clock gate
+# across the die. Run 55's timing-driven placement stopped in the resizer's
+# rebuffering of that net (RSZ-2008, wire step options empty), so the net
+# is left alone there and buffered by the repair after legalization.
+set scan_enable_net [get_nets -of_objects \
+  [get_pins -of_objects [get_cells -of_objects [get_nets scan_en]] -filter "direction == output"]]
+set_dont_touch $scan_enable_net
+
 hold_credit_registers $block FIRM
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -overflow $::env(PLACE_OVERFLOW) -routability_max_density $::env(ROUTABILITY_DENSITY)
 step_report "Timing-driven global placement"
 hold_credit_registers $block PLACED
+unset_dont_touch $scan_enable_net
 adopt_region_cells $block $groups
 
 # The regions' cells spread on to REGION_OVERFLOW while every free cell is
