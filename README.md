@@ -20,25 +20,27 @@ spine. The routed slice of run 48 is in `runs/fxu_slice_route.png`, and
 the top placed at the current RTL (run 53, not routed) in
 `runs/fxu_top_place_run53.png`.
 
-**Status: the slice is signed off, the top is not.** The probe-rate change
-of commit 40d7c52 (`runs/rate.rst`) altered the RTL of both levels after
-the freeze, with its reason in `doc/spec.rst`, section 10.1. The slice was
-laid out again at it, and its whole `signoff run` ends in `SIGNOFF PASS`
-(run 48, recorded again at commit 34e4400, `runs/route.rst`, section 5).
-At the top, the change's slot-table writes did not fit in a cycle (run 46,
--326.6 ps placed), so the child writes now pass a register, and three
-paths that synthesis and placement had made cross the hub twice in one
-cycle were cut at the ring's stage boundaries (runs 49 to 53,
-`runs/place_top.rst`, sections 54 to 58). The top at the current RTL has
-been placed and taken through the global-route stage, but not routed in
-detail or signed off. The top's last routed databases, runs 44 and 45, are of the RTL before
-the change; run 44's whole `signoff run` ended in `SIGNOFF FAIL` with 24
-groups passed and slack, electrical, clocks, record and IR open (section
-52). The rate runs of the bench cover the requirement's workloads: where
-the children average four probes or more, the unit takes 12.40 to 13.88
-probes per cycle on frontiers from empty to full, and bundles of smaller
-children are taken at 8.00 or less. The open items are listed below and in
-`signoff/pending`.
+**Status: neither level is signed off at the current RTL.** The second
+probe-rate change (commits 611c7ed to f8c92e8, `runs/rate.rst`, section 7)
+altered the RTL of both levels after the freeze, with its reason in
+`doc/spec.rst`, section 10.1: eight child writes a cycle across bundles,
+whole-beat reads, results carried into the next beat, four hits a return
+beat, five return entries, and returns only from the slices with a lane of
+a bundle. Every rate workload whose results fit `parent_*` now reads 12.08
+to 15.36 probes per cycle but one, packed children of 1 to 3 probes at
+11.60, a listed miss. Because the workload run fails on it, the groups that
+need every bench run to pass (coverage, mutants, gate-level simulation,
+power and IR) are not judged at this RTL. The slice was laid out again
+(run 54, `runs/route.rst`, section 6): routed with no violation, its whole
+`signoff run` ends in `SIGNOFF FAIL` on one slew pin and one hold endpoint
+besides those groups, which the ECO stage's new swaps mend on its routed
+database. The top at this RTL synthesizes to 80,884 cells, and its first
+placement (run 55, `runs/place_top.rst`, section 59) did not converge,
+because the parent search no longer fits the 80 um hub at a routable
+density. The last
+signed-off slice is run 48, of the RTL before the change, and the top's
+last routed databases, runs 44 and 45, are older still. The open items are
+listed below and in `signoff/pending`.
 
 The RTL is frozen from this point, and so is the outline: the slice at
 130.032 x 144.180 um and the die at 661.128 x 301.050 um (199,032.6 um2,
@@ -50,39 +52,40 @@ failing test (`doc/spec.rst`, section 10).
 The targets of the specification are given against the latest measured
 results in the following table. Each result names the run that gave it.
 "Slice sign-off" is the whole `signoff run signoff/fxu_slice.toml --record`
-of run 48 at commit "Slice signed off at the rate RTL (run 48)", whose
-figures are in `runs/signoff.csv` and `runs/route.rst`, section 5. The
-figures of the top's runs 44 and 45 are of the RTL before the rate change.
+of run 54 at commit 33788d9, whose figures are in `runs/signoff.csv` and
+`runs/route.rst`, section 6. The figures of run 48 are of the slice at the
+RTL before the second rate change, and those of the top's runs 42 to 45 of
+the RTL before the first.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Sustained probe rate | at least 12 probes per cycle | 12.08 to 15.36 on 19 of the 20 workloads whose results fit `parent_*`; 11.60 with packed children of 1 to 3 probes (miss, the fetcher short of free slots) | `make bench` at the RTL of this revision, `+test=workload`, `runs/rate.rst`, section 7 |
-| Ring forward latency | at most 4 cycles | 3 | `make bench` at commit 34e4400, `+test=latency` |
+| Ring forward latency | at most 4 cycles | 3 | `make bench` at commit f8c92e8, `+test=latency` |
 | Probe to kill | at most 8 cycles | 7 | same run |
-| Mutants | 26 of 30 and 14 of 20 in control | no survivor at either level | slice sign-off; top `signoff run --only mutants` at commit bb0c32d, and in CI |
-| Coverage, lines and branches | at least 90% | 100% at both levels | slice sign-off; top in CI |
-| Top logic cells | at most 48,000 (1.5 x 32,000) | 49,491 (over; 46,704 before the rate change) | `make synth-top` at commit 34e4400, `build/fxu_top/cell_count.txt` |
-| Slice logic cells | at most 60,000 (1.5 x 40,000) | 20,794 | `make synth-slice` at commit 40d7c52 |
-| Cells, eight slices and top | about 176,000 | 234,204 synthesized (over) | `make cell-count` at commit 34e4400 |
-| Setup, slice, slow / typical / fast | no negative slack | +20.5 / +198.0 / +269.4 ps (shift +5,882 / +6,003 / +6,068 ps) | slice sign-off |
-| Hold, slice, slow / typical / fast | no negative slack | +31.6 / +20.8 / +7.3 ps in both modes | slice sign-off |
-| Clock slew, slice | at most 60 ps (typical) | 57.9 ps | slice sign-off, `clocks` |
-| Port-register skew, slice | at most 44.4 ps | 44.1 ps | slice sign-off, `clocks` |
+| Mutants | 26 of 30 and 14 of 20 in control | not judged: with no mutant on, the workload run fails on its listed miss (miss, pending). With that one workload not counted in a scratch copy of the bench, the top's draw catches 30 of 30 and 19 of 20 in control; the survivor is the slice's `more` flag of a fifth hit | `signoff run --only mutants` at commit 4dd82ff, and on the scratch copy at f8c92e8 |
+| Coverage, lines and branches | at least 90% | not judged, for the same reason (miss, pending) | slice sign-off |
+| Top logic cells | at most 48,000 (1.5 x 32,000) | 73,891 (over; 49,491 before the second rate change) | `make synth-top` at commit f8c92e8, `build/fxu_top/cell_count.txt` |
+| Slice logic cells | at most 60,000 (1.5 x 40,000) | 21,224 | `make synth-slice` at commit f8c92e8 |
+| Cells, eight slices and top | about 176,000 | 263,788 synthesized (over) | `make cell-count` at commit f8c92e8 |
+| Setup, slice, slow / typical / fast | no negative slack | +10.6 / +191.7 / +272.5 ps (shift +5,964 / +6,067 / +6,124 ps) | slice sign-off |
+| Hold, slice, slow / typical / fast | no negative slack | +2.5 / +3.3 / -0.9 ps in both modes (miss at FF on one endpoint; the ECO stage's new flip-flop swap mends it on the routed database, not yet rebuilt) | slice sign-off |
+| Clock slew, slice | at most 60 ps (typical) | 51.4 ps | slice sign-off, `clocks` |
+| Port-register skew, slice | at most 44.4 ps | 39.5 ps | slice sign-off, `clocks` |
 | Clock insertion delay and skew | recorded per level | slice 157.8 to 243.9 ps, skew 86.1 ps (slow, run 48); top 372.0 to 605.2 ps, mean 572.4 ps, skew 233.2 ps (slow, placement estimate), of which the slice clock pins are early by design (`runs/cts.rst`, section 11) | `make clock-report-slice` on run 48, `make clock-report-top` on the clock stage of run 41 (commit 46910a7) |
-| Routing and DRC, slice | none | router 0, deck 0 | slice sign-off, `routing`, `drc` |
+| Routing and DRC, slice | none | router 0, deck 0, one pin over the slew limit at SS (326.3 ps, miss, mended by the ECO stage's new slew swap, not yet rebuilt) | slice sign-off, `routing`, `drc`, `electrical` |
 | Routing, top | none | router 0 (run 44, `make gds-top` from commit 14c5e0d) | `runs/place_top.rst`, section 51 |
 | LVS, slice | clean | 0 shorts, 0 opens (traced, the kit has no deck) | slice sign-off, `lvs` |
 | LVS and DRC, top | clean | LVS traced clean, DRC passes on 416 windows, routing check clean (run 44, whole run at commit 1780a8f; run 42 alike) | `runs/place_top.rst`, sections 49 and 52 |
-| Static IR drop, slice | at most 1.0% | 0.16% | slice sign-off, `ir` |
-| Power, slice | reported | 47.0 mW at the typical corner (SRAMs 37.4 mW) | slice sign-off, `power` |
-| Gate-level simulation, slice | every bench run | 12 runs pass on the synthesized and final netlists | slice sign-off, `gatesim` |
+| Static IR drop, slice | at most 1.0% | not judged: the workload run that gives the activity fails on its listed miss (0.16% on run 48) | slice sign-off, `ir` |
+| Power, slice | reported | not judged, for the same reason (47.0 mW at the typical corner on run 48) | slice sign-off, `power` |
+| Gate-level simulation, slice | every bench run | 11 of 12 runs pass on the synthesized and final netlists; the workload run fails on its listed miss | slice sign-off, `gatesim` |
 | Placed setup, top | no worse than -44 ps | -31.7 ps, TNS -0.30 ns (run 42, placed at commit 39c16b1) | `runs/place_top.rst`, section 41 |
 | Global-route overflow, top | none | 0 after the whole route and after every repair round (run 44), M6 and M7 at an adjustment of 0.10 | `runs/place_top.rst`, section 51 |
 | Setup and hold, top | no negative slack | run 44, `signoff run --only slack,electrical` at commit 52850b8: func setup -68.7 ps at SS, met at TT and FF and in shift; hold -19.0 ps at SS, -22.4 ps at TT and -24.8 ps at FF (miss; run 42: -108.2 and -37.0 ps) | `runs/place_top.rst`, sections 49 and 51 |
 | Port-register skew, top | at most 44.4 ps | clocks group on run 44 (whole run at commit 1780a8f): 66.6 ps at SS, 64.0 ps at TT, 63.4 ps at FF (miss; run 42: 117.2, 96.4 and 82.3 ps); the ECO stage's clock swaps read -32.8 to +39.2 ps at SS and -35.7 to +24.9 ps at FF on run 44's routed database (not judged) | `runs/place_top.rst`, sections 47, 51 and 52 |
 | Static IR drop, top | at most 2% | `ir` group 3.72% on VDD, 3.64% on VSS (run 42, and again on run 45 with signoff 1.6d at commit 4b88f66; open as a tool limitation); `make ir-spread` with the slices' current spread along their pins 1.38% and 1.34% (pass) | `runs/place_top.rst`, sections 44 and 45 |
-| SLVT share | at most 35% of cells | slice 17.4% final (run 48); top 12.6% placed (run 46), no final top or unit figure yet | `make slvt-share` on each database; the final figures of the slice, the top and the unit come from `make signoff` (`slvt-share-unit`) |
-| Slice utilization | 48% | 51.3% routed (over), core 129.2 x 143.6 um | slice sign-off, `runs/route.rst` section 5 |
+| SLVT share | at most 35% of cells | slice 19.8% final (run 54, before its ECO rebuild); top 12.6% placed (run 46), no final top or unit figure at this RTL | `make slvt-share` on each database; the final figures of the slice, the top and the unit come from `make signoff` (`slvt-share-unit`) |
+| Slice utilization | 48% | 51.3% routed (over, run 54; run 48 alike), core 129.2 x 143.6 um | slice sign-off, `runs/route.rst` section 6 |
 | Channels between slices | at most 12 um | 12 um by construction | `make floorplan-top` |
 
 ## Tools
@@ -159,27 +162,29 @@ inputs, so use one `THREADS` throughout.
   second beat. Single-probe children (5.32) give more results a cycle than
   the eight lanes of `parent_*` carry and are not counted. The sign-off
   goal `probes_per_cycle` stands in `signoff/pending` (`runs/rate.rst`,
-  section 7).
-- Top size. The top synthesizes to 49,491 logic cells against the 48,000
-  of the size check, after the rate change's four child-write ports, write
-  blocks, run marks and child-write register (46,704 before).
-- Top timing at the current RTL. Placed with the child-write register,
-  the top reads -53.2 ps (run 49, TNS -4.26 ns) to -131.6 ps (run 53,
-  TNS -6.80 ns) after placement, against -326.6 ps for run 46. The worst
-  placed paths of runs 49 to 52 were in turn the slot table's data select
-  behind the write block and three paths through logic that one ring
-  stage shared with the next, each mended in the RTL or the placement
-  regions. Run 53's worst paths run from the `rx_source` pins, which the
-  interface gives 355 ps of input delay, through the west stage's next
-  state. After its clock stage run 53 reads -121.8 ps (TNS -4.78 ns) and
-  hold +3.1 ps, with the `probe_*` and `rx_source` inputs worst, and after
-  its global-route stage -246.0 ps (TNS -32.2 ns), hold +5.0 ps and no
-  overflow. The worst paths there are the input skid's lanes to slices 3
-  and 7, 530 to 590 um from the skid's registers at the hub's west edge,
-  as in run 51 (one of those three mends short of the current RTL), whose
-  east-stage registers are also clocked up to 76 ps before the port
-  registers' mean (`runs/place_top.rst`, sections 54 to 58). No top
-  database at this RTL has been routed.
+  section 7). Because the workload run fails on this miss, coverage,
+  mutants, gate-level simulation, power and IR are not judged at this RTL
+  at either level; with the miss left out in a scratch copy of the bench,
+  the top's mutant draw caught 30 of 30 and 19 of 20 in control, and the
+  one survivor (a slice's flag for a fifth kept hit) is to be met by a
+  directed case of the `slots` run.
+- Top size. The top synthesizes to 80,884 cells, 73,891 of them logic,
+  against the 48,000 of the size check (49,491 before the second rate
+  change). The eight-port slot table (19,446 cells), the hit merge of 32
+  return hits (9,643), the packer with its carried results (8,574) and the
+  crossbar's picks across two bundles (8,632) make most of it. The parent
+  search and crossbar need 10,576 um2, so their placement region now fills
+  the hub below the west stage.
+- Top layout at the current RTL. The parent search and crossbar need
+  9,638 um2 after buffer removal, 53.6% of the whole hub below the west
+  stage, and the timing-driven placement's repair took the region past its
+  target density of 0.60, so run 55's placement diverged and was stopped
+  (`runs/place_top.rst`, section 59). Part of the parent search has to
+  stand outside the hub, or its logic shrink. At the RTL before the second
+  rate change, run 53 reached the global-route stage at -246.0 ps (TNS
+  -32.2 ns), with the input skid's lanes to slices 3 and 7 worst, which
+  the broadcast copy of the skid's lane fields now addresses (sections 54
+  to 58). No top database at either RTL has been routed.
 - Top sign-off. Run 44 (commits 971aca4 to 14c5e0d) is the top's last
   routed database: no overflow, the router at 0, and a GDS. Its whole
   `signoff run` (commit 1780a8f, signoff 1.6d) ends in `SIGNOFF FAIL`
