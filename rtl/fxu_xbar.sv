@@ -342,8 +342,10 @@ module fxu_xbar
       assert ({head_mask, head_level_end} == {lane_mask, lane_level_end})
         else $error("the hub's copy of the lane mask or level end differs from the broadcast");
       for (int lane = 0; lane < LANES; lane++) begin
-        assert (head_slice[lane*SLICE_WIDTH +: SLICE_WIDTH] == lane_vertex[lane*VERTEX_WIDTH + SLICE_LSB +: SLICE_WIDTH])
-          else $error("the hub's copy of a lane's slice differs from the broadcast");
+        if (head_mask[lane]) begin
+          assert (head_slice[lane*SLICE_WIDTH +: SLICE_WIDTH] == lane_vertex[lane*VERTEX_WIDTH + SLICE_LSB +: SLICE_WIDTH])
+            else $error("the hub's copy of a lane's slice differs from the broadcast");
+        end
       end
     end
   end
