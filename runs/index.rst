@@ -117,7 +117,8 @@ No.    Level        Change                               Stage reached     WNS  
 52     top          local copies in every ring stage     placement,        -316 ps  -17.2 ns    n/a     n/a       n/a     n/a         ``place_top.rst``
                                                          stopped
 53     top          west-valid copy in the west region   global route      -246 ps  -32.2 ns    +5      0         n/a     n/a         ``place_top.rst``
-54     slice        second rate RTL, from synthesis      sign-off, fail    +11 ps   0           -1 ps   0         0       9,523       ``route.rst``
+54     slice        second rate RTL, ECO swaps for hold  sign-off, open    +11 ps   0           +2 ps   0         0       9,523       ``route.rst``
+                    and slew
 55     top          second rate RTL, search region       placement,        n/a      n/a         n/a     n/a       n/a     n/a         ``place_top.rst``
                     filling the hub                      diverged
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================

@@ -331,9 +331,16 @@ flavour slower, whose hold time is 3.3 ps shorter, each while the other
 check keeps its margin. Run on run 54's routed database in a scratch
 folder, it makes one swap of each kind, leaves no pin over the limit, and
 reads hold at -0.8 ps on the stage's own extraction, against -3.2 ps before
-(sign-off read -0.9 ps where the stage read -3.2 ps). The slice has not yet
-been rebuilt from the ECO stage with it, because the top's run 55 was
-placing on run 54's views.
+(sign-off read -0.9 ps where the stage read -3.2 ps). Run 54 was rebuilt
+from its ECO stage with it (``make gds-slice abstract-slice THREADS=8`` at
+commit 90040ae, in a second checkout while the top's run 55 placed on the
+views from before), and its whole ``signoff run --record`` (commit e37637a,
+-j 8, 21 minutes) passes slack and electrical at every corner and in both
+modes: setup +10.6 ps at SS, hold +2.5, +6.7 and +2.2 ps at SS, TT and FF,
+and no pin over the slew limit (worst 313.8 ps). Its verdict is
+``SIGNOFF FAIL`` only because the pending rows of those two groups still
+stood, which the next commit removed. Every other group that failed is one
+that the workload run's listed miss leaves open.
 
 The workload run of the bench fails on its listed miss (``rate.rst``,
 section 7), and every group that needs all runs to pass reports it: the

@@ -6,7 +6,7 @@ fxu_slice,core_area_um2,18553.7
 fxu_slice,die_area_um2,18748
 fxu_slice,excepted_endpoints,0
 fxu_slice,exceptions,1
-fxu_slice,hold_slack_ns,-0.000925
+fxu_slice,hold_slack_ns,0.002245
 fxu_slice,period_ns,0.888
 fxu_slice,setup_slack_ns,0.010593
 fxu_slice,synth_cells,22863

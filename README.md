@@ -31,10 +31,9 @@ to 15.36 probes per cycle but one, packed children of 1 to 3 probes at
 11.60, a listed miss. Because the workload run fails on it, the groups that
 need every bench run to pass (coverage, mutants, gate-level simulation,
 power and IR) are not judged at this RTL. The slice was laid out again
-(run 54, `runs/route.rst`, section 6): routed with no violation, its whole
-`signoff run` ends in `SIGNOFF FAIL` on one slew pin and one hold endpoint
-besides those groups, which the ECO stage's new swaps mend on its routed
-database. The top at this RTL synthesizes to 80,884 cells, and its first
+(run 54, `runs/route.rst`, section 6): routed with no violation, and
+rebuilt from the ECO stage, whose new swaps mended its one slew pin and one
+hold endpoint. Its whole `signoff run` fails only on those groups. The top at this RTL synthesizes to 80,884 cells, and its first
 placement (run 55, `runs/place_top.rst`, section 59) did not converge,
 because the parent search no longer fits the 80 um hub at a routable
 density. The last
@@ -52,7 +51,7 @@ failing test (`doc/spec.rst`, section 10).
 The targets of the specification are given against the latest measured
 results in the following table. Each result names the run that gave it.
 "Slice sign-off" is the whole `signoff run signoff/fxu_slice.toml --record`
-of run 54 at commit 33788d9, whose figures are in `runs/signoff.csv` and
+of run 54, rebuilt from its ECO stage, at commit e37637a, whose figures are in `runs/signoff.csv` and
 `runs/route.rst`, section 6. The figures of run 48 are of the slice at the
 RTL before the second rate change, and those of the top's runs 42 to 45 of
 the RTL before the first.
@@ -68,11 +67,11 @@ the RTL before the first.
 | Slice logic cells | at most 60,000 (1.5 x 40,000) | 21,224 | `make synth-slice` at commit f8c92e8 |
 | Cells, eight slices and top | about 176,000 | 263,788 synthesized (over) | `make cell-count` at commit f8c92e8 |
 | Setup, slice, slow / typical / fast | no negative slack | +10.6 / +191.7 / +272.5 ps (shift +5,964 / +6,067 / +6,124 ps) | slice sign-off |
-| Hold, slice, slow / typical / fast | no negative slack | +2.5 / +3.3 / -0.9 ps in both modes (miss at FF on one endpoint; the ECO stage's new flip-flop swap mends it on the routed database, not yet rebuilt) | slice sign-off |
+| Hold, slice, slow / typical / fast | no negative slack | +2.5 / +6.7 / +2.2 ps in both modes (-0.9 ps at FF before the ECO stage's new flip-flop swap) | slice sign-off |
 | Clock slew, slice | at most 60 ps (typical) | 51.4 ps | slice sign-off, `clocks` |
 | Port-register skew, slice | at most 44.4 ps | 39.5 ps | slice sign-off, `clocks` |
 | Clock insertion delay and skew | recorded per level | slice 157.8 to 243.9 ps, skew 86.1 ps (slow, run 48); top 372.0 to 605.2 ps, mean 572.4 ps, skew 233.2 ps (slow, placement estimate), of which the slice clock pins are early by design (`runs/cts.rst`, section 11) | `make clock-report-slice` on run 48, `make clock-report-top` on the clock stage of run 41 (commit 46910a7) |
-| Routing and DRC, slice | none | router 0, deck 0, one pin over the slew limit at SS (326.3 ps, miss, mended by the ECO stage's new slew swap, not yet rebuilt) | slice sign-off, `routing`, `drc`, `electrical` |
+| Routing and DRC, slice | none | router 0, deck 0; no pin over the slew limit (313.8 ps worst at SS, 326.3 ps before the ECO stage's new slew swap) | slice sign-off, `routing`, `drc`, `electrical` |
 | Routing, top | none | router 0 (run 44, `make gds-top` from commit 14c5e0d) | `runs/place_top.rst`, section 51 |
 | LVS, slice | clean | 0 shorts, 0 opens (traced, the kit has no deck) | slice sign-off, `lvs` |
 | LVS and DRC, top | clean | LVS traced clean, DRC passes on 416 windows, routing check clean (run 44, whole run at commit 1780a8f; run 42 alike) | `runs/place_top.rst`, sections 49 and 52 |
@@ -84,7 +83,7 @@ the RTL before the first.
 | Setup and hold, top | no negative slack | run 44, `signoff run --only slack,electrical` at commit 52850b8: func setup -68.7 ps at SS, met at TT and FF and in shift; hold -19.0 ps at SS, -22.4 ps at TT and -24.8 ps at FF (miss; run 42: -108.2 and -37.0 ps) | `runs/place_top.rst`, sections 49 and 51 |
 | Port-register skew, top | at most 44.4 ps | clocks group on run 44 (whole run at commit 1780a8f): 66.6 ps at SS, 64.0 ps at TT, 63.4 ps at FF (miss; run 42: 117.2, 96.4 and 82.3 ps); the ECO stage's clock swaps read -32.8 to +39.2 ps at SS and -35.7 to +24.9 ps at FF on run 44's routed database (not judged) | `runs/place_top.rst`, sections 47, 51 and 52 |
 | Static IR drop, top | at most 2% | `ir` group 3.72% on VDD, 3.64% on VSS (run 42, and again on run 45 with signoff 1.6d at commit 4b88f66; open as a tool limitation); `make ir-spread` with the slices' current spread along their pins 1.38% and 1.34% (pass) | `runs/place_top.rst`, sections 44 and 45 |
-| SLVT share | at most 35% of cells | slice 19.8% final (run 54, before its ECO rebuild); top 12.6% placed (run 46), no final top or unit figure at this RTL | `make slvt-share` on each database; the final figures of the slice, the top and the unit come from `make signoff` (`slvt-share-unit`) |
+| SLVT share | at most 35% of cells | slice 19.8% final (run 54, before the 13 swaps of its ECO rebuild); top 12.6% placed (run 46), no final top or unit figure at this RTL | `make slvt-share` on each database; the final figures of the slice, the top and the unit come from `make signoff` (`slvt-share-unit`) |
 | Slice utilization | 48% | 51.3% routed (over, run 54; run 48 alike), core 129.2 x 143.6 um | slice sign-off, `runs/route.rst` section 6 |
 | Channels between slices | at most 12 um | 12 um by construction | `make floorplan-top` |
 
