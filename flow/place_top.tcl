@@ -472,9 +472,14 @@ set scan_enable_net [get_nets -of_objects \
   [get_pins -of_objects [get_cells -of_objects [get_nets scan_en]] -filter "direction == output"]]
 set_dont_touch $scan_enable_net
 
+# The timing-driven iterations weight nets only. Run 55 kept their repair,
+# which at an overflow of 0.63 put 10,992 buffers on wires that were not yet
+# spread, took the search region past its target density and diverged; the
+# repair after legalization buffers the real wires.
 hold_credit_registers $block FIRM
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-  -overflow $::env(PLACE_OVERFLOW) -routability_max_density $::env(ROUTABILITY_DENSITY)
+  -overflow $::env(PLACE_OVERFLOW) -routability_max_density $::env(ROUTABILITY_DENSITY) \
+  -keep_resize_below_overflow $::env(KEEP_RESIZE_OVERFLOW)
 step_report "Timing-driven global placement"
 hold_credit_registers $block PLACED
 unset_dont_touch $scan_enable_net

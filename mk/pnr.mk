@@ -53,6 +53,9 @@ TOP_REGION_OVERFLOW    := 0.1
 # cells cannot leave, and the search region's target rose from 0.60 to
 # 0.92, which packed it (run 38, stopped in placement). The top caps it.
 TOP_ROUTABILITY_DENSITY := 0.70
+# Overflow below which the timing-driven placement keeps its repair; at 0
+# it never does, and the repair after legalization does the buffering.
+TOP_KEEP_RESIZE_OVERFLOW := 0
 # The regions are sized for their synthesized cells, and the clock, hold and
 # repair buffers that join them later fill them further: in run 36 the
 # search region grew from 63.5% after placement to 72.6% at global route
@@ -270,14 +273,14 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place_top.tcl flow/top_route.tcl $(PNR_SCRIPTS) FORCE
 	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(TOP_REGION_OVERFLOW) $(TOP_ROUTABILITY_DENSITY) \
-	  $(SEARCH_REGION_DENSITY) $(STAGE_REGION_DENSITY) STAGE_SPREAD_DENSITY=$(STAGE_SPREAD_DENSITY) \
+	  KEEP_RESIZE_OVERFLOW=$(TOP_KEEP_RESIZE_OVERFLOW) $(SEARCH_REGION_DENSITY) $(STAGE_REGION_DENSITY) STAGE_SPREAD_DENSITY=$(STAGE_SPREAD_DENSITY) \
 	  RX_PIN_SPAN=$(RX_PIN_SPAN) $(TOP_ROUTING_LAYERS) $(TOP_ROUTE_ITERATIONS) $(THREADS))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	$(call pnr_run,flow/place_top.tcl,$(TOP_DIR)/logs/4_place.log,\
 	  DESIGN=fxu_top INPUT=$(TOP_DIR)/3_pdn.odb OUTPUT=$@ SDC=$(TOP_SDC) \
 	  ROUTING_LAYERS=$(TOP_ROUTING_LAYERS) REPORTS=$(TOP_DIR)/reports PLACE_DENSITY=$(PLACE_DENSITY) \
 	  PLACE_OVERFLOW=$(TOP_PLACE_OVERFLOW) REGION_OVERFLOW=$(TOP_REGION_OVERFLOW) \
-	  ROUTABILITY_DENSITY=$(TOP_ROUTABILITY_DENSITY) \
+	  ROUTABILITY_DENSITY=$(TOP_ROUTABILITY_DENSITY) KEEP_RESIZE_OVERFLOW=$(TOP_KEEP_RESIZE_OVERFLOW) \
 	  SEARCH_REGION_DENSITY=$(SEARCH_REGION_DENSITY) \
 	  STAGE_REGION_DENSITY=$(STAGE_REGION_DENSITY) STAGE_SPREAD_DENSITY=$(STAGE_SPREAD_DENSITY) \
 	  RX_PIN_SPAN=$(RX_PIN_SPAN) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_VIEWS))
