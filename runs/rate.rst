@@ -222,3 +222,49 @@ bundle that no slice returns no longer waits for a return, and closed
 slots that it did not hold. The head copy now loads the pushed bundle
 itself when it becomes the head, and ``make bench`` runs all twelve
 sign-off runs.
+
+8. Packed children of 1 to 3 probes
+===================================
+
+After section 7, packed children of 1 to 3 probes are the one counted
+workload below 12 (11.60 with the default seed, 11.41 to 11.64 on seeds 2
+to 4). Three changes aimed at it have missed, as given in the following
+table. Each is a scratch build of the RTL of commit e5a009c with only the
+package changed, with the bench of that commit and the default seed, so
+the first row is this RTL read in the same way.
+
+=============================  ==========  ============  ================
+Build                          mixed_1_3   Residency     Other workloads
+=============================  ==========  ============  ================
+As committed                   11.72       9.87 cycles   12.28 or more
+Window W = 8                   11.97       not read      down to 11.74
+Window W = 7                   11.62       not read      down to 11.66
+Return entries 8 (was 5)       11.65       9.94 cycles   12.14 or more
+Lane buffer of 5 (was 3)       11.53       10.07 cycles  12.10 or more
+=============================  ==========  ============  ================
+
+The second rate change of section 7 was the first attempt, and it raised the
+workload from 6.20 to 11.60. The window sizes were the second, and the
+deeper return entries and lane buffers the third. Residency is the mean
+number of cycles from the acceptance of a child's first probe to its
+``kill_closed`` pulse, read by a scratch monitor over the 800 cycles of the
+workload (9 cycles for 1,091 children, 10 for 3,270, 11 for 278, 12 or more
+for 68).
+
+The limit is the 64 slots of the kill interface. A child holds its slot for
+the 7 cycles of the probe path without load, plus about 2.9 cycles that
+its bundle waits for bank reads behind other probes, for the in-order
+return of its slices and for in-order retirement. The fetcher captures
+``kill_closed`` in a register, since the kill's output delay and the probe
+stream's input delay each take half of the cycle, so it can offer the slot
+again one cycle after the pulse at the earliest, as the bench does. A slot
+thus serves a child every 10.9 cycles, and 64 slots about 5.9 children a
+cycle, which at 2.0 probes a child is 11.8 probes a cycle. Queue space
+does not change the residency, because the wait comes from the conflicts of
+uniformly spread probes on the 32 banks, which read one word a cycle. The
+window sizes trade this workload against the others, and W stays 10.
+
+A further gain needs a shorter probe path, for example the hit select and
+the return entry in one slice stage, which changes the pipeline of the
+plan (specification, section 4.4). It was not tried, and the workload stays
+a listed miss at 11.60 (seeds 1 to 4: 11.41 to 11.64).

@@ -58,7 +58,7 @@ the RTL before the first.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained probe rate | at least 12 probes per cycle | 12.08 to 15.36 on 19 of the 20 workloads whose results fit `parent_*`; 11.60 with packed children of 1 to 3 probes (miss, the fetcher short of free slots) | `make bench` at the RTL of this revision, `+test=workload`, `runs/rate.rst`, section 7 |
+| Sustained probe rate | at least 12 probes per cycle | 12.08 to 15.36 on 19 of the 20 workloads whose results fit `parent_*`; 11.60 with packed children of 1 to 3 probes (miss after three attempts, held by the 64 slots) | `make bench` at the RTL of this revision, `+test=workload`, `runs/rate.rst`, sections 7 and 8 |
 | Ring forward latency | at most 4 cycles | 3 | `make bench` at commit f8c92e8, `+test=latency` |
 | Probe to kill | at most 8 cycles | 7 | same run |
 | Mutants | 26 of 30 and 14 of 20 in control | not judged: with no mutant on, the workload run fails on its listed miss (miss, pending). With that one workload not counted in a scratch copy of the bench, the top's draw catches 30 of 30 and 19 of 20 in control; the survivor is the slice's `more` flag of a fifth hit | `signoff run --only mutants` at commit 4dd82ff, and on the scratch copy at f8c92e8 |
@@ -152,21 +152,24 @@ inputs, so use one `THREADS` throughout.
 
 - Probe rate with the smallest children. Packed children of 1 to 3
   probes are taken at 11.41 to 11.64 probes per cycle over four seeds, a
-  listed miss. Each child keeps its slot for about 10 cycles at full rate,
-  so the 64 slots run out, the fetcher leaves about a quarter of the lanes
-  empty, and the unit takes at most one bundle a cycle. Eight children of
-  two probes a bundle and packed children of two probes read 12.30 to
-  12.54 for the same reason, and two children on alternating lanes of a
-  full image 12.00 to 12.26, where a slice with five or more hits sends a
-  second beat. Single-probe children (5.32) give more results a cycle than
-  the eight lanes of `parent_*` carry and are not counted. The sign-off
-  goal `probes_per_cycle` stands in `signoff/pending` (`runs/rate.rst`,
-  section 7). Because the workload run fails on this miss, coverage,
-  mutants, gate-level simulation, power and IR are not judged at this RTL
-  at either level; with the miss left out in a scratch copy of the bench,
-  the top's mutant draw caught 30 of 30 and 19 of 20 in control, and the
-  one survivor (a slice's flag for a fifth kept hit) is to be met by a
-  directed case of the `slots` run.
+  listed miss after three attempts: the second rate change, window sizes
+  of 8 and 7, and deeper return entries and lane buffers (`runs/rate.rst`,
+  section 8). The 64 slots of the kill interface limit it. A child holds
+  its slot for about 9.9 cycles at full rate (7 without load) and the
+  fetcher reuses it a cycle after its `kill_closed` pulse, so the slots
+  carry about 5.9 children, or 11.8 probes, a cycle. A shorter probe path
+  would be needed, and was not tried. Eight children of two probes a
+  bundle and packed children of two probes read 12.30 to 12.54 for the
+  same reason, and two children on alternating lanes of a full image
+  12.00 to 12.26, where a slice with five or more hits sends a second
+  beat. Single-probe children (5.32) give more results a cycle than the
+  eight lanes of `parent_*` carry and are not counted. The sign-off goal
+  `probes_per_cycle` stands in `signoff/pending`. Because the workload run
+  fails on this miss, coverage, mutants, gate-level simulation, power and
+  IR are not judged at this RTL at either level; with the miss left out in
+  a scratch copy of the bench, the top's mutant draw caught 30 of 30 and
+  19 of 20 in control, and the one survivor (a slice's flag for a fifth
+  kept hit) is now met by directed cases of the `slots` run.
 - Top size. The top synthesizes to 80,884 cells, 73,891 of them logic,
   against the 48,000 of the size check (49,491 before the second rate
   change). The eight-port slot table (19,446 cells), the hit merge of 32
