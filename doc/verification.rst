@@ -330,6 +330,21 @@ then ends levels n and n + 1 back to back, makes level n + 2 probes return
 hits from frontier n. That stimulus breaks rule 2, so the bench does not use
 it.
 
+The twelve runs simulate 149,693 cycles, about 35 s on this machine with
+one run at a time (41.6 s and 178,916 cycles before the waits below were
+cut). Registers are read on a settled unit. The bench waits 320 quiet
+cycles only while a clear sweep may still hold flits back, which is within
+320 cycles of ``rst_n`` rising, or after a level end once flits of the
+frontier two levels on have arrived, and otherwise 64, in which the flit
+FIFOs drain. The reads of the register check follow each other back to
+back, as APB3 allows. The saturation of ``MISPLACED_COUNT`` sends its 4,100
+flits after one flit marked last, so that the merge drops each of them in
+one cycle while the port still counts every message.
+
+The ``latency`` run fails with seeds 11 and 17 (no vertex of the requested
+state in the random image). This is a weakness of its stimulus, which the
+sign-off runs with their own seeds do not meet.
+
 2.1.1 Rate workloads
 ~~~~~~~~~~~~~~~~~~~~
 

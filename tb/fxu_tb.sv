@@ -35,6 +35,7 @@ module fxu_tb;
   localparam real APB_PERIOD_NS     = 10.0;
   localparam int  APB_TIMEOUT       = 64;
   localparam int  SETTLE_CYCLES     = 320;
+  localparam int  DRAIN_CYCLES      = 64;
   localparam int  MAX_ERRORS        = 24;
 
   localparam int  RING_LATENCY      = 3;
@@ -300,6 +301,11 @@ module fxu_tb;
   int                      last_count;
   int                      core_epoch;
 
+  // sweeps still to settle
+  int                      settle_levels;
+  bit                      settle_level_end [2];
+  bit                      settle_flits [2];
+
   logic [3:0]              reg_chip;
   logic [19:0]             reg_dense;
   logic [19:0]             reg_sparse;
@@ -356,6 +362,9 @@ module fxu_tb;
     active_sparse    = SPARSE_RESET;
     last_count       = 0;
     core_epoch++;
+    settle_levels    = 0;
+    settle_level_end = '{0, 0};
+    settle_flits     = '{0, 0};
 
     reg_chip         = '0;
     reg_dense        = DENSE_RESET;
@@ -420,6 +429,7 @@ module fxu_tb;
       frontier_count[frontier % 4] = 0;
     end
     slot = frontier % 4;
+    if (frontier - 2 >= settle_levels) settle_flits[parity] = 1;
 
     forward_flit(flit);
 
@@ -466,6 +476,7 @@ module fxu_tb;
     lanes_accepted   += $countones(bundle.lane_valid);
     children_started += $countones(bundle.lane_valid & bundle.first);
     if (bundle.level_end) begin
+      settle_level_end[bundle.level % 2] = 1;
       levels_ended++;
       active_dense  = reg_dense;
       active_sparse = reg_sparse;
@@ -637,6 +648,7 @@ module fxu_tb;
   longint                  stamp_probe;
   longint                  stamp_tx_rise;
   longint                  stamp_parent_rise;
+  longint                  stamp_probes_busy;
   longint                  stamp_kill_slots [SLOTS];
   longint                  stamp_kill_closed [SLOTS];
   bit                      tx_valid_previous;
@@ -810,6 +822,8 @@ module fxu_tb;
     tx_valid_previous = tx_valid;
     tx_stalled        = tx_valid && !tx_ready;
     tx_previous       = flit;
+
+    if (probes_busy()) stamp_probes_busy = cycle;
   endfunction
 
   always @(posedge clk) begin
@@ -1834,20 +1848,56 @@ module fxu_tb;
     repeat (number) @(negedge clk);
   endtask
 
+  function automatic bit probes_busy();
+    return directed_q.size() > 0 || probe_valid || generator_pending() || bundle_q.size() > 0 ||
+           result_q.size() > 0 || close_q.size() > 0 || parent_valid != '0;
+  endfunction
+
   function automatic bit traffic_busy();
-    return rx_queue.size() > 0 || rx_valid || directed_q.size() > 0 || probe_valid ||
-           generator_pending() || bundle_q.size() > 0 || result_q.size() > 0 ||
-           close_q.size() > 0 || tx_required > 0 || tx_valid || parent_valid != '0;
+    return probes_busy() || rx_queue.size() > 0 || rx_valid || tx_required > 0 || tx_valid;
+  endfunction
+
+  // A clear sweep holds back the flits of its parity for up to 256 cycles,
+  // and the registers follow the model only once those flits are merged. The
+  // sweep after a core reset starts when rst_n rises. The sweep after the end
+  // of level n starts when the level end returns, before the probes fall
+  // quiet, and it can hold only flits of frontier n + 2. Otherwise the flit
+  // FIFOs and the probe pipeline drain well within DRAIN_CYCLES.
+  function automatic bit sweep_may_hold_flits();
+    for (int parity = 0; parity < 2; parity++) begin
+      if (settle_level_end[parity] && settle_flits[parity]) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit sweeps_done();
+    return reset_high_edges >= SETTLE_CYCLES && cycle - stamp_probes_busy >= SETTLE_CYCLES;
+  endfunction
+
+  // A flit that opened its frontier before the level on its image ended
+  // still waits for that level's sweep, so it stays counted.
+  function automatic void settle_done();
+    settle_levels = levels_ended;
+    for (int parity = 0; parity < 2; parity++) begin
+      settle_level_end[parity] = 0;
+      settle_flits[parity]     = open_frontier[parity] - 2 >= levels_ended;
+    end
+  endfunction
+
+  function automatic bit settled(int quiet);
+    if (quiet < DRAIN_CYCLES || reset_high_edges < SETTLE_CYCLES) return 0;
+    return !sweep_may_hold_flits() || sweeps_done();
   endfunction
 
   task automatic wait_idle(int limit);
     int quiet  = 0;
     int waited = 0;
-    while (quiet < SETTLE_CYCLES) begin
+    do begin
       @(negedge clk);
       quiet = traffic_busy() ? 0 : quiet + 1;
       if (++waited > limit) timeout("idle");
-    end
+    end while (!settled(quiet));
+    if (sweeps_done()) settle_done();
     tx_q.delete();
   endtask
 
@@ -2001,26 +2051,28 @@ module fxu_tb;
       if (chip) chip_pending = 0;
     endtask
 
-    static task register_read(input logic [11:0] address, output logic [31:0] data);
+    static task register_read(input logic [11:0] address, output logic [31:0] data, input bit immediate = 0);
       bit error;
       bit aborted;
-      apb_access(0, address, 32'(rnd64()), 0, data, error, aborted);
+      apb_access(0, address, 32'(rnd64()), immediate, data, error, aborted);
       if (aborted) fail($sformatf("APB read of %h abandoned", address));
       else if (error != apb_error_expected(0, address)) fail($sformatf("APB read of %h ended with apb_slverr %0d", address, error));
     endtask
 
-    static task register_check(input int word);
+    static task register_check(input int word, input bit immediate = 0);
       logic [31:0] data;
       logic [31:0] expected;
-      register_read(12'(word * 4), data);
+      register_read(12'(word * 4), data, immediate);
       expected = register_expected(word);
       if (data !== expected) fail($sformatf("register %h expected %h, read %h", word * 4, expected, data));
     endtask
 
     // Every register, the mode output and frontier done, on a settled unit
+    // The reads after the first follow back to back, each setup phase right
+    // after the previous access phase as APB3 allows.
     static task check_registers();
       logic [31:0] status;
-      for (int word = 0; word < REGISTERS; word++) register_check(word);
+      for (int word = 0; word < REGISTERS; word++) register_check(word, word > 0);
       if (probe_mode_dense !== mode_dense) fail($sformatf("probe_mode_dense expected %0d", mode_dense));
       status = register_expected(4);
       if (probe_frontier_done !== status[4]) fail($sformatf("probe_frontier_done expected %0d", status[4]));
@@ -3812,8 +3864,12 @@ module fxu_tb;
     bus::check_registers();
 
     // MISPLACED_COUNT saturates
+    // The first flit is marked last. Source 3 is then in the mask of frontier 1,
+    // so the merge drops the others in one cycle each instead of running the
+    // four phases of a sparse flit, and the port still counts every message.
     for (int n = 0; n < 4100; n++) begin
       flit = stimulus::blank_flit(1, 3, 1);
+      flit.last = n == 0;
       for (int m = 0; m < MESSAGES; m++) flit.data[32*m +: 32] = stimulus::valid_message(stimulus::make_vertex(3, urand(64), (m / 2 + 1) % SLICES, urand(64)));
       stimulus::push_flit(1, flit);
     end
@@ -3923,7 +3979,7 @@ module fxu_tb;
     if (!write && !error && data != ID_VALUE) fail($sformatf("ID read %h across rst_n", data));
     repeat (APB_ERROR_WINDOW + 1) @(negedge apb_clk);
     bus::register_check(2);
-    bus::register_check(0);
+    bus::register_check(0, 1);
   endtask
 
   // After a reset, two frontiers of one root vertex each, and level by level
@@ -4084,7 +4140,7 @@ module fxu_tb;
       end
     join
     bus::register_check(2);
-    bus::register_check(0);
+    bus::register_check(0, 1);
   endtask
 
   task automatic test_reset_apb();
@@ -4228,6 +4284,7 @@ module fxu_tb;
     stamp_probe      = 0;
     stamp_tx_rise    = 0;
     stamp_parent_rise = 0;
+    stamp_probes_busy = 0;
     for (int s = 0; s < SLOTS; s++) begin
       stamp_kill_slots[s]  = 0;
       stamp_kill_closed[s] = 0;
