@@ -482,7 +482,6 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
   -keep_resize_below_overflow $::env(KEEP_RESIZE_OVERFLOW)
 step_report "Timing-driven global placement"
 hold_credit_registers $block PLACED
-unset_dont_touch $scan_enable_net
 adopt_region_cells $block $groups
 
 # The regions' cells spread on to REGION_OVERFLOW while every free cell is
@@ -562,6 +561,67 @@ set legalize_args {-max_displacement {2000 400}}
 detailed_placement {*}$legalize_args
 step_report "Legalization"
 
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# The scan enable's net reaches 16,280 pins. The repair rebuilt its Steiner
+# tree after every buffer it added, and had not finished after an hour (run
+# 56), so the net is fanned out here by location instead: a buffer for each
+# group of nearby loads, then buffers over those, until the port buffer
+# drives a few. The repair then sizes the upper levels and mends their
+# wires.
+proc fan_out_by_location {net master bin limit prefix} {
+  set block [ord::get_db_block]
+  set level 0
+  set created 0
+  while {[llength [$net getITerms]] - 1 > $limit} {
+    incr level
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
+      dict lappend groups $key $iterm
+    }
+    dict for {key loads} $groups {
+      set loads [lsort -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+      for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+        set part [lrange $loads $first [expr {$first + $limit - 1}]]
+        incr created
+        set name ${prefix}_${level}_$created
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block ${name}_out]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $part {
+          lassign [[$iterm getInst] getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        set count [llength $part]
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+      }
+    }
+    set bin [expr {$bin * 4}]
+  }
+  utl::info FLW 209 "Net [$net getName] fanned out by $created buffers in $level levels."
+}
+
+set scan_enable_master [[ord::get_db] findMaster $::env(SCAN_ENABLE_BUFFER)]
+fan_out_by_location [[ord::get_db_block] findNet [get_full_name $scan_enable_net]] $scan_enable_master \
+  [ord::microns_to_dbu $::env(SCAN_ENABLE_BIN)] $::env(SCAN_ENABLE_FANOUT) scan_enable_tree
+unset_dont_touch $scan_enable_net
+step_report "Scan enable tree"
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
