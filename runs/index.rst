@@ -121,6 +121,8 @@ No.    Level        Change                               Stage reached     WNS  
                     and slew
 55     top          second rate RTL, search region       placement,        n/a      n/a         n/a     n/a       n/a     n/a         ``place_top.rst``
                     filling the hub                      diverged
+56     top          timing-driven placement without      placement,        n/a      n/a         n/a     n/a       n/a     n/a         ``place_top.rst``
+                    kept repair                          stopped
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings
