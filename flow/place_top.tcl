@@ -618,9 +618,9 @@ proc fan_out_by_location {net master bin limit prefix} {
 }
 
 set scan_enable_master [[ord::get_db] findMaster $::env(SCAN_ENABLE_BUFFER)]
+unset_dont_touch $scan_enable_net
 fan_out_by_location [[ord::get_db_block] findNet [get_full_name $scan_enable_net]] $scan_enable_master \
   [ord::microns_to_dbu $::env(SCAN_ENABLE_BIN)] $::env(SCAN_ENABLE_FANOUT) scan_enable_tree
-unset_dont_touch $scan_enable_net
 step_report "Scan enable tree"
 
 estimate_parasitics -placement
