@@ -123,6 +123,8 @@ No.    Level        Change                               Stage reached     WNS  
                     filling the hub                      diverged
 56     top          timing-driven placement without      placement,        n/a      n/a         n/a     n/a       n/a     n/a         ``place_top.rst``
                     kept repair                          stopped
+57     top          scan enable fanned out by location   placement,        n/a      n/a         n/a     n/a       n/a     n/a         ``place_top.rst``
+                                                         stopped
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

@@ -33,10 +33,14 @@ need every bench run to pass (coverage, mutants, gate-level simulation,
 power and IR) are not judged at this RTL. The slice was laid out again
 (run 54, `runs/route.rst`, section 6): routed with no violation, and
 rebuilt from the ECO stage, whose new swaps mended its one slew pin and one
-hold endpoint. Its whole `signoff run` fails only on those groups. The top at this RTL synthesizes to 80,884 cells, and its first
-placement (run 55, `runs/place_top.rst`, section 59) did not converge,
-because the parent search no longer fits the 80 um hub at a routable
-density. The last
+hold endpoint. Its whole `signoff run` fails only on those groups. The top at this RTL synthesizes to 80,884 cells. Its first
+placement (run 55, `runs/place_top.rst`, section 59) diverged in the
+timing-driven placement's kept repair. With that repair left virtual, run
+56 placed and legalized, with the search region at 56.4% of its box, but
+its repair after legalization stalled on the scan enable's net of 16,280
+pins, which the flow now fans out by location first (section 60). Run 58
+places with that change and was not finished when these figures were
+written. The last
 signed-off slice is run 48, of the RTL before the change, and the top's
 last routed databases, runs 44 and 45, are older still. The open items are
 listed below and in `signoff/pending`.
@@ -178,15 +182,19 @@ inputs, so use one `THREADS` throughout.
   search and crossbar need 10,576 um2, so their placement region now fills
   the hub below the west stage.
 - Top layout at the current RTL. The parent search and crossbar need
-  9,638 um2 after buffer removal, 53.6% of the whole hub below the west
-  stage, and the timing-driven placement's repair took the region past its
-  target density of 0.60, so run 55's placement diverged and was stopped
-  (`runs/place_top.rst`, section 59). Part of the parent search has to
-  stand outside the hub, or its logic shrink. At the RTL before the second
-  rate change, run 53 reached the global-route stage at -246.0 ps (TNS
-  -32.2 ns), with the input skid's lanes to slices 3 and 7 worst, which
-  the broadcast copy of the skid's lane fields now addresses (sections 54
-  to 58). No top database at either RTL has been routed.
+  9,638 um2 after buffer removal, 53.6% of the hub below the west stage.
+  Run 55's timing-driven placement kept a repair made at an overflow of
+  0.63 and diverged (`runs/place_top.rst`, section 59). Run 56, with that
+  repair left virtual, converged and legalized, the search region at
+  56.4% of its box and the routability rounds at a weighted congestion of
+  1.37, above their target, and its later repair stalled on the scan
+  enable's net, which is now fanned out by location before it; run 57
+  stopped on a dont-touch in that fan-out (section 60). No placed,
+  routed or signed-off top exists at this RTL. At the RTL before the
+  second rate change, run 53 reached the global-route stage at -246.0 ps
+  (TNS -32.2 ns), with the input skid's lanes to slices 3 and 7 worst,
+  which the broadcast copy of the skid's lane fields now addresses
+  (sections 54 to 58).
 - Top sign-off. Run 44 (commits 971aca4 to 14c5e0d) is the top's last
   routed database: no overflow, the router at 0, and a GDS. Its whole
   `signoff run` (commit 1780a8f, signoff 1.6d) ends in `SIGNOFF FAIL`
