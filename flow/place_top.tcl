@@ -53,14 +53,21 @@ buffer_ports
 # free, the placer smeared every 525-bit stage along the whole spine, which
 # then held 17,000 cells and the buses' local wiring in 12 um and overflowed
 # on every layer near it (runs/place_top.rst, section 7).
-set unit_names {other search west middle east}
+set unit_names {other search west middle east pair}
 
 # The pair queue's credit returns to the search region through a register
-# that belongs on the spine between the two, so that register stays free
-# (run 27 placed it in the hub and the credit crossed the die in one cycle).
+# that belongs on the spine between the two, so those registers stay free
+# (run 27 placed them in the hub and the credit crossed the die in one
+# cycle). The rest of the queue stands in the east strip beside the
+# parent_* pins. Left free, run 58 placed 300 of its registers along the
+# spine and in the hub, and its head multiplexer crossed the die twice on
+# the way to the pins (-1,633.9 ps after placement).
 proc unit_of {name} {
-  if {[string match "u_psearch.u_pair_queue.*" $name] || [string match "u_psearch.spine_credit*" $name]} {
+  if {[string match "u_psearch.u_pair_queue.credit*" $name] || [string match "u_psearch.spine_credit*" $name]} {
     return 0
+  }
+  if {[string match "u_psearch.u_pair_queue.*" $name]} {
+    return 5
   }
   foreach pattern {u_psearch.* u_xbar.* u_modectl.*} {
     if {[string match $pattern $name]} {
@@ -104,7 +111,7 @@ proc facing_port_buffer {inst} {
       continue
     }
     foreach bterm [$net getBTerms] {
-      foreach pattern {probe_* kill_* rx_* tx_*} {
+      foreach pattern {probe_* kill_* rx_* tx_* parent_*} {
         if {[string match $pattern [$bterm getName]]} {
           return 1
         }
@@ -121,9 +128,31 @@ proc region_candidate {inst} {
 
 # Combinational cells carry no unit name after synthesis, so each takes the
 # unit that most of its neighbours on nets of at most 32 pins already have.
+# On a wider net a load counts its driver alone. Without that, the decoders
+# of the search's wide control registers stayed unlabelled in run 58, and
+# the placer, which keeps free cells out of the regions, put them on the
+# spine 140 um from the hub.
 proc label_cells {block} {
   set units [llength $::unit_names]
   set label [dict create]
+  set wide_driver [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] <= 32} {
+      continue
+    }
+    set driver ""
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+        break
+      }
+    }
+    dict set wide_driver [$net getName] $driver
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![region_candidate $inst] || [string match "_*" $name] || [facing_port_buffer $inst]} {
@@ -141,7 +170,15 @@ proc label_cells {block} {
       set votes [lrepeat $units 0]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {[dict exists $wide_driver [$net getName]]} {
+          set driver [dict get $wide_driver [$net getName]]
+          if {[$iterm isInputSignal] && [dict exists $label $driver]} {
+            set unit [dict get $label $driver]
+            lset votes $unit [expr {[lindex $votes $unit] + 1}]
+          }
           continue
         }
         foreach other [$net getITerms] {
@@ -189,7 +226,7 @@ proc label_cells {block} {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $wide_driver [$net getName]]} {
         continue
       }
       foreach other [$net getITerms] {
@@ -212,40 +249,59 @@ proc label_cells {block} {
   # A free cell whose loads all belong to one stage joins that stage. Left
   # free, the middle stage's input multiplexers, which read the west
   # stage's flit, stood up to 134 um from the registers that they load
-  # (run 40, -573 ps after placement).
+  # (run 40, -573 ps after placement). The rule is applied until nothing
+  # joins, so that a whole tree of logic ahead of a stage's registers
+  # joins it. After one pass, the first levels of the west stage's count
+  # of ones stood on the spine and in the channel east of the hub (run 58,
+  # -1,342.1 ps).
   set joined 0
+  set free_cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match "_*" $name] || ![region_candidate $inst] || [dict_value $label $name 0] != 0} {
-      continue
-    }
-    set stage -1
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL"} {
-        continue
-      }
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set unit [dict_value $label [[$load getInst] getName] 0]
-        if {$unit < 2 || ($stage >= 0 && $unit != $stage)} {
-          set stage -2
-          break
-        }
-        set stage $unit
-      }
-      if {[llength [$net getBTerms]] > 0} {
-        set stage -2
-      }
-    }
-    if {$stage >= 2} {
-      dict set label $name $stage
-      incr joined
+    if {[string match "_*" $name] && [region_candidate $inst] && [dict_value $label $name 0] == 0} {
+      lappend free_cells $inst
     }
   }
-  puts "Free cells joined to the stage of their loads: $joined"
+  for {set round 0} {$round < 24} {incr round} {
+    set joined_round 0
+    set still_free {}
+    foreach inst $free_cells {
+      set name [$inst getName]
+      set stage -1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set unit [dict_value $label [[$load getInst] getName] 0]
+          if {$unit < 2 || ($stage >= 0 && $unit != $stage)} {
+            set stage -2
+            break
+          }
+          set stage $unit
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          set stage -2
+        }
+      }
+      if {$stage >= 2} {
+        dict set label $name $stage
+        incr joined
+        incr joined_round
+      } else {
+        lappend still_free $inst
+      }
+    }
+    set free_cells $still_free
+    if {$joined_round == 0} {
+      break
+    }
+  }
+  puts "Free cells joined to the stage of their loads: $joined in [expr {$round + 1}] rounds"
   return $label
 }
 
@@ -297,8 +353,11 @@ proc snap_row {y} {
   expr {round($y / $::row_height) * $::row_height}
 }
 
-# Parent search and crossbar: the width of the hub less 2 um, centred on
-# the spine. The west stage stands just north of it at the hub's full
+# Parent search and crossbar: the width of the hub less HUB_FREE_WIDTH,
+# centred on the spine. The column left free holds the hub's unlabelled
+# cells and the first buffers of its outgoing wires. With 2 um left, run
+# 58 had no free rows in the hub, and such cells stood up to 140 um away on
+# the spine and in the channel east of slice 0. The west stage stands just north of it at the hub's full
 # width. Where the search logic needs more than the hub holds below the
 # west stage at its density, as with eight child-write and read ports
 # (about 10,600 um2, 275 um at a density of 0.5), the search region takes
@@ -306,7 +365,7 @@ proc snap_row {y} {
 # stands against the core's north edge, and its density rises to fit.
 set region_density $::env(SEARCH_REGION_DENSITY)
 set stage_density $::env(STAGE_REGION_DENSITY)
-set hub_east [expr {$::env(TOP_HUB_WIDTH) - 2.0}]
+set hub_east [expr {$::env(TOP_HUB_WIDTH) - $::env(HUB_FREE_WIDTH)}]
 set hub_width [expr {$hub_east - $core_west}]
 set height [region_height [dict get $unit_area 1] $region_density $hub_width]
 set west_height [region_height [dict get $unit_area 2] $stage_density $hub_width]
@@ -343,6 +402,15 @@ set east_west [expr {$core_east - $::env(TOP_EAST_WIDTH) + 0.5}]
 set height [region_height [dict get $unit_area 4] $stage_density [expr {$core_east - $east_west}]]
 set east_north [snap_row [expr {$core_north - $row_height}]]
 dict set boxes 4 [list $east_west [expr {$east_north - $height}] $core_east $east_north]
+
+# Pair queue: the east strip from the spine's centre line southwards,
+# beside the parent_* pins.
+set height [region_height [dict get $unit_area 5] $stage_density [expr {$core_east - $east_west}]]
+set pair_north [snap_row $centre]
+if {$pair_north - $height < $core_south} {
+  utl::error FLW 210 [format "The pair queue needs %.1f um of the east strip, more than its south half." $height]
+}
+dict set boxes 5 [list $east_west [expr {$pair_north - $height}] $core_east $pair_north]
 
 set groups [dict create]
 dict for {unit box} $boxes {
@@ -453,7 +521,7 @@ proc hold_credit_registers {block status} {
     }
   }
   set queue_x [expr {round($sum_x / $count)}]
-  set search_east [ord::microns_to_dbu [expr {$::env(TOP_HUB_WIDTH) - 2.0}]]
+  set search_east [ord::microns_to_dbu [expr {$::env(TOP_HUB_WIDTH) - $::env(HUB_FREE_WIDTH)}]]
   set spine_x [expr {($queue_x + $search_east) / 2}]
   set y [ord::microns_to_dbu $centre]
   $queue setLocation $queue_x $y
@@ -637,6 +705,9 @@ repair_design
 repair_timing -setup
 step_report "Repair"
 adopt_region_cells $block $groups
+
+# Restart point for trials of the detailed placement, outside make's stamps
+write_db [file rootname $::env(OUTPUT)]_repair.odb
 
 # ----------------------------------------------------------------------------
 # Detailed placement

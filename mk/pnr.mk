@@ -68,6 +68,9 @@ TOP_KEEP_RESIZE_OVERFLOW := 0
 # not converge (runs/place_top.rst, section 28).
 SEARCH_REGION_DENSITY  := 0.50
 STAGE_REGION_DENSITY   := 0.35
+# Free column in um between the hub's regions and the slices, where the
+# hub's unlabelled cells and the buffers of its outgoing wires stand
+TOP_HUB_FREE_WIDTH     := 8
 # West-edge span of the receive pins, 0.15 um a pin for its 525 pins
 RX_PIN_SPAN            := 78
 # The stage regions' own target density at placement, below PLACE_DENSITY,
@@ -278,7 +281,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.hash
 
 $(TOP_DIR)/4_place.hash: $(TOP_DIR)/3_pdn.odb $(TOP_SDC) flow/place_top.tcl flow/top_route.tcl $(PNR_SCRIPTS) FORCE
 	@$(call pnr_hash,PLACE_DENSITY=$(PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(TOP_REGION_OVERFLOW) $(TOP_ROUTABILITY_DENSITY) \
-	  KEEP_RESIZE_OVERFLOW=$(TOP_KEEP_RESIZE_OVERFLOW) $(SEARCH_REGION_DENSITY) \
+	  KEEP_RESIZE_OVERFLOW=$(TOP_KEEP_RESIZE_OVERFLOW) $(SEARCH_REGION_DENSITY) HUB_FREE_WIDTH=$(TOP_HUB_FREE_WIDTH) \
 	  $(TOP_SCAN_ENABLE_BUFFER) $(TOP_SCAN_ENABLE_BIN) $(TOP_SCAN_ENABLE_FANOUT) $(STAGE_REGION_DENSITY) STAGE_SPREAD_DENSITY=$(STAGE_SPREAD_DENSITY) \
 	  RX_PIN_SPAN=$(RX_PIN_SPAN) $(TOP_ROUTING_LAYERS) $(TOP_ROUTE_ITERATIONS) $(THREADS))
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
@@ -290,7 +293,7 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.hash
 	  SCAN_ENABLE_BUFFER=$(TOP_SCAN_ENABLE_BUFFER) SCAN_ENABLE_BIN=$(TOP_SCAN_ENABLE_BIN) \
 	  SCAN_ENABLE_FANOUT=$(TOP_SCAN_ENABLE_FANOUT) SEARCH_REGION_DENSITY=$(SEARCH_REGION_DENSITY) \
 	  STAGE_REGION_DENSITY=$(STAGE_REGION_DENSITY) STAGE_SPREAD_DENSITY=$(STAGE_SPREAD_DENSITY) \
-	  RX_PIN_SPAN=$(RX_PIN_SPAN) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_VIEWS))
+	  HUB_FREE_WIDTH=$(TOP_HUB_FREE_WIDTH) RX_PIN_SPAN=$(RX_PIN_SPAN) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) $(TOP_VIEWS))
 
 # Clock tree to GDS. The top reads the slice's views at every corner, and
 # runs the shared stage scripts through flow/top_stage.tcl, which widens the
