@@ -269,15 +269,27 @@ and channels. These strips hold about 48,000 um2 of rows.
 
 The parent search (without its pair queue), its pair registers, the
 crossbar and the mode controller are placed in an exclusive region of the
-hub, centred on the spine and as wide as the hub less 2 um. The mode
+hub, centred on the spine. The region is as wide as the hub less an 8 um
+column (``TOP_HUB_FREE_WIDTH``) against slice 0, in which the hub's free
+cells and the first buffers of its outgoing wires stand. The mode
 controller counts the parent search's probes and returns in the same
-cycle. The region's height follows from the area of its cells at 60%
-(``SEARCH_REGION_DENSITY``), which gives 87.6 x 108.5 um for 32,334 cells. Registers are assigned by name. The other cells carry no unit
-name after synthesis, so each takes the side that most of its neighbours on
-nets of at most 32 pins already have, over up to twelve rounds. Buffers
-that placement and repair add inside the region join it before each
-legalization. The pair queue stays outside and follows the east strip,
-where the parent results leave the die.
+cycle. The region's height follows from the area of its cells at 50%
+(``SEARCH_REGION_DENSITY``). Where that exceeds the hub below the west
+stage, as with the eight child-write and read ports of the second rate
+change (9,578 um2), the region takes the hub from the core's south edge
+up to the west stage and its density rises to fit (50.9%).
+
+Registers are assigned by name. The other cells carry no unit name after
+synthesis, so each takes the side that most of its neighbours on nets of
+at most 32 pins already have, over up to twelve rounds. A load of a wider
+net counts the net's driver alone. Buffers that placement and repair add
+inside the region join it before each legalization.
+
+The pair queue is placed in an exclusive region of its own in the east
+strip, from the spine's centre line southwards, beside the ``parent_*``
+pins, at the density of the ring stages. Its credit register and the
+spine's credit register stay free, so that the credit takes a cycle on
+each half of its way back to the parent search.
 
 9.2 Ring stages
 ---------------
@@ -290,7 +302,10 @@ that a cell whose labelled neighbours belong to more than one unit stays
 free, so that logic shared by two stages lies on the wire between them.
 Once every label is known, a voted cell keeps a stage's label only if no
 neighbour has another label, because a vote counts only the neighbours
-labelled so far.
+labelled so far. A free cell whose loads all belong to one stage then
+joins it, and this is repeated until no cell joins, so that a tree of
+logic ahead of a stage's registers (the count of ones, for example) joins
+the stage.
 
 =====  ===========================================  ==============================================
 Stage  Cells                                        Region

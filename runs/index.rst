@@ -125,6 +125,8 @@ No.    Level        Change                               Stage reached     WNS  
                     kept repair                          stopped
 57     top          scan enable fanned out by location   placement,        n/a      n/a         n/a     n/a       n/a     n/a         ``place_top.rst``
                                                          stopped
+58     top          scan enable's dont-touch lifted      placement         -1634    -971.8 ns   n/a     n/a       n/a     n/a         ``place_top.rst``
+                    before its fan-out                                     ps
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

@@ -39,8 +39,10 @@ timing-driven placement's kept repair. With that repair left virtual, run
 56 placed and legalized, with the search region at 56.4% of its box, but
 its repair after legalization stalled on the scan enable's net of 16,280
 pins, which the flow now fans out by location first (section 60). Run 58
-places with that change and was not finished when these figures were
-written. The last
+placed with that change at -1,633.9 ps (TNS -971.8 ns), because the search
+region left the hub no free rows and the pair queue was split along the
+spine (section 61). Run 59 places with a region for the pair queue, a free
+column in the hub and new labelling rules. The last
 signed-off slice is run 48, of the RTL before the change, and the top's
 last routed databases, runs 44 and 45, are older still. The open items are
 listed below and in `signoff/pending`.
@@ -189,8 +191,11 @@ inputs, so use one `THREADS` throughout.
   56.4% of its box and the routability rounds at a weighted congestion of
   1.37, above their target, and its later repair stalled on the scan
   enable's net, which is now fanned out by location before it; run 57
-  stopped on a dont-touch in that fan-out (section 60). No placed,
-  routed or signed-off top exists at this RTL. At the RTL before the
+  stopped on a dont-touch in that fan-out (section 60). Run 58 placed at
+  -1,633.9 ps (TNS -971.8 ns, 3,038 endpoints) on placement parasitics,
+  with the hub's unlabelled cells on the spine, the pair queue split along
+  it and the west stage's count of ones outside its region (section 61).
+  No routed or signed-off top exists at this RTL. At the RTL before the
   second rate change, run 53 reached the global-route stage at -246.0 ps
   (TNS -32.2 ns), with the input skid's lanes to slices 3 and 7 worst,
   which the broadcast copy of the skid's lane fields now addresses
