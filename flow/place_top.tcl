@@ -126,6 +126,49 @@ proc region_candidate {inst} {
   expr {[$master getType] eq "CORE" && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}}
 }
 
+# The stage whose cells drive every input of a free cell, provided that
+# one of its loads belongs to that stage too, or -1. Such a cell, the
+# inverter of a stripe register's QN that feeds the west stage and the
+# middle one, then stands at its source, and only its wire to the other
+# stage is long. Left free, run 59 placed those inverters at x = 497 um,
+# and the west stage's own paths through them missed by up to 892.3 ps.
+proc source_stage {inst label} {
+  set stage -1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return -1
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set unit [dict_value $label [[$other getInst] getName] 0]
+        if {$unit < 2 || ($stage >= 0 && $unit != $stage)} {
+          return -1
+        }
+        set stage $unit
+      }
+    }
+  }
+  if {$stage < 2} {
+    return -1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [dict_value $label [[$load getInst] getName] 0] == $stage} {
+        return $stage
+      }
+    }
+  }
+  return -1
+}
+
 # Combinational cells carry no unit name after synthesis, so each takes the
 # unit that most of its neighbours on nets of at most 32 pins already have.
 # On a wider net a load counts its driver alone. Without that, the decoders
@@ -288,6 +331,9 @@ proc label_cells {block} {
           set stage -2
         }
       }
+      if {$stage < 2} {
+        set stage [source_stage $inst $label]
+      }
       if {$stage >= 2} {
         dict set label $name $stage
         incr joined
@@ -301,7 +347,7 @@ proc label_cells {block} {
       break
     }
   }
-  puts "Free cells joined to the stage of their loads: $joined in [expr {$round + 1}] rounds"
+  puts "Free cells joined to the stage of their loads or sources: $joined in [expr {$round + 1}] rounds"
   return $label
 }
 
@@ -699,6 +745,58 @@ report_tns -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 
+# The repair puts buffers on the wires' Steiner points, and on this top
+# most of those lie over a slice. In run 59, 10,008 cells stood over the
+# slices after repair, and the legalizer's diamond search from each of
+# them took 3,319 s and moved cells up to 139 um, which lost 586 ps (from
+# -306.5 to -892.3 ps). Such cells are first moved to the nearest edge of
+# their slice's halo, so that the legalizer only spreads them along the
+# channel beside it.
+proc move_off_slices {block} {
+  lassign $::env(MACRO_HALO) halo_x halo_y
+  set halo_x [ord::microns_to_dbu $halo_x]
+  set halo_y [ord::microns_to_dbu $halo_y]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set centre_x [expr {$x + $width / 2}]
+    set centre_y [expr {$y + $height / 2}]
+    foreach box $boxes {
+      lassign $box west south east north
+      if {$centre_x <= $west || $centre_x >= $east || $centre_y <= $south || $centre_y >= $north} {
+        continue
+      }
+      set distances [list [expr {$centre_x - $west}] [expr {$east - $centre_x}] \
+        [expr {$centre_y - $south}] [expr {$north - $centre_y}]]
+      set nearest [lindex [lsort -integer $distances] 0]
+      switch [lsearch -exact $distances $nearest] {
+        0 { set x [expr {$west - $width}] }
+        1 { set x $east }
+        2 { set y [expr {$south - $height}] }
+        3 { set y $north }
+      }
+      $inst setLocation $x $y
+      incr moved
+      break
+    }
+  }
+  utl::info FLW 211 "Cells moved off the slices: $moved."
+}
+
 # The last-gasp sizing pass stays in: run 25 ended 10.9 ps beyond the
 # placed target, on paths of the parent search whose cells it can resize.
 repair_design
@@ -713,10 +811,24 @@ write_db [file rootname $::env(OUTPUT)]_repair.odb
 # Detailed placement
 # ----------------------------------------------------------------------------
 
+move_off_slices $block
+detailed_placement {*}$legalize_args
+step_report "Detailed placement"
+
+# A second repair on the legal placement mends what the moves to the
+# channels cost; its own buffers move off the slices in the same way.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+repair_design
+repair_timing -setup
+adopt_region_cells $block $groups
+move_off_slices $block
+step_report "Second repair"
+
 detailed_placement {*}$legalize_args
 optimize_mirroring
 check_placement -verbose
-step_report "Detailed placement"
+step_report "Final detailed placement"
 
 global_connect
 check_power_grid -net VDD
