@@ -126,12 +126,15 @@ proc region_candidate {inst} {
   expr {[$master getType] eq "CORE" && [$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}}
 }
 
-# The stage whose cells drive every input of a free cell, provided that
-# one of its loads belongs to that stage too, or -1. Such a cell, the
-# inverter of a stripe register's QN that feeds the west stage and the
-# middle one, then stands at its source, and only its wire to the other
-# stage is long. Left free, run 59 placed those inverters at x = 497 um,
-# and the west stage's own paths through them missed by up to 892.3 ps.
+# The stage whose cells drive every input of a free cell, or -1. Such a
+# cell joins that stage whatever it loads, so that a stage's output logic
+# stands at its source and only its output wires are long. In run 59 the
+# joins by load alone took the west stage's output multiplexers into the
+# middle stage, so both the stripe and the held flit ran over slices 0 and 1
+# (1,050 wires), where most of M6's overflow of 69,602 in the early global
+# route stood. The inverters of the stripe registers' QN, which feed both
+# stages, stood free at x = 497 um, and the west stage's own paths through
+# them missed by up to 892.3 ps.
 proc source_stage {inst label} {
   set stage -1
   foreach iterm [$inst getITerms] {
@@ -152,21 +155,7 @@ proc source_stage {inst label} {
       }
     }
   }
-  if {$stage < 2} {
-    return -1
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [dict_value $label [[$load getInst] getName] 0] == $stage} {
-        return $stage
-      }
-    }
-  }
-  return -1
+  return $stage
 }
 
 # Combinational cells carry no unit name after synthesis, so each takes the
@@ -292,9 +281,10 @@ proc label_cells {block} {
   # A free cell whose loads all belong to one stage joins that stage. Left
   # free, the middle stage's input multiplexers, which read the west
   # stage's flit, stood up to 134 um from the registers that they load
-  # (run 40, -573 ps after placement). The rule is applied until nothing
-  # joins, so that a whole tree of logic ahead of a stage's registers
-  # joins it. After one pass, the first levels of the west stage's count
+  # (run 40, -573 ps after placement). A cell whose inputs all come from
+  # one stage joins that stage first (source_stage). Both rules are applied
+  # until nothing joins, so that a whole tree of logic ahead of a stage's
+  # registers joins it. After one pass, the first levels of the west stage's count
   # of ones stood on the spine and in the channel east of the hub (run 58,
   # -1,342.1 ps).
   set joined 0
@@ -331,8 +321,9 @@ proc label_cells {block} {
           set stage -2
         }
       }
-      if {$stage < 2} {
-        set stage [source_stage $inst $label]
+      set source [source_stage $inst $label]
+      if {$source >= 2} {
+        set stage $source
       }
       if {$stage >= 2} {
         dict set label $name $stage
