@@ -127,6 +127,8 @@ No.    Level        Change                               Stage reached     WNS  
                                                          stopped
 58     top          scan enable's dont-touch lifted      placement         -1634    -971.8 ns   n/a     n/a       n/a     n/a         ``place_top.rst``
                     before its fan-out                                     ps
+59     top          pair queue region, free hub column,  placement         -892 ps  -347.2 ns   n/a     99,688    n/a     n/a         ``place_top.rst``
+                    labels by driver and by loads
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings
