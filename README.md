@@ -17,8 +17,8 @@ controller (green), the ring's three stages (orange) north of the search
 region, in the north half of the central channel and at the north end of
 the 25 um east strip, and the pair queue (magenta) at the east end of the
 spine. The routed slice of run 48 is in `runs/fxu_slice_route.png`, and
-the top placed at the current RTL (run 59, not routed, the pair queue in
-the south half of the east strip) in `runs/fxu_top_place_run59.png`.
+the top placed at the current RTL (run 60, not routed, the pair queue in
+the south half of the east strip) in `runs/fxu_top_place_run60.png`.
 
 **Status: neither level is signed off at the current RTL.** The second
 probe-rate change (commits 611c7ed to f8c92e8, `runs/rate.rst`, section 7)
@@ -44,8 +44,9 @@ region left the hub no free rows and the pair queue was split along the
 spine (section 61). Run 59, with a region for the pair queue, a free column
 in the hub and new labelling rules, placed at -892.3 ps (TNS -347.2 ns),
 and its early global route overflowed by 99,688, mostly on M6 over slices
-0 and 1 (section 62). Run 60 places with the causes of both mended. The
-last
+0 and 1 (section 62). Run 60, with the causes of both mended, placed at
+-243.5 ps (TNS -141.8 ns, section 63); it has not reached the clock stage.
+The last
 signed-off slice is run 48, of the RTL before the change, and the top's
 last routed databases, runs 44 and 45, are older still. The open items are
 listed below and in `signoff/pending`.
@@ -204,7 +205,9 @@ inputs, so use one `THREADS` throughout.
   9,764 repair buffers off the slices; the west stage's output
   multiplexers had joined the middle stage, and the early global route
   overflowed by 99,688, mostly on M6 over slices 0 and 1 (section 62).
-  No routed or signed-off top exists at this RTL. At the RTL before the
+  Run 60, with those causes mended, placed at -243.5 ps (TNS -141.8 ns,
+  1,572 endpoints), the worst spread over the parent search and crossbar
+  (section 63). No routed or signed-off top exists at this RTL. At the RTL before the
   second rate change, run 53 reached the global-route stage at -246.0 ps
   (TNS -32.2 ns), with the input skid's lanes to slices 3 and 7 worst,
   which the broadcast copy of the skid's lane fields now addresses
