@@ -129,7 +129,7 @@ No.    Level        Change                               Stage reached     WNS  
                     before its fan-out                                     ps
 59     top          pair queue region, free hub column,  placement         -892 ps  -347.2 ns   n/a     99,688    n/a     n/a         ``place_top.rst``
                     labels by driver and by loads
-60     top          stage logic at its source, moves     placement         -244 ps  -141.8 ns   n/a     n/a       n/a     n/a         ``place_top.rst``
+60     top          stage logic at its source, moves     placement         -244 ps  -141.8 ns   n/a     18,455    n/a     n/a         ``place_top.rst``
                     off the slices, second repair
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 

@@ -45,7 +45,8 @@ spine (section 61). Run 59, with a region for the pair queue, a free column
 in the hub and new labelling rules, placed at -892.3 ps (TNS -347.2 ns),
 and its early global route overflowed by 99,688, mostly on M6 over slices
 0 and 1 (section 62). Run 60, with the causes of both mended, placed at
--243.5 ps (TNS -141.8 ns, section 63); it has not reached the clock stage.
+-243.5 ps (TNS -141.8 ns), and its early global route overflowed by
+18,455 (section 63); it has not reached the clock stage.
 The last
 signed-off slice is run 48, of the RTL before the change, and the top's
 last routed databases, runs 44 and 45, are older still. The open items are
