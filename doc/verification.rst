@@ -363,7 +363,7 @@ eight lanes of ``parent_*``. At 12 probes a cycle that is a mean of 1.5
 probes a child or more, so every workload but ``rate_single_probe`` is
 specified. The workloads are given in run order in the following table. The
 last column gives the rate that the run measures on the current RTL with the
-default seed (probe rate record, section 7).
+default seed (probe rate record, sections 7 and 9).
 
 ============================  ==========================================================  ======  =======  =======
 Figure                        Bundles                                                     Image   Mean     Rate
@@ -393,6 +393,7 @@ Figure                        Bundles                                           
 ``rate_uneven_sizes``         children of 1, 1, 1, 1, 1, 1, 1, 1, 8 and 32 probes in      5%      4.8      15.24
                               turn, packed
 ``rate_single_probe``         sixteen children of one probe                               0%      1        5.32
+``rate_registered_2``         children of 2 probes, packed, a bundle every cycle          5%      2        10.72
 ============================  ==========================================================  ======  =======  =======
 
 The workloads of five, six and eight children and the packed children of
@@ -410,6 +411,13 @@ bundle are taken at about 12.4 probes a cycle, with the fetcher short of
 free slots in 178 to 184 of 800 cycles. Packed children of 1 to 3 probes
 fall below 12, because the fetcher then leaves lanes empty, about 12 of 16
 a bundle, and the unit takes at most one bundle a cycle.
+
+In ``rate_registered_2`` the fetcher offers a bundle in every cycle, as one
+that registers ``kill_closed`` and fills what lanes it can. A lane for which
+no slot is free stays invalid, and a bundle with no valid lane is offered
+too. Every other workload offers a bundle only when it holds a valid lane.
+In every workload a slot freed by a ``kill_closed`` pulse is taken again in
+the cycle after the pulse at the earliest.
 
 A bundle of whole children is offered only when the fetcher has a free slot
 for each of them, and it fills all 16 lanes. Packed children fill all 16
@@ -430,8 +438,8 @@ probes a cycle, and the failure lists every such workload.
 ``FIGURE probes_per_cycle``, the figure of the sign-off goal, is the lowest
 rate over the same workloads.
 
-The current RTL fails the run on ``rate_mixed_1_3`` alone, which is a
-listed miss. Every window gathers 1.000 dense flits a cycle, and in
+The current RTL fails the run on ``rate_mixed_1_3`` and
+``rate_registered_2``, which are listed misses. Every window gathers 1.000 dense flits a cycle, and in
 ``rate_single_probe`` the fetcher offers no bundle in about 530 of 800
 cycles, for want of free slots.
 

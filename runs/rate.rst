@@ -268,3 +268,43 @@ A further gain needs a shorter probe path, for example the hit select and
 the return entry in one slice stage, which changes the pipeline of the
 plan (specification, section 4.4). It was not tried, and the workload stays
 a listed miss at 11.60 (seeds 1 to 4: 11.41 to 11.64).
+
+9. A fetcher that offers a bundle every cycle
+=============================================
+
+The workloads above offer a bundle only when it holds a valid lane. A
+fetcher that registers ``kill_closed`` and offers a bundle in every cycle
+leaves invalid the lanes for which it has no free slot, and sends a bundle
+with no valid lane when it has none. The workload run now includes that
+fetcher as ``rate_registered_2``: packed children of two probes on an image
+of 5%, with each freed slot offered in the cycle after its pulse. The
+bench already frees a slot at the edge that ends its pulse, so only the
+bundles without a valid lane are new. Its figures are given in the
+following table (``+test=workload`` on the bench of this revision).
+
+====  ============  ================  ===========  ==============
+Seed  Probes a      Cycles short of   Flits a      Cycles with no
+      cycle         free slots        cycle        bundle offered
+====  ============  ================  ===========  ==============
+1     10.72         262               1.000        0
+2     10.68         266               1.000        0
+3     10.68         264               1.000        0
+====  ============  ================  ===========  ==============
+
+Every kill, result and flit check passes, and the other workloads'
+figures are unchanged. The same workload read 12.48 in a scratch copy of
+the bench that offers no bundle without a valid lane, 13.42 with a slot
+also taken in the cycle of its pulse, and 11.62 with both bundles without
+lanes and reuse in the pulse cycle.
+
+A bundle without a valid lane is accepted and broadcast like any other.
+It takes a window entry and the slices' lane-buffer credits, and the hub
+retires it in a cycle of its own, while the hub takes at most one bundle a
+cycle. With a bundle offered in every cycle the probe path never empties,
+so each bank conflict delays every later bundle, until the slots run out.
+This reading comes from the figures above and the RTL of the crossbar, and
+no monitor has measured the residency under this fetcher.
+
+The workload is a listed miss, as is ``rate_mixed_1_3``, and
+``probes_per_cycle`` now comes from it. Neither the RTL nor the
+specification's conditions of section 4.5 have been changed for it.

@@ -918,6 +918,9 @@ module fxu_tb;
     end
   endfunction
 
+  // A slot is freed at the edge that ends its kill_closed pulse, so the
+  // generator reuses it in the next cycle at the earliest, as a fetcher that
+  // registers kill_closed would. Only timed bundles reuse in the pulse cycle.
   function automatic int free_slot();
     int start = slot_random ? urand(SLOTS) : 0;
     int slot;
@@ -2212,8 +2215,10 @@ module fxu_tb;
   // fewest probes and a mean of most. The rate of section 4.5 holds for any
   // split whose results fit the 8 lanes of parent_*. Only single-probe
   // children break that, so their workload is measured but not specified.
+  // With offer_empty the fetcher offers a bundle in every cycle and leaves
+  // invalid the lanes that find no free slot, rather than waiting for slots.
   task automatic rate_level(input string name, input offer_t form, input int split, input int fewest, input int most,
-                            input bit specified, input int next_percent);
+                            input bit specified, input int next_percent, input bit offer_empty);
     int     level = levels_ended;
     int     waited;
     int     size;
@@ -2240,6 +2245,7 @@ module fxu_tb;
     generator_alternate = form == OFFER_ALTERNATE;
     generator_fill      = 1;
     generator_active    = generator_whole ? split : LANES;
+    empty_rate          = offer_empty ? 100 : 0;
     if (generator_whole) begin
       stimulus::add_split_children(level, RATE_PROBES / LANES, split);
       if (LANES == split)         offer = $sformatf("%0d children of one probe a bundle", split);
@@ -2278,6 +2284,7 @@ module fxu_tb;
         end
       endcase
     end
+    if (offer_empty) offer = {offer, ", a bundle every cycle"};
     for (int w = 0; w < WORDS; w++) ones += $countones(image[level % 4][w]);
 
     // next frontier, the own last flit held back
@@ -2358,29 +2365,33 @@ module fxu_tb;
     wait_done(6000);
 
     // workloads, each on the frontier that the one before it gathered
-    // The last argument is the density in percent of that next frontier.
-    //         name                  form             split  probes  specified  next
-    rate_level("four_children",      OFFER_WHOLE,     4,     0, 0,   1,         0);
-    rate_level("three_children",     OFFER_WHOLE,     3,     0, 0,   1,         0);
-    rate_level("two_children",       OFFER_WHOLE,     2,     0, 0,   1,         5);
-    rate_level("mixed_1_8",          OFFER_RANGE,     0,     1, 8,   1,         25);
-    rate_level("mixed_1_16",         OFFER_RANGE,     0,     1, 16,  1,         50);
-    rate_level("mixed_1_16_half",    OFFER_RANGE,     0,     1, 16,  1,         50);
-    rate_level("four_children_half", OFFER_WHOLE,     4,     0, 0,   1,         50);
-    rate_level("dense_half",         OFFER_RANGE,     0,     8, 64,  1,         30);
-    rate_level("dense_30",           OFFER_RANGE,     0,     8, 64,  1,         100);
-    rate_level("dense_full",         OFFER_RANGE,     0,     8, 64,  1,         100);
-    rate_level("four_children_full", OFFER_WHOLE,     4,     0, 0,   1,         0);
-    rate_level("five_children",      OFFER_WHOLE,     5,     0, 0,   1,         0);
-    rate_level("six_children",       OFFER_WHOLE,     6,     0, 0,   1,         0);
-    rate_level("eight_children",     OFFER_WHOLE,     8,     0, 0,   1,         0);
-    rate_level("mixed_1_3",          OFFER_RANGE,     0,     1, 3,   1,         0);
-    rate_level("packed_3",           OFFER_RANGE,     0,     3, 3,   1,         0);
-    rate_level("packed_2",           OFFER_RANGE,     0,     2, 2,   1,         25);
-    rate_level("geometric_4",        OFFER_GEOMETRIC, 0,     1, 4,   1,         100);
-    rate_level("alternating_full",   OFFER_ALTERNATE, 2,     0, 0,   1,         5);
-    rate_level("uneven_sizes",       OFFER_UNEVEN,    0,     0, 0,   1,         0);
-    rate_level("single_probe",       OFFER_WHOLE,     16,    0, 0,   0,         25);
+    // The next column is the density in percent of that next frontier.
+    // registered_2 stands for a fetcher that registers kill_closed and offers
+    // a bundle in every cycle. It runs last, on the 5% image gathered under
+    // single_probe, so that the others keep their random stream.
+    //         name                  form             split  probes  specified  next  empty
+    rate_level("four_children",      OFFER_WHOLE,     4,     0, 0,   1,         0,    0);
+    rate_level("three_children",     OFFER_WHOLE,     3,     0, 0,   1,         0,    0);
+    rate_level("two_children",       OFFER_WHOLE,     2,     0, 0,   1,         5,    0);
+    rate_level("mixed_1_8",          OFFER_RANGE,     0,     1, 8,   1,         25,   0);
+    rate_level("mixed_1_16",         OFFER_RANGE,     0,     1, 16,  1,         50,   0);
+    rate_level("mixed_1_16_half",    OFFER_RANGE,     0,     1, 16,  1,         50,   0);
+    rate_level("four_children_half", OFFER_WHOLE,     4,     0, 0,   1,         50,   0);
+    rate_level("dense_half",         OFFER_RANGE,     0,     8, 64,  1,         30,   0);
+    rate_level("dense_30",           OFFER_RANGE,     0,     8, 64,  1,         100,  0);
+    rate_level("dense_full",         OFFER_RANGE,     0,     8, 64,  1,         100,  0);
+    rate_level("four_children_full", OFFER_WHOLE,     4,     0, 0,   1,         0,    0);
+    rate_level("five_children",      OFFER_WHOLE,     5,     0, 0,   1,         0,    0);
+    rate_level("six_children",       OFFER_WHOLE,     6,     0, 0,   1,         0,    0);
+    rate_level("eight_children",     OFFER_WHOLE,     8,     0, 0,   1,         0,    0);
+    rate_level("mixed_1_3",          OFFER_RANGE,     0,     1, 3,   1,         0,    0);
+    rate_level("packed_3",           OFFER_RANGE,     0,     3, 3,   1,         0,    0);
+    rate_level("packed_2",           OFFER_RANGE,     0,     2, 2,   1,         25,   0);
+    rate_level("geometric_4",        OFFER_GEOMETRIC, 0,     1, 4,   1,         100,  0);
+    rate_level("alternating_full",   OFFER_ALTERNATE, 2,     0, 0,   1,         5,    0);
+    rate_level("uneven_sizes",       OFFER_UNEVEN,    0,     0, 0,   1,         0,    0);
+    rate_level("single_probe",       OFFER_WHOLE,     16,    0, 0,   0,         5,    0);
+    rate_level("registered_2",       OFFER_RANGE,     0,     2, 2,   1,         25,   1);
 
     // figures and the pass rule
     $display("FIGURE dense_flits_per_cycle %0.3f", flit_worst);
@@ -2395,6 +2406,7 @@ module fxu_tb;
     generator_alternate = 0;
     generator_fill      = 0;
     generator_active    = 16;
+    empty_rate          = 0;
     lane_fill           = 70;
     stimulus::add_children(levels_ended, 64, 1, 8, 50, 0);
     generator_last_level = levels_ended;
