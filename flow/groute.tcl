@@ -43,6 +43,52 @@ report_worst_slack -min -digits 1
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# A scan-enable net of 103 pins that this estimate left within the slew
+# margin reached 359 ps after detailed routing, against 320 ps, and its
+# driver was already the fastest flavour (run 61). The scan-enable nets are
+# split to a fanout limit first, with every other net held, because the
+# same limit on every net buffered 248 nets and took the setup slack ahead
+# of repair from -90.6 to -220.5 ps.
+proc scan_enable_split {limit} {
+  set held {}
+  set split 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set loads 0
+    set enables 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        incr enables
+      } elseif {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr others
+      }
+    }
+    if {$loads > $limit && $enables > 0 && $others == 0} {
+      incr split
+    } else {
+      lappend held [$net getName]
+    }
+  }
+  utl::info FLW 459 "Scan-enable nets over $limit pins: $split."
+  if {$split == 0} {
+    return
+  }
+  set held_nets [get_nets $held]
+  set_dont_touch $held_nets
+  set_max_fanout $limit [current_design]
+  repair_design
+  set_max_fanout 100000 [current_design]
+  unset_dont_touch $held_nets
+}
+scan_enable_split $::env(MAX_FANOUT)
+
 # Extraction after detailed routing reads slews and setup slack worse than
 # these estimates, so repair leaves margins for both.
 repair_design -slew_margin 20 -cap_margin 10

@@ -91,6 +91,8 @@ REPAIR_TNS             := 50
 
 # Routing. The routed slice read 18 ps worse than its global-route estimate.
 LAYER_ADJUSTMENT       := 0.25
+# Pins a net at most after the slice's global-route repair
+SLICE_MAX_FANOUT       := 48
 TOP_ROUTE_ITERATIONS   := 10
 # The top's global-route stage: M6 and M7 over the slices hold no cell pins
 # (flow/groute_top.tcl), and its overflow passes are short once M6 has room.
@@ -207,11 +209,12 @@ $(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/5_cts.hash
 	  REPORTS=$(SLICE_DIR)/reports $(CTS_SETTINGS))
 
 $(SLICE_DIR)/6_groute.hash: $(SLICE_DIR)/5_cts.odb $(SLICE_SDC) flow/groute.tcl $(PNR_SCRIPTS) FORCE
-	@$(call pnr_hash,$(ROUTE_SETTINGS) $(SLICE_ROUTING_LAYERS) $(THREADS))
+	@$(call pnr_hash,$(ROUTE_SETTINGS) $(SLICE_ROUTING_LAYERS) MAX_FANOUT=$(SLICE_MAX_FANOUT) $(THREADS))
 $(SLICE_DIR)/6_groute.odb: $(SLICE_DIR)/6_groute.hash
 	$(call pnr_run,flow/groute.tcl,$(SLICE_DIR)/logs/6_groute.log,\
 	  DESIGN=fxu_slice INPUT=$(SLICE_DIR)/5_cts.odb OUTPUT=$@ SDC=$(SLICE_SDC) \
-	  ROUTING_LAYERS=$(SLICE_ROUTING_LAYERS) REPORTS=$(SLICE_DIR)/reports $(ROUTE_SETTINGS))
+	  ROUTING_LAYERS=$(SLICE_ROUTING_LAYERS) REPORTS=$(SLICE_DIR)/reports $(ROUTE_SETTINGS) \
+	  MAX_FANOUT=$(SLICE_MAX_FANOUT))
 
 $(SLICE_DIR)/6_route.hash: $(SLICE_DIR)/6_groute.odb flow/droute.tcl $(PNR_SCRIPTS) FORCE
 	@$(call pnr_hash,$(SLICE_ROUTING_LAYERS) $(THREADS))
