@@ -570,9 +570,9 @@ Stage               Script                     Work
 ``5_cts.odb``       ``flow/cts.tcl``           clock gates cloned and put on the leaves, SRAM
                                                clock pins on the nearest leaf, port budgets
                                                against the built tree, setup and hold repair
-``6_groute.odb``    ``flow/groute.tcl``        global route, slew, setup and hold repair on its
-                                               parasitics, a last slew repair, incremental
-                                               global route
+``6_groute.odb``    ``flow/groute.tcl``        global route, scan-enable nets split to 48 pins,
+                                               slew, setup and hold repair on its parasitics,
+                                               a last slew repair, incremental global route
 ``6_groute.odb``    ``flow/groute_top.tcl``    the top's global route with M6 and M7 at 0.10
 (top)                                          and the edge strips blocked on M2 and M4, taps
                                                and port registers balanced on its parasitics,
@@ -616,6 +616,8 @@ Setup margin, global      40 ps over every failing     the routed slice read 18 
 route                     endpoint                     global-route estimate
 Slew and capacitance      20% and 10% below the        extraction reads long nets around the SRAMs
 margins                   limits                       slower than the estimate
+Scan-enable fanout        at most 48 pins a net        a net of 103 pins read 359 ps routed, against
+(slice)                                                320, within the margin of its estimate
 Hold margin               15 ps                        flat timing reads hold inside a block 4 to 6 ps
                                                        worse than the block alone
 Layer adjustment          0.25 on M2 to the top layer  the same as placement

@@ -17,7 +17,9 @@ FastRoute's figure of the earlier runs. Run 30's is FastRoute's again,
 with the full M6 over the slices and ten overflow passes. Run 34's figures
 and run 35's are on global-route parasitics after the clock stage (run 34
 placed at -52.9 ps, and after the clock stage read -67.8 ps for run 34 and
--15.7 ps for run 35 on placement parasitics). Run 36's figures are on
+-15.7 ps for run 35 on placement parasitics). Run 62's figures are after
+the clock stage on placement parasitics (placed at -232.2 ps), and its
+overflow is the placement stage's early reading. Run 36's figures are on
 global-route parasitics after slew repair, and its DRC count is the
 detailed router's after its third pass, when the run was stopped as not
 converging. Run 37's figures are after the clock stage on placement
@@ -131,6 +133,10 @@ No.    Level        Change                               Stage reached     WNS  
                     labels by driver and by loads
 60     top          stage logic at its source, moves     placement         -244 ps  -141.8 ns   n/a     18,455    n/a     n/a         ``place_top.rst``
                     off the slices, second repair
+61     slice        rebuilt on a new machine, scan-      sign-off, open    +10 ps   0           +0.4    0         0       9,557       ``route.rst``
+                    enable nets split at global route                                           ps
+62     top          placed again on run 61's views       clock tree        -303 ps  -362.5 ns   -2.5    18,243    n/a     n/a         ``place_top.rst``
+                    before the split                                                            ps
 =====  ===========  ===================================  ================  =======  ==========  ======  ========  ======  ==========  ===================
 
 The protocol models are recorded in ``model.rst`` and the synthesis settings

@@ -349,7 +349,66 @@ simulation, power and IR, which therefore were not judged at this RTL.
 Equivalence, LVS, DRC, routing, the grid, clocks, crossings and the
 constraint groups pass.
 
-7. Open
+7. The slice rebuilt, and its scan-enable net (run 61)
+======================================================
+
+``make abstract-slice THREADS=8`` rebuilt the slice from synthesis on a new
+machine at commit 77f0607 (run 61), with the RTL of run 54 and the flow of
+that commit. Its whole ``signoff run signoff/fxu_slice.toml --record``
+(signoff 1.6d, -j 6) passed slack at every corner and in both modes (setup
++12.1 ps, hold +3.7 ps), but electrical failed on one net:
+
+::
+
+    fail slew/func/SS: 31 pins over; worst clock_gate_clone_289/SE 0.3515 ns (at most 0.32)
+    fail slew/func/FF: 31 pins over; worst clock_gate_clone_289/SE 0.3589 ns (at most 0.32)
+
+The 31 pins are loads of one scan-enable net of 103 pins, driven by a
+BUFx10 of the fastest flavour that the placement's repair had put there.
+The global-route stage's estimate left the net within its 20% slew margin,
+and the ECO stage's swaps had no faster flavour to give its driver. The
+run had no GDS, because only the views had been built, so its DRC and LVS
+groups could not run.
+
+The global-route stage now splits every scan-enable net of more than
+``SLICE_MAX_FANOUT`` pins (48) ahead of its repair, with every other net
+held (commit 21ff64d). The same limit on every net was tried first and
+buffered 248 nets, which took the setup slack ahead of the stage's timing
+repair from -90.6 to -220.5 ps, so that trial was stopped. The stage was
+run from run 61's clock-stage database on to the final stage in a scratch
+folder with the commands of the flow, and the result was taken into the
+build folder with its stamps. The figures are given in the following
+table beside run 54's.
+
+=====================================  ==================  ==================
+Figure                                 Run 54, first       Run 61, split
+=====================================  ==================  ==================
+Setup after the tree                   +10.2 ps            +10.2 ps
+Scan-enable nets split                 none                24, 49 buffers
+Global route, before and after repair  -94.3, +23.3 ps     -65.0, +7.3 ps
+Detailed route                         35 min, 0           31 min, 0
+ECO stage, setup and hold              +10.6, -3.2 ps      +10.2, +2.4 ps
+Pins over the slew limit, final        1                   0
+Design area                            9,523 um2, 51%      9,557 um2, 52%
+=====================================  ==================  ==================
+
+``make gds-slice`` then wrote the GDS, and the whole ``signoff run
+signoff/fxu_slice.toml --record`` on this database (commit 21ff64d,
+signoff 1.6d, -j 6, 22 minutes beside the top's clock and global-route
+stages) ends in ``SIGNOFF OPEN`` with 21 groups passed and none failed.
+Slack passes at every corner and in both modes: func setup +10.2, +186.1
+and +252.4 ps at SS, TT and FF, hold +6.8, +5.7 and +0.4 ps, and shift
+setup +5,941 ps at SS. Electrical passes with no pin over the slew limit
+(worst 315.2 ps at SS), clocks with a clock slew of 52.7 ps at TT and a
+port-register skew of 43.9 ps at SS against 44.4 ps, and DRC, LVS,
+routing, equivalence and the grid pass. The six open groups are those
+that need every bench run to pass (bench, coverage, mutants, gate-level
+simulation, power and IR), since the workload run fails on its two listed
+misses (``rate.rst``, sections 8 and 9). ``make slvt-share`` on the final
+database reads 19.5% SLVT. The hold margin at FF (+0.4 ps) and the port
+skew (0.5 ps under its limit) are thin.
+
+8. Open
 =======
 
 The utilization of 51% is over the 48% for which the outline was sized,

@@ -1,17 +1,17 @@
 name,figure,value
 fxu_slice,bench_probe_kill_cycles,7
 fxu_slice,bench_ring_latency_cycles,3
-fxu_slice,cell_area_um2,3830.78
+fxu_slice,cell_area_um2,3864.98
 fxu_slice,core_area_um2,18553.7
 fxu_slice,die_area_um2,18748
 fxu_slice,excepted_endpoints,0
 fxu_slice,exceptions,1
-fxu_slice,hold_slack_ns,0.002245
+fxu_slice,hold_slack_ns,0.000367
 fxu_slice,period_ns,0.888
-fxu_slice,setup_slack_ns,0.010593
+fxu_slice,setup_slack_ns,0.010204
 fxu_slice,synth_cells,22863
 fxu_slice,timed_endpoints,19244
-fxu_slice,wire_length_um,236602
+fxu_slice,wire_length_um,238814
 fxu_top,bench_dense_flits_per_cycle,1
 fxu_top,bench_probe_kill_cycles,7
 fxu_top,bench_probes_per_cycle,12.85
