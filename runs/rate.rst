@@ -305,6 +305,29 @@ so each bank conflict delays every later bundle, until the slots run out.
 This reading comes from the figures above and the RTL of the crossbar, and
 no monitor has measured the residency under this fetcher.
 
+A trial in a scratch copy of the RTL of commit d63d3b4 accepted a bundle
+with no valid lane and no level end at the input skid without making it
+valid there, so that it takes no broadcast, window entry, credit or
+retirement cycle. The parity and the level ends are unchanged, and the
+empty-bundle term reaches only the skid's valid registers, not its clock
+gate enables. Its figures with the bench of this revision are given in the
+following table.
+
+====  ========================  ========================  =========
+Seed  ``rate_registered_2``     ``rate_mixed_1_3``        Other
+      before, after             before, after             workloads
+====  ========================  ========================  =========
+1     10.72, 12.48              11.60, 11.60              unchanged
+2     10.68, 12.46              11.58, 11.58              unchanged
+3     10.68, 12.42              11.41, 11.41              unchanged
+====  ========================  ========================  =========
+
+The other eleven bench runs pass with it, and no assertion fired. It
+mends this workload but not ``rate_mixed_1_3``, whose fetcher offers no
+bundle while it is short of slots (687 of 800 cycles), so it has no empty
+bundle to drop. The trial was not synthesized with the top, placed or
+timed, and it is not in the RTL.
+
 The workload is a listed miss, as is ``rate_mixed_1_3``, and
 ``probes_per_cycle`` now comes from it. Neither the RTL nor the
 specification's conditions of section 4.5 have been changed for it.

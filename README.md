@@ -167,8 +167,11 @@ inputs, so use one `THREADS` throughout.
   probes a cycle on seeds 1 to 3. Such a fetcher sends bundles without a
   valid lane while it has no free slot, and each takes a window entry and
   a retirement cycle, while the hub takes at most one bundle a cycle. The
-  same workload without those bundles reads 12.48. Packed children of 1 to
-  3 probes read 11.41 to 11.64 on seeds 1 to 4, after three attempts (the
+  same workload without those bundles reads 12.48, and a scratch trial of
+  the RTL that drops them at the input skid read 12.42 to 12.48 on seeds 1
+  to 3, with no other workload changed; it is not in the RTL. Packed
+  children of 1 to 3 probes read 11.41 to 11.64 on seeds 1 to 4, after
+  three attempts (the
   second rate change, window sizes of 8 and 7, deeper return entries and
   lane buffers). A child holds one of the 64 slots of the kill interface
   for about 9.9 cycles at full rate (7 without load), and the fetcher
